@@ -1,0 +1,342 @@
+Interface
+=========
+
+trencher-vr is seen at its ports as an AXI4-Stream slave for voxel rows, an AXI4
+write master towards frame memory, a node on the 16-bit control ring, and the scan
+ports. This chapter defines everything that can be observed there, fully enough
+to build a testbench and a reference model from it. The arithmetic of every
+pixel is given in `Arithmetic`_ and is bit exact.
+
+Ports
+-----
+
+=================== ===== ====== ========= ==============================================
+Port                Dir   Width  Clock     Description
+=================== ===== ====== ========= ==============================================
+clk                 in    1                core clock, 78 MHz
+rst_n               in    1      async     core reset, active low, ARESETn of both AXI interfaces
+ring_clk            in    1                ring clock, 20 MHz, asynchronous to clk
+ring_rst_n          in    1      async     ring reset, active low
+s_axis_tvalid       in    1      clk       voxel stream valid
+s_axis_tready       out   1      clk       voxel stream ready
+s_axis_tdata        in    64     clk       voxel stream data
+s_axis_tkeep        in    8      clk       byte qualifiers of data beats
+s_axis_tlast        in    1      clk       last beat of a row pair
+s_axis_tuser        in    2      clk       frame markers on a header beat
+m_axi_awvalid       out   1      clk       write address valid
+m_axi_awready       in    1      clk       write address ready
+m_axi_awaddr        out   32     clk       burst start address, 8-byte aligned
+m_axi_awlen         out   8      clk       beats minus one, at most 15
+m_axi_awsize        out   3      clk       always 3 (8 bytes)
+m_axi_awburst       out   2      clk       always 1 (INCR)
+m_axi_wvalid        out   1      clk       write data valid
+m_axi_wready        in    1      clk       write data ready
+m_axi_wdata         out   64     clk       two RGBA8 pixels
+m_axi_wstrb         out   8      clk       0x0F, 0xF0 or 0xFF
+m_axi_wlast         out   1      clk       last beat of a burst
+m_axi_bvalid        in    1      clk       write response valid
+m_axi_bready        out   1      clk       high whenever the core is out of reset
+m_axi_bresp         in    2      clk       write response
+ring_in_valid       in    1      ring_clk  flit valid from the previous node
+ring_in_data        in    16     ring_clk  flit from the previous node
+ring_out_valid      out   1      ring_clk  flit valid to the next node
+ring_out_data       out   16     ring_clk  flit to the next node
+scan_en             in    1                scan shift enable, also the clock gates' test enable
+test_mode           in    1                bypasses the reset synchronisers
+scan_in             in    8                scan chain inputs (chain 7 on ring_clk)
+scan_out            out   8                scan chain outputs
+=================== ===== ====== ========= ==============================================
+
+In functional operation scan_en and test_mode are held low. The scan chains are
+stitched after placement, so in the RTL scan_in is unread and scan_out is tied
+low.
+
+Voxel stream
+------------
+
+A frame arrives as a sequence of row pairs. A row pair is one AXI4-Stream packet
+and carries two adjacent voxel rows of one slice, which together feed one
+intermediate scanline. The slices of a scanline arrive front to back, and the
+scanlines of a frame in order from scanline 0. A packet is a header beat, then
+any number of runs, with TLAST on its last beat.
+
+Header beat
+
+========= ============ =======================================================
+Bits      Field        Meaning
+========= ============ =======================================================
+9:0       shift        signed pixel position of voxel column 0 (two's complement)
+13:10     weight_x     weight of the right-hand column, in sixteenths
+17:14     weight_y     weight of row 1, in sixteenths
+18        scanline_end this row pair is the last slice of its scanline
+63:19     reserved     ignored
+========= ============ =======================================================
+
+On the header beat, TUSER[0] marks the first row pair of a frame and TUSER[1]
+the last. A row pair with TUSER[1] also ends its scanline, whatever bit 18
+says. TUSER is ignored on all other beats.
+
+Each run is a descriptor beat followed by data beats.
+
+========= ============ =======================================================
+Bits      Field        Meaning
+========= ============ =======================================================
+7:0       first        first column of the run
+15:8      last         last column of the run, inclusive
+16        row          0 or 1
+63:17     reserved     ignored
+========= ============ =======================================================
+
+The data beats cover the 8-column groups from first/8 to last/8, one beat per
+group, in increasing order. Byte i of the beat for group g (TDATA[8i+7:8i])
+belongs to column 8g+i. A byte is stored when its column lies in [first, last]
+and its TKEEP bit is set. Other bytes are ignored. A descriptor whose last is
+below its first has no data beats and stores nothing. Runs of a row may come in
+any order; where two runs cover one voxel, the later one is stored. A packet
+that ends (TLAST) before its declared data beats have arrived closes the row
+pair with what was stored. TKEEP is ignored on header and descriptor beats.
+
+Voxels that no run stores are transparent. Nothing is ever filled in: a voxel
+keeps no value from an earlier row pair.
+
+The block accepts up to one beat per cycle. A header beat costs one cycle, a
+descriptor beat one cycle, and a data beat one cycle for each of its two
+4-column halves that holds a stored byte (one cycle if neither does). A dense row
+pair therefore takes 128 cycles of data, and a sparse one takes time in
+proportion to its runs. Up to four row pairs are buffered, so the stream can run
+up to three row pairs ahead of compositing.
+
+After a core reset, packets are accepted and dropped whole until a header with
+TUSER[0]. A header with TUSER[0] is held (TREADY low) until a frame start is
+possible: CTRL.enable is 1, fewer than two frames are in flight, the ring domain
+is out of reset and has answered the parameter snapshot (see `Frames`_).
+
+Frames
+------
+
+A frame start takes a snapshot of the frame registers (THRESHOLD, FRAME_BASE,
+FRAME_STRIDE, SCREEN, WARP_U0, WARP_UX, WARP_UY, WARP_FV) through a request and
+acknowledge handshake with the ring domain. The frame uses these values to its
+end, so registers written after STATUS.snapshots has counted its snapshot apply
+to the next frame. Two frames can be in flight: the warp and frame writer can be
+finishing frame N while frame N+1 is composited. Each frame has its own snapshot.
+
+A frame of H scanlines produces H-1 screen rows (bands). Band y is made from
+intermediate scanlines y and y+1 once both are finished, and is written to
+screen row y. A scanline is finished when the write-back of its last composited
+pixel has taken place, so the warp never reads a pixel before its last slice is
+blended. A frame of one scanline writes nothing. A frame is done when the
+response to its last burst has been taken, and FRAMES_DONE then counts it.
+Frames are done in the order they started.
+
+Writes to frame memory
+----------------------
+
+Screen pixel x (0 to W-1) of row y is written at byte address
+
+  FRAME_BASE + y * FRAME_STRIDE + (SCREEN.x0 + x) * 4   (modulo 2^32)
+
+as four bytes R, G, B, A from low address to high. FRAME_BASE and FRAME_STRIDE
+are taken with bits 1:0 as zero. A beat carries the two pixels of one 8-byte
+aligned doubleword: a pixel whose address has bit 2 clear goes in bytes 0 to 3
+(WSTRB 0x0F), otherwise in bytes 4 to 7 (0xF0), and a beat with both pixels of
+the row has WSTRB 0xFF. Bytes whose strobe is low carry zeros.
+
+Each row is written with INCR bursts of 8-byte beats in address order. A burst
+starts where the previous one ended (the first at the row's first doubleword)
+and has min(16, doublewords left in the row, doublewords left before the next
+4 KB boundary) beats, so no burst crosses 4 KB. The sequence of bursts and
+beats is therefore fixed by the registers. W beats may be presented before their
+burst's AW is accepted and never interleave between bursts. Rows are written in
+increasing y and frames in order. A width of zero writes nothing.
+
+BREADY is high whenever the core is out of reset. Every response is counted in
+B_RESPONSES, and every response other than OKAY also in B_ERRORS. An error
+response changes nothing else: the frame goes on and is counted as done.
+
+Ring node
+---------
+
+The ring carries 16-bit flits with no back-pressure. Every flit that enters on
+ring_in leaves on ring_out exactly one ring_clk cycle later, either unchanged or
+replaced by this node's response. A packet is three flits on consecutive cycles
+with ring_in_valid high: a header, then the payload's bits 15:0, then bits 31:16.
+
+Header flit
+
+========= ============ =======================================================
+Bits      Field        Meaning
+========= ============ =======================================================
+7:0       address      register address, or the table index for command 2
+11:8      node         node address; this node is 4'h2
+14:12     command      request: 0 read, 1 write, 2 table write;
+                       response: the status below
+15        request      1 for a request, 0 for a response
+========= ============ =======================================================
+
+The node answers every request flit group whose node field is 4'h2 and request
+bit is 1, in place: the header leaves with request 0, the same node and address,
+and the status in bits 14:12; the payload leaves as the read data (command 0) or
+as received (commands 1 and 2). All other packets, responses among them, pass
+unchanged. A write takes effect when its third flit has arrived. After a gap in
+ring_in_valid the next valid flit is taken as a header. A packet whose valid
+drops before its third flit is forwarded as received and has no effect.
+
+========= ================================================================
+Status    Meaning
+========= ================================================================
+0         done
+1         refused (table write while the core is not idle, see below)
+2         no such register, a write to a read-only register, or an unknown command
+========= ================================================================
+
+Registers
+---------
+
+All registers are 32 bits and live in the ring domain. Counters in the core
+domain are copied to the ring domain continuously through a handshake, so a read
+returns a value at most 2 us old. Unused bits read as zero.
+
+======= ============== ====== =========== =============================================
+Address Name           Access Reset       Fields
+======= ============== ====== =========== =============================================
+0x00    CTRL           RW     0           [0] enable: frame starts are taken only while 1
+0x01    STATUS         RO     0           [0] core idle, [1] frame in flight,
+                                          [2] core out of reset, [15:8] snapshots (count)
+0x02    THRESHOLD      RW     0x000000FF  [7:0] opacity at which a pixel is held
+0x03    FRAME_BASE     RW     0           [31:2] byte address of screen pixel (0, 0)
+0x04    FRAME_STRIDE   RW     0           [31:2] bytes from one screen row to the next
+0x05    SCREEN         RW     0           [9:0] width W, [25:16] x0
+0x06    WARP_U0        RW     0           [23:0] u at (0, 0), signed, 8 fraction bits
+0x07    WARP_UX        RW     0x00000100  [23:0] u step per screen pixel, signed
+0x08    WARP_UY        RW     0           [23:0] u step per screen row, signed
+0x09    WARP_FV        RW     0           [3:0] weight of scanline y+1, in sixteenths
+0x10    FED_CYCLES     RO     0           cycles in which the lanes were fed
+0x11    LANE_SAMPLES   RO     0           lane samples issued (two per pair)
+0x12    LIVE_SAMPLES   RO     0           lane samples with the lane enabled
+0x13    FRAMES_DONE    RO     0           frames done
+0x14    B_RESPONSES    RO     0           write responses taken
+0x15    B_ERRORS       RO     0           write responses other than OKAY
+0x16    TABLE_REFUSED  RO     0           table writes answered with status 1
+======= ============== ====== =========== =============================================
+
+Counters at 0x10 to 0x15 are reset by rst_n and TABLE_REFUSED and STATUS[15:8]
+by ring_rst_n. Counters wrap at 2^32 (STATUS[15:8] at 256).
+
+A cycle is fed when the row pair at the head of compositing has been loaded
+completely, still holds a pixel pair that is live and not yet issued, and its
+scanline's slot is cleared and ready. Fed cycles are counted apart from issue,
+so any cycle in which a fed lane issues nothing lowers LANE_SAMPLES over
+FED_CYCLES below 2.
+
+Classification table
+--------------------
+
+The table has 256 entries of 32 bits: [7:0] opacity a, [15:8] red tint,
+[23:16] green tint, [31:24] blue tint. Command 2 writes the payload to entry
+`address`. Its contents after power-up are undefined, and no reset changes them.
+
+A table write is accepted (status 0) only while the ring domain sees the core
+idle, no frame is in flight, and the write queue has room. Otherwise it is
+refused (status 1), has no effect, and TABLE_REFUSED counts it. A frame is in
+flight from the cycle the ring node answers its snapshot until the ring domain
+has seen it done. An accepted write is queued and reaches the table before the
+first pixel of the next frame is composited, so every frame uses exactly the
+writes accepted before its snapshot. Accepted writes are applied in order and
+are never lost by a reset of one domain alone.
+
+Arithmetic
+----------
+
+lerp(p, q, w) = (p * (16 - w) + q * w + 8) >> 4, for w in 0 to 15.
+
+Resampling. For a row pair with shift s, the voxel v(r, c) of row r and column c
+is its stored byte, or 0 when it is not stored or c lies outside 0 to 255.
+Pixel p (0 to 511) of the scanline takes columns c0 = p - s and c0 + 1:
+
+  col(c) = lerp(v(0, c), v(1, c), weight_y)
+  sample = lerp(col(c0), col(c0 + 1), weight_x)
+
+Pixel p is live for the row pair when any of v(0, c0), v(0, c0+1), v(1, c0),
+v(1, c0+1) is stored. Only live pixels are composited; a pixel that is not live
+is left unchanged by that row pair.
+
+Classification. The entry e = table[sample] gives opacity a and tints t. The
+premultiplied color is c = (t * a + 128) >> 8 for each of red, green and blue,
+and the transparency step is m = 256 - a.
+
+Compositing. A scanline slot word holds premultiplied red, green and blue and the
+transmittance T, as [7:0] R, [15:8] G, [23:16] B, [31:24] T. A cleared word is
+R = G = B = 0 and T = 255, and every scanline starts cleared. For each live
+pixel, in stream order of its row pairs:
+
+  if 255 - T >= THRESHOLD: the word is left unchanged
+  else: C' = min(255, (C * 256 + T * c + 128) >> 8) for C in R, G, B
+        T' = (T * m) >> 8
+
+Warp. For screen row y and pixel x, u = WARP_U0 + y * WARP_UY + x * WARP_UX,
+taken modulo 2^24 as a signed 24-bit number. The integer part i = u >> 8
+(arithmetic) and the weight w = u[7:4]. With I_y the finished scanline y, and
+I_y[k] the cleared word for k outside 0 to 511, each channel X of R, G, B, T is
+
+  top    = lerp(I_y[i].X, I_y[i+1].X, w)
+  bottom = lerp(I_y+1[i].X, I_y+1[i+1].X, w)
+  out.X  = lerp(top, bottom, WARP_FV)
+
+and the pixel written is R, G, B and A = 255 - out.T.
+
+Resets
+------
+
+rst_n and ring_rst_n are asserted asynchronously and released through a
+two-stage synchroniser in their own domain. Each must be held low for at least
+16 ring_clk cycles (800 ns), alone or together; that covers the synchronisers of
+both domains and the return to idle of every handshake between them. A reset
+ends at the second rising edge of its own clock after the pin rises, and every
+port of that domain is usable from the next cycle.
+
+While rst_n is low and until its reset ends, s_axis_tready, m_axi_awvalid,
+m_axi_wvalid and m_axi_bready are low. While ring_rst_n is low and until its
+reset ends, ring_out_valid is low and ring_in is ignored.
+
+=================== ========================================================
+Reset               Effect
+=================== ========================================================
+rst_n alone         Every core register is reset. Frames in flight are abandoned:
+                    no further bursts or responses belong to them, and the
+                    interconnect and the stream source are reset with the core.
+                    The scanline slots are cleared again before first use. The
+                    ring registers, the table contents and accepted table writes
+                    are kept. The ring domain sees the core leave and return, and
+                    counts no frame of the core as in flight after it.
+ring_rst_n alone    Every ring register is reset, so CTRL.enable is 0 and no new
+                    frame starts until it is set again. Frames already started in
+                    the core complete with their snapshots. Table writes already
+                    accepted are kept. The core counters are kept.
+both                The whole block is reset. The table contents are kept.
+=================== ========================================================
+
+The registers that one domain samples from the other (table queue words and
+pointers, snapshot and status holding registers, handshake toggles) are reset
+only while both domains are in reset, so a reset of one domain alone never
+changes a value that the other domain is reading.
+
+Requests that meet
+------------------
+
+================================================ ===========================================
+Case                                             Outcome
+================================================ ===========================================
+A pixel live in consecutive row pairs issued     The later blend uses the earlier result,
+on consecutive cycles                            exactly as if they were far apart.
+The last pair of scanline j and the same pixel   The blends go to their own slots; scanline
+of scanline j+1 on consecutive cycles            j+1 starts from a cleared word.
+Table write during a frame, or between a frame   Refused (status 1), counted, no effect.
+start and its snapshot answer
+Table write answered done before a snapshot      Applied before that frame's first pixel.
+Two frames in flight                             Each uses its own snapshot; rows of frame N
+                                                 are all written before those of N+1.
+Register write while a frame is in flight        Applies from the next snapshot.
+Error response                                   Counted; the frame goes on.
+Two runs covering one voxel                      The later run's byte is stored.
+================================================ ===========================================

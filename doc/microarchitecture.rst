@@ -1,0 +1,158 @@
+Microarchitecture
+=================
+
+The core is one pipeline from the voxel banks to the scanline slots, fed by the
+slice loader and drained by the warp. The ring node holds the registers in the
+ring domain and hands each frame its parameters. This chapter fixes the timing
+between units, so that each unit can be built and tested against its
+neighbours. Cycle names count core clock cycles, and "registered" means driven
+straight from a flop.
+
+Voxel banks
+-----------
+
+Word w (0 to 127) of a row pair holds columns 2w and 2w+1 of both rows. Even
+words go to u_bank_even and odd words to u_bank_odd, at address
+{slot[1:0], w[6:1]}, so each bank holds four row-pair slots of 64 words.
+
+==== =======================
+Byte Voxel
+==== =======================
+0    row 0, column 2w
+1    row 0, column 2w+1
+2    row 1, column 2w
+3    row 1, column 2w+1
+==== =======================
+
+The loader writes one word in each bank per cycle (four samples of one row, at
+columns 4m to 4m+3) with a byte mask, and sets the occupancy bit of every byte
+that it writes. occupancy[slot*512 + row*256 + column] is the occupancy bit of
+one voxel, 2,048 bits in all. A slot's bits are cleared when the loader starts
+a new row pair in it.
+
+Row-pair slots are filled in the order 0, 1, 2, 3, 0. rowpair_loaded[s] rises
+after the last write of the row pair and stays high until rowpair_release[s].
+Its descriptor (shift, weights, scanline end, frame end, frame parity) and its
+occupancy bits are stable while it is loaded. The loader starts no row pair in
+a slot that is still loaded. The first row pair after a frame start carries the
+parity given by frame_start_parity, and all later ones until the next frame
+start carry the same.
+
+Issue
+-----
+
+The skip engine takes row-pair slots in the same order. For pair k, lane 0
+takes pixel 2k and lane 1 pixel 2k+1. A lane is enabled when its pixel is live
+by the run lists (see the Interface chapter, Arithmetic). A pair is issued when
+either lane is enabled; it is skipped when neither is, or when every enabled
+pixel of it is in the opaque mask of the current scanline.
+
+The issue outputs are registered and hold one pair for one cycle (cycle I).
+issue_rowpair_last marks the last issue of a row pair, issue_scanline_last the
+last issue of a scanline, and issue_frame_end the last issue of a frame. A row
+pair with no pair to issue still issues one marker (issue_enable 00), so that
+release and scanline end flow down the pipeline. LANE_SAMPLES counts two for
+every issue with a lane enabled, LIVE_SAMPLES one for every enabled lane.
+
+The skip engine keeps the live pair mask of the row pair being drained and
+builds the next row pair's mask in one cycle from the occupancy bits, so pairs
+issue on consecutive cycles across groups and row pairs. The first row pair of
+a scanline waits for line_ready and takes line_slot with a line_take pulse in
+the cycle of its first issue. No pair issues while issue_hold is high.
+
+The 512-bit opaque mask belongs to the current scanline. The compositor reports
+opaque_set for a pair and slot after its write-back. A report whose slot is not
+the current scanline's slot is dropped, and the mask is cleared when a new
+scanline starts, so the first row pair of a scanline sees no opaque term.
+
+Resampling and classification
+-----------------------------
+
+The resampler loads both banks' port-1 address flops at the end of cycle I. The
+SRAMs give their data after the falling edge of cycle I+2 into capture
+registers at their pins. Samples whose occupancy bit is clear, or whose column
+lies outside 0 to 255, are forced to zero after the capture registers. Three
+vertical lerps serve both lanes, then one horizontal lerp per lane. The sample
+outputs are registered. rowpair_release[s] pulses once the last pair of the row
+pair has passed the zeroing stage.
+
+The classifier loads the table's address flops at the end of cycle L, the cycle
+in which lookup_valid is high (lane 0 on port 0, lane 1 on port 1). Table writes
+use port 0 while issue_hold keeps the lanes idle. The entries are captured after
+the falling edge of L+2, and the premultiplied colors and steps are registered
+at the end of L+3, so shade_valid is high in cycle L+4.
+
+Compositing loop
+----------------
+
+The compositor asks for the slot's pair k in cycle L+1 (line_read_*). The line
+buffer loads the port-1 address flops of that slot's two SRAMs at the end of
+L+1, and returns the captured words in cycle L+4 (line_read_data_*), which is
+the blend cycle B.
+
+In cycle B each enabled lane blends. Its write request (line_write_*) is loaded
+into the port-0 flops at the end of B, and the SRAM writes at the edge that ends
+B+1. A read of the same word by a pair in blend cycle B' is sampled at the edge
+ending B'-2, so the blends of B'-1, B'-2 and B'-3 are not yet in the SRAM. The
+compositor therefore keeps its last three results with their slot and pair, and
+takes the newest one that matches in place of the SRAM word. The match is
+computed a cycle ahead, so only the data mux lies on the loop.
+
+The stored T is the transmittance, so no subtraction lies on the loop. The
+product T * c, the term C * 256 and the rounding constant 128 are summed in one
+tree ahead of a single carry-propagate adder. A pixel whose opacity has reached
+the frame's threshold is written back unchanged. opaque_set reports each enabled
+lane whose result has reached the threshold. scanline_done pulses once the
+write of the pair marked scanline last has reached the SRAM.
+
+Scanline slots
+--------------
+
+Each of the three slots cycles through the states below. After a core reset
+every slot is cleared before the first scanline is taken.
+
+============ ====================================================================
+State        Port use
+============ ====================================================================
+clearing     port 0 writes R, G, B = 0 and T = 255 to all 256 words of both SRAMs
+ready        offered to the skip engine as line_slot
+current      port 1 reads and port 0 writes of compositing
+finished     waits for the next scanline of its frame
+band         port 1 reads of the warp, as top or bottom of a band
+============ ====================================================================
+
+A band is offered when two consecutive scanlines of one frame are finished. On
+band_done the top slot is freed, and for the last band of a frame the bottom
+slot too. A frame of one scanline is offered as an empty band (band_empty) with
+that slot on top, and band_done frees it.
+
+The warp asks for a pair of words in cycle W (warp_read_*). The line buffer
+loads the port-1 address flops of both band slots at the end of W and returns
+the four captured words in cycle W+3.
+
+Warp and frame writer
+---------------------
+
+The warp makes one pixel per cycle when the frame writer takes it. It reads
+pixels i and i+1 of both scanlines of the band, one word from each SRAM (even
+and odd), and sends the RGBA pixel with its byte address to the frame writer.
+pixel_row_last marks the last pixel of a row. frame_end follows the last pixel
+of a frame, and comes alone for a frame that writes no pixel. band_done follows
+the last read of a band.
+
+The frame writer packs pixels into beats, splits rows into bursts, and raises
+frame_done once every burst of the frame has its response.
+
+Ring node and frame start
+-------------------------
+
+frame_start_request is high while the loader holds a frame's first header. The
+ring node requests a snapshot from the ring domain, which answers only while
+CTRL.enable is 1. On the answer it loads the parameter bank of the next parity,
+pulses frame_start_grant with that parity, and counts the frame in flight. At
+most two frames are in flight, and parities alternate from 0 after a reset. The
+parameter outputs of each bank stay stable while its frame is in flight.
+
+The snapshot also carries the table queue's write pointer. issue_hold stays high
+until every write queued before the snapshot has been written to the table, one
+per cycle through table_write_*.
