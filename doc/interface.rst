@@ -94,20 +94,28 @@ and its TKEEP bit is set. Other bytes are ignored. A descriptor whose last is
 below its first has no data beats and stores nothing. Runs of a row may come in
 any order; where two runs cover one voxel, the later one is stored. A packet
 that ends (TLAST) before its declared data beats have arrived closes the row
-pair with what was stored. TKEEP is ignored on header and descriptor beats.
+pair with what was stored, the bytes of the TLAST beat included. A descriptor
+beat with TLAST stores nothing. TKEEP is ignored on header and descriptor beats.
+Where two runs cover one voxel, the byte of the later run is stored only if its
+TKEEP bit is set; otherwise the earlier byte stays.
 
 Voxels that no run stores are transparent. Nothing is ever filled in: a voxel
 keeps no value from an earlier row pair.
 
 The block accepts up to one beat per cycle. A header beat costs one cycle, a
 descriptor beat one cycle, and a data beat one cycle for each of its two
-4-column halves that holds a stored byte (one cycle if neither does). A dense row
+4-column halves that holds a stored byte (one cycle if neither does). A byte
+counts as stored here when its column is in the run and its TKEEP bit is set,
+even if a later run overwrites it. A dropped beat costs one cycle. A dense row
 pair therefore takes 128 cycles of data, and a sparse one takes time in
 proportion to its runs. Up to four row pairs are buffered, so the stream can run
 up to three row pairs ahead of compositing.
 
-After a core reset, packets are accepted and dropped whole until a header with
-TUSER[0]. A header with TUSER[0] is held (TREADY low) until a frame start is
+A frame is open from a header with TUSER[0] to the end of the row pair with
+TUSER[1]. TUSER[0] is taken only while no frame is open, and is ignored inside
+one. Packets that arrive while no frame is open and whose header lacks TUSER[0]
+are accepted and dropped whole, which is what happens after a core reset until
+the source starts a frame. A header with TUSER[0] is held (TREADY low) until a frame start is
 possible: CTRL.enable is 1, fewer than two frames are in flight, the ring domain
 is out of reset and has answered the parameter snapshot (see `Frames`_).
 
@@ -126,7 +134,9 @@ intermediate scanlines y and y+1 once both are finished, and is written to
 screen row y. A scanline is finished when the write-back of its last composited
 pixel has taken place, so the warp never reads a pixel before its last slice is
 blended. A frame of one scanline writes nothing. A frame is done when the
-response to its last burst has been taken, and FRAMES_DONE then counts it.
+response to its last burst has been taken, or, for a frame that writes nothing,
+when its last band (or its one scanline) has left the warp. FRAMES_DONE then
+counts it.
 Frames are done in the order they started.
 
 Writes to frame memory
@@ -148,7 +158,9 @@ and has min(16, doublewords left in the row, doublewords left before the next
 4 KB boundary) beats, so no burst crosses 4 KB. The sequence of bursts and
 beats is therefore fixed by the registers. W beats may be presented before their
 burst's AW is accepted and never interleave between bursts. Rows are written in
-increasing y and frames in order. A width of zero writes nothing.
+increasing y and frames in order. A width of zero writes nothing. Addresses
+wrap at 2^32, and a wrapped row is split at the 4 KB boundary at address 0
+like any other.
 
 BREADY is high whenever the core is out of reset. Every response is counted in
 B_RESPONSES, and every response other than OKAY also in B_ERRORS. An error
@@ -229,6 +241,12 @@ scanline's slot is cleared and ready. Fed cycles are counted apart from issue,
 so any cycle in which a fed lane issues nothing lowers LANE_SAMPLES over
 FED_CYCLES below 2.
 
+A pair whose enabled pixels have all reached the threshold may be skipped, but
+the opaque mask follows write-back by several cycles, so LANE_SAMPLES and
+LIVE_SAMPLES lie between two bounds. The upper bound counts every pair with a
+live pixel. The lower bound counts only the pairs with a live pixel that had not
+reached the threshold at the end of the scanline's earlier row pairs.
+
 Classification table
 --------------------
 
@@ -259,7 +277,8 @@ Pixel p (0 to 511) of the scanline takes columns c0 = p - s and c0 + 1:
 
 Pixel p is live for the row pair when any of v(0, c0), v(0, c0+1), v(1, c0),
 v(1, c0+1) is stored. Only live pixels are composited; a pixel that is not live
-is left unchanged by that row pair.
+is left unchanged by that row pair. Pixels exist only from 0 to 511, so a stored
+voxel whose footprint pixels fall outside that range is not composited there.
 
 Classification. The entry e = table[sample] gives opacity a and tints t. The
 premultiplied color is c = (t * a + 128) >> 8 for each of red, green and blue,
