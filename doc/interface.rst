@@ -43,8 +43,8 @@ ring_out_valid      out   1      ring_clk  flit valid to the next node
 ring_out_data       out   16     ring_clk  flit to the next node
 scan_en             in    1                scan shift enable, also the clock gates' test enable
 test_mode           in    1                bypasses the reset synchronisers
-scan_in             in    8                scan chain inputs (chain 7 on ring_clk)
-scan_out            out   8                scan chain outputs
+scan_in             in    8      clk       scan chain inputs, bit 7 on ring_clk
+scan_out            out   8      clk       scan chain outputs, bit 7 on ring_clk
 =================== ===== ====== ========= ==============================================
 
 In functional operation scan_en and test_mode are held low. The scan chains are
@@ -190,9 +190,11 @@ The node answers every request flit group whose node field is 4'h2 and request
 bit is 1, in place: the header leaves with request 0, the same node and address,
 and the status in bits 14:12; the payload leaves as the read data (command 0) or
 as received (commands 1 and 2). All other packets, responses among them, pass
-unchanged. A write takes effect when its third flit has arrived. After a gap in
-ring_in_valid the next valid flit is taken as a header. A packet whose valid
-drops before its third flit is forwarded as received and has no effect.
+unchanged. The status is decided when the header arrives, and a write takes
+effect when its third flit has arrived. After a gap in ring_in_valid the next
+valid flit is taken as a header. A packet whose valid drops before its third
+flit has no effect, although its header has already left as a response, so
+senders must send packets whole.
 
 ========= ================================================================
 Status    Meaning
@@ -236,8 +238,8 @@ Counters at 0x10 to 0x15 are reset by rst_n and TABLE_REFUSED and STATUS[15:8]
 by ring_rst_n. Counters wrap at 2^32 (STATUS[15:8] at 256).
 
 A cycle is fed when the row pair at the head of compositing has been loaded
-completely, still holds a pixel pair that is live and not yet issued, and its
-scanline's slot is cleared and ready. Fed cycles are counted apart from issue,
+completely, still holds a pixel pair that is live, not yet issued and not
+wholly in the opaque mask, and its scanline's slot is cleared and ready. Fed cycles are counted apart from issue,
 so any cycle in which a fed lane issues nothing lowers LANE_SAMPLES over
 FED_CYCLES below 2.
 
@@ -255,7 +257,13 @@ The table has 256 entries of 32 bits: [7:0] opacity a, [15:8] red tint,
 `address`. Its contents after power-up are undefined, and no reset changes them.
 
 A table write is accepted (status 0) only while the ring domain sees the core
-idle, no frame is in flight, and the write queue has room. Otherwise it is
+idle, no frame is in flight, and the four-entry write queue has room. The core
+is idle when it is out of reset, no frame is open or in flight, and no frame
+start is waiting; STATUS[0] shows the ring domain's synchronised copy. The core
+writes queued entries to the table at one per cycle whenever the lanes are idle,
+so a stream of table writes at the ring's rate is never refused for room. The
+snapshot is answered only between packets, so a write accepted at its header is
+queued before any snapshot answered after it. Otherwise it is
 refused (status 1), has no effect, and TABLE_REFUSED counts it. A frame is in
 flight from the cycle the ring node answers its snapshot until the ring domain
 has seen it done. An accepted write is queued and reaches the table before the
@@ -332,7 +340,8 @@ ring_rst_n alone    Every ring register is reset, so CTRL.enable is 0 and no new
                     frame starts until it is set again. Frames already started in
                     the core complete with their snapshots. Table writes already
                     accepted are kept. The core counters are kept.
-both                The whole block is reset. The table contents are kept.
+both                The whole block is reset. The table contents are kept, and
+                    table writes still queued are dropped.
 =================== ========================================================
 
 The registers that one domain samples from the other (table queue words and

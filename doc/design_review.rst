@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan was reviewed against the block's requirements alone, before any design
+work, by working concrete cases through it. Each row gives the failing case, its
+severity, the fix or the reason for none, and the bench run or flow run that
+covers it. Rows DR-1 to DR-19 come from that review. Rows R2-1 to R2-3 come from
+a second reading of the plan. Each of them held for the plan and was settled in
+the Specification chapter before the RTL was written. Every fix is part of the
+Specification, Interface and Microarchitecture chapters.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The last pair of scanline j issues in one cycle and the same pair of
+       scanline j+1 in the next. The slot read of j+1 is bypassed from the blend
+       of j, the write-back of j follows the current slot into the slot of j+1,
+       a late opaque bit of j lands after the mask was cleared, and the first
+       mask of j+1 uses the opaque bits of j. Every scanline boundary shows
+       smears and holes.
+     - serious
+     - Every issued pair carries its slot. The bypass matches slot and pixel,
+       write-back uses the carried slot, an opaque update for a scanline that is
+       no longer current is dropped, and the first row pair of a scanline is
+       built with no opaque term.
+     - +test=scanline_boundary
+   * - DR-2
+     - Zero fill made every row pair cost 128 loader cycles however sparse, so
+       skipping never shortened a frame and the throughput figure was 2.0 by
+       construction.
+     - serious
+     - No zero fill. The loader writes stored words only and keeps occupancy
+       bits, and the resampler zeroes unoccupied samples. Fed cycles are counted
+       apart from issue.
+     - +test=dense_sparse, and FIGURE samples_per_cycle of +test=workload
+   * - DR-3
+     - Frame N's last band is still being written while frame N+1 starts in the
+       lanes, so one parameter snapshot serves two frames and one of them gets
+       the wrong base address or shear.
+     - serious
+     - Two parameter banks and a frame-parity bit carried with row pairs,
+       scanlines and bands. A frame start waits for a free bank.
+     - +test=frames
+   * - DR-4
+     - A frame of H scanlines frees only H-1 slots through its bands, and the
+       third frame waits for a slot for ever.
+     - serious
+     - Bands never span frames, and the last band of a frame frees both of its
+       slots.
+     - +test=frames
+   * - DR-5
+     - A pair with one live pixel blends the dead lane with table entry 0, so
+       the RTL differs from the model whenever that entry is not transparent,
+       and the counter counts the dead lane as useful work.
+     - serious
+     - Two lane-enable bits with each pair. A disabled lane never writes back or
+       updates the opaque mask. Lane samples and live samples are counted
+       apart.
+     - +test=edges
+   * - DR-6
+     - A core reset in mid-burst drops WVALID before its handshake. The slave is
+       still owed beats, later bursts shift, and a stale B response is counted.
+     - serious
+     - rst_n is the ARESETn of both AXI interfaces, so the source and the
+       interconnect are reset with the core. After a core reset the loader
+       discards beats until a row pair that starts a frame.
+     - +test=core_reset
+   * - DR-7
+     - A ring reset alone during a transfer changes the FIFO write pointer and
+       the snapshot holding registers while the core samples them. Table writes
+       are stale or torn, and a frame is written to base 0.
+     - serious
+     - A reset of one domain never changes a register that the other samples.
+       The source registers of a crossing are reset only while both domains are
+       in reset. A control enable bit, reset to 0, gates frame start.
+     - +test=ring_reset, +test=both_resets
+   * - DR-8
+     - A 512-pixel row at an odd screen x needs 257 beats, beyond AWLEN, and the
+       first pixel at an address with bit 2 set was placed in the wrong half of
+       the beat.
+     - serious
+     - Bursts of at most 16 beats that never cross 4 KB. Pixels are placed by
+       address bit 2, with WSTRB 0x0F or 0xF0 for a lone pixel.
+     - +test=backpressure
+   * - DR-9
+     - A registered m_axi_awready or m_axi_wready makes a beat be taken twice
+       or drops VALID.
+     - serious
+     - The ready inputs drive the load enables of the output registers and skid
+       buffer directly, and those registers sit beside the pins.
+     - +test=backpressure, and the sign-off timing checks on both revisions
+   * - DR-10
+     - Voxel banks turned by 90 degrees to face west and east lay the SRAM's
+       met4 supply strips parallel to the met5 straps, which leaves them
+       unconnected, and the pins stay on the north and south faces.
+     - serious
+     - SRAMs only in R0, MX, MY or R180. The banks are mirrored (MX) with their
+       write faces north to the loader and their read faces south.
+     - the floorplan check (macro orientation), and the sign-off grid and
+       macros checks
+   * - DR-11
+     - Scan flops in the scan_en or test_mode port registers, or in the reset
+       synchronisers, change the shift or reset a domain during a shift.
+     - minor
+     - Clocks, resets, scan_en and test_mode are never registered. test_mode
+       bypasses the reset synchronisers, and scan_en drives a buffer tree from
+       its pin.
+     - the scan shift simulation through every chain
+   * - DR-12
+     - A warp source pixel at 512 or -1 wraps to the other edge of the
+       scanline.
+     - minor
+     - Intermediate pixels outside 0 to 511 read as transparent.
+     - +test=edges
+   * - DR-13
+     - A table write that arrives as a frame starts is answered as taken and
+       then refused in the core.
+     - minor
+     - The ring node decides from its synchronised copy of the core's state and
+       answers the write as refused. Writes accepted before a snapshot are
+       written before the frame's first pixel (R2-2).
+     - +test=table_writes
+   * - DR-14
+     - A slot cleared to zero reads as T 0 (opaque), so every pixel is held and
+       the frame is black. The warp would write T as alpha.
+     - minor
+     - A cleared word is RGB 0 and T 255, and the warp writes 255 minus T.
+     - every bench run, against the model
+   * - DR-15
+     - The SRAM's 0.04 ns slew limit on the address and mask pins cannot be met
+       by any flop.
+     - minor
+     - The constraints set a maximum transition that a flop beside the pin
+       meets, and the pins are listed as macro-pin exceptions with that reason.
+     - the sign-off electrical check
+   * - DR-16
+     - Port registers at 0.55 ns from the mean clock arrival meet the 0.6 ns
+       skew limit but fail the sign-off window of 3% or 500 ps at the ports,
+       and the ECO cannot mend that with a frozen tree.
+     - minor
+     - Port registers within 0.38 ns of the mean at every corner, balanced in
+       the base tree.
+     - the sign-off clocks check on both revisions
+   * - DR-17
+     - The south row of line SRAMs, flush with the core edge, has 42 pins facing
+       it with no room to route.
+     - minor
+     - No SRAM is flush with an edge, and every face has a channel of at least
+       60 µm.
+     - the floorplan check (channels), and global route overflow at the first
+       full pass
+   * - DR-18
+     - The cell ceiling should be 55,500, which is 1.5 times 37,000.
+     - not a fault
+     - The locked cells figure is 74,000 on purpose, twice the estimate, because
+       synthesis settings alone move the count by half. 37,000 as placed stays
+       the target that LANES is set against.
+     - the cell count of the first synthesis, by unit
+   * - DR-19
+     - Placement took 25 minutes at 44,000 cells, so the block does not go
+       through the flow in minutes.
+     - not a fault
+     - That figure belongs to a different placer. The place-and-route tool used
+       here took 80,000 cells to GDS in about three minutes. The wording of the plan was
+       corrected.
+     - the CI time of the flow through global placement
+   * - R2-1
+     - One occupancy bit per row of each bank word covers two columns. A run
+       that starts at an odd column or ends at an even one leaves the other
+       voxel of the word stale from an earlier row pair, so that voxel renders,
+       and a pixel whose footprint holds only that voxel is marked live.
+     - serious
+     - One occupancy bit per voxel, 2,048 in all. The resampler zeroes every
+       voxel whose own bit is clear, and the live mask is built from the same
+       bits.
+     - +test=odd_runs
+   * - R2-2
+     - A table write accepted in the window between a frame start and the ring
+       domain seeing the core busy reaches the table after the frame has
+       begun, so part of the frame uses the old entry.
+     - serious
+     - The ring node refuses table writes from the snapshot answer until the
+       frame is done. The snapshot carries the table queue's write pointer, and
+       issue is held until every write accepted before the snapshot has been
+       written, ahead of the frame's first pixel.
+     - +test=table_writes
+   * - R2-3
+     - The warp can read a scanline before the last blends of that scanline are
+       written back. A mirrored view reads the last pixels of the scanline
+       first.
+     - serious
+     - A scanline is finished only after the write-back of its last issued
+       pair, and only a finished scanline is offered to the warp.
+     - +test=edges

@@ -1,0 +1,533 @@
+Specification
+=============
+
+trencher-vr is the shear-warp volume renderer of the 4D ultrasound console
+ASIC. It receives run-length-coded voxel rows on an AXI4-Stream slave,
+resamples and classifies them in two lanes, and composites them front to back
+into an intermediate scanline. Each pair of finished scanlines is warped into
+one screen band, which an AXI4 write master writes to frame memory. Frame
+parameters, the classification table and the performance counters are reached
+over the 16-bit control ring.
+
+The block is hardened flat in sky130 (sky130_fd_sc_hd) at 78 MHz, with nine
+256x32 SRAMs (sky130_sram_1kbyte_1rw1r_32x256_8) and about 37,000 standard
+cells as placed. A flat block keeps timing, power and IR drop in one run, and a
+block of this size goes to GDS in minutes. There is no hardened partition.
+
+Two revisions are built and shipped.
+
+=================== ==========================================================
+Revision            Description
+=================== ==========================================================
+trencher_vr         base revision, top module trencher_vr
+trencher_vr_eco     pin and budget change on the routed trencher_vr database
+                    (see `ECO`_)
+=================== ==========================================================
+
+Behaviour at the ports, including the exact pixel arithmetic, is defined in the
+Interface chapter. The cycle timing between units is defined in the
+Microarchitecture chapter.
+
+Data flow
+---------
+
+A frame arrives as a sequence of row pairs, front to back within each scanline.
+The slice loader decodes the runs of each row pair and writes only the stored
+voxels into the two voxel banks, one word of each bank per cycle with byte
+masks. It sets one occupancy bit for every voxel that it writes and can run up
+to three row pairs ahead of the lanes. Nothing is zero-filled, so a sparse row
+pair costs loader cycles in proportion to its runs.
+
+The skip engine builds a mask of live pixel pairs from the occupancy bits and
+the slice's shear offset, removes the pixels that are already opaque in the
+current scanline, and issues one aligned pair (2k, 2k+1) per cycle with one
+enable bit for each lane. Lane 0 always takes the even pixel and lane 1 the odd
+one. The search finds the next non-empty group of 16 pairs one cycle ahead, and
+the mask of the next row pair is built while the current one drains. Pairs
+therefore issue back to back across groups, row pairs and scanlines.
+
+The three voxel columns of a pair always lie in one even and one odd bank word,
+so one read of each bank serves both lanes. The resampler forms three vertical
+lerps shared by the lanes and one horizontal lerp per lane, with the fixed
+weights of the row pair. A sample of a voxel that is not occupied is forced to
+zero after the capture registers. The classifier reads opacity and tint for
+each sample from the classification table (lane 0 on port 0, lane 1 on port 1)
+and premultiplies the tint by the opacity.
+
+The compositor blends each enabled lane into the current scanline slot in one
+cycle. A slot word holds premultiplied RGB and the transmittance T, so that no
+inversion lies on the loop. Every issued pair carries its slot. The slot read
+is bypassed from the three blends that are still between read and write-back,
+and the write-back goes to the carried slot. A pixel whose opacity has reached
+the threshold is never changed by a later blend, so opaque skipping affects
+speed only.
+
+The line buffer holds three scanline slots, each split by pixel parity over two
+SRAMs. A slot is cleared to RGB 0 and T 255 before it becomes current. A
+scanline is finished only after the write-back of its last issued pair. When two
+consecutive scanlines of one frame are finished, the warp reads them as a band
+and makes one bilinear RGBA pixel per cycle. The frame writer packs two pixels
+into each 64-bit beat and writes bursts of at most 16 beats, which never cross a
+4 KB boundary. Bands never span frames, and the last band of a frame frees both
+of its slots.
+
+Two frames can be in the block at once, with the warp finishing frame N while
+the lanes start frame N+1. The core holds two parameter banks, each loaded by
+the snapshot taken at its frame's start, and a frame-parity bit travels with
+every row pair, scanline and band.
+
+Units
+-----
+
+============== ================ ====================================================== =======
+Module         Instance         Function                                               Cells
+============== ================ ====================================================== =======
+slice_loader   u_slice_loader   stream slave, run decoding, bank writes, occupancy     4,000
+skip_engine    u_skip_engine    opaque mask, live pair mask, next-pair search, issue   6,000
+resampler      u_resampler      bank read addressing, column select, bilinear lerps    4,500
+classifier     u_classifier     table reads for both lanes, premultiply                3,500
+compositor     u_compositor     two blend lanes, bypass, opaque detection              6,000
+line_buffer    u_line_buffer    slot rotation, slot clearing, read and write muxing    2,000
+warp           u_warp           band reads, one bilinear RGBA pixel per cycle          6,500
+frame_writer   u_frame_writer   AXI4 write master, burst splitting, response counting  2,500
+ring_node      u_ring_node      ring protocol, registers, counters, crossings          2,000
+total                                                                                  37,000
+============== ================ ====================================================== =======
+
+The cell figures are planning estimates. The occupancy store holds one bit per
+voxel, 2,048 bits for the four row-pair slots (see the Design review chapter,
+R2-1), which adds about 1,000 flops and their read multiplexers to the loader
+beyond its figure above, about 1,500 cells in all. The floorplan section shows
+what that moves.
+
+The parameter LANES (1 or 2) sets the number of compositing lanes and is 2. The
+throughput target needs 2. With 1 lane the rate halves.
+
+Kit cells and macros are used only through wrappers.
+
+=============== ===============================================================
+Wrapper         Contents
+=============== ===============================================================
+sram_256x32     one sky130_sram_1kbyte_1rw1r_32x256_8, both ports on clk
+clock_gate      sky130_fd_sc_hd__sdlclkp, test enable on scan_en
+sync_cell       two-flop synchroniser
+reset_sync      two-stage reset release, bypassed by test_mode
+=============== ===============================================================
+
+Memories
+--------
+
+=========================== ================================ ================================ ================================
+Instances                   Contents                         Port 0 (read-write)              Port 1 (read)
+=========================== ================================ ================================ ================================
+u_bank_even, u_bank_odd     even and odd words of four       loader writes                    resampler reads
+                            row-pair slots, 64 words a slot
+u_class                     256 classification entries       table writes, lane 0 reads       lane 1 reads
+u_line0_even to             three scanline slots, even and   compositing write-back, slot     compositing reads of the current
+u_line2_odd (six)           odd pixels, 256 words each       clearing                         slot, warp reads of the band
+=========================== ================================ ================================ ================================
+
+The SRAMs give read data after the falling edge, so a read has half a cycle
+from that edge to the capture register. Every SRAM input is driven straight
+from a flop, and every read port drives a capture register placed at its pins
+with no logic between (dout0 and dout1 may carry only 27.6 fF). The Liberty
+view limits the slew on the address and mask pins to 0.04 ns, which no flop
+meets. The constraints therefore set a maximum transition that a flop beside
+those pins meets, and the pins are listed as macro-pin exceptions in the
+sign-off configuration with that reason.
+
+Port 1 of a line SRAM can sample a word at the same edge at which port 0 writes
+it. The read data of that word is undefined and is never used, because the blend
+that wrote it is one of the three that the compositor bypasses.
+
+The classification table is written through port 0, only while the lanes are
+held idle. Writes accepted before a frame's snapshot are all written before the
+first pixel of that frame is issued. The SRAM Liberty view is typical only, so
+every SRAM arc carries a 10% derate, and the SRAM timing figures in this
+chapter are estimates.
+
+Ports
+-----
+
+The ports are defined in the Interface chapter. The table below gives their
+grouping, clocks and edges.
+
+======================= ================================ ========== ============================ ==============================
+Interface               Ports                            Clock      Edge (trencher_vr)           Edge (trencher_vr_eco)
+======================= ================================ ========== ============================ ==============================
+core clock and reset    clk, rst_n                                  north of the left leg        unchanged
+ring clock and reset    ring_clk, ring_rst_n                        north of the left leg        unchanged
+voxel stream            s_axis_* (77 pins)               clk        west, upper half             unchanged
+frame memory            m_axi_* (126 pins)               clk        south, eastern third         east edge of the lower leg
+ring                    ring_in_*, ring_out_* (34 pins)  ring_clk   north of the left leg        unchanged
+scan                    scan_en, test_mode,              clk,       north of the left leg        unchanged
+                        scan_in[7:0], scan_out[7:0]      ring_clk
+======================= ================================ ========== ============================ ==============================
+
+Every data and valid port is registered in a flop placed near its pin. The
+exceptions are the clocks, the resets, scan_en, test_mode and the two ready
+inputs m_axi_awready and m_axi_wready. The ready inputs drive the load enables
+of their channel's output registers and skid buffer directly, so those
+registers sit beside the pins. A registered ready would take a beat twice or
+drop VALID.
+
+Clocks and modes
+----------------
+
+========== ============================= ==============================
+Clock      func                          shift
+========== ============================= ==============================
+clk        12.8 ns (78 MHz)              40 ns (25 MHz)
+ring_clk   50 ns (20 MHz), asynchronous  40 ns, asynchronous to clk
+           to clk
+========== ============================= ==============================
+
+====== ======== ========= ===========================
+Mode   scan_en  test_mode Constraints
+====== ======== ========= ===========================
+func   0        0         constraints/func.sdc
+shift  1        1         constraints/shift.sdc
+====== ======== ========= ===========================
+
+Setup is timed at ss_100C_1v60 and hold at ss_100C_1v60 and ff_n40C_1v95, each
+with 5% on-chip variation early and late on cells and nets. The clock
+uncertainty is 0.4 ns for setup and 0.05 ns for hold. Port budgets are counted
+from the mean clock arrival at the registers.
+
+Every path between clk and ring_clk is a crossing with a fixed scheme and is
+bounded by a maximum delay of one core period (12.8 ns) without clock latency,
+with no hold check.
+
+=============================================== ============ ==================================================
+Crossing                                        Direction    Scheme
+=============================================== ============ ==================================================
+frame-start request                             core to ring request and acknowledge through sync_cell
+parameter snapshot (eight frame registers and   ring to core held in the ring domain while the request is
+the table queue's write pointer)                             synchronised, loaded by the core on the acknowledge
+status and counters                             core to ring held in the core domain, request and acknowledge
+table writes                                    ring to core Gray-pointer FIFO, pointers through sync_cell
+reset state of each domain                      both         sync_cell
+=============================================== ============ ==================================================
+
+Resets
+------
+
+rst_n and ring_rst_n are asserted asynchronously and released through their own
+reset_sync. Each resets its own domain alone, and what a reset of one domain
+does is defined in the Interface chapter, section Resets, together with the
+minimum length of 16 ring_clk cycles. That length covers two edges of each
+domain's own clock for its reset_sync, the other domain seeing the reset through
+a sync_cell (at most three of its cycles), and the return to idle of a request
+and acknowledge handshake, which takes at most two crossings each way (about 6
+ring_clk and 6 clk cycles, 380 ns). The 800 ns minimum is about twice that.
+
+A reset of one domain never changes a register that the other domain samples.
+The source registers of every crossing (FIFO pointers and words, snapshot and
+status holding registers, handshake toggles) are reset only while both domains
+are in reset. A control enable bit, reset to 0, gates frame start. rst_n is the
+ARESETn of both AXI interfaces, so the stream source and the frame-memory
+interconnect are reset with the core, as the AMBA AXI Protocol Specification,
+section Clock and reset, requires.
+
+Throughput
+----------
+
+The core counts fed cycles, lane samples and live samples, as defined in the
+Interface chapter, section Registers. A lane sample is each lane of an issued
+pair, so an issued pair counts two. The throughput is the lane samples over the
+fed cycles, and the target is 2 samples per fed cycle. At 78 MHz that is
+2 x 78 = 156 Msamples/s while the lanes are fed.
+
+Because fed cycles are counted apart from issue, every bubble in the lanes
+lowers the figure. The bench run +test=workload reads the counters over the
+ring and prints FIGURE samples_per_cycle, which the limits hold at 2.0 or more,
+and FIGURE live_samples_per_cycle, which is recorded. The same run gives the
+switching activity for the power and IR drop checks.
+
+Test
+----
+
+The block has full scan. Every flop is a scan flop, replaced after the
+floorplan, and the chains are stitched by placement after a first global
+placement.
+
+======== ========== ====================== ===============================================
+Chains   Clock      Ports                  Contents
+======== ========== ====================== ===============================================
+0 to 6   clk        scan_in[6:0],          every core flop, shared out so that the seven
+                    scan_out[6:0]          chains differ in length by at most one flop
+7        ring_clk   scan_in[7],            every ring_clk flop
+                    scan_out[7]
+======== ========== ====================== ===============================================
+
+No chain crosses between clocks, and no chain ends on the first stage of a
+synchroniser. The clock gates are sky130_fd_sc_hd__sdlclkp with the test enable
+on scan_en, so every gated flop shifts. test_mode bypasses both reset
+synchronisers, so that the reset pins control the domains directly during test.
+The clocks, resets, scan_en and test_mode are never registered. scan_en drives a
+buffer tree from its pin to the scan enables and clock gates.
+
+The SRAMs are not in the chains. Their inputs are driven from scan flops, so
+their contents are undefined after a shift.
+
+Floorplan
+---------
+
+Outline and size
+~~~~~~~~~~~~~~~~
+
+The outline is an L. The northeast corner, one third of the bounding box's
+width by one half of its height, is left for the scan converter beside the
+block. The notch is kept empty on every layer, with no rows, cells, wires or
+supply straps. The die is drawn as the bounding box, and the LEF abstract
+declares the L outline.
+
+The core is sized so that cells, taps and macros make 45% of the L-shaped core
+area at the floorplan, with the scan netlist. The planning estimate is below.
+The floorplan script repeats the sum with the areas of the synthesized scan
+netlist.
+
+=========================== =========================================== ============
+Item                        Basis                                       Area (mm²)
+=========================== =========================================== ============
+SRAMs                       9 x 479.78 µm x 397.5 µm                    1.716
+scan flops                  about 6,500 at 28 µm² (sdfrtp_1 31.3 µm²,   0.182
+                            sdfxtp_1 26.3 µm²)
+other cells                 about 30,500 at 8.5 µm²                     0.259
+taps                        one tapvpwrvgnd_1 (1.25 µm²) per 28 µm of   0.052
+                            row, 1.64% of the rows outside the SRAMs
+total                                                                   2.210
+=========================== =========================================== ============
+
+With cell area C, macro area M and tap share t = 0.46 / 28 = 0.0164, the L-shaped
+core area A satisfies 0.45 A = C + M + t (A - M), so
+
+  A = (C + M (1 - t)) / (0.45 - t) = (0.441 + 1.688) / 0.434 = 4.91 mm²
+
+The bounding box keeps the aspect ratio 2.1 : 2.75 (0.764) and a core margin of
+10 µm on each side. With die width w and height h = 0.764 w, the L-shaped core
+area is (w - 20 µm)(h - 20 µm) - wh / 6. Setting that to 4.91 mm² and rounding
+up to the site (0.46 µm) and row (2.72 µm) grid gives a die of about
+2,806 µm x 2,143 µm, within 2% of the planned 2.75 mm x 2.1 mm. The notch then
+starts at about x = 1,871 µm and y = 1,072 µm. Each 1,000 cells more or fewer
+moves A by about 28,000 µm² (0.6%), or each side of the die by about 8 µm, so the
+extra occupancy cells of the loader add about 12 µm to each side.
+
+The macro stack sets a lower bound on the height. The left leg holds four SRAM
+rows (4 x 397.5 µm), three channels of at least 60 µm, a 120 µm central channel, a 120 µm
+strip under the north pins and two 10 µm margins, 2,030 µm in all. Three SRAMs
+side by side with two 90 µm gaps and a 60 µm channel at the west edge need
+1,679 µm of the left leg's 1,850 µm core width. Both fit.
+
+Regions
+~~~~~~~
+
+Coordinates are in µm from the die's southwest corner and are approximate. The
+floorplan script computes them from the synthesized netlist and snaps the SRAMs
+to the routing grid.
+
+============================= ============================== =====================================================
+Region                        Extent (x, y)                  Contents
+============================= ============================== =====================================================
+north strip of the left leg   10 to 1,860, 2,013 to 2,133    ring_node, clock and reset entry, slice_loader
+                                                             beside the s_axis pins on the upper west edge
+upper left leg                130 to 1,180, 1,616 to 2,013   u_bank_even and u_bank_odd side by side (MX), with
+                                                             skip_engine and resampler along their south faces
+                                                             and east of them
+middle of the left leg        695 to 1,175, 1,102 to 1,499   u_class (R0) with the classifier registers at both
+                                                             faces, compositor beside it
+southern half, west and       70 to 1,689, 70 to 985         six line SRAMs in three columns (one column per
+centre                                                       slot, 90 µm apart), even SRAMs north (MX) and odd
+                                                             SRAMs south (R0)
+central channel               70 to 1,689, 468 to 588        read capture registers of the line SRAMs and the
+                                                             warp's read path
+lower leg, east end           1,871 to 2,796, 10 to 1,062    warp, frame_writer, m_axi registers, with the
+                                                             m_axi pins on the south edge
+notch                         1,871 to 2,806, 1,072 to 2,143 empty on every layer
+============================= ============================== =====================================================
+
+The warp and frame writer sit in the southeast corner so that the write bus can
+move to the east edge of the lower leg in the ECO with short wires.
+
+Macro orientation
+~~~~~~~~~~~~~~~~~
+
+The SRAMs are placed in R0, MX, MY or R180 only. Their supply pins are met4
+strips along the west and east edges, running north and south, and they must
+cross the horizontal met5 straps of the grid. A turn of 90 degrees would lay
+them parallel to the straps and leave them unconnected, and would move the
+pins to faces that no channel serves.
+
+======================== ======== ========================================================
+Instances                Orient   Faces
+======================== ======== ========================================================
+u_bank_even, u_bank_odd  MX       port 0 (write data, mask, clk0) north to the loader,
+                                  port 1 read data south to the resampler
+u_class                  R0       port 0 (lane 0 and table writes) south, port 1 north
+u_line0_even to          MX       port 1 read data south into the central channel,
+u_line2_even                      port 0 north
+u_line0_odd to           R0       port 1 read data north into the central channel,
+u_line2_odd                       port 0 south
+======================== ======== ========================================================
+
+Every face of the SRAM carries signal pins. In R0, port 0 data, mask and clk0
+are on the south face, the port 0 address and controls on the west face, port 1
+data and clk1 on the north face, and the port 1 address is split between the
+north, east and south faces. No SRAM is therefore flush with the core edge, and
+every face has a channel of at least 60 µm. Soft placement blockages in the
+channel mouths keep logic from filling them.
+
+Pins
+~~~~
+
+Signal pins are on met2 on the north and south edges and on met3 on the west
+and east edges. The north pins lie on the left leg only, between x = 70 µm and
+60 µm short of the notch. The s_axis pins lie on the west edge from 60 µm above
+the half height to 60 µm below the top. The m_axi pins lie on the south edge
+from two thirds of the width to 60 µm short of the east edge, and in the ECO
+revision on the east edge of the lower leg. No pin is placed on the notch's
+edges. The integration notes list the pins by edge.
+
+Power grid
+----------
+
+The grid has three layers. The met5 straps are the top level's grid and the
+block's supply pins (VPWR and VGND). Signals and clocks stay on met1 to met4.
+
+====== =========== ======== ===================================== ======================================
+Layer  Direction   Width    Pitch                                 Use
+====== =========== ======== ===================================== ======================================
+met1   horizontal  0.48 µm  every row (2.72 µm)                   cell rails
+met4   vertical    1.6 µm   40 µm for each net, VPWR and VGND     straps to the rails, kept out of the
+                            20 µm apart                           SRAMs and their 5 µm halos
+met5   horizontal  3.2 µm   60 µm for each net, VPWR and VGND     supply pins, crossing every SRAM and
+                            30 µm apart                           its met4 supply strips
+====== =========== ======== ===================================== ======================================
+
+The pitches are set by connection. A channel between two SRAMs side by side
+keeps about 50 µm of rows between the halos, which at a 40 µm met4 pitch always
+holds a strap of each net. At a 60 µm met5 pitch, each met4 supply strip of an
+SRAM (388 µm to 395 µm long) is crossed by at least six straps of each net,
+wherever the SRAM sits. The met4 straps take about 6 of every 43 met4 tracks.
+
+The static drop limit is 3% on each rail (54 mV at the typical corner's 1.80 V),
+with each SRAM counted as 5 mW. The met5 straps are fed along their whole length
+as block pins, so the drop inside the block lies in the met4 segments, the
+via stacks and the met1 rails. The figures below take 100 mW/mm² in a densely
+placed region and are estimates. The sign-off check measures the drop at the
+workload's power.
+
+================================================ ============================== ============
+Segment                                          Current                        Drop
+================================================ ============================== ============
+met1 rail between met4 straps (40 µm,            0.15 µA/µm                     < 0.01 mV
+0.26 Ω/µm)
+met4 strap between met5 straps (60 µm,           2.1 µA/µm                      0.03 mV
+0.029 Ω/µm)
+met1 to met4 via stack (about 3 Ω)               6 µA                           0.02 mV
+met4 to met5 via (2 cuts, 0.19 Ω)                0.13 mA                        0.03 mV
+SRAM supply entry (at least 12 crossings of      2.8 mA for each SRAM           0.05 mV
+2 cuts each)
+================================================ ============================== ============
+
+The block's own drop is therefore far below the limit. The drop of the top
+level's grid down to the met5 straps adds to it.
+
+Clock tree
+----------
+
+The clk pin sits on the north edge of the left leg above the root of the tree.
+A trunk on met4 with a non-default rule (double width and double spacing) runs
+to the centre of the sinks, and one balanced tree serves the registers, the
+clock gates and the 18 SRAM clock pins together. The farthest sinks, in the
+southeast corner of the lower leg, are about 4 mm of wire from the pin. With a
+repeater about every 350 µm at 0.22 ns each, the trunk takes about 2.5 ns, and
+the leaf levels about 0.6 ns more (estimate).
+
+ring_clk has its own small tree for the ring node, rooted at its pin on the
+north edge.
+
+================================================= ===================== ===================
+Figure                                            Limit                 Corners
+================================================= ===================== ===================
+clk insertion delay                               at most 3.5 ns        every corner
+clk skew                                          at most 0.6 ns        every corner
+clk arrival at port registers, from the mean      within 0.38 ns        every corner
+ring_clk arrival at port registers, from the mean within 0.5 ns         every corner
+clock pin slew                                    at most 150 ps        typical
+================================================= ===================== ===================
+
+The sign-off clocks check holds the registers on port paths, at every corner, to
+within 3% of the period or 500 ps of the mean clock arrival, since the block has
+macros. For clk, 3% of 12.8 ns is 0.384 ns, and the tree is held to the smaller
+of the two, 0.38 ns, so that it passes under either reading. For ring_clk, 3% of
+50 ns is 1.5 ns, and the smaller figure is 0.5 ns.
+
+The 0.6 ns skew limit alone does not meet this window. A port register at
+0.55 ns from the mean meets the skew limit and fails the window. The window
+binds the s_axis registers in the west and the m_axi registers in the
+southeast, which lie at opposite ends of the block. Because the ECO freezes the
+tree, the base tree must already place the m_axi registers, and the leaves that
+any moved or added m_axi register will join, within the window.
+
+Budgets
+-------
+
+=============================== ========================================= =============================================================
+Path or figure                  Budget                                    Basis
+=============================== ========================================= =============================================================
+blend loop                      about 11.5 ns                             12.8 ns less 0.4 ns uncertainty is 12.4 ns, 11.8 ns at the
+                                                                          5% late derate, less about 0.3 ns of derate on the clock
+                                                                          paths not shared. It holds clock-to-output, the 8x8
+                                                                          multiply, the 12-bit rounded add, the bypass mux and setup.
+SRAM read                       6.4 ns from the falling edge              read delay at most 0.48 ns typical, 0.53 ns with the 10%
+                                                                          derate, which leaves about 5.9 ns for the wire to the capture
+                                                                          register, its setup and the 0.4 ns uncertainty (estimate)
+voxel stream ports              5.1 ns outside, 7.7 ns inside             12.8 ns less 5.1 ns. The inside share holds the 0.4 ns
+                                                                          uncertainty and up to 0.38 ns of port register offset.
+frame-memory ports              5.1 ns outside, 7.7 ns inside             as for the voxel stream
+ring ports                      22 ns outside, 28 ns inside               of the 50 ns ring_clk period
+crossings                       12.8 ns                                   one core period, without clock latency
+cells                           37,000 as placed                          the sum of the unit estimates, against which LANES is set
+locked cells figure             74,000                                    twice the estimate, because synthesis settings alone move
+                                                                          the count by half. The sign-off size check allows the
+                                                                          synthesized netlist 1.5 times this figure, buffers and
+                                                                          ties aside.
+utilization                     45% at the floorplan                      cells, taps and macros over the L-shaped core, measured by
+                                                                          the project's floorplan check
+static IR drop                  3% on each rail                           each SRAM counted as 5 mW
+=============================== ========================================= =============================================================
+
+The blend cycle also carries the result to the port-0 flops of the line SRAMs,
+which sit at the SRAM pins. For the odd SRAMs these pins face the channel along
+the south edge.
+
+ECO
+---
+
+The top level's next floorplan moves the frame-memory controller east. That
+move awaits its owner's approval, so both revisions ship, each with its routed
+database, GDS, abstract and timing model.
+
+================================= =================== =====================
+Item                              trencher_vr         trencher_vr_eco
+================================= =================== =====================
+m_axi pins                        south, eastern      east edge of the
+                                  third               lower leg
+voxel stream budget, outside      5.1 ns              6.4 ns
+voxel stream budget, inside       7.7 ns              6.4 ns
+frame-memory budget, outside      5.1 ns              6.7 ns
+frame-memory budget, inside       7.7 ns              6.1 ns
+================================= =================== =====================
+
+The ECO is a script on the routed trencher_vr database. Any RTL or test change
+is a patch that make applies to a copy, so the base revision rebuilds unchanged.
+The ECO has its own sign-off configuration with the same limits, its own
+targets and a frozen table.
+
+The following are frozen: the clock tree (no clock cell added, removed, moved or
+resized), the SRAMs, and every pin other than m_axi. At most 4% of instances
+may be added, moved or resized. The m_axi port registers and skid buffers are
+about 250 flops, well inside that share (4% of the cells alone is about 1,500). New flops join existing clock leaves
+and existing scan chains. The ECO revision must meet its budgets with the base
+revision's insertion delay and skew.
