@@ -319,8 +319,9 @@ rst_n and ring_rst_n are asserted asynchronously and released through a
 two-stage synchroniser in their own domain. Each must be held low for at least
 16 ring_clk cycles (800 ns), alone or together; that covers the synchronisers of
 both domains and the return to idle of every handshake between them. A reset
-ends at the second rising edge of its own clock after the pin rises, and every
-port of that domain is usable from the next cycle.
+ends at the second rising edge of its own clock after the pin rises. The
+registered ready and valid outputs of that domain can first be high one cycle
+after the reset ends, and ring_in is taken from the first cycle after it ends.
 
 While rst_n is low and until its reset ends, s_axis_tready, m_axi_awvalid,
 m_axi_wvalid and m_axi_bready are low. While ring_rst_n is low and until its
