@@ -1,0 +1,154 @@
+include flow/settings.mk
+include tools/tools.mk
+
+THREADS := 4
+export THREADS
+export NUM_CORES = $(THREADS)
+
+DESIGN_JSON ?= design.json
+BUILD ?= build/$(DESIGN_NAME)
+export RESULTS_DIR = $(BUILD)
+export REPORTS_DIR = $(BUILD)/reports
+LOGS = $(BUILD)/logs
+STAMPS = $(BUILD)/stamps
+
+export RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
+export SDC_FILE = constraints/func.sdc
+export ADDITIONAL_LIBS = $(BUILD)/views/$(SRAM_MACRO).lib
+export ADDITIONAL_LEFS = $(BUILD)/views/$(SRAM_MACRO).lef
+
+LAYOUT_INPUTS = tools/tools.mk flow/libraries.tcl $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
+
+SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+
+.PHONY: all views synth floorplan scan pdn place timing early check-floorplan test-check-floorplan \
+	equivalence test-equivalence ci-flow clean FORCE
+.DELETE_ON_ERROR:
+.PRECIOUS: $(STAMPS)/timing_%
+
+all: timing
+
+# A stamp holds the hash of a stage's input files and settings. It is rewritten only when
+# that hash changes, so a stage reruns on new content and never on dates alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); printf '%s\n' '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# A stage's log goes to the build folder, and its tail to the terminal when it fails.
+define run
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	@echo "$(1): $(2)"
+	@$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 30 $(LOGS)/$(1).log; exit 1; }
+endef
+
+FORCE:
+
+# run-time SRAM views
+views: $(ADDITIONAL_LIBS)
+
+$(STAMPS)/views: FORCE
+	$(call stamp,scripts/make_views.py $(SRAM_KIT_LIB) $(SRAM_KIT_LEF))
+
+$(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS) &: $(STAMPS)/views
+	$(call run,views,python3 scripts/make_views.py $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS))
+
+# synthesis
+synth: $(BUILD)/synth.v
+
+$(STAMPS)/synth: $(ADDITIONAL_LIBS) FORCE
+	@test -f $(DESIGN_JSON) || { echo "no $(DESIGN_JSON)"; exit 1; }
+	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) tools/tools.mk $(SYNTHESIS_SCRIPT) $(LIB_FILES) $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS),$(SYNTH_SETTINGS))
+
+$(BUILD)/synth.v: $(STAMPS)/synth
+	$(call run,synth,$(SYNTHESIS))
+
+# floorplan
+floorplan: $(BUILD)/floorplan.odb
+
+$(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
+	$(call stamp,$< flow/floorplan.tcl flow/scan_cells.tcl $(LAYOUT_INPUTS) $(SDC_FILE),$(FLOORPLAN_SETTINGS))
+
+$(BUILD)/floorplan.odb: $(STAMPS)/floorplan
+	$(call run,floorplan,$(LAYOUT) flow/floorplan.tcl)
+
+# scan flops and clock gates
+scan: $(BUILD)/scan.odb
+
+$(STAMPS)/scan: $(BUILD)/floorplan.odb FORCE
+	$(call stamp,$< flow/scan.tcl flow/scan_cells.tcl $(LAYOUT_INPUTS))
+
+$(BUILD)/scan.odb: $(STAMPS)/scan
+	$(call run,scan,$(LAYOUT) flow/scan.tcl)
+
+# power grid
+pdn: $(BUILD)/pdn.odb
+
+$(STAMPS)/pdn: $(BUILD)/scan.odb FORCE
+	$(call stamp,$< flow/pdn.tcl $(LAYOUT_INPUTS),$(PDN_SETTINGS))
+
+$(BUILD)/pdn.odb: $(STAMPS)/pdn
+	$(call run,pdn,$(LAYOUT) flow/pdn.tcl)
+
+# global placement, scan chains, port buffers and repair
+place: $(BUILD)/place.odb
+
+$(STAMPS)/place: $(BUILD)/pdn.odb FORCE
+	$(call stamp,$< flow/place.tcl flow/sram_registers.tcl flow/scan_chains.tcl $(LAYOUT_INPUTS) $(SDC_FILE) $(SET_RC_TCL),$(PLACE_SETTINGS))
+
+$(BUILD)/place.odb: $(STAMPS)/place
+	$(call run,place,$(LAYOUT) flow/place.tcl)
+
+# timing after placement, in both modes
+timing: $(REPORTS_DIR)/place_timing_func.rpt $(REPORTS_DIR)/place_timing_shift.rpt
+
+$(STAMPS)/timing_%: $(BUILD)/place.odb FORCE
+	$(call stamp,$< flow/timing.tcl $(LAYOUT_INPUTS) constraints/$*.sdc $(SET_RC_TCL))
+
+$(REPORTS_DIR)/place_timing_%.rpt: $(STAMPS)/timing_%
+	$(call run,timing_$*,env TIMING_MODE=$* $(LAYOUT) flow/timing.tcl)
+	@head -n 6 $@
+
+# sign-off's early checks on the placed design
+early: $(BUILD)/place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
+
+# floorplan and scan targets
+check-floorplan: $(BUILD)/place.odb
+	$(call run,check_floorplan,env FLOORPLAN_DEF=$(BUILD)/scan.def PLACED_DEF=$(BUILD)/place.def $(LAYOUT) scripts/check_floorplan.tcl)
+	@cat $(REPORTS_DIR)/check_floorplan.txt
+
+# The check must fail on a placed design with one SRAM turned by 90 degrees, and on one
+# whose SRAM ground pins are off VGND.
+test-check-floorplan: $(BUILD)/place.odb
+	@mkdir -p $(BUILD)/tests
+	tclsh tests/flow/turn_macro.tcl $(BUILD)/place.def u_class $(BUILD)/tests/turned_macro.def
+	sed 's/ ( \* vssd1 )//' $(BUILD)/place.def > $(BUILD)/tests/loose_supply.def
+	@for case in turned_macro:orientation loose_supply:supply/pins; do \
+		name=$${case%%:*}; item=$${case#*:}; \
+		if env FLOORPLAN_DEF=$(BUILD)/scan.def PLACED_DEF=$(BUILD)/tests/$$name.def \
+			CHECK_REPORT=$(BUILD)/tests/$$name.txt $(LAYOUT) scripts/check_floorplan.tcl \
+			> $(BUILD)/tests/$$name.log 2>&1; then \
+			echo "check_floorplan passed $$name"; exit 1; fi; \
+		grep -q "^FAIL $$item" $(BUILD)/tests/$$name.txt || { echo "$$name: no $$item failure"; exit 1; }; \
+		grep '^FAIL' $(BUILD)/tests/$$name.txt; \
+	done
+	@echo "check_floorplan fails on both, as it must"
+
+# the last netlist of the flow against the RTL
+equivalence: $(BUILD)/place.odb
+	$(call run,equivalence,$(EQUIVALENCE) $(BUILD)/place.v $(BUILD)/equivalence)
+
+# The job must fail on the placed netlist with one gate changed.
+test-equivalence: $(BUILD)/place.odb
+	@mkdir -p $(BUILD)/tests
+	tclsh tests/flow/break_gate.tcl $(BUILD)/place.v $(BUILD)/tests/broken_gate.v
+	@if $(EQUIVALENCE) $(BUILD)/tests/broken_gate.v $(BUILD)/tests/equivalence > $(BUILD)/tests/equivalence.log 2>&1; then \
+		echo "the equivalence job passed a changed gate"; exit 1; fi
+	@echo "the equivalence job fails on a changed gate, as it must"
+
+ci-flow: timing check-floorplan
+
+clean:
+	rm -rf $(BUILD)
