@@ -209,7 +209,9 @@ Registers
 
 All registers are 32 bits and live in the ring domain. Counters in the core
 domain are copied to the ring domain continuously through a handshake, so a read
-returns a value at most 2 us old. Unused bits read as zero.
+returns a value at most 2 us old, and reads 0 for up to 2 us after a ring reset.
+STATUS[1] counts only the frames whose snapshot was answered since the last ring
+reset. Unused bits read as zero.
 
 ======= ============== ====== =========== =============================================
 Address Name           Access Reset       Fields
