@@ -7,3 +7,6 @@ LAYOUT = laypnr -exit
 
 # equivalence of a layout netlist with the RTL
 EQUIVALENCE = tools/eqcheck.sh
+
+# simulation in four states, of the RTL and of netlists with the kit's cell models
+export SIMULATE = tools/simulate.sh
