@@ -148,6 +148,50 @@ test-equivalence: $(BUILD)/place.odb
 		echo "the equivalence job passed a changed gate"; exit 1; fi
 	@echo "the equivalence job fails on a changed gate, as it must"
 
+# checks in the simulator, on the placed netlist unless another is given
+CHECKS = $(BUILD)/checks
+CHECK_NETLIST ?= $(BUILD)/place.v
+CHAIN_LIST ?= $(BUILD)/scan_chains.txt
+
+.PHONY: scan-shift test-scan-shift xcheck test-xcheck
+
+# shift through every scan chain
+scan-shift: $(BUILD)/place.odb
+	python3 scripts/scan_shift.py $(CHECK_NETLIST) $(CHAIN_LIST) $(CHECKS)/scan_shift
+
+# The shift must fail on chain 3 alone, once one of its flops takes the scan input of the flop before it.
+test-scan-shift: $(BUILD)/place.odb
+	@rm -rf $(CHECKS)/test_scan_shift
+	@mkdir -p $(CHECKS)/test_scan_shift
+	python3 tests/scan/break_chain.py $(CHECK_NETLIST) $(CHAIN_LIST) 3 $(CHECKS)/test_scan_shift/broken_chain.v
+	@if python3 scripts/scan_shift.py $(CHECKS)/test_scan_shift/broken_chain.v $(CHAIN_LIST) \
+		$(CHECKS)/test_scan_shift > $(CHECKS)/test_scan_shift/result.txt 2>&1; then \
+		cat $(CHECKS)/test_scan_shift/result.txt; echo "the scan shift passed a broken chain"; exit 1; fi
+	@cat $(CHECKS)/test_scan_shift/result.txt
+	@grep -Eq '^ +3 .* FAIL$$' $(CHECKS)/test_scan_shift/result.txt || { echo "no shift failure on chain 3"; exit 1; }
+	@test $$(grep -Ec ' pass$$' $(CHECKS)/test_scan_shift/result.txt) -eq 7 || { echo "other chains failed too"; exit 1; }
+	@echo "the scan shift fails on the broken chain, as it must"
+
+# no unknown control output after reset, on the RTL and on the netlist
+xcheck: $(BUILD)/place.odb
+	@status=0; \
+	python3 scripts/xcheck.py $(CHECKS)/xcheck_rtl $(RTL_FILES) || status=1; \
+	python3 scripts/xcheck.py $(CHECKS)/xcheck_netlist $(CHECK_NETLIST) || status=1; \
+	exit $$status
+
+# The check must fail on a copy of the RTL in which m_axi_awvalid has lost its reset.
+test-xcheck:
+	@rm -rf $(CHECKS)/test_xcheck
+	@mkdir -p $(CHECKS)/test_xcheck
+	cp --parents $(RTL_FILES) $(CHECKS)/test_xcheck
+	patch -s -d $(CHECKS)/test_xcheck -p1 < tests/xcheck/awvalid_no_reset.patch
+	@if python3 scripts/xcheck.py $(CHECKS)/test_xcheck $(addprefix $(CHECKS)/test_xcheck/,$(RTL_FILES)) \
+		> $(CHECKS)/test_xcheck/result.txt 2>&1; then \
+		cat $(CHECKS)/test_xcheck/result.txt; echo "xcheck passed a flop without reset"; exit 1; fi
+	@cat $(CHECKS)/test_xcheck/result.txt
+	@grep -Eq '^m_axi_awvalid .* FAIL$$' $(CHECKS)/test_xcheck/result.txt || { echo "no failure on m_axi_awvalid"; exit 1; }
+	@echo "xcheck fails on m_axi_awvalid without its reset, as it must"
+
 ci-flow: timing check-floorplan
 
 clean:

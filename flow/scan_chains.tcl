@@ -246,6 +246,19 @@ proc drive_scan_out {name net last} {
     error "scan chains: nothing drives $name"
 }
 
+# A chain ends on a flop with a reset, so that scan_out is known after reset in
+# functional mode. A synchroniser stage is never moved away from its neighbour.
+proc end_on_reset {chain} {
+    for {set position [expr {[llength $chain] - 1}]} {$position >= 0} {incr position -1} {
+        set inst [lindex $chain $position]
+        if {[$inst findITerm RESET_B] eq "NULL" && [$inst findITerm SET_B] eq "NULL"} continue
+        if {[next_stage $inst] ne ""} continue
+        if {$position > 0 && [next_stage [lindex $chain [expr {$position - 1}]]] eq $inst} continue
+        return [concat [lreplace $chain $position $position] [list $inst]]
+    }
+    error "scan chains: no flop with a reset to end a chain on"
+}
+
 set band [expr {round($::env(SCAN_BAND) * $dbu)}]
 set chains [chains_of [units_of [dict get $domains clk]] 7 $band]
 lappend chains {*}[chains_of [units_of [dict get $domains ring_clk]] 1 $band]
@@ -257,6 +270,7 @@ foreach chain $chains {
     if {![llength $chain]} {
         error "scan chains: chain $index is empty"
     }
+    set chain [end_on_reset $chain]
     set previous [port_net "scan_in\[$index\]"]
     foreach inst $chain {
         set pin [$inst findITerm SCD]

@@ -158,7 +158,7 @@ module frame_writer (
         w_skid_valid <= 1'b0;
       end else begin
         m_axi_wvalid <= beat_pop;
-        m_axi_wlast  <= beat_head[66];
+        m_axi_wlast  <= beat_pop && beat_head[66];
         m_axi_wstrb  <= {{4{beat_head[65]}}, {4{beat_head[64]}}};
       end
     end else if (beat_pop) begin
