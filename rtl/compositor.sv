@@ -255,7 +255,7 @@ module compositor #(
   end
 
   // the shade stage must carry the pair looked up four cycles earlier
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     (blend_enable != 2'b00) |-> (blend_enable == $past(next_enable)
                                  && shade_line_slot == $past(next_slot)
                                  && shade_pair == $past(next_pair)))
@@ -263,7 +263,7 @@ module compositor #(
 
   // every write still ahead of the SRAM must be the bypass source, newest first
   for (genvar lane = 0; lane < 2; lane++) begin : g_bypass_check
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
       blend_enable[lane] |-> (select_recent[lane] == (recent_enable[lane] && recent_slot == shade_line_slot
                                                       && recent_pair == shade_pair)
                               && select_older[lane] == (!select_recent[lane] && older_enable[lane]

@@ -318,30 +318,37 @@ module line_buffer (
 
   // port 0 of a slot is never shared between clear and write-back
   for (genvar slot = 0; slot < 3; slot++) begin : g_port0_check
-    assert property (@(posedge clk)
+    assert property (@(posedge clk) disable iff (!rst_n)
       (line_write_enable != 2'b00 && line_write_slot == 2'(slot)) |-> !clearing[slot])
       else $error("line_buffer: write-back to slot %0d while it clears", slot);
   end
 
   // an offer holds until it is taken, or a reset clears every slot
-  assert property (@(posedge clk)
+  assert property (@(posedge clk) disable iff (!rst_n)
     (line_ready && !line_take) |=> ((line_ready && line_slot == $past(line_slot)) || clearing == 3'b111))
     else $error("line_buffer: offered slot changed before the take");
 
   // handshakes that only the neighbours can break
-  assert property (@(posedge clk) line_take |-> line_ready)
+  assert property (@(posedge clk) disable iff (!rst_n)
+    line_take |-> line_ready)
     else $error("line_buffer: take without an offered slot");
-  assert property (@(posedge clk) (line_write_enable != 2'b00) |-> slot_state[line_write_slot] == CURRENT)
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (line_write_enable != 2'b00) |-> slot_state[line_write_slot] == CURRENT)
     else $error("line_buffer: write-back to slot %0d that is not current", line_write_slot);
-  assert property (@(posedge clk) line_read_valid |-> slot_state[line_read_slot] == CURRENT)
+  assert property (@(posedge clk) disable iff (!rst_n)
+    line_read_valid |-> slot_state[line_read_slot] == CURRENT)
     else $error("line_buffer: compositing reads slot %0d that is not current", line_read_slot);
-  assert property (@(posedge clk) scanline_done |-> slot_state[scanline_done_slot] == CURRENT)
+  assert property (@(posedge clk) disable iff (!rst_n)
+    scanline_done |-> slot_state[scanline_done_slot] == CURRENT)
     else $error("line_buffer: scanline done for slot %0d that is not current", scanline_done_slot);
-  assert property (@(posedge clk) band_done |-> band_ready)
+  assert property (@(posedge clk) disable iff (!rst_n)
+    band_done |-> band_ready)
     else $error("line_buffer: band done without a band");
-  assert property (@(posedge clk) band_start |-> (finished_frame_end[0] || finished_parity[0] == finished_parity[1]))
+  assert property (@(posedge clk) disable iff (!rst_n)
+    band_start |-> (finished_frame_end[0] || finished_parity[0] == finished_parity[1]))
     else $error("line_buffer: band spans two frames");
-  assert property (@(posedge clk) (scanline_done && finished_valid[2]) |-> band_done)
+  assert property (@(posedge clk) disable iff (!rst_n)
+    (scanline_done && finished_valid[2]) |-> band_done)
     else $error("line_buffer: more finished scanlines than slots");
 
 endmodule

@@ -818,27 +818,27 @@ module ring_node #(
 
   // handshake checks
   snapshot_held: assert property (
-    @(posedge clk) disable iff (!core_active)
+    @(posedge clk) disable iff (!rst_n || !core_active)
     snapshot_taken |-> $stable(snapshot) && $stable(snapshot_pointer) && $past($stable(snapshot))
   );
 
   status_held: assert property (
-    @(posedge ring_clk) disable iff (!ring_active)
+    @(posedge ring_clk) disable iff (!ring_rst_n || !ring_active)
     status_arrival |-> $stable(status_hold) && $past($stable(status_hold))
   );
 
   bank_free: assert property (
-    @(posedge clk) disable iff (!core_active)
+    @(posedge clk) disable iff (!rst_n || !core_active)
     snapshot_taken |-> core_frames != 2'd2
   );
 
   frame_retired: assert property (
-    @(posedge clk) disable iff (!core_active)
+    @(posedge clk) disable iff (!rst_n || !core_active)
     frame_done |-> core_frames != 2'd0
   );
 
   no_wipe_while_linked: assert property (
-    @(posedge clk) disable iff (!core_active)
+    @(posedge clk) disable iff (!rst_n || !core_active)
     core_wipe |-> !core_link
   );
 

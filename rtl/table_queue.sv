@@ -128,23 +128,23 @@ module table_queue (
 
   // queue checks
   no_overrun: assert property (
-    @(posedge ring_clk)
+    @(posedge ring_clk) disable iff (!ring_rst_n)
     push |-> write_binary - to_binary(read_gray) < 3'd4
   );
 
   no_underrun: assert property (
-    @(posedge clk)
+    @(posedge clk) disable iff (!rst_n)
     pop |-> to_gray(issue_binary) != write_gray
   );
 
   // a ready side never sees the other pointer step back or jump past the queue
   write_seen_step: assert property (
-    @(posedge clk) disable iff (!core_ready)
+    @(posedge clk) disable iff (!rst_n || !core_ready)
     to_binary(write_seen) - to_binary($past(write_seen)) <= 3'd4
   );
 
   read_seen_step: assert property (
-    @(posedge ring_clk) disable iff (!ring_ready)
+    @(posedge ring_clk) disable iff (!ring_rst_n || !ring_ready)
     to_binary(read_seen) - to_binary($past(read_seen)) <= 3'd4
   );
 

@@ -63,6 +63,9 @@ module stream_source (
 
   // a new stream, sent from its first beat once limit allows
   task automatic load(input string path, input int length);
+    // a beat on the bus would be counted as the first of the new stream
+    if (rst_n && (tvalid || in_packet))
+      fail($sformatf("%s: loaded outside reset with beat %0d of the last stream presented or its packet open", path, next));
     for (int index = 0; index < DEPTH; index++)
       beats[index] = 'x;
     $readmemh(path, beats);

@@ -835,8 +835,8 @@ module trencher_vr_tb;
     logic [7:0]  index;
     logic [31:0] value;
 
+    load_case("");
     for (int delay = 0; delay < 8; delay++) begin
-      load_case("");
       write_frame_registers(0);
       write_register(CTRL, 32'h1);
       if (delay % 2) begin
@@ -853,6 +853,9 @@ module trencher_vr_tb;
       rst_n = 1'b0;
       assert_ring_reset();
       u_memory.clear_memory();
+
+      // the next stream is loaded while the source is in reset, to start it at its frame header
+      load_case(delay < 7 ? "" : "_after");
       #(RESET_NS);
       u_ring.flits.delete();
       u_ring.discard_responses();
@@ -872,7 +875,6 @@ module trencher_vr_tb;
       expect_core_counters_cleared();
     end
     suffix = "_after";
-    load_case(suffix);
     first_written = 1'b0;
   endtask
 
