@@ -44,26 +44,72 @@ Issue
 The skip engine takes row-pair slots in the same order. For pair k, lane 0
 takes pixel 2k and lane 1 pixel 2k+1. A lane is enabled when its pixel is live
 by the run lists (see the Interface chapter, Arithmetic). A pair is issued when
-either lane is enabled; it is skipped when neither is, or when every enabled
-pixel of it is in the opaque mask of the current scanline.
+either lane is enabled. It is skipped when neither is, or when every enabled
+pixel of it is in the opaque mask of the current scanline at the time its row
+pair's mask is built.
 
 The issue outputs are registered and hold one pair for one cycle (cycle I).
 issue_rowpair_last marks the last issue of a row pair, issue_scanline_last the
 last issue of a scanline, and issue_frame_end the last issue of a frame. A row
 pair with no pair to issue still issues one marker (issue_enable 00), so that
 release and scanline end flow down the pipeline. LANE_SAMPLES counts two for
-every issue with a lane enabled, LIVE_SAMPLES one for every enabled lane.
+every issue with a lane enabled, LIVE_SAMPLES one for every enabled lane. With
+LANES = 1 a pair with both lanes enabled issues in two cycles, lane 0 first.
 
-The skip engine keeps the live pair mask of the row pair being drained and
-builds the next row pair's mask in one cycle from the occupancy bits, so pairs
-issue on consecutive cycles across groups and row pairs. The first row pair of
-a scanline waits for line_ready and takes line_slot with a line_take pulse in
-the cycle of its first issue. No pair issues while issue_hold is high.
+The mask of a row pair is built in two cycles. In the shift cycle the engine
+ORs the two rows of the next loaded slot's occupancy bits into column pairs and
+shifts them by the row pair's shift into the 256 pair positions of the
+scanline, one bit per lane, into the staged mask. Column pairs that fall
+outside the scanline are dropped. The shift cycle is taken as soon as the slot
+is loaded and the staged mask is free or being loaded, so it normally falls
+while the previous row pair drains. The load cycle is the cycle in which the
+previous row pair decides its last issue, or the cycle after the shift cycle
+when no row pair is being issued. In it the staged mask is merged with the
+opaque mask and becomes the live mask of the row pair. A pair stays live when
+one of its enabled pixels is not opaque.
 
-The 512-bit opaque mask belongs to the current scanline. The compositor reports
-opaque_set for a pair and slot after its write-back. A report whose slot is not
-the current scanline's slot is dropped, and the mask is cleared when a new
-scanline starts, so the first row pair of a scanline sees no opaque term.
+The live mask is read in 16 groups of 16 pairs. The engine keeps the pairs left
+in the group being drained (work) and the next non-empty group (ahead), with a
+flag for a last pair in each. The load cycle fills both from the first two
+non-empty groups, and each time work runs dry, ahead moves into it and the
+lowest waiting group is read into ahead. A pair therefore issues on every cycle
+across groups and row pairs, and the end of a row pair is known from flops
+alone.
+
+=============== ======= ================================================
+Register        Bits    Contents
+=============== ======= ================================================
+staged_lane0/1  2 x 256 enabled lanes of the next row pair, by pair
+lane0/1_live    2 x 256 enabled lanes of the live pairs being issued
+opaque          512     opaque pixels of the current scanline, by pixel
+work_lane0/1    2 x 16  pairs left in the group being drained
+ahead_lane0/1   2 x 16  next non-empty group
+groups_waiting  16      non-empty groups not yet read into ahead
+=============== ======= ================================================
+
+A row pair whose slot is loaded while the engine is idle has its shift cycle
+in the first cycle of rowpair_loaded (cycle R) and its load cycle in R+1, and
+the issue registers hold its first pair in R+3. The first row pair of a
+scanline waits for line_ready and takes line_slot with a line_take pulse in the
+cycle of its first issue. No pair issues while issue_hold is high.
+
+The opaque mask is kept by pixel, so a shift that jumps between row pairs of a
+scanline loses none of it. The compositor reports opaque_set for a pair and
+slot after its write-back, and each reported lane sets its pixel's bit at the
+end of that cycle. A report whose slot is not the current scanline's slot is
+dropped. The mask is cleared from the load cycle of a scanline's last row pair
+until the load cycle of the next scanline's first row pair, so the first row
+pair of a scanline sees no opaque term. A report reaches only the row pairs
+whose load cycle comes after it. A pair that turns opaque while its own row
+pair drains is still issued.
+
+count_fed is high in cycle F+2 for every fed cycle F, as defined in the
+Interface chapter, Registers. The head row pair is the one being issued, or,
+when there is none, the staged or shifting row pair. Its live mask decides
+whether it still holds a pair, and for a row pair in its shift cycle this is
+taken from its load cycle. Hold cycles and the shift and load cycles of a row
+pair that arrives while the engine is idle therefore count as fed, so a
+loader-limited run measures below 2 lane samples per fed cycle.
 
 Resampling and classification
 -----------------------------

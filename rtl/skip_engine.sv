@@ -43,13 +43,22 @@ module skip_engine #(
     $error("skip_engine: LANES must be 1 or 2, not %0d", LANES);
   end
 
+  function automatic logic [15:0] below(input logic [15:0] bits);
+    logic [15:0] seen;
+    seen = bits << 1;
+    seen = seen | (seen << 1);
+    seen = seen | (seen << 2);
+    seen = seen | (seen << 4);
+    seen = seen | (seen << 8);
+    return seen;
+  endfunction
+
   function automatic logic [15:0] lowest(input logic [15:0] bits);
-    logic [15:0] below;
-    below = 16'd0;
-    for (int i = 1; i < 16; i++) begin
-      below[i] = below[i-1] | bits[i-1];
-    end
-    return bits & ~below;
+    return bits & ~below(bits);
+  endfunction
+
+  function automatic logic single(input logic [15:0] bits);
+    return (|bits) & ~|(bits & below(bits));
   endfunction
 
   function automatic logic [3:0] encode(input logic [15:0] onehot);
@@ -61,24 +70,21 @@ module skip_engine #(
     return index;
   endfunction
 
+  function automatic logic [15:0] select(input logic [255:0] pairs, input logic [15:0] onehot);
+    logic [15:0] group;
+    group = 16'd0;
+    for (int g = 0; g < 16; g++) begin
+      group = group | ({16{onehot[g]}} & pairs[16*g +: 16]);
+    end
+    return group;
+  endfunction
+
   // row-pair slots in loading order
   logic [1:0] next_slot;
   logic [3:0] consumed;
   logic       next_waiting;
-  logic       next_ends;
 
   assign next_waiting = rowpair_loaded[next_slot] & ~consumed[next_slot];
-  assign next_ends    = rowpair_scanline_end[next_slot] | rowpair_frame_end[next_slot];
-
-  // scanline held by the row pair being issued
-  logic       line_held;
-  logic [1:0] line_current_slot;
-  logic       scanline_open;
-  logic       slot_ok;
-  logic       go;
-  logic       take;
-
-  assign slot_ok = line_held | (line_ready & ~line_take);
 
   // next row pair, column occupancy of both rows
   logic [511:0] next_voxels;
@@ -90,151 +96,164 @@ module skip_engine #(
   assign next_shift   = rowpair_shift[next_slot];
 
   // column pairs seen by each pixel of a pair
-  // near[w] covers columns 2w and 2w+1 and far[w] columns 2w-1 and 2w, and with the base
-  // g = (s-1) >> 1 pair k sits at position i = k - g, where an odd shift gives pixel 2k
-  // far[i] and pixel 2k+1 near[i] and an even shift near[i-1] and far[i], so the mask is
-  // built in column order and no shifter is needed.
-  logic [127:0] near_columns;
-  logic [128:0] far_columns;
-  logic [128:0] lane0_source;
-  logic [128:0] lane1_source;
+  // near[w] covers columns 2w and 2w+1, far[w] columns 2w-1 and 2w. with an even shift 2h
+  // pixel 2k reads near[k-h] and pixel 2k+1 far[k-h+1], with an odd shift 2h+1 they read
+  // far[k-h] and near[k-h]. source bit i serves pair k = i + h - 1 in both lanes.
+  logic [128:0] near_columns;
+  logic [129:0] far_columns;
+  logic [129:0] lane0_source;
+  logic [129:0] lane1_source;
 
   always_comb begin
+    near_columns[128] = 1'b0;
     for (int w = 0; w < 128; w++) begin
       near_columns[w] = next_columns[2*w] | next_columns[2*w+1];
     end
     far_columns[0]   = next_columns[0];
     far_columns[128] = next_columns[255];
+    far_columns[129] = 1'b0;
     for (int w = 1; w < 128; w++) begin
       far_columns[w] = next_columns[2*w-1] | next_columns[2*w];
     end
   end
 
-  assign lane0_source = next_shift[0] ? far_columns : {near_columns, 1'b0};
-  assign lane1_source = next_shift[0] ? {1'b0, near_columns} : far_columns;
+  assign lane0_source = {next_shift[0] ? far_columns[128:0] : near_columns, 1'b0};
+  assign lane1_source = next_shift[0] ? {near_columns, 1'b0} : far_columns;
 
-  // positions whose pair k = i + g falls inside the scanline
-  logic signed [9:0]  next_base;
-  logic signed [10:0] inside_first;
-  logic signed [10:0] inside_last;
-  logic [128:0]       next_inside;
+  // shift into pair positions
+  // bit i moves up by h + 128 and then down by 129. below h = -128 no column reaches pair 0
+  // and the 9-bit amount would wrap, so the result is forced to zero.
+  logic [8:0]   pair_offset;
+  logic         shift_outside;
+  logic [255:0] lane0_shifted;
+  logic [255:0] lane1_shifted;
 
-  assign next_base    = {next_shift[9], next_shift[9:1]} - {9'd0, ~next_shift[0]};
-  assign inside_first = 11'sd0 - 11'(next_base);
-  assign inside_last  = 11'sd255 - 11'(next_base);
+  assign pair_offset   = next_shift[9:1] + 9'd128;
+  assign shift_outside = next_shift[9] & ~next_shift[8];
+  assign lane0_shifted = shift_outside ? 256'd0 : 256'(({255'd0, lane0_source} << pair_offset) >> 129);
+  assign lane1_shifted = shift_outside ? 256'd0 : 256'(({255'd0, lane1_source} << pair_offset) >> 129);
 
-  always_comb begin
-    for (int i = 0; i < 129; i++) begin
-      next_inside[i] = 11'(i) >= inside_first && 11'(i) <= inside_last;
+  // staged row pair, shifted while the current one drains
+  logic         staged_valid;
+  logic [1:0]   staged_slot;
+  logic [255:0] staged_lane0;
+  logic [255:0] staged_lane1;
+  logic         staged_ends;
+  logic         fill;
+  logic         load;
+
+  assign staged_ends = rowpair_scanline_end[staged_slot] | rowpair_frame_end[staged_slot];
+  assign fill        = next_waiting & (~staged_valid | load);
+
+  always_ff @(posedge clk) begin
+    if (fill) begin
+      staged_lane0 <= lane0_shifted;
+      staged_lane1 <= lane1_shifted;
     end
   end
 
-  // opaque pairs of the current scanline, held at the positions of the last row pair built
-  // the window moves with the row pairs of a scanline by one position at most. A larger
-  // jump starts it empty, which only costs issues, since an opaque pixel never changes.
-  logic [128:0][1:0] opaque_window;
-  logic signed [9:0] window_base;
-  logic [1:0]        opaque_accept;
-  logic [9:0]        report_position;
-  logic [128:0][1:0] opaque_merged;
-  logic signed [9:0] shift_step;
-  logic [128:0][1:0] opaque_aligned;
+  // scanline held by the row pair being issued
+  logic       line_held;
+  logic [1:0] line_current_slot;
+  logic       scanline_open;
 
-  assign opaque_accept   = opaque_set & {2{line_held & scanline_open & (opaque_slot == line_current_slot)}};
-  assign report_position = {2'b00, opaque_pair} - window_base;
-  assign shift_step      = next_base - window_base;
+  // opaque pixels of the current scanline
+  // the mask has no reset. it is cleared from the build of a scanline's last row pair until
+  // the next scanline starts, which also covers the cycles after a reset.
+  logic [511:0] opaque;
+  logic [1:0]   opaque_accept;
+  logic         opaque_clear;
 
-  always_comb begin
-    for (int i = 0; i < 129; i++) begin
-      opaque_merged[i] = opaque_window[i] | (opaque_accept & {2{report_position == 10'(i)}});
-    end
-    for (int i = 0; i < 129; i++) begin
-      if (shift_step == 10'sd0) begin
-        opaque_aligned[i] = opaque_merged[i];
-      end else if (shift_step == 10'sd1 && i < 128) begin
-        opaque_aligned[i] = opaque_merged[i+1];
-      end else if (shift_step == -10'sd1 && i > 0) begin
-        opaque_aligned[i] = opaque_merged[i-1];
-      end else begin
-        opaque_aligned[i] = 2'b00;
+  assign opaque_accept = opaque_set & {2{line_held & (opaque_slot == line_current_slot)}};
+  assign opaque_clear  = ~scanline_open | (load & staged_ends);
+
+  always_ff @(posedge clk) begin
+    if (opaque_clear) begin
+      opaque <= '0;
+    end else begin
+      for (int k = 0; k < 256; k++) begin
+        if (opaque_pair == 8'(k)) begin
+          opaque[2*k]   <= opaque[2*k] | opaque_accept[0];
+          opaque[2*k+1] <= opaque[2*k+1] | opaque_accept[1];
+        end
       end
     end
   end
 
   // pairs whose enabled pixels are all opaque drop out
-  logic [128:0] next_keep;
-  logic [128:0] next_lane0;
-  logic [128:0] next_lane1;
-  logic [8:0]   next_groups;
+  logic [255:0] built_keep;
+  logic [255:0] built_lane0;
+  logic [255:0] built_lane1;
+  logic [15:0]  built_groups;
+  logic [15:0]  built_first;
+  logic [15:0]  built_second;
 
   always_comb begin
-    for (int i = 0; i < 129; i++) begin
-      next_keep[i]  = next_inside[i] & ((lane0_source[i] & ~opaque_aligned[i][0])
-                                        | (lane1_source[i] & ~opaque_aligned[i][1]));
-      next_lane0[i] = lane0_source[i] & next_keep[i];
-      next_lane1[i] = lane1_source[i] & next_keep[i];
+    for (int k = 0; k < 256; k++) begin
+      built_keep[k]  = (staged_lane0[k] & ~opaque[2*k]) | (staged_lane1[k] & ~opaque[2*k+1]);
+      built_lane0[k] = staged_lane0[k] & built_keep[k];
+      built_lane1[k] = staged_lane1[k] & built_keep[k];
     end
-    for (int g = 0; g < 8; g++) begin
-      next_groups[g] = |next_keep[16*g +: 16];
+    for (int g = 0; g < 16; g++) begin
+      built_groups[g] = |built_keep[16*g +: 16];
     end
-    next_groups[8] = next_keep[128];
   end
 
-  // row pair being issued, in groups of 16 positions
+  assign built_first  = lowest(built_groups);
+  assign built_second = lowest(built_groups & ~built_first);
+
+  // row pair being issued
+  // work_single and ahead_single mark a group with one pair left, so that the end of a row
+  // pair is known from flops and not from a search.
   logic         current_valid;
   logic [1:0]   current_slot;
-  logic [128:0] lane0_live;
-  logic [128:0] lane1_live;
-  logic [8:0]   groups_waiting;
-  logic [15:0]  group_lane0;
-  logic [15:0]  group_lane1;
-  logic [3:0]   group_index;
-
-  // the group being drained, or the next waiting one once it runs dry
-  logic [143:0] lane0_groups;
-  logic [143:0] lane1_groups;
-  logic [8:0]   first_group;
-  logic [15:0]  first_lane0;
-  logic [15:0]  first_lane1;
-  logic         pending_any;
+  logic [255:0] lane0_live;
+  logic [255:0] lane1_live;
+  logic [15:0]  groups_waiting;
   logic [15:0]  work_lane0;
   logic [15:0]  work_lane1;
   logic [3:0]   work_index;
-  logic [15:0]  pick;
-  logic [15:0]  rest;
-  logic [8:0]   groups_left;
-  logic         have_pair;
-  logic         more_pairs;
-  logic         pick_lane0;
-  logic         pick_lane1;
+  logic         work_single;
+  logic [15:0]  ahead_lane0;
+  logic [15:0]  ahead_lane1;
+  logic [3:0]   ahead_index;
+  logic         ahead_valid;
+  logic         ahead_single;
 
-  assign lane0_groups = {15'd0, lane0_live};
-  assign lane1_groups = {15'd0, lane1_live};
-  assign first_group  = 9'(lowest(16'(groups_waiting)));
-  assign pending_any  = |(group_lane0 | group_lane1);
+  logic [15:0] pending;
+  logic [15:0] pick;
+  logic        have_pair;
+  logic        pick_lane0;
+  logic        pick_lane1;
+  logic [15:0] refill;
+  logic [15:0] refill_lane0;
+  logic [15:0] refill_lane1;
+  logic [15:0] first_lane0;
+  logic [15:0] first_lane1;
+  logic [15:0] second_lane0;
+  logic [15:0] second_lane1;
 
-  always_comb begin
-    first_lane0 = 16'd0;
-    first_lane1 = 16'd0;
-    for (int g = 0; g < 9; g++) begin
-      first_lane0 = first_lane0 | ({16{first_group[g]}} & lane0_groups[16*g +: 16]);
-      first_lane1 = first_lane1 | ({16{first_group[g]}} & lane1_groups[16*g +: 16]);
-    end
-  end
+  assign pending      = work_lane0 | work_lane1;
+  assign pick         = lowest(pending);
+  assign have_pair    = |pending;
+  assign pick_lane0   = |(work_lane0 & pick);
+  assign pick_lane1   = |(work_lane1 & pick);
+  assign refill       = lowest(groups_waiting);
+  assign refill_lane0 = select(lane0_live, refill);
+  assign refill_lane1 = select(lane1_live, refill);
+  assign first_lane0  = select(built_lane0, built_first);
+  assign first_lane1  = select(built_lane1, built_first);
+  assign second_lane0 = select(built_lane0, built_second);
+  assign second_lane1 = select(built_lane1, built_second);
 
-  assign work_lane0  = pending_any ? group_lane0 : first_lane0;
-  assign work_lane1  = pending_any ? group_lane1 : first_lane1;
-  assign work_index  = pending_any ? group_index : encode(16'(first_group));
-  assign pick        = lowest(work_lane0 | work_lane1);
-  assign rest        = (work_lane0 | work_lane1) & ~pick;
-  assign groups_left = pending_any ? groups_waiting : groups_waiting & ~first_group;
-  assign have_pair   = pending_any | (|groups_waiting);
-  assign more_pairs  = (|rest) | (|groups_left);
-  assign pick_lane0  = |(work_lane0 & pick);
-  assign pick_lane1  = |(work_lane1 & pick);
+  // scanline slot
+  logic slot_ok;
+  logic go;
+  logic take;
 
-  assign go   = current_valid & slot_ok & ~issue_hold;
-  assign take = go & ~line_held;
+  assign slot_ok = line_held | (line_ready & ~line_take);
+  assign go      = current_valid & slot_ok & ~issue_hold;
+  assign take    = go & ~line_held;
 
   // one lane a cycle when LANES is 1, lane 0 first
   logic       split;
@@ -263,60 +282,84 @@ module skip_engine #(
 
   logic advance;
   logic finish;
-  logic load;
 
   assign advance = go & have_pair & ~split;
-  assign finish  = go & ~(have_pair & (more_pairs | split));
-  assign load    = next_waiting & (~current_valid | finish);
+  assign finish  = go & ~(have_pair & (~work_single | ahead_valid | split));
+  assign load    = staged_valid & (~current_valid | finish);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_slot    <= 2'd0;
+      consumed     <= 4'd0;
+      staged_valid <= 1'b0;
+      staged_slot  <= 2'd0;
+    end else begin
+      consumed <= consumed & rowpair_loaded;
+      if (fill) begin
+        next_slot           <= next_slot + 2'd1;
+        consumed[next_slot] <= 1'b1;
+        staged_slot         <= next_slot;
+        staged_valid        <= 1'b1;
+      end else if (load) begin
+        staged_valid <= 1'b0;
+      end
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       current_valid  <= 1'b0;
       current_slot   <= 2'd0;
-      next_slot      <= 2'd0;
-      consumed       <= 4'd0;
-      groups_waiting <= 9'd0;
-      group_lane0    <= 16'd0;
-      group_lane1    <= 16'd0;
-      group_index    <= 4'd0;
+      groups_waiting <= 16'd0;
+      work_lane0     <= 16'd0;
+      work_lane1     <= 16'd0;
+      work_index     <= 4'd0;
+      work_single    <= 1'b0;
+      ahead_lane0    <= 16'd0;
+      ahead_lane1    <= 16'd0;
+      ahead_index    <= 4'd0;
+      ahead_valid    <= 1'b0;
+      ahead_single   <= 1'b0;
+    end else if (load) begin
+      current_valid  <= 1'b1;
+      current_slot   <= staged_slot;
+      groups_waiting <= built_groups & ~built_first & ~built_second;
+      work_lane0     <= first_lane0;
+      work_lane1     <= first_lane1;
+      work_index     <= encode(built_first);
+      work_single    <= single(first_lane0 | first_lane1);
+      ahead_lane0    <= second_lane0;
+      ahead_lane1    <= second_lane1;
+      ahead_index    <= encode(built_second);
+      ahead_valid    <= |built_second;
+      ahead_single   <= single(second_lane0 | second_lane1);
     end else begin
-      consumed <= consumed & rowpair_loaded;
-      if (advance) begin
-        groups_waiting <= groups_left;
-        group_lane0    <= work_lane0 & ~pick;
-        group_lane1    <= work_lane1 & ~pick;
-        group_index    <= work_index;
-      end
-      if (load) begin
-        current_valid       <= 1'b1;
-        current_slot        <= next_slot;
-        next_slot           <= next_slot + 2'd1;
-        consumed[next_slot] <= 1'b1;
-        groups_waiting      <= next_groups;
-        group_lane0         <= 16'd0;
-        group_lane1         <= 16'd0;
-      end else if (finish) begin
+      if (finish) begin
         current_valid <= 1'b0;
+      end
+      if (advance && !work_single) begin
+        work_lane0  <= work_lane0 & ~pick;
+        work_lane1  <= work_lane1 & ~pick;
+        work_single <= single(pending & ~pick);
+      end else if (advance) begin
+        work_lane0     <= ahead_lane0;
+        work_lane1     <= ahead_lane1;
+        work_index     <= ahead_index;
+        work_single    <= ahead_single;
+        ahead_lane0    <= refill_lane0;
+        ahead_lane1    <= refill_lane1;
+        ahead_index    <= encode(refill);
+        ahead_valid    <= |groups_waiting;
+        ahead_single   <= single(refill_lane0 | refill_lane1);
+        groups_waiting <= groups_waiting & ~refill;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (load) begin
-      lane0_live <= next_lane0;
-      lane1_live <= next_lane1;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      opaque_window <= '0;
-      window_base   <= 10'sd0;
-    end else if (load) begin
-      opaque_window <= next_ends ? '0 : opaque_aligned;
-      window_base   <= next_base;
-    end else begin
-      opaque_window <= opaque_merged;
+      lane0_live <= built_lane0;
+      lane1_live <= built_lane1;
     end
   end
 
@@ -332,11 +375,32 @@ module skip_engine #(
         line_current_slot <= line_slot;
       end
       if (load) begin
-        scanline_open <= ~next_ends;
+        scanline_open <= ~staged_ends;
         if (!scanline_open) begin
           line_held <= 1'b0;
         end
       end
+    end
+  end
+
+  // fed cycles
+  // a row pair in its shift cycle has no mask yet, so that cycle is decided one cycle later
+  // and every fed cycle is counted two cycles after it.
+  logic head_slot_ok;
+  logic fed_now;
+  logic fed_early;
+  logic fed_shifting;
+
+  assign head_slot_ok = scanline_open | (line_ready & ~line_take);
+  assign fed_now      = current_valid ? have_pair & slot_ok : staged_valid & (|built_groups) & head_slot_ok;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fed_early    <= 1'b0;
+      fed_shifting <= 1'b0;
+    end else begin
+      fed_early    <= fed_now;
+      fed_shifting <= ~current_valid & ~staged_valid & next_waiting & head_slot_ok;
     end
   end
 
@@ -359,7 +423,7 @@ module skip_engine #(
       count_fed           <= 1'b0;
     end else begin
       issue_valid         <= go;
-      issue_pair          <= 8'({2'b00, work_index, encode(pick)} + window_base);
+      issue_pair          <= {work_index, encode(pick)};
       issue_enable        <= lanes_now;
       issue_rowpair_slot  <= current_slot;
       issue_line_slot     <= line_held ? line_current_slot : line_slot;
@@ -371,12 +435,14 @@ module skip_engine #(
       issue_scanline_last <= finish & (rowpair_scanline_end[current_slot] | rowpair_frame_end[current_slot]);
       issue_frame_end     <= finish & rowpair_frame_end[current_slot];
       line_take           <= take;
-      count_fed           <= current_valid & have_pair & slot_ok;
+      count_fed           <= fed_early | (fed_shifting & (|built_groups));
     end
   end
 
-  // the head slot stays loaded until its last issue has gone
+  // the staged and head slots stay loaded until the last issue has gone
   assert property (@(posedge clk) current_valid |-> rowpair_loaded[current_slot])
     else $error("skip_engine: row pair in slot %0d released while it issues", current_slot);
+  assert property (@(posedge clk) staged_valid |-> rowpair_loaded[staged_slot])
+    else $error("skip_engine: staged row pair in slot %0d released", staged_slot);
 
 endmodule
