@@ -734,7 +734,7 @@ module ring_node #(
   logic       hold_active;
   logic       hold_next;
 
-  assign hold_next = snapshot_taken || (hold_active && read_gray != hold_target);
+  assign hold_next = (snapshot_taken && read_gray != snapshot_pointer) || (hold_active && read_gray != hold_target);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -980,8 +980,8 @@ module trencher_vr_tb;
     end
     if (test == "workload") begin
       fed_cycles = fed_cycles == 0 ? 32'd1 : fed_cycles;
-      $display("FIGURE samples_per_cycle %0.3f", real'(lane_samples) / real'(fed_cycles));
-      $display("FIGURE live_samples_per_cycle %0.3f", real'(live_samples) / real'(fed_cycles));
+      $display("FIGURE samples_per_cycle %0.6f", real'(lane_samples) / real'(fed_cycles));
+      $display("FIGURE live_samples_per_cycle %0.6f", real'(live_samples) / real'(fed_cycles));
     end
     finish_run();
   end
