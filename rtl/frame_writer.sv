@@ -230,13 +230,19 @@ module frame_writer (
       b_taken <= 1'b0;
       b_error <= 1'b0;
     end else begin
-      b_taken <= m_axi_bvalid;
-      b_error <= m_axi_bvalid && m_axi_bresp != 2'b00;
+      b_taken <= m_axi_bvalid && m_axi_bready;
+      b_error <= m_axi_bvalid && m_axi_bready && m_axi_bresp != 2'b00;
     end
   end
 
-  // bready is the synchronised reset itself, so it is high from the first cycle out of reset
-  assign m_axi_bready = rst_n;
+  // response ready, from a flop beside the pin
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axi_bready <= 1'b0;
+    end else begin
+      m_axi_bready <= 1'b1;
+    end
+  end
 
   assign count_b_response = b_taken;
   assign count_b_error    = b_error;
