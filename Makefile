@@ -22,7 +22,7 @@ LAYOUT_INPUTS = tools/tools.mk flow/libraries.tcl $(ADDITIONAL_LIBS) $(ADDITIONA
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 
 .PHONY: all views synth floorplan scan pdn place timing early check-floorplan test-check-floorplan \
-	equivalence test-equivalence ci-flow clean FORCE
+	equivalence test-equivalence ci-flow clean FORCE cts route finish gds picture check-clocks test-check-clocks
 .DELETE_ON_ERROR:
 .PRECIOUS: $(STAMPS)/timing_%
 
@@ -109,6 +109,82 @@ $(STAMPS)/timing_%: $(BUILD)/place.odb FORCE
 $(REPORTS_DIR)/place_timing_%.rpt: $(STAMPS)/timing_%
 	$(call run,timing_$*,env TIMING_MODE=$* $(LAYOUT) flow/timing.tcl)
 	@head -n 6 $@
+
+# clock trees, then setup and hold repair at both corners
+cts: $(BUILD)/cts.odb
+
+$(STAMPS)/cts: $(BUILD)/place.odb FORCE
+	$(call stamp,$< flow/cts.tcl flow/corners.tcl $(LAYOUT_INPUTS) $(CORNER_FILES) $(SDC_FILE) $(SET_RC_TCL),$(CTS_SETTINGS) $(IO_PLACER_V))
+
+$(BUILD)/cts.odb: $(STAMPS)/cts
+	$(call run,cts,$(LAYOUT) flow/cts.tcl)
+	@head -n 2 $(REPORTS_DIR)/cts_timing.rpt
+
+# global route, repair, antennas and detailed route
+route: $(BUILD)/route.odb
+
+$(STAMPS)/route: $(BUILD)/cts.odb FORCE
+	$(call stamp,$< flow/route.tcl flow/corners.tcl $(LAYOUT_INPUTS) $(CORNER_FILES) $(SDC_FILE) $(SET_RC_TCL),$(ROUTE_SETTINGS))
+
+$(BUILD)/route.odb: $(STAMPS)/route
+	$(call run,route,$(LAYOUT) flow/route.tcl)
+
+# filler, decap, the final database, DEF, netlist and parasitics
+FINAL = $(BUILD)/final/$(DESIGN_NAME)
+
+finish: $(FINAL).def
+
+$(STAMPS)/finish: $(BUILD)/route.odb FORCE
+	$(call stamp,$< flow/finish.tcl flow/corners.tcl $(LAYOUT_INPUTS) $(CORNER_FILES) $(SDC_FILE) $(RCX_RULES),$(FINISH_SETTINGS))
+
+$(FINAL).def: $(STAMPS)/finish
+	$(call run,finish,$(LAYOUT) flow/finish.tcl)
+	@head -n 3 $(REPORTS_DIR)/final_timing.rpt
+
+# GDS by the open tools, with the kit's cell and SRAM layouts
+gds: $(FINAL).gds
+
+$(STAMPS)/gds: $(FINAL).def FORCE
+	$(call stamp,$< scripts/merge_gds.py $(KLAYOUT_TECH) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SC_GDS) $(SRAM_GDS))
+
+$(FINAL).gds: $(STAMPS)/gds
+	$(call run,gds,python3 scripts/merge_gds.py --def $(FINAL).def --tech $(KLAYOUT_TECH) \
+		--lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(SC_GDS) $(SRAM_GDS) --top $(DESIGN_NAME) --out $@)
+	@tail -n 1 $(LOGS)/gds.log
+
+# pictures of the routed block and of the first global route's congestion
+picture: $(FINAL).png $(BUILD)/congestion.png
+
+$(FINAL).png: $(FINAL).gds scripts/layout_picture.py
+	$(call run,layout_picture,python3 scripts/layout_picture.py --gds $< --layers $(KLAYOUT_LAYERS) --out $@)
+
+$(BUILD)/congestion.png: $(BUILD)/route.odb scripts/congestion_map.py
+	$(call run,congestion_map,python3 scripts/congestion_map.py --def $(BUILD)/cts.def --tech-lef $(TECH_LEF) \
+		--segments $(BUILD)/global_route.segments --overflow $(REPORTS_DIR)/congestion.rpt \
+		--macro-lef $(ADDITIONAL_LEFS) --adjustments "$(ROUTING_LAYER_ADJUSTMENTS)" --out $@)
+	@tail -n 1 $(LOGS)/congestion_map.log
+
+# clock insertion delay, skew and port registers at every corner, in both modes
+CLOCK_CHECK = $(LAYOUT) scripts/check_clocks.tcl
+
+check-clocks: $(FINAL).def
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	@status=0; for mode in func shift; do \
+		echo "check_clocks_$$mode: $(CLOCK_CHECK)"; \
+		rm -f $(REPORTS_DIR)/check_clocks_$$mode.txt; \
+		env CLOCK_MODE=$$mode CHECK_DEF=$(FINAL).def $(CLOCK_CHECK) > $(LOGS)/check_clocks_$$mode.log 2>&1 || status=1; \
+		cat $(REPORTS_DIR)/check_clocks_$$mode.txt 2>/dev/null || tail -n 30 $(LOGS)/check_clocks_$$mode.log; \
+	done; exit $$status
+
+# The check must fail on the same layout held to a skew limit it cannot meet.
+test-check-clocks: $(FINAL).def
+	@mkdir -p $(BUILD)/tests
+	@if env CLOCK_MODE=func CHECK_DEF=$(FINAL).def CLOCK_SKEW_LIMIT=0.01 CHECK_REPORT=$(BUILD)/tests/tight_skew.txt \
+		$(CLOCK_CHECK) > $(BUILD)/tests/tight_skew.log 2>&1; then \
+		echo "check_clocks passed a skew limit of 10 ps"; exit 1; fi
+	@grep -q '^FAIL skew/' $(BUILD)/tests/tight_skew.txt || { echo "tight_skew: no skew failure"; exit 1; }
+	@grep '^FAIL' $(BUILD)/tests/tight_skew.txt
+	@echo "check_clocks fails on a tightened skew limit, as it must"
 
 # sign-off's early checks on the placed design
 early: $(BUILD)/place.odb

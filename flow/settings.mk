@@ -8,7 +8,18 @@ export LIB_FILES = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export SRAM_MACRO = sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT_LIB = $(KIT)/sky130_sram_macros/lib/$(SRAM_MACRO)_TT_1p8V_25C.lib
 SRAM_KIT_LEF = $(KIT)/sky130_sram_macros/lef/$(SRAM_MACRO).lef
+SC_GDS = $(KIT)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS = $(KIT)/sky130_sram_macros/gds/$(SRAM_MACRO).gds
+KLAYOUT_TECH = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+KLAYOUT_LAYERS = $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp
 export SET_RC_TCL = $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+export RCX_RULES = $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+
+# corners
+export SLOW_LIB_FILES = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+export TYPICAL_LIB_FILES = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+export FAST_LIB_FILES = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+CORNER_FILES = $(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES)
 
 # synthesis
 export UNITS = slice_loader skip_engine resampler classifier compositor line_buffer warp frame_writer ring_node
@@ -50,3 +61,28 @@ export MIN_CLK_ROUTING_LAYER = met3
 export MAX_ROUTING_LAYER = met4
 PLACE_SETTINGS = $(PLACE_DENSITY) $(CELL_PAD_IN_SITES) $(PORT_BUFFER_CELL) $(SCAN_BAND) $(DONT_USE_CELLS) \
     $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+# clock tree and timing repair
+export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_CLUSTER_SIZE = 24
+export CTS_CLUSTER_DIAMETER = 100
+export CTS_SINK_SLEW = 0.3
+export CTS_MAX_SKEW = 0.3
+export SETUP_SLACK_MARGIN = 0.0
+export HOLD_SLACK_MARGIN = 0.1
+CTS_SETTINGS = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_SINK_SLEW) $(CTS_MAX_SKEW) \
+    $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+# routing
+export ROUTING_LAYER_ADJUSTMENTS = met1 0.2 met2 0.2 met3 0.1 met4 0.1
+export DIODE_CELL = sky130_fd_sc_hd__diode_2
+export DETAILED_ROUTE_END_ITERATION = 64
+ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENTS) $(DIODE_CELL) $(DETAILED_ROUTE_END_ITERATION) $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+    $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(DONT_USE_CELLS)
+
+# filler and decap
+export DECAP_CELLS = sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6 \
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+export FILL_CELLS = sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+FINISH_SETTINGS = $(DECAP_CELLS) $(FILL_CELLS) $(TAP_CELL_NAME)

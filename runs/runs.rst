@@ -1,0 +1,21 @@
+Runs
+====
+
+Each run that decided something has its own record in this folder. Slacks are
+for the functional mode at ss_100C_1v60 (setup) and the worst corner (hold).
+Overflow is that of the first global route, and the router's count is the
+violations left after detailed routing.
+
+========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
+Run       Commit or RTL state      Stage        WNS        TNS      Worst hold   Overflow         Router   Cell area         Note
+========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
+synth-1   RTL fc38503784d7         placement    0          0        +0.456 ns    not routed       n/a      341,201 µm²       die and slew limit set; ideal clocks
+route-1   86e0795, units in work   route        -0.120 ns  n/a      +0.030 ns    308 to 1 track   2 to 0   n/a               layer adjustments; clk pin off the die
+cts-1     B, C and D (see record)  route        0          0        +0.092 ns    3 tracks         0        n/a               insertion 3.48 to 5.14 ns by setting
+layout-1  3d11ee8, 12920228125a    GDS          0          0        +0.113 ns    18 tracks        0        506,744 µm²       insertion 3.987 ns against 3.5
+========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
+
+The slacks of route-1 are from the global routes before repair. Those of
+cts-1 are from its one tree that met the insertion delay (netlist B, 40 sinks
+and 150 µm per cluster, 0.22 ns sink slew). The cell area of synth-1 is that
+of synthesis, and that of layout-1 leaves out taps, filler and decap.
