@@ -270,5 +270,35 @@ test-xcheck:
 
 ci-flow: timing check-floorplan
 
+# reference model and the cases it writes
+model-check:
+	python3 -m pytest -q -p no:cacheprovider model
+	python3 model/generate_cases.py > /dev/null
+	git diff --exit-code --stat -- tests/cases
+	python3 model/trencher_model.py tests/cases
+
+# function checks of sign-off on the RTL
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+# every landing: the README's test command
+ci: model-check function ci-flow equivalence early test-check-floorplan test-equivalence \
+	scan-shift test-scan-shift xcheck test-xcheck
+	@echo "ci: every check passed"
+
+# sign-off from a clean build to GDS, then the project's own checks on the final layout
+FINAL_NETLIST = $(FINAL).v
+
+signoff: finish gds picture
+	signoff run $(SIGNOFF_CONFIG)
+	@status=0; \
+	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-clocks || status=1; \
+	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	exit $$status
+
+.PHONY: model-check function ci signoff
+
 clean:
 	rm -rf $(BUILD)
