@@ -502,6 +502,7 @@ def edges():
         scanlines = []
         for _ in range(lines):
             scanline = [
+                Slice(37, 0, 0, [single(0, 100, 0x80)]),
                 isolated(33, odd_columns(6, 1, 200)),
                 Slice(0, 0, 0, [single(0, 1, 200), single(1, 1, 0), single(0, 5, 0)]),
                 Slice(256, 15, 3, [single(0, 255, 180), single(1, 253, 0)]),

@@ -45,6 +45,7 @@ module axi_write_slave (
   int delay_max;
   int error_period;
   bit hold_last;
+  bit hold_all;
 
   logic [39:0] expected_bursts [MAX_BURSTS];
   int expected_count;
@@ -54,6 +55,7 @@ module axi_write_slave (
   int responses;
   int error_responses;
   longint last_response_cycle;
+  longint last_data_cycle;
 
   logic [7:0] memory [logic [31:0]];
   bit written [logic [31:0]];
@@ -77,8 +79,10 @@ module axi_write_slave (
     delay_max = 0;
     error_period = 0;
     hold_last = 1'b0;
+    hold_all = 1'b0;
     expected_count = 0;
     last_response_cycle = -1;
+    last_data_cycle = -1;
     awready = 1'b0;
     wready = 1'b0;
     bvalid = 1'b0;
@@ -176,6 +180,7 @@ module axi_write_slave (
         fail($sformatf("byte %0d is 0x%02h under a low strobe (WSTRB 0x%02h)", lane, wdata[8 * lane +: 8], wstrb));
     item = '{last: wlast, strobe: wstrb, data: wdata};
     data.push_back(item);
+    last_data_cycle = cycle;
     beat_run = wlast ? 0 : beat_run + 1;
     if (beat_run == 16)
       fail("16 W beats without WLAST");
@@ -258,7 +263,8 @@ module axi_write_slave (
         last_response_cycle = cycle;
       end
       if (!bvalid || bready === 1'b1) begin
-        if (answers.size() > 0 && answers[0].due <= cycle + 1 && !(hold_last && bursts == expected_count && answers.size() == 1)) begin
+        if (answers.size() > 0 && answers[0].due <= cycle + 1 && !hold_all
+            && !(hold_last && bursts == expected_count && answers.size() == 1)) begin
           bvalid <= 1'b1;
           bresp <= answers[0].code;
         end else begin

@@ -26,6 +26,7 @@ module ring_master (
 
   int errors;
   int refused;
+  int accepted;
   int own_taken;
   logic [2:0] cut_status;
   int other_percent;
@@ -55,6 +56,7 @@ module ring_master (
   initial begin
     errors = 0;
     refused = 0;
+    accepted = 0;
     own_taken = 0;
     cut_status = 3'd7;
     other_percent = 0;
@@ -159,6 +161,8 @@ module ring_master (
             fail($sformatf("table write payload %h left as %h", payload, data));
           if (status === 3'd1)
             refused++;
+          else if (status === 3'd0)
+            accepted++;
         end
         default: begin
           if (status !== 3'd2)

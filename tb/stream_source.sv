@@ -69,15 +69,8 @@ module stream_source (
     for (int index = 0; index < DEPTH; index++)
       beats[index] = 'x;
     $readmemh(path, beats);
-    count = length;
+    rewind(length);
     limit = 0;
-    next = 0;
-    in_packet = 1'b0;
-    first_cycle = -1;
-    last_cycle = -1;
-    packet_cycle = -1;
-    worst_excess = 0;
-    worst_packet = -1;
     find_costs(length);
     for (int index = 0; index < length; index++)
       if ($isunknown(beats[index]) || (index == length - 1 && !beats[index][72])) begin
@@ -85,6 +78,30 @@ module stream_source (
         break;
       end
   endtask
+
+  // frames of one header-only row pair, which write nothing
+  task automatic load_empty_frames(input int length, input logic [63:0] header);
+    if (rst_n && (tvalid || in_packet))
+      fail($sformatf("empty frames loaded with beat %0d of the last stream presented or its packet open", next));
+    for (int index = 0; index < length; index++) begin
+      beats[index] = {5'd0, 2'b11, 1'b1, 8'hff, header};
+      costs[index] = 2'd1;
+    end
+    rewind(length);
+    packets = length;
+    limit = length;
+  endtask
+
+  function automatic void rewind(input int length);
+    count = length;
+    next = 0;
+    in_packet = 1'b0;
+    first_cycle = -1;
+    last_cycle = -1;
+    packet_cycle = -1;
+    worst_excess = 0;
+    worst_packet = -1;
+  endfunction
 
   // loader cycles of each beat: one for a header or descriptor, one for each 4-column half of a data beat
   // that holds a stored byte, and at least one

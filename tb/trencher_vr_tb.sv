@@ -14,6 +14,9 @@ module trencher_vr_tb;
   localparam real RESET_NS = 800.0;
   localparam real STALE_NS = 2200.0;
   localparam int MAX_FRAMES = 32;
+  localparam int QUEUED_FRAME = 1;
+  localparam real SLOW_PERIOD_NS = 400.0;
+  localparam int EMPTY_FRAMES = 130;
 
   // clocks and resets
   real period_ns;
@@ -459,11 +462,13 @@ module trencher_vr_tb;
         read_table(name);
         if (test == "ring_reset")
           ring_reset_table();
-        else
+        else if (test != "table_writes" || frame != QUEUED_FRAME)
           load_table('0);
       end
 
-      if (test == "table_writes") begin
+      if (test == "table_writes" && frame == QUEUED_FRAME) begin
+        queued_table_frame(frame);
+      end else if (test == "table_writes") begin
         table_frame(frame);
       end else if (test == "ring_reset") begin
         ring_reset_frame(frame);
@@ -472,9 +477,22 @@ module trencher_vr_tb;
           write_frame_registers(frame);
         if (frame == 0)
           write_register(CTRL, 32'h1);
+        if (test == "frames" && frame == 0)
+          fork
+            hold_responses(1);
+          join_none
         release_frame(frame, 0);
       end
     end
+  endtask
+
+  // Every response is held until the given frame, which writes nothing, has surely ended, so that
+  // it ends while the frame before it still waits for responses.
+  task automatic hold_responses(input int frame);
+    u_memory.hold_all = 1'b1;
+    while (u_source.next < frame_end[frame] || u_memory.bursts == 0 || cycle - u_memory.last_data_cycle < 2000)
+      @(posedge clk);
+    u_memory.hold_all = 1'b0;
   endtask
 
   // refused table writes around and during one frame
@@ -512,13 +530,69 @@ module trencher_vr_tb;
     $display("table write as frame %0d starts answered with status %0d", frame, status);
 
     wait_snapshots(snapshot_base + frame + 1);
+    refuse_in_frame(frame);
+    release_frame(frame, 0);
+  endtask
+
+  task automatic refuse_in_frame(input int frame);
+    logic [2:0] status;
+    logic [7:0] index;
+
     for (int write = 0; write < 3; write++) begin
       index = 8'(71 * frame + 29 * write + 3);
       table_write(index, table_words[index] ^ 32'h00ff_ffff, status);
       if (status != 3'd1)
         fail($sformatf("table write during frame %0d answered with status %0d", frame, status));
     end
+  endtask
+
+  // With the core clock far below the ring clock the table writes back up in the queue. Four more
+  // follow the frame header while its request is still on its way to the ring domain, so that the
+  // snapshot is answered with all four queued and the first pixel must wait for them. They end at
+  // queue pointer 7 (Gray 100), so that the wait depends on the top pointer bit.
+  task automatic queued_table_frame(input int frame);
+    logic [2:0] status;
+    logic [7:0] index;
+    real nominal;
+    int gap;
+    int accepted;
+
+    nominal = period_ns;
+    period_ns = SLOW_PERIOD_NS;
+    write_frame_registers(frame);
+    load_table('0);
+
+    index = 8'd0;
+    while (u_ring.accepted % 8 != 3) begin
+      table_write(index, table_words[index], status);
+      index++;
+    end
+    repeat (16)
+      @(posedge clk);
+
+    gap = u_source.gap_percent;
+    u_source.gap_percent = 0;
+    accepted = u_ring.accepted;
     release_frame(frame, 0);
+    repeat (2)
+      @(posedge clk);
+    for (int write = 0; write < 4; write++) begin
+      index = 8'(97 * frame + 13 * write);
+      u_ring.push_packet(3'd2, index, table_words[index]);
+    end
+    u_ring.push_gap(2);
+    u_ring.wait_idle();
+    u_ring.discard_responses();
+    if (u_ring.accepted != accepted + 4)
+      fail($sformatf("%0d of four table writes accepted as frame %0d starts", u_ring.accepted - accepted, frame));
+
+    // the core takes the snapshot some cycles after the ring domain counts it
+    wait_snapshots(snapshot_base + frame + 1);
+    repeat (8)
+      @(posedge clk);
+    period_ns = nominal;
+    u_source.gap_percent = gap;
+    refuse_in_frame(frame);
   endtask
 
   // ring reset at a different ring cycle of each frame start
@@ -540,6 +614,7 @@ module trencher_vr_tb;
 
   task automatic wait_core_done();
     logic [31:0] done;
+    logic [31:0] status;
     int waited;
 
     // a frame is not done before the response to its last burst
@@ -553,6 +628,10 @@ module trencher_vr_tb;
       read_register(FRAMES_DONE, done);
       if (int'(done) >= int'(expected_counters[0]))
         fail($sformatf("FRAMES_DONE reached %0d with the last write response still held back", done));
+      read_register(STATUS, status);
+      if (status[2:0] != 3'b110)
+        fail($sformatf("STATUS %h with the last write response held back, expected busy, a frame in flight, out of reset",
+                       status));
     end
     u_memory.hold_last = 1'b0;
 
@@ -637,6 +716,51 @@ module trencher_vr_tb;
     $display("%s%s: a packet took at most %0d cycles over its cost, the one ending at beat %0d",
              test, suffix, u_source.worst_excess, u_source.worst_packet);
     $display("FIGURE cycles %0d", end_cycle - start_cycle);
+  endtask
+
+  // frames of one row pair carry STATUS.snapshots past 128
+  task automatic run_empty_frames();
+    logic [31:0] done;
+    logic [31:0] responses;
+    logic [31:0] lanes;
+    logic [31:0] value;
+    int bursts;
+    int snapshots;
+    longint start;
+
+    read_register(FRAMES_DONE, done);
+    read_register(B_RESPONSES, responses);
+    read_register(LANE_SAMPLES, lanes);
+    read_snapshots(snapshots);
+    bursts = u_memory.bursts;
+
+    u_source.load_empty_frames(EMPTY_FRAMES, {45'($urandom), 19'h0});
+    start = cycle;
+    running = 1'b1;
+    wait_frames_done(int'(done) + EMPTY_FRAMES);
+    running = 1'b0;
+    $display("%s: %0d empty frames done in %0d cycles", test, EMPTY_FRAMES, cycle - start);
+    #(STALE_NS);
+
+    read_register(FRAMES_DONE, value);
+    if (value != done + EMPTY_FRAMES)
+      fail($sformatf("FRAMES_DONE %0d after %0d empty frames, expected %0d", value, EMPTY_FRAMES, done + EMPTY_FRAMES));
+    read_register(B_RESPONSES, value);
+    if (value != responses)
+      fail($sformatf("B_RESPONSES %0d after the empty frames, expected %0d", value, responses));
+    read_register(LANE_SAMPLES, value);
+    if (value != lanes)
+      fail($sformatf("LANE_SAMPLES %0d after the empty frames, expected %0d", value, lanes));
+    read_register(STATUS, value);
+    if (value[2:0] != 3'b101)
+      fail($sformatf("STATUS %h after the empty frames, expected idle, no frame in flight, out of reset", value));
+    if (snapshots_of(value) != (snapshots + EMPTY_FRAMES) % 256)
+      fail($sformatf("STATUS.snapshots %0d after %0d empty frames, expected %0d", snapshots_of(value), EMPTY_FRAMES,
+                     (snapshots + EMPTY_FRAMES) % 256));
+    if (!u_source.done())
+      fail($sformatf("empty frames stopped at beat %0d of %0d", u_source.next, EMPTY_FRAMES));
+    if (u_memory.bursts != bursts || u_memory.outstanding() != 0)
+      fail("bursts written by empty frames");
   endtask
 
   task automatic run_case();
@@ -978,6 +1102,8 @@ module trencher_vr_tb;
         both_resets_series();
       run_case();
     end
+    if (test == "frames")
+      run_empty_frames();
     if (test == "workload") begin
       fed_cycles = fed_cycles == 0 ? 32'd1 : fed_cycles;
       $display("FIGURE samples_per_cycle %0.6f", real'(lane_samples) / real'(fed_cycles));
