@@ -35,6 +35,14 @@ check_antennas -report_file $::env(REPORTS_DIR)/antenna_global.rpt
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+
+# antennas again on the detailed wires
+# Sign-off's antenna check found ten long met4 nets 2 to 3% over their ratio that the check
+# on the global routes had passed, so the repair is repeated with its margin on the real wires.
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
+detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 check_antennas -report_file $::env(REPORTS_DIR)/antenna.rpt
 
 write_db $::env(RESULTS_DIR)/route.odb

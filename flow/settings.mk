@@ -23,7 +23,9 @@ CORNER_FILES = $(SLOW_LIB_FILES) $(TYPICAL_LIB_FILES) $(FAST_LIB_FILES)
 
 # synthesis
 export UNITS = slice_loader skip_engine resampler classifier compositor line_buffer warp frame_writer ring_node
-export DONT_USE_CELLS = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow*
+# The zero-drive cells (and2_0, o21ai_0 and the like) broke npc.2 beside decap and other
+# cells in the first GDS, so no step uses them.
+export DONT_USE_CELLS = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow* sky130_fd_sc_hd__*_0
 # scan flops come from the scan stage, and enable flops have no cheap scan twin
 export SYNTH_DONT_USE = $(DONT_USE_CELLS) sky130_fd_sc_hd__edf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
 SYNTH_SETTINGS = $(UNITS) $(SYNTH_DONT_USE)

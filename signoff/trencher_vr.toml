@@ -87,3 +87,8 @@ reason = "held from the answer until the next request, loaded when the acknowled
 scheme = "qualified"
 from = ["u_ring_node.status_hold"]
 reason = "held from the request until the acknowledge, taken when the request is seen"
+
+[[allow]]
+what = "constant_output"
+names = ["m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awburst", "m_axi_awsize", "m_axi_awlen[4]", "m_axi_awlen[5]", "m_axi_awlen[6]", "m_axi_awlen[7]"]
+reason = "bursts are INCR of 8-byte beats at most 16 long and 8-byte aligned, so these bits are fixed by the Interface chapter"
