@@ -66,3 +66,37 @@ sign-off                            function, logic, layout, timing and decks, a
 
 The design review's findings and the run that covers each are listed in the
 Design review chapter.
+
+Mutants and known weaknesses
+----------------------------
+
+Sign-off's mutant draw catches 29 of 30 mutants over all modules and 19 of 20
+in control logic (run of commit "Bench catches six more mutants"). Two
+survivors are left, and neither can be shown at the ports.
+
+=================================== =====================================================================
+Survivor                            Reason it survives
+=================================== =====================================================================
+resampler capture_valid without     The internal core reset lasts at least two clock edges after rst_n
+reset                               rises, and capture_valid loads the held-low read_valid at those
+                                    edges, so it is known before any of its loads leave reset. Only a
+                                    reset shorter than one core period with test_mode high would show
+                                    it, which the specification's minimum reset length excludes.
+line_buffer slot 2 never marked     The line buffer reads a slot's state only as clearing or ready, and
+finished                            both current and finished leave only when the slot is freed, so a
+                                    slot left in current behaves exactly like one marked finished. The
+                                    proof in sign-off runs out of time without an invariant on the
+                                    state encoding.
+=================================== =====================================================================
+
+The table_writes run drops the core clock to 400 ns around one frame start, so
+that several table writes are still queued when the snapshot is answered. At
+78 MHz the queue is emptied in about five core cycles, far faster than writes
+arrive over the ring, and the drain ahead of the first pixel would otherwise
+never be exercised. The frames run also sends 130 frames of one header-only
+row pair to take the snapshot counter past bit 6.
+
+The bench checks opaque skipping only in bulk (at least a quarter of the
+skippable lane samples must be skipped), so a single wrongly skipped or
+issued opaque pair is caught by the image only when it changes a pixel. Unknown
+values are checked in the four-state simulator runs, not in Verilator.
