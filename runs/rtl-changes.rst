@@ -1,0 +1,31 @@
+RTL changes called for by the first full pass
+=============================================
+
+Each change below came from a report or a failing check of the first full
+pass, after every unit had passed its own tests and the top-level bench.
+
+================================ ========================================== ==============================================
+Change                           Report or check that called for it         Before and after
+================================ ========================================== ==============================================
+m_axi_bready from its own flop   layout-1 before the fix: output budget of  setup slack at ss_100C_1v60 -0.587 ns, then
+beside the pin (frame_writer)    m_axi_bready missed, because it was the    +1.992 ns worst over the block (signoff-1)
+                                 core reset synchroniser's output carried
+                                 to the south pins through the reset tree
+m_axi_wlast loaded only with a   four-state reset simulation: m_axi_wlast   unknown from 844.8 ns after reset, then known
+beat (frame_writer)              unknown after reset while WVALID was low   in every sample
+                                 (loaded from an unreset buffer)
+scan chains end on a flop with   four-state reset simulation of the placed  six scan_out bits unknown in functional mode,
+a reset (flow/scan_chains.tcl)   netlist                                    then none
+no issue hold at a frame start   workload figure: two fed cycles with no    9,292 fed cycles, then 9,290 for the same
+when the table queue is drained  issue after each snapshot, because the     18,576 lane samples
+(ring_node)                      hold lasted two cycles with nothing queued
+assertions disabled in reset     both_resets from a random start: line      the run passes on 200 seeds in Verilator and
+(line_buffer, compositor,        buffer assertions fired at the first edge  in the four-state simulator
+ring_node, table_queue)          while both resets were low
+opaque mask of 512 pixels and    review of the skip engine against the      exact skipping across shift jumps; fed count
+the fed count by definition      specification: the opaque state was kept   now includes the mask build after idle
+(skip_engine)                    per row pair and lost on a shift jump
+================================ ========================================== ==============================================
+
+The RTL is ready to freeze on these changes. Later RTL changes need a reason
+from a report, a review or a failing test, recorded here.
