@@ -65,15 +65,33 @@ PLACE_SETTINGS = $(PLACE_DENSITY) $(CELL_PAD_IN_SITES) $(PORT_BUFFER_CELL) $(SCA
     $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 # clock tree and timing repair
+# The builder makes the tree of ring_clk. The tree of clk is the flow's own: leaves over at most
+# CTS_CLUSTER_SIZE registers, taps over CTS_TAP_SIZE leaves, branches over CTS_BRANCH_SIZE taps
+# and hubs over CTS_HUB_SIZE branches, each group within its span in microns.
 export CTS_ROOT_BUFFER = sky130_fd_sc_hd__clkbuf_16
 export CTS_BUFFERS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_SINK_SLEW = 0.3
 export CTS_MAX_SKEW = 0.3
+export CTS_TREE_BUFFER = sky130_fd_sc_hd__clkbuf_16
+export CTS_LEAF_BUFFERS = sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+export CTS_TAP_SIZE = 10
+export CTS_TAP_SPAN = 400
+export CTS_BRANCH_SIZE = 8
+export CTS_BRANCH_SPAN = 1500
+export CTS_HUB_SIZE = 12
+export CTS_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
+export CTS_PAD_BUFFER = sky130_fd_sc_hd__clkbuf_2
+export CTS_PAD_DELAY = 0.3
+export CTS_BALANCE_STEP = 0.1
+# at the slow corner, for sign-off's 150 ps at typical
+export CTS_LEAF_SLEW = 0.18
 export SETUP_SLACK_MARGIN = 0.0
 export HOLD_SLACK_MARGIN = 0.1
 CTS_SETTINGS = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUSTER_DIAMETER) $(CTS_SINK_SLEW) $(CTS_MAX_SKEW) \
+    $(CTS_TREE_BUFFER) $(CTS_LEAF_BUFFERS) $(CTS_TAP_SIZE) $(CTS_TAP_SPAN) $(CTS_BRANCH_SIZE) $(CTS_BRANCH_SPAN) $(CTS_HUB_SIZE) \
+    $(CTS_GATE_CELL) $(CTS_PAD_BUFFER) $(CTS_PAD_DELAY) $(CTS_BALANCE_STEP) $(CTS_LEAF_SLEW) \
     $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(DONT_USE_CELLS) $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 # routing
