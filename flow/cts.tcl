@@ -60,12 +60,11 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
     -max_sink_slew $::env(CTS_SINK_SLEW) -max_skew $::env(CTS_MAX_SKEW) -apply_ndr none
 report_cts -out_file $::env(REPORTS_DIR)/cts_tree.txt
 
-# The tree of clk is built here rather than by the builder, whose trees were 9 to 12 levels
-# deep with chains of single and double fanouts, and moved by a nanosecond between neighbouring
-# settings. Below the root come hubs and branches in the middle of the sinks, taps over groups
-# of leaves, and leaves over clusters of registers. A clock gate hangs on a hub beside the
-# branches and drives its own leaves through a buffer, so that its registers see as many
-# cells as the rest.
+# The builder's trees of clk were 9 to 12 levels deep and moved by a nanosecond between
+# neighbouring settings, so clk gets a tree of its own: hubs and branches in the middle of the
+# sinks under the trunk, taps over groups of leaves, and leaves over clusters of registers.
+# A clock gate hangs on a hub beside the branches and drives its leaves through a buffer of
+# its own, so that its registers see as many cells as the rest.
 
 proc location {pin} {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
@@ -225,9 +224,13 @@ foreach round {1 2} {
     puts "cts: [llength $pads] pads, $kept of [expr {[llength $smaller] / 3}] early leaves one size down"
 }
 puts "cts: latest register at [format %.3f [tcl::mathfunc::max {*}[lmap leaf $leaves {latest $leaf $tree}]]] ns, [format %.3f $latest] ns before"
+
+# tree kept through repair
 set_dont_touch [concat [list $root] $hubs $branches $gates $gate_buffers $taps $leaves $pads]
 
 # trunk at double width and spacing, hubs and branches at double spacing
+# At double width the branches were stepped between met3 and met4 through the central channel
+# and came out up to 0.14 ns later than estimated, so they keep the default width.
 create_ndr -name clock_trunk -width [list $::env(MIN_CLK_ROUTING_LAYER):$::env(MAX_ROUTING_LAYER) *2] \
     -spacing [list $::env(MIN_CLK_ROUTING_LAYER):$::env(MAX_ROUTING_LAYER) *2]
 create_ndr -name clock_branch -spacing [list $::env(MIN_CLK_ROUTING_LAYER):$::env(MAX_ROUTING_LAYER) *2]

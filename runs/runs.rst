@@ -13,6 +13,7 @@ synth-1   RTL fc38503784d7         placement    0          0        +0.456 ns   
 route-1   86e0795, units in work   route        -0.120 ns  n/a      +0.030 ns    308 to 1 track   2 to 0   n/a               layer adjustments; clk pin off the die
 cts-1     B, C and D (see record)  route        0          0        +0.092 ns    3 tracks         0        n/a               insertion 3.48 to 5.14 ns by setting
 layout-1  3d11ee8, 12920228125a    GDS          0          0        +0.113 ns    18 tracks        0        506,744 µm²       insertion 3.987 ns against 3.5
+cts-2     12920228125a, 993660f    GDS          0          0        +0.083 ns    13 tracks        0        498,771 µm²       own clk tree, insertion 2.893 ns
 ========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of
