@@ -37,9 +37,8 @@ detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 
 # antennas again on the detailed wires
-# Sign-off's antenna check found ten long met4 nets 2 to 3% over their ratio that the check
-# on the global routes had passed, so the repair is repeated with its margin on the real wires.
-repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin 30
+# A repair on the global routes alone left long met4 nets near their limit once routed.
+repair_antennas $::env(DIODE_CELL) -iterations 5 -ratio_margin $::env(DETAILED_ANTENNA_MARGIN)
 detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt \
     -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)

@@ -2,8 +2,11 @@ export DESIGN_NAME = trencher_vr
 
 # kit
 KIT = $(PDK_ROOT)/sky130A/libs.ref
-export TECH_LEF = $(KIT)/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
-export SC_LEF = $(KIT)/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+# The flow platform's technology and cell LEF are the ones sign-off reads. The kit's own
+# technology LEF carries other antenna rules, and a layout repaired against it failed
+# sign-off's antenna check on six long met4 nets.
+export TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+export SC_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 export LIB_FILES = $(KIT)/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 export SRAM_MACRO = sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT_LIB = $(KIT)/sky130_sram_macros/lib/$(SRAM_MACRO)_TT_1p8V_25C.lib
@@ -98,7 +101,8 @@ CTS_SETTINGS = $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_CLUSTER_SIZE) $(CTS_CLUST
 export ROUTING_LAYER_ADJUSTMENTS = met1 0.2 met2 0.2 met3 0.1 met4 0.1
 export DIODE_CELL = sky130_fd_sc_hd__diode_2
 export DETAILED_ROUTE_END_ITERATION = 64
-ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENTS) $(DIODE_CELL) $(DETAILED_ROUTE_END_ITERATION) $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
+export DETAILED_ANTENNA_MARGIN = 30
+ROUTE_SETTINGS = $(ROUTING_LAYER_ADJUSTMENTS) $(DIODE_CELL) $(DETAILED_ROUTE_END_ITERATION) $(DETAILED_ANTENNA_MARGIN) $(MIN_ROUTING_LAYER) $(MIN_CLK_ROUTING_LAYER) $(MAX_ROUTING_LAYER) \
     $(SETUP_SLACK_MARGIN) $(HOLD_SLACK_MARGIN) $(DONT_USE_CELLS)
 
 # filler and decap
