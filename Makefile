@@ -17,7 +17,7 @@ export SDC_FILE = constraints/func.sdc
 export ADDITIONAL_LIBS = $(BUILD)/views/$(SRAM_MACRO).lib
 export ADDITIONAL_LEFS = $(BUILD)/views/$(SRAM_MACRO).lef
 
-LAYOUT_INPUTS = tools/tools.mk flow/libraries.tcl $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
+LAYOUT_INPUTS = tools/tools.mk flow/libraries.tcl $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
 
 SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
 
