@@ -14,6 +14,10 @@ route-1   86e0795, units in work   route        -0.120 ns  n/a      +0.030 ns   
 cts-1     B, C and D (see record)  route        0          0        +0.092 ns    3 tracks         0        n/a               insertion 3.48 to 5.14 ns by setting
 layout-1  3d11ee8, 12920228125a    GDS          0          0        +0.113 ns    18 tracks        0        506,744 µm²       insertion 3.987 ns against 3.5
 cts-2     12920228125a, 993660f    GDS          0          0        +0.083 ns    13 tracks        0        498,771 µm²       own clk tree, insertion 2.893 ns
+signoff-1 3d11ee8                  sign-off     0          0        +0.113 ns    18 tracks        0        506,740 µm²       25 pass; structure, antenna, npc.2 fail
+synth-2   f4e8d3e                  placement    0          0        +0.490 ns    not routed       n/a      395,886 µm²       36,233 cells; LANES 2
+signoff-2 ab70968                  sign-off     0          0        +0.083 ns    13 tracks        0        498,771 µm²       27 pass; antenna fails on kit LEF
+signoff-3 2202265                  sign-off     0          0        +0.107 ns    9 places         0        496,730 µm²       28 pass; only the throughput goal open
 ========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of
