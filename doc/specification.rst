@@ -438,11 +438,13 @@ Clock tree
 
 The clk pin sits on the north edge of the left leg above the root of the tree.
 A trunk on met4 with a non-default rule (double width and double spacing) runs
-to the centre of the sinks, and one balanced tree serves the registers, the
-clock gates and the 18 SRAM clock pins together. The farthest sinks, in the
-southeast corner of the lower leg, are about 4 mm of wire from the pin. With a
-repeater about every 350 µm at 0.22 ns each, the trunk takes about 2.5 ns, and
-the leaf levels about 0.6 ns more (estimate).
+about 1.1 mm to four hubs in the middle of the sinks, and one balanced tree
+serves the registers, the clock gates and the 18 SRAM clock pins together. The
+hubs feed the branches and the three clock gates, and every path has five to
+eight cells from the pin. The flow builds this tree itself rather than leaving
+it to the tree builder, whose own trees had 12 to 14 levels of about 0.4 ns
+each at the slow corner and reached 5.1 ns. The routed tree reaches 2.89 ns at
+ss_100C_1v60 (run cts-2).
 
 ring_clk has its own small tree for the ring node, rooted at its pin on the
 north edge.
