@@ -43,3 +43,12 @@ Power and IR drop rest on the typical-only SRAM view with each SRAM counted at
 supplies, so both are estimates. Sign-off's utilisation figure (38.1%) divides
 by the rectangular core including the notch; the project's floorplan check
 divides by the L and reads 45.02%.
+
+Rebuild from a clean checkout
+-----------------------------
+
+``make THREADS=8 signoff`` on a fresh clone of commit 591517f rebuilt the block from
+the RTL to GDS and ran the whole sign-off and the project's own checks in
+24 minutes. It ended SIGNOFF OPEN with 29 checks passed, the record check
+among them (every figure within 2% of runs/signoff.csv), the throughput goal
+open, and the floorplan, clock, scan shift and four-state checks passing.
