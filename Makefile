@@ -270,6 +270,27 @@ test-xcheck:
 
 ci-flow: timing check-floorplan
 
+# hand-off views: GDS, abstract, netlist, constraints, and a timing model and SPEF per corner
+# Each corner's model is written in a session of its own, from the constraints without the
+# driving cell, which would otherwise be counted into every arc of the model.
+HANDOFF = $(BUILD)/handoff
+HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+
+handoff: $(FINAL).def $(FINAL).gds
+	@mkdir -p $(HANDOFF) $(LOGS)
+	grep -v '^set_driving_cell' $(SDC_FILE) > $(BUILD)/handoff_model.sdc
+	@for corner in $(HANDOFF_CORNERS); do \
+		echo "handoff $$corner: $(LAYOUT) flow/handoff.tcl"; \
+		env HANDOFF_CORNER=$$corner HANDOFF_SDC=$(BUILD)/handoff_model.sdc $(LAYOUT) flow/handoff.tcl \
+			> $(LOGS)/handoff_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+	done
+	cp $(FINAL).gds $(HANDOFF)/$(DESIGN_NAME).gds
+	cp constraints/func.sdc $(HANDOFF)/$(DESIGN_NAME)_func.sdc
+	cp constraints/shift.sdc $(HANDOFF)/$(DESIGN_NAME)_shift.sdc
+	@ls $(HANDOFF)
+
+.PHONY: handoff
+
 # reference model and the cases it writes
 model-check:
 	python3 -m pytest -q -p no:cacheprovider model

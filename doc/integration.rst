@@ -129,28 +129,34 @@ after a shift.
 Hand-off views
 --------------
 
-make handoff builds both revisions and writes the views of each into its own
-folder, build/trencher_vr/handoff/ and build/trencher_vr_eco/handoff/. The file
-names are the same in both, so the top level changes revision by changing the
-folder.
+make handoff writes the views of the base revision into
+build/trencher_vr/handoff/. The ECO revision will write the same file names into
+build/trencher_vr_eco/handoff/, so that the top level changes revision by
+changing the folder; that revision has not been built yet.
 
-================================ ==============================================================
-File                             Contents
-================================ ==============================================================
-trencher_vr.gds                  full layout, with the cells and SRAMs merged
-trencher_vr.lef                  abstract with the L outline, signal pins, met5 supply pins
-                                 and obstructions on met1 to met4
-trencher_vr_ss_100C_1v60.lib     timing model at the slow corner
-trencher_vr_tt_025C_1v80.lib     timing model at the typical corner
-trencher_vr_ff_n40C_1v95.lib     timing model at the fast corner
-trencher_vr.v                    routed netlist with the scan chains stitched
-trencher_vr_max.spef,            parasitics of the routed layout with maximum, nominal and
-trencher_vr_nom.spef,            minimum RC
-trencher_vr_min.spef
-trencher_vr_func.sdc,            constraints of the func and shift modes
+================================== ==============================================================
+File                               Contents
+================================== ==============================================================
+trencher_vr.gds                    full layout, with the cells and SRAMs merged
+trencher_vr.lef                    abstract: the bounding box as SIZE, signal pins, met5 supply
+                                   pins and obstructions of the block's own shapes; the notch
+                                   holds no pin and no obstruction on any layer
+trencher_vr_ss_100C_1v60.lib       timing model at the slow corner
+trencher_vr_tt_025C_1v80.lib       timing model at the typical corner
+trencher_vr_ff_n40C_1v95.lib       timing model at the fast corner
+trencher_vr_<corner>.spef          parasitics of the routed layout, one file for each corner
+                                   above, extracted with the flow platform's rules
+trencher_vr.v                      routed netlist with the scan chains stitched
+trencher_vr_func.sdc,              constraints of the func and shift modes
 trencher_vr_shift.sdc
-trencher_vr.odb, trencher_vr.def routed database
-================================ ==============================================================
+================================== ==============================================================
+
+The routed database and DEF stay in build/trencher_vr/final/. Each timing model
+is written in a session with only its corner loaded, from the func constraints
+without the driving cell. The technology has no overlap layer, so the abstract
+declares the L by leaving the notch free rather than by a polygon. The
+parasitics use the platform's one set of extraction rules for every corner,
+while sign-off extracts each corner with the kit's maximum or minimum rules.
 
 The SRAM Liberty view is typical only. The SRAM arcs in the slow and fast timing
 models are the typical ones with a 10% derate, so those figures are estimates.
