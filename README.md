@@ -56,6 +56,7 @@ reason.
 |---|---|
 | `make ci` | the test command: model checks, sign-off's function checks (lock, design, bench, coverage, mutants), the flow through global placement with the floorplan check, equivalence of the placed netlist with the RTL, early sign-off on the placed DEF, and the scan and four-state checks with their failing inputs |
 | `make finish gds picture` | the flow from the RTL to the routed database, DEF and GDS in `build/trencher_vr/` |
+| `make handoff` | the hand-off views in `build/trencher_vr/handoff/`: GDS, abstract, timing model and SPEF per corner, netlist, SDCs |
 | `make signoff` | rebuilds to GDS, runs `signoff run signoff/trencher_vr.toml` and the project's own checks (floorplan, clocks, scan shift, four-state) on the final layout |
 | `python3 model/generate_cases.py` | rewrites the bench cases in `tests/cases/` from the reference model |
 
