@@ -72,7 +72,12 @@ name = ["*"]
 driver = "sky130_fd_sc_hd__buf_2"
 load_ff = 20
 
-# throughput while the lanes are fed
+# throughput while the lanes are fed, over the workload's steady state
 [[goal]]
-figure = "bench_samples_per_cycle"
+figure = "bench_sustained_samples_per_cycle"
 min = 2.0
+
+# outline at the starting utilization, 2813.36 x 2148.80 um bounding box of the L
+[[goal]]
+figure = "die_area_um2"
+max = 6050000
