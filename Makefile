@@ -268,6 +268,27 @@ test-xcheck:
 	@grep -Eq '^m_axi_awvalid .* FAIL$$' $(CHECKS)/test_xcheck/result.txt || { echo "no failure on m_axi_awvalid"; exit 1; }
 	@echo "xcheck fails on m_axi_awvalid without its reset, as it must"
 
+# The spaced part of +test=scanline_boundary must pass as generated and fail on an expected lane
+# count shifted by one, with the opaque count as its only error.
+OPAQUE_COUNT = $(CHECKS)/test_opaque_count
+BENCH_RUN = python3 -c 'import json, pathlib, sys; sys.path.insert(0, "scripts"); from simulation import kit_models, simulate; \
+	folder = pathlib.Path(sys.argv[1]); folder.mkdir(parents=True); design = json.load(open("design.json")); \
+	simulate(folder, kit_models(folder) + design["files"] + design["bench"]["files"], design["bench"]["top"], sys.argv[2:])'
+
+.PHONY: test-opaque-count
+
+test-opaque-count:
+	@rm -rf $(OPAQUE_COUNT)
+	$(BENCH_RUN) $(OPAQUE_COUNT)/exact +test=scanline_boundary +period_ns=12.8
+	@grep '^BENCH' $(OPAQUE_COUNT)/exact/simulation.log | tail -n 1 | grep -qx 'BENCH PASS' || { \
+		grep -E '^ERROR|^BENCH' $(OPAQUE_COUNT)/exact/simulation.log; echo "the spaced part fails as generated"; exit 1; }
+	$(BENCH_RUN) $(OPAQUE_COUNT)/shifted +test=scanline_boundary +opaque_count_offset=1 +period_ns=12.8
+	@grep -E '^ERROR|^BENCH' $(OPAQUE_COUNT)/shifted/simulation.log
+	@grep -q '^BENCH FAIL' $(OPAQUE_COUNT)/shifted/simulation.log || { echo "the bench passed a shifted lane count"; exit 1; }
+	@grep -q '^ERROR .* opaque count: LANE_SAMPLES' $(OPAQUE_COUNT)/shifted/simulation.log || { echo "no opaque count failure"; exit 1; }
+	@test $$(grep -c '^ERROR' $(OPAQUE_COUNT)/shifted/simulation.log) -eq 1 || { echo "other checks failed too"; exit 1; }
+	@echo "the opaque count fails on a shifted lane count, as it must"
+
 ci-flow: timing check-floorplan
 
 # hand-off views: GDS, abstract, netlist, constraints, and a timing model and SPEF per corner
@@ -293,7 +314,7 @@ handoff: $(FINAL).def $(FINAL).gds
 
 # reference model and the cases it writes
 model-check:
-	python3 -m pytest -q -p no:cacheprovider model
+	python3 model/test_model.py
 	python3 model/generate_cases.py > /dev/null
 	git diff --exit-code --stat -- tests/cases
 	python3 model/trencher_model.py tests/cases

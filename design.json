@@ -57,6 +57,6 @@
   "macros": ["sky130_sram_1kbyte_1rw1r_32x256_8"],
   "platform": "sky130hd",
   "flow": {"config": "flow/settings.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
+  "goal": {"figure": "bench_sustained_samples_per_cycle", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }

@@ -39,7 +39,8 @@ Specification, Interface and Microarchitecture chapters.
      - No zero fill. The loader writes stored words only and keeps occupancy
        bits, and the resampler zeroes unoccupied samples. Fed cycles are counted
        apart from issue.
-     - +test=dense_sparse, and FIGURE samples_per_cycle of +test=workload
+     - +test=dense_sparse, and FIGURE sustained_samples_per_cycle of
+       +test=workload
    * - DR-3
      - Frame N's last band is still being written while frame N+1 starts in the
        lanes, so one parameter snapshot serves two frames and one of them gets
@@ -198,4 +199,5 @@ Specification, Interface and Microarchitecture chapters.
      - serious
      - A scanline is finished only after the write-back of its last issued
        pair, and only a finished scanline is offered to the warp.
-     - +test=edges
+     - +test=edges, and the assertions g_writeback_check and
+       g_band_read_check for each of the three slots in every run

@@ -14,15 +14,19 @@ Bench runs
 =========================== ==========================================================================
 Run                         Covers
 =========================== ==========================================================================
-+test=workload              several frames of mostly dense runs with the lanes always fed. It prints
-                            FIGURE samples_per_cycle and FIGURE live_samples_per_cycle from the
-                            counters read over the ring, and FIGURE cycles, and gives the activity
-                            for the power and IR drop checks.
++test=workload              five frames of mostly dense runs with the lanes always fed. It prints
+                            FIGURE sustained_samples_per_cycle, FIGURE samples_per_cycle and
+                            FIGURE live_samples_per_cycle from the counters read over the ring, with
+                            the frame-memory write channels held once so that the window opens with
+                            the lanes stopped (see the Specification chapter, section Throughput).
+                            It also prints FIGURE cycles and gives the activity for the power and
+                            IR drop checks.
 +test=dense_sparse          dense and very sparse row pairs, with the loader's cycle count following
                             the run lengths
 +test=scanline_boundary     the same pixel live in the last slice of scanline j and the first slice of
                             j+1, issued on consecutive cycles, many slices per scanline, and pixels
-                            returning on the next cycle
+                            returning on the next cycle, then the spaced part, which counts opaque
+                            skipping exactly
 +test=frames                three or more back-to-back frames with different FRAME_BASE, warp and
                             threshold, including a frame of one scanline
 +test=backpressure          random AWREADY, WREADY and TVALID patterns and late B responses, rows at
@@ -48,6 +52,64 @@ All twelve runs together take less than 40 s in Verilator. Every run also
 checks the whole frame-memory image against the model, so the cleared-slot and
 alpha rules are covered by all of them.
 
+Opaque skipping
+---------------
+
+The opaque mask follows the write-back by several cycles, so in most runs the
+testbench checks opaque skipping in bulk. LANE_SAMPLES and LIVE_SAMPLES must lie
+between the model's bounds, and at least a quarter of the lane samples of
+opaque pixels must be skipped. A single pair skipped or issued wrongly is
+caught there only when it changes a pixel.
+
++test=scanline_boundary ends with a spaced part that counts exactly. With the
+core idle after the first part, the testbench reads LANE_SAMPLES and
+LIVE_SAMPLES, loads the part's table, and sends its stream with a gap of 600
+cycles after the last beat of every row pair. A row pair issues at most 256
+pairs, and its last opaque report reaches the skip engine within 13 cycles of
+its last issue, so each row pair is built with the reports of every earlier row
+pair of its scanline in the mask. Once the core is idle again, both counters
+must have risen by exactly the counts in expected_samples_spaced.hex, which the
+model derives from that rule. A pair issued or skipped wrongly moves
+LANE_SAMPLES by 2. The part skips 192 of its 637 live pairs, 63 of them with one
+live pixel, and issues 95 pairs in which one live pixel is already opaque.
+
+make test-opaque-count runs the scanline_boundary run in the simulator twice. As
+generated it must pass. With +opaque_count_offset=1, which shifts the expected
+lane samples by one, it must fail with the opaque count as its only error.
+
+Assertions
+----------
+
+The RTL carries assertions that every run evaluates. Two of them hold the rule
+of the Design review chapter, R2-3, at each warp read of a scanline slot, for
+all three slots.
+
+======================================== ================================================================
+Assertion                                Rule
+======================================== ================================================================
+trencher_vr, g_writeback_check[0 to 2]   The warp reads no slot while a pair issued to it waits for its
+                                         write-back. A count per slot rises with every pair issued with
+                                         a lane enabled and falls with its write-back request, and the
+                                         write is taken as pending one cycle longer, until it reaches
+                                         the SRAM. Only the assertion reads the count, and the netlist
+                                         of synthesis is the same with it as without it.
+line_buffer, g_band_read_check[0 to 2]   The warp reads only slots marked finished.
+======================================== ================================================================
+
+In all twelve runs the first warp read of a band comes at least 7 cycles after
+the last write-back request to its slots, where the rule needs 2. A slot
+offered to the warp up to 5 cycles early therefore still keeps the rule. The
+assertions were shown to fire on two broken copies of the line buffer.
+
+=============================================== ==================================================
+Broken copy                                     First failure
+=============================================== ==================================================
+slot 2 never marked finished                    g_band_read_check[2], warp reads slot 2 that is
+                                                not finished
+slot 2 offered to the warp as the bottom of a   g_writeback_check[2] with 5 write-backs pending,
+band while it is still current                  and g_band_read_check[2], in the same cycle
+=============================================== ==================================================
+
 Other checks
 ------------
 
@@ -71,8 +133,8 @@ Mutants and known weaknesses
 ----------------------------
 
 Sign-off's mutant draw catches 29 of 30 mutants over all modules and 19 of 20
-in control logic (run of commit "Bench catches six more mutants"). Two
-survivors are left, and neither can be shown at the ports.
+in control logic, the same figures as before the write-back assertions were
+added. Two survivors are left, and neither can be shown at the ports.
 
 =================================== =====================================================================
 Survivor                            Reason it survives
@@ -86,7 +148,9 @@ line_buffer slot 2 never marked     The line buffer reads a slot's state only as
 finished                            both current and finished leave only when the slot is freed, so a
                                     slot left in current behaves exactly like one marked finished. The
                                     proof in sign-off runs out of time without an invariant on the
-                                    state encoding.
+                                    state encoding. The assertion g_band_read_check[2] fails on this
+                                    mutant at the first warp read of slot 2, but sign-off simulates
+                                    mutants without assertions.
 =================================== =====================================================================
 
 The table_writes run drops the core clock to 400 ns around one frame start, so
@@ -96,7 +160,8 @@ arrive over the ring, and the drain ahead of the first pixel would otherwise
 never be exercised. The frames run also sends 130 frames of one header-only
 row pair to take the snapshot counter past bit 6.
 
-The bench checks opaque skipping only in bulk (at least a quarter of the
-skippable lane samples must be skipped), so a single wrongly skipped or
-issued opaque pair is caught by the image only when it changes a pixel. Unknown
-values are checked in the four-state simulator runs, not in Verilator.
+Opaque skipping is counted exactly only in the spaced part of
++test=scanline_boundary. A pair skipped or issued wrongly only while row pairs
+follow each other closely, with reports still on their way, is caught only by
+the bulk bounds or the image. Unknown values are checked in the four-state
+simulator runs, not in Verilator.

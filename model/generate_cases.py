@@ -6,8 +6,12 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from trencher_model import (  # noqa: E402
+    CLEARED,
+    PIXELS,
+    SPACED_PARTS,
     Beat,
     Registers,
+    blend,
     expected_files,
     is_opaque,
     composite,
@@ -53,6 +57,7 @@ class Case:
     frames: list
     noise: bool = False
     after: "Case" = None
+    spaced: "Case" = None
 
 
 def registers(threshold=0xFF, base=0, stride=0, width=0, x0=0, u0=0, ux=0x100, uy=0, fv=0):
@@ -184,7 +189,7 @@ def workload():
     rng = random.Random(101)
     table = make_table(rng, low=24, slope=1, ceiling=56)
     frames = []
-    for index in range(3):
+    for index in range(5):
         width = 64
         lines = 6
         start = rng.randrange(8, 40)
@@ -295,6 +300,62 @@ def scanline_boundary():
                   for count in range(len(scanline) + 1)]
         assert not is_opaque(states[-2], 0xD0)
         assert is_opaque(states[-1], 0xD0)
+    case.spaced = opaque_skipping()
+    return case
+
+
+def opaque_census(scanline, table, threshold):
+    census = {"skipped": 0, "single": 0, "mixed": 0}
+    words = [CLEARED] * PIXELS
+    for row_pair in scanline:
+        samples = row_pair.samples()
+        for pair in sorted({pixel >> 1 for pixel in samples}):
+            covered = [is_opaque(words[p], threshold) for p in (2 * pair, 2 * pair + 1) if p in samples]
+            if all(covered):
+                census["skipped"] += 1
+                census["single"] += len(covered) == 1
+            elif any(covered):
+                census["mixed"] += 1
+        for pixel, sample in samples.items():
+            words[pixel] = blend(words[pixel], table[sample], threshold)
+    return census
+
+
+# The testbench sends these row pairs far apart, so that every opaque report of a row pair is in
+# the mask before the next one is built and the lane samples are exact.
+def opaque_skipping():
+    rng = random.Random(313)
+    table = make_table(rng, low=40, slope=8, ceiling=240)
+    threshold = 0xC0
+
+    def band(shift, first, last, low, high):
+        runs = [dense(rng, 0, first, last, low, high), dense(rng, 1, first + 8, last - 8, low, high)]
+        return Slice(shift, rng.randrange(16), rng.randrange(16), runs)
+
+    def isolated(shift, count, first, last):
+        runs = [single(rng.randrange(2), column, rng.randrange(30, 120))
+                for column in sorted(rng.sample(range(first, last), count))]
+        return Slice(shift, rng.randrange(16), rng.randrange(16), runs)
+
+    scanlines = []
+    for start in (90, 140):
+        scanlines.append([
+            band(start, 0, 120, 20, 90),
+            band(start, 10, 130, 30, 110),
+            isolated(start + 1, 40, 0, 140),
+            isolated(start - 3, 40, 0, 140),
+            band(start + 2, 0, 200, 30, 80),
+        ])
+    width = 32
+    u0, ux, uy = view(90, 330, width, rng, len(scanlines))
+    frame = FrameSpec(registers(threshold, 0x8300_0000, 0x100, width, 1, u0, ux, uy, 9), scanlines, table)
+    case = Case("scanline_boundary", [frame])
+
+    census = {"skipped": 0, "single": 0, "mixed": 0}
+    for scanline in parsed_scanlines(case):
+        for key, count in opaque_census(scanline, table, threshold).items():
+            census[key] += count
+    assert census["skipped"] >= 100 and census["single"] >= 10 and census["mixed"] >= 10, census
     return case
 
 
@@ -624,7 +685,7 @@ def write_case(directory, case, suffix, seed):
     for index, table in tables.items():
         name = "table" if index == 0 else f"table_{index}"
         write_hex(directory / f"{name}{suffix}.hex", table, 8)
-    for name, (lines, digits) in expected_files(result).items():
+    for name, (lines, digits) in expected_files(result, suffix in SPACED_PARTS).items():
         write_hex(directory / f"{name}{suffix}.hex", lines, digits)
     return result
 
@@ -650,6 +711,9 @@ def main():
         if case.after is not None:
             result = write_case(directory, case.after, "_after", seed + 100)
             print(summary(case.name + "_after", case.after, result))
+        if case.spaced is not None:
+            result = write_case(directory, case.spaced, "_spaced", seed + 200)
+            print(summary(case.name + "_spaced", case.spaced, result))
 
 
 if __name__ == "__main__":

@@ -148,6 +148,29 @@ def test_counter_bounds():
     assert (counts.lane_min, counts.lane_max) == (2 + 2, 2 + 4)
 
 
+def test_settled_counts():
+    opaque_entry = pack([255, 0, 0, 0])
+    table = [opaque_entry] * 256
+    packets = [
+        [header(shift=3, end=0, user=0b01), descriptor(6, 6, 0), data({6: 100}, tlast=1)],
+        [header(shift=3, user=0b10), descriptor(6, 7, 0), data({6: 100, 7: 100}, tlast=1)],
+    ]
+    frames, _ = model.parse_stream([beat for packet in packets for beat in packet])
+    _, counts = model.composite(frames[0].scanlines[0], table, 0xFF)
+    assert (counts.lane_settled, counts.live_settled) == (counts.lane_min, counts.live_min) == (4, 3)
+
+    # at threshold 0 every pixel starts opaque, but the mask only learns it from the blends
+    _, counts = model.composite(frames[0].scanlines[0], table, 0)
+    assert (counts.lane_min, counts.live_min) == (0, 0)
+    assert (counts.lane_settled, counts.live_settled) == (4, 3)
+
+
+def test_spaced_part_matches():
+    directory = CASES / "scanline_boundary"
+    assert (directory / "expected_samples_spaced.hex").exists()
+    assert model.check_case(directory, "_spaced") == []
+
+
 def test_frame_rules():
     stream = [header(user=0b10, last=1), header(user=0b11, last=1)]
     registers = Registers(0xFF, 0, 0x100, 4, 0, 0, 256, 0, 0)

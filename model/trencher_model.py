@@ -248,12 +248,16 @@ class SampleCounts:
     live_max: int = 0
     lane_min: int = 0
     lane_max: int = 0
+    live_settled: int = 0
+    lane_settled: int = 0
 
     def add(self, other):
         self.live_min += other.live_min
         self.live_max += other.live_max
         self.lane_min += other.lane_min
         self.lane_max += other.lane_max
+        self.live_settled += other.live_settled
+        self.lane_settled += other.lane_settled
 
 
 def count_pairs(samples, words, threshold):
@@ -270,14 +274,31 @@ def count_pairs(samples, words, threshold):
     return counts
 
 
+def settled_pairs(samples, mask, counts):
+    # With every row pair built after the last write-back of the one before, the opaque mask holds
+    # exactly the pixels reported opaque by earlier row pairs of the scanline. Only issued pairs
+    # report, so with a threshold of 0 the first row pair still issues in full.
+    issued = []
+    for pair in sorted({pixel >> 1 for pixel in samples}):
+        enabled = [p for p in (2 * pair, 2 * pair + 1) if p in samples]
+        if any(p not in mask for p in enabled):
+            counts.live_settled += len(enabled)
+            counts.lane_settled += 2
+            issued.extend(enabled)
+    return issued
+
+
 def composite(scanline, table, threshold):
     words = [CLEARED] * PIXELS
+    mask = set()
     counts = SampleCounts()
     for row_pair in scanline:
         samples = row_pair.samples()
         counts.add(count_pairs(samples, words, threshold))
+        issued = settled_pairs(samples, mask, counts)
         for pixel, sample in samples.items():
             words[pixel] = blend(words[pixel], table[sample], threshold)
+        mask.update(p for p in issued if is_opaque(words[p], threshold))
     return words, counts
 
 
@@ -449,22 +470,30 @@ def load_case(directory, suffix=""):
     return beats, register_sets, tables
 
 
-def expected_files(result):
+# parts of a case, and the parts whose row pairs the testbench spaces out
+PARTS = ("", "_after", "_spaced")
+SPACED_PARTS = ("_spaced",)
+
+
+def expected_files(result, spaced=False):
     memory = [(address << 32) | word for address, word in sorted(result.memory.items())]
     bursts = [(burst.length << 32) | burst.address for burst in result.bursts]
     meta = [len(result.frames), result.beats, len(memory), len(bursts)]
-    return {
+    files = {
         "expected_memory": (memory, 16),
         "expected_bursts": (bursts, 10),
         "expected_counters": (result.counters(), 8),
         "meta": (meta, 8),
     }
+    if spaced:
+        files["expected_samples"] = ([result.counts.lane_settled, result.counts.live_settled], 8)
+    return files
 
 
 def check_case(directory, suffix=""):
     result = render(*load_case(directory, suffix))
     mismatches = []
-    for name, (values, _) in expected_files(result).items():
+    for name, (values, _) in expected_files(result, suffix in SPACED_PARTS).items():
         path = Path(directory) / f"{name}{suffix}.hex"
         if read_hex(path) != values:
             mismatches.append(path.name)
@@ -486,7 +515,7 @@ def main(arguments):
             print(f"{argument}: no stream.hex found")
             failed = True
         for directory in directories:
-            for suffix in ("", "_after"):
+            for suffix in PARTS:
                 if suffix and not (directory / f"stream{suffix}.hex").exists():
                     continue
                 mismatches = check_case(directory, suffix)

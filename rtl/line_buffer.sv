@@ -344,6 +344,11 @@ module line_buffer (
   assert property (@(posedge clk) disable iff (!rst_n)
     band_done |-> band_ready)
     else $error("line_buffer: band done without a band");
+  for (genvar slot = 0; slot < 3; slot++) begin : g_band_read_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      (warp_read_valid && band_slots[slot]) |-> slot_state[slot] == FINISHED)
+      else $error("line_buffer: warp reads slot %0d that is not finished", slot);
+  end
   assert property (@(posedge clk) disable iff (!rst_n)
     band_start |-> (finished_frame_end[0] || finished_parity[0] == finished_parity[1]))
     else $error("line_buffer: band spans two frames");

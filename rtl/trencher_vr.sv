@@ -621,4 +621,28 @@ module trencher_vr #(
     .count_b_error       (count_b_error)
   );
 
+  // write-back of a scanline before the warp reads it
+  // A pair issued to a slot stays pending until its write-back request, whose write reaches the SRAM
+  // one cycle later. Only the assertions read the count, so synthesis leaves it out.
+  logic [2:0][5:0] writes_pending;
+
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      writes_pending <= '0;
+    end else begin
+      for (int slot = 0; slot < 3; slot++) begin
+        writes_pending[slot] <= writes_pending[slot]
+                              + 6'(issue_valid && issue_enable != 2'b00 && issue_line_slot == 2'(slot))
+                              - 6'(line_write_enable != 2'b00 && line_write_slot == 2'(slot));
+      end
+    end
+  end
+
+  for (genvar slot = 0; slot < 3; slot++) begin : g_writeback_check
+    assert property (@(posedge clk) disable iff (!core_rst_n)
+      (warp_read_valid && band_ready && (band_top_slot == 2'(slot) || (!band_empty && band_bottom_slot == 2'(slot))))
+      |-> (writes_pending[slot] == 6'd0 && !$past(line_write_enable != 2'b00 && line_write_slot == 2'(slot))))
+      else $error("trencher_vr: warp reads slot %0d with %0d write-backs pending", slot, writes_pending[slot]);
+  end
+
 endmodule

@@ -29,3 +29,20 @@ the fed count by definition      specification: the opaque state was kept   now 
 
 The RTL is ready to freeze on these changes. Later RTL changes need a reason
 from a report, a review or a failing test, recorded here.
+
+Changes after the freeze
+------------------------
+
+The RTL was frozen at commit 26de0be.
+
+================================ ========================================== ==============================================
+Change                           Reason                                     Effect
+================================ ========================================== ==============================================
+assertions g_writeback_check     review finding on the line buffer state:   no logic changed. The synthesized netlist is
+(trencher_vr, with a count of    row R2-3 of the design review needs a      byte-identical to the one before (36,242
+pending write-backs per slot     check where the warp reads a slot, and     cells), so no later stage reran. All twelve
+that only the assertions read)   the bench may not reach inside the design  runs pass with the assertions on. They fire on
+and g_band_read_check                                                       copies with slot 2's finished mark dropped,
+(line_buffer), for each of the                                              and with slot 2 offered to the warp while
+three slots                                                                 current.
+================================ ========================================== ==============================================

@@ -46,6 +46,7 @@ module axi_write_slave (
   int error_period;
   bit hold_last;
   bit hold_all;
+  bit hold_ready;
 
   logic [39:0] expected_bursts [MAX_BURSTS];
   int expected_count;
@@ -80,6 +81,7 @@ module axi_write_slave (
     error_period = 0;
     hold_last = 1'b0;
     hold_all = 1'b0;
+    hold_ready = 1'b0;
     expected_count = 0;
     last_response_cycle = -1;
     last_data_cycle = -1;
@@ -273,8 +275,8 @@ module axi_write_slave (
         end
       end
 
-      awready <= $urandom_range(99) < awready_percent;
-      wready <= $urandom_range(99) < wready_percent;
+      awready <= $urandom_range(99) < awready_percent && !hold_ready;
+      wready <= $urandom_range(99) < wready_percent && !hold_ready;
     end
   end
 

@@ -22,6 +22,8 @@ module stream_source (
   int limit;
   int next;
   int gap_percent;
+  int packet_gap;
+  longint resume_cycle;
   int edges;
   bit in_packet;
   bit eager;
@@ -39,6 +41,8 @@ module stream_source (
     limit = 0;
     next = 0;
     gap_percent = 0;
+    packet_gap = 0;
+    resume_cycle = 0;
     edges = 0;
     in_packet = 1'b0;
     eager = 1'b0;
@@ -95,6 +99,7 @@ module stream_source (
   function automatic void rewind(input int length);
     count = length;
     next = 0;
+    resume_cycle = 0;
     in_packet = 1'b0;
     first_cycle = -1;
     last_cycle = -1;
@@ -193,12 +198,14 @@ module stream_source (
           worst_packet = next;
         end
         in_packet = !tlast;
+        if (tlast)
+          resume_cycle = cycle + longint'(packet_gap);
         next++;
       end
 
       // a port is usable from the cycle after the reset ends, at the second edge
       if (edges >= 2 && (!tvalid || tready)) begin
-        if (next < limit && next < count && (eager || $urandom_range(99) >= gap_percent)) begin
+        if (next < limit && next < count && cycle >= resume_cycle && (eager || $urandom_range(99) >= gap_percent)) begin
           present(next);
           eager = 1'b0;
         end else begin

@@ -201,8 +201,11 @@ module trencher_vr_tb;
   initial begin
     errors = 0;
     finished = 1'b0;
+    window_open = 1'b0;
     watchdog_us = 20000.0;
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    count_offset = 0;
+    void'($value$plusargs("opaque_count_offset=%d", count_offset));
     #(watchdog_us * 1000.0);
     fail($sformatf("watchdog: no verdict after %0.0f us", watchdog_us));
     finish_run();
@@ -612,7 +615,7 @@ module trencher_vr_tb;
     wait_frames_done(frame + 1);
   endtask
 
-  task automatic wait_core_done();
+  task automatic wait_core_done(input int target);
     logic [31:0] done;
     logic [31:0] status;
     int waited;
@@ -635,7 +638,7 @@ module trencher_vr_tb;
     end
     u_memory.hold_last = 1'b0;
 
-    wait_frames_done(int'(expected_counters[0]));
+    wait_frames_done(target);
     waited = 0;
     while ((!u_source.done() || u_memory.outstanding() != 0) && waited < 100000) begin
       @(posedge clk);
@@ -718,6 +721,138 @@ module trencher_vr_tb;
     $display("FIGURE cycles %0d", end_cycle - start_cycle);
   endtask
 
+  // sustained throughput window, from the first frame done to the last issued pair
+  // The ring node copies the core counters one at a time, so two counters read while the lanes run
+  // come from different core cycles. Each end of the window is read while the lanes stand still.
+  localparam int WINDOW_MIN_FED = 8000;
+
+  logic [31:0] window_fed;
+  logic [31:0] window_lanes;
+  bit window_open;
+
+  // FED_CYCLES equal before and after LANE_SAMPLES, every read more than 2 us after the one before it,
+  // so the copy of LANE_SAMPLES falls in a stretch without a fed cycle
+  task automatic read_settled(output logic [31:0] fed, output logic [31:0] lanes);
+    logic [31:0] earlier;
+    logic [31:0] later;
+
+    read_register(FED_CYCLES, earlier);
+    for (int attempt = 0; attempt < 200; attempt++) begin
+      #(STALE_NS);
+      read_register(FED_CYCLES, fed);
+      if (fed == earlier) begin
+        read_register(LANE_SAMPLES, lanes);
+        #(STALE_NS);
+        read_register(FED_CYCLES, later);
+        if (later == fed)
+          return;
+        fed = later;
+      end
+      earlier = fed;
+    end
+    fail($sformatf("FED_CYCLES still moves at %0d with the frame-memory write channels held", earlier));
+    finish_run();
+  endtask
+
+  // Holding AWREADY and WREADY stops the warp, so no band frees its slots and the lanes stop at the
+  // next scanline that needs a cleared slot.
+  task automatic open_window();
+    wait_frames_done(1);
+    u_memory.hold_ready = 1'b1;
+    read_settled(window_fed, window_lanes);
+    u_memory.hold_ready = 1'b0;
+    window_open = 1'b1;
+    $display("%s: window opens at FED_CYCLES %0d, LANE_SAMPLES %0d", test, window_fed, window_lanes);
+  endtask
+
+  task automatic report_throughput();
+    longint fed;
+    longint lanes;
+
+    $display("FIGURE samples_per_cycle %0.6f", real'(lane_samples) / real'(fed_cycles == 0 ? 32'd1 : fed_cycles));
+    $display("FIGURE live_samples_per_cycle %0.6f", real'(live_samples) / real'(fed_cycles == 0 ? 32'd1 : fed_cycles));
+    if (!window_open) begin
+      fail("the sustained window never opened");
+      return;
+    end
+    fed = longint'(fed_cycles) - longint'(window_fed);
+    lanes = longint'(lane_samples) - longint'(window_lanes);
+    $display("%s: window of %0d fed cycles and %0d lane samples", test, fed, lanes);
+    if (fed < WINDOW_MIN_FED)
+      fail($sformatf("the sustained window holds %0d fed cycles, fewer than %0d", fed, WINDOW_MIN_FED));
+    else
+      $display("FIGURE sustained_samples_per_cycle %0.6f", real'(lanes) / real'(fed));
+  endtask
+
+  // opaque skipping, counted exactly
+  // The row pairs of the spaced part reach the loader far enough apart that every opaque report of one
+  // row pair is in the mask before the next one is built, so the lane samples have one exact value.
+  localparam int SETTLE_CYCLES = 600;
+
+  int count_offset;
+
+  task automatic run_spaced_part();
+    logic [31:0] done;
+    logic [31:0] responses;
+    logic [31:0] lanes;
+    logic [31:0] live;
+    logic [31:0] value;
+    logic [31:0] expected_samples [0:1];
+
+    wait_core_idle();
+    read_register(FRAMES_DONE, done);
+    read_register(B_RESPONSES, responses);
+    read_register(LANE_SAMPLES, lanes);
+    read_register(LIVE_SAMPLES, live);
+
+    suffix = "_spaced";
+    load_case(suffix);
+    foreach (expected_samples[index])
+      expected_samples[index] = 'x;
+    require({"expected_samples", suffix, ".hex"});
+    $readmemh({folder, "expected_samples", suffix, ".hex"}, expected_samples);
+    if ($isunknown({expected_samples[0], expected_samples[1]})) begin
+      fail({"short expected_samples", suffix, ".hex"});
+      finish_run();
+    end
+    read_table({"table", suffix, ".hex"});
+    load_table('0);
+    u_memory.clear_memory();
+    configure(0, 100, 100, 8, 10);
+    u_source.packet_gap = SETTLE_CYCLES;
+    read_snapshots(snapshot_base);
+    first_written = 1'b0;
+    run_frames();
+    wait_core_done(int'(done) + frames);
+    #(STALE_NS);
+
+    read_register(LANE_SAMPLES, value);
+    if (value - lanes != expected_samples[0] + 32'(count_offset))
+      fail($sformatf("opaque count: LANE_SAMPLES rose by %0d over the spaced row pairs, expected %0d", value - lanes,
+                     expected_samples[0] + 32'(count_offset)));
+    $display("%s%s: LANE_SAMPLES rose by %0d (model %0d, bounds %0d to %0d)", test, suffix, value - lanes,
+             expected_samples[0], expected_counters[4], expected_counters[5]);
+    read_register(LIVE_SAMPLES, value);
+    if (value - live != expected_samples[1])
+      fail($sformatf("opaque count: LIVE_SAMPLES rose by %0d over the spaced row pairs, expected %0d", value - live,
+                     expected_samples[1]));
+    read_register(FRAMES_DONE, value);
+    if (value - done != expected_counters[0])
+      fail($sformatf("FRAMES_DONE rose by %0d over the spaced part, expected %0d", value - done, expected_counters[0]));
+    read_register(B_RESPONSES, value);
+    if (value - responses != expected_counters[1] || int'(value - responses) != u_memory.responses)
+      fail($sformatf("B_RESPONSES rose by %0d over the spaced part, expected %0d, %0d responses given", value - responses,
+                     expected_counters[1], u_memory.responses));
+    read_register(STATUS, value);
+    if (value[2:0] != 3'b101)
+      fail($sformatf("STATUS %h after the spaced part, expected idle, no frame in flight, out of reset", value));
+    if (u_source.next != beats)
+      fail($sformatf("%0d stream beats of the spaced part taken, expected %0d", u_source.next, beats));
+    if (u_memory.bursts != burst_lines)
+      fail($sformatf("%0d bursts in the spaced part, expected %0d", u_memory.bursts, burst_lines));
+    u_memory.check_memory({folder, "expected_memory", suffix, ".hex"}, memory_lines);
+  endtask
+
   // frames of one row pair carry STATUS.snapshots past 128
   task automatic run_empty_frames();
     logic [31:0] done;
@@ -769,8 +904,12 @@ module trencher_vr_tb;
       read_snapshots(snapshot_base);
       start_cycle = cycle;
     end
+    if (test == "workload")
+      fork
+        open_window();
+      join_none
     run_frames();
-    wait_core_done();
+    wait_core_done(int'(expected_counters[0]));
     check_results();
   endtask
 
@@ -1104,11 +1243,10 @@ module trencher_vr_tb;
     end
     if (test == "frames")
       run_empty_frames();
-    if (test == "workload") begin
-      fed_cycles = fed_cycles == 0 ? 32'd1 : fed_cycles;
-      $display("FIGURE samples_per_cycle %0.6f", real'(lane_samples) / real'(fed_cycles));
-      $display("FIGURE live_samples_per_cycle %0.6f", real'(live_samples) / real'(fed_cycles));
-    end
+    if (test == "scanline_boundary")
+      run_spaced_part();
+    if (test == "workload")
+      report_throughput();
     finish_run();
   end
 
