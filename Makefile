@@ -331,8 +331,11 @@ ci: model-check function ci-flow equivalence early test-check-floorplan test-equ
 # sign-off from a clean build to GDS, then the project's own checks on the final layout
 FINAL_NETLIST = $(FINAL).v
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv
+SIGNOFF_CORES ?= 8
+
 signoff: finish gds picture
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 	@status=0; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
