@@ -18,6 +18,7 @@ signoff-1 3d11ee8                  sign-off     0          0        +0.113 ns   
 synth-2   f4e8d3e                  placement    0          0        +0.490 ns    not routed       n/a      395,886 µm²       36,233 cells; LANES 2
 signoff-2 ab70968                  sign-off     0          0        +0.083 ns    13 tracks        0        498,771 µm²       27 pass; antenna fails on kit LEF
 signoff-3 2202265                  sign-off     0          0        +0.107 ns    9 places         0        496,730 µm²       28 pass; only the throughput goal open
+signoff-4 bbf6227, clean clone      sign-off     0          0        +0.107 ns    9 places         0        496,730 µm²       SIGNOFF PASS, 29 pass
 ========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of

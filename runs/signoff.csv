@@ -1,7 +1,8 @@
 name,figure,value
-trencher_vr,bench_cycles,9709
-trencher_vr,bench_live_samples_per_cycle,1.99182
-trencher_vr,bench_samples_per_cycle,1.99957
+trencher_vr,bench_cycles,16837
+trencher_vr,bench_live_samples_per_cycle,1.99199
+trencher_vr,bench_samples_per_cycle,1.99974
+trencher_vr,bench_sustained_samples_per_cycle,2
 trencher_vr,cell_area_um2,496730
 trencher_vr,core_area_um2,5.94108e+06
 trencher_vr,die_area_um2,6.04535e+06
@@ -10,7 +11,7 @@ trencher_vr,exceptions,16
 trencher_vr,hold_slack_ns,0.106744
 trencher_vr,max_delays_ns,52.8
 trencher_vr,period_ns,12.8
-trencher_vr,power_mw,122.984
+trencher_vr,power_mw,123.487
 trencher_vr,setup_slack_ns,0.907488
 trencher_vr,synth_cells,36233
 trencher_vr,timed_endpoints,44642
