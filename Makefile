@@ -291,25 +291,107 @@ test-opaque-count:
 
 ci-flow: timing check-floorplan
 
-# hand-off views: GDS, abstract, netlist, constraints, and a timing model and SPEF per corner
+# hand-off views of each revision: the routed database, GDS, abstract, netlist, a timing
+# model and SPEF for each corner, and the constraints of each mode
+HANDOFF_REVISIONS = trencher_vr trencher_vr_eco
+HANDOFF = build/$*/handoff
+HANDOFF_MODES = func shift
+HANDOFF_CONSTRAINTS_trencher_vr = constraints/
+HANDOFF_CONSTRAINTS_trencher_vr_eco = constraints/eco_
+# each corner with the kit's extraction rules that sign-off takes there
+HANDOFF_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
+HANDOFF_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
+HANDOFF_ENV = HANDOFF_REVISION=$* HANDOFF_DIR=$(HANDOFF) HANDOFF_DATABASE=build/$*/final/$*.odb \
+	HANDOFF_SRAM_LIB=$(SRAM_KIT_LIB)
+
+# $(1): session, $(2): its settings
+handoff_session = echo "handoff $*: $(1)"; env $(HANDOFF_ENV) $(2) $(LAYOUT) flow/handoff.tcl \
+	> $(HANDOFF)/logs/$(1).log 2>&1 || { tail -n 20 $(HANDOFF)/logs/$(1).log; exit 1; }
+
+handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
+
+handoff-trencher_vr: $(FINAL).def $(FINAL).gds
+handoff-trencher_vr_eco: build/trencher_vr_eco/final/trencher_vr_eco.def build/trencher_vr_eco/final/trencher_vr_eco.gds
+
 # Each corner's model is written in a session of its own, from the constraints without the
-# driving cell, which would otherwise be counted into every arc of the model.
-HANDOFF = $(BUILD)/handoff
-HANDOFF_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-
-handoff: $(FINAL).def $(FINAL).gds
-	@mkdir -p $(HANDOFF) $(LOGS)
-	grep -v '^set_driving_cell' $(SDC_FILE) > $(BUILD)/handoff_model.sdc
-	@for corner in $(HANDOFF_CORNERS); do \
-		echo "handoff $$corner: $(LAYOUT) flow/handoff.tcl"; \
-		env HANDOFF_CORNER=$$corner HANDOFF_SDC=$(BUILD)/handoff_model.sdc $(LAYOUT) flow/handoff.tcl \
-			> $(LOGS)/handoff_$$corner.log 2>&1 || { tail -n 20 $(LOGS)/handoff_$$corner.log; exit 1; }; \
+# driving cell, which would otherwise be counted into every arc of the model. Each mode's
+# constraints are written once the tree is built and the wires are extracted, so that the
+# budgets name their reference register, and are then read back with the views alone.
+handoff-%:
+	@rm -rf $(HANDOFF)
+	@mkdir -p $(HANDOFF)/logs
+	@grep -v '^set_driving_cell' $(HANDOFF_CONSTRAINTS_$*)func.sdc > $(HANDOFF)/logs/model_func.sdc
+	@! grep -n 'set_driving_cell' $(HANDOFF)/logs/model_func.sdc
+	@for pair in $(HANDOFF_CORNERS); do \
+		corner=$${pair%%:*}; \
+		$(call handoff_session,$$corner,HANDOFF_STEP=corner HANDOFF_CORNER=$$corner \
+			HANDOFF_SDC=$(HANDOFF)/logs/model_func.sdc HANDOFF_RULES=$(HANDOFF_RULES).$${pair#*:}.calibre); \
 	done
-	cp $(FINAL).gds $(HANDOFF)/$(DESIGN_NAME).gds
-	cp constraints/func.sdc $(HANDOFF)/$(DESIGN_NAME)_func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/$(DESIGN_NAME)_shift.sdc
-	@ls $(HANDOFF)
+	@$(call handoff_session,abstract,HANDOFF_STEP=abstract)
+	@for mode in $(HANDOFF_MODES); do \
+		$(call handoff_session,$$mode,HANDOFF_STEP=mode HANDOFF_MODE=$$mode HANDOFF_SDC=$(HANDOFF_CONSTRAINTS_$*)$$mode.sdc); \
+		$(call handoff_session,readback_$$mode,HANDOFF_STEP=readback HANDOFF_MODE=$$mode); \
+		grep "^$$mode " $(HANDOFF)/logs/readback_$$mode.log; \
+	done
+	cp build/$*/final/$*.odb build/$*/final/$*.def build/$*/final/$*.gds $(HANDOFF)/
+	@ls -l $(HANDOFF)
 
+# The read-back must fail on the base's func constraints once they source a file, and once
+# clk has another period.
+SDC_TESTS = build/trencher_vr/handoff/tests/sdc
+
+test-handoff-sdc:
+	@rm -rf $(SDC_TESTS)
+	@for case in sourced:'needs more than the views' period:'other slack'; do \
+		name=$${case%%:*}; message=$${case#*:}; folder=$(SDC_TESTS)/$$name; \
+		mkdir -p $$folder/logs; \
+		ln -s $(CURDIR)/build/trencher_vr/handoff/trencher_vr.v $(CURDIR)/build/trencher_vr/handoff/*.spef $$folder/; \
+		cp build/trencher_vr/handoff/logs/func_slack.txt $$folder/logs/; \
+		if [ $$name = sourced ]; then \
+			sed '1i source /opt/signoff/sdc.tcl' build/trencher_vr/handoff/trencher_vr_func.sdc > $$folder/trencher_vr_func.sdc; \
+		else \
+			sed 's/-name clk -period 12.8000/-name clk -period 12.7000/' build/trencher_vr/handoff/trencher_vr_func.sdc > $$folder/trencher_vr_func.sdc; \
+		fi; \
+		if env HANDOFF_STEP=readback HANDOFF_MODE=func HANDOFF_REVISION=trencher_vr HANDOFF_DIR=$$folder \
+			HANDOFF_SRAM_LIB=$(SRAM_KIT_LIB) $(LAYOUT) flow/handoff.tcl > $$folder/readback.log 2>&1; then \
+			echo "the read-back passed the $$name constraints"; exit 1; fi; \
+		grep -q "$$message" $$folder/readback.log || { tail -n 5 $$folder/readback.log; echo "$$name: no failure on $$message"; exit 1; }; \
+		grep -h 'handoff:' $$folder/readback.log; \
+	done
+	@echo "the read-back fails on both, as it must"
+
+# timing models against the layout's own timing at each corner, for ports of every interface
+MODEL_CHECK = python3 scripts/check_models.py --layout "$(LAYOUT)"
+
+check-models:
+	@status=0; for revision in $(HANDOFF_REVISIONS); do \
+		$(MODEL_CHECK) --revision $$revision --views build/$$revision/handoff \
+			--database build/$$revision/final/$$revision.odb --out build/$$revision/handoff/checks || status=1; \
+	done; exit $$status
+
+# The check must fail on copies of the base's views whose slow model has one setup arc 10%
+# longer, is missing, has a line that is no Liberty, or has lost one hold arc, and on that
+# fault alone.
+MODEL_TESTS = build/trencher_vr/handoff/tests
+
+test-check-models:
+	@rm -rf $(MODEL_TESTS)
+	@for case in scaled missing garbled dropped; do \
+		python3 tests/flow/damage_model.py $$case build/trencher_vr/handoff trencher_vr $(MODEL_TESTS)/$$case || exit 1; \
+		if $(MODEL_CHECK) --revision trencher_vr --views $(MODEL_TESTS)/$$case --database build/trencher_vr/final/trencher_vr.odb \
+			--corners ss_100C_1v60 --out $(MODEL_TESTS)/$$case/checks > $(MODEL_TESTS)/$$case/result.txt 2>&1; then \
+			echo "check_models passed the $$case model"; exit 1; fi; \
+		grep '^FAIL' $(MODEL_TESTS)/$$case/result.txt > $(MODEL_TESTS)/$$case/failures.txt; \
+		while read -r pattern; do \
+			grep -Eq -- "$$pattern" $(MODEL_TESTS)/$$case/failures.txt || { echo "$$case: no failure like $$pattern"; exit 1; }; \
+		done < $(MODEL_TESTS)/$$case/expected.txt; \
+		test $$(wc -l < $(MODEL_TESTS)/$$case/failures.txt) -eq $$(wc -l < $(MODEL_TESTS)/$$case/expected.txt) \
+			|| { cat $(MODEL_TESTS)/$$case/failures.txt; echo "$$case: other failures too"; exit 1; }; \
+		cat $(MODEL_TESTS)/$$case/failures.txt; \
+	done
+	@echo "check_models fails on each damaged model, and on its fault alone, as it must"
+
+.PHONY: test-handoff-sdc check-models test-check-models
 .PHONY: handoff
 
 # reference model and the cases it writes

@@ -3,34 +3,46 @@ Integration
 
 trencher-vr is delivered as one hard macro with the cell name trencher_vr, in
 two revisions that differ only in the edge of the frame-memory pins and in the
-port budgets that follow from it. The outline is an L inside a bounding box of
-about 2,806 µm x 2,143 µm. The northeast notch, one third of the width by one
-half of the height, holds nothing of the block on any layer and is left for the
-scan converter. The exact die size and all pin positions are in the LEF
-abstract of each revision.
+port budgets that follow from it. Both revisions are the same module, so the top
+level uses one of them. The cell is named trencher_vr in the abstract, the
+timing models, the netlist and the GDS of both revisions, and only the file
+names carry the revision (trencher_vr or trencher_vr_eco).
+
+The outline is an L inside a bounding box of 2,813.36 µm x 2,148.80 µm. The
+northeast notch reaches from (1,875.88, 1,074.40) to the corner of the box,
+937.48 µm wide and 1,074.40 µm high. It holds nothing of the block on any layer
+and is left for the scan converter. Coordinates are in µm from the die's
+southwest corner.
 
 Pins
 ----
 
-Signal pins are on met2 on the north and south edges and on met3 on the west
-and east edges. Coordinates are in µm from the die's southwest corner.
+Signal pins are on met2 on the north and south edges (0.14 µm x 0.485 µm) and
+on met3 on the west and east edges (0.8 µm x 0.3 µm). The table gives the span
+that each group occupies. The exact position of every pin is in the abstract of
+each revision.
 
-==================== ========================================== ===== ====== ======================================
-Edge                 Pins                                       Count Layer  Span
-==================== ========================================== ===== ====== ======================================
-north, left leg      clk, rst_n, ring_clk, ring_rst_n,          56    met2   x from 70 to 60 µm short of the notch
-                     ring_in_valid, ring_in_data[15:0],
-                     ring_out_valid, ring_out_data[15:0],
-                     scan_en, test_mode, scan_in[7:0],
-                     scan_out[7:0]
-west, upper half     s_axis_tvalid, s_axis_tready,              77    met3   y from 60 µm above half the height
-                     s_axis_tdata[63:0], s_axis_tkeep[7:0],                  to 60 µm below the top
-                     s_axis_tlast, s_axis_tuser[1:0]
-south, eastern third m_axi_* (trencher_vr)                      126   met2   x from two thirds of the width to
-                                                                             60 µm short of the east edge
-east, lower leg      m_axi_* (trencher_vr_eco)                  126   met3   y from 60 µm to 60 µm short of the
-                                                                             notch
-==================== ========================================== ===== ====== ======================================
+===================== ========================================= ===== ===== =============================== ===============================
+Edge                  Pins                                      Count Layer trencher_vr                     trencher_vr_eco
+===================== ========================================= ===== ===== =============================== ===============================
+north, left leg       clk, rst_n, ring_clk, ring_rst_n,         56    met2  x from 70.15 to 1,815.39        unchanged
+                      ring_in_valid, ring_in_data[15:0],
+                      ring_out_valid, ring_out_data[15:0],
+                      scan_en, test_mode, scan_in[7:0],
+                      scan_out[7:0]
+west, upper half      s_axis_tvalid, s_axis_tready,             77    met3  y from 1,741.14 to 1,984.58     unchanged
+                      s_axis_tdata[63:0], s_axis_tkeep[7:0],
+                      s_axis_tlast, s_axis_tuser[1:0]
+south, eastern third  m_axi_* (trencher_vr)                     126   met2  x from 1,876.11 to 1,992.03     none
+east, lower leg       m_axi_* (trencher_vr_eco)                 126   met3  none                            y from 60.18 to 230.18
+===================== ========================================= ===== ===== =============================== ===============================
+
+The pins of a group are not in bus order. The order is the one that the layout
+gave and is read from the abstract. In trencher_vr_eco the m_axi pins keep the
+order of trencher_vr, continued round the southeast corner. The pin that is
+westmost on the south edge in trencher_vr is southmost on the east edge, and the
+others follow northwards on every second met3 track (1.36 µm), starting 60 µm
+above the die's south edge.
 
 No pin lies on the edges of the notch, on the east edge of the left leg or
 anywhere else. Every pin other than m_axi_* is in the same place in both
@@ -41,34 +53,46 @@ Supply
 
 The supply pins are the met5 straps of VPWR and VGND. They run east and west,
 3.2 µm wide, at a pitch of 60 µm for each net, with VPWR and VGND alternating
-30 µm apart. The first VGND strap is a quarter pitch (15 µm) above the core's
-south edge, which is 10 µm above the die's. In the lower half the straps cross
-the whole width, and in the upper half they stop at the notch. The straps are
-the top level's grid over the block. The top level continues them at the same
-pitch and offset and can connect to them anywhere along their length.
+30 µm apart. The lowest VGND strap spans y = 24.28 to 27.48 and the lowest VPWR
+strap y = 54.28 to 57.48. Every strap starts at x = 10.12. In the lower leg the
+straps run to x = 2,803.24, and in the upper half they stop at x = 1,874.28,
+short of the notch. There are 36 VGND and 35 VPWR straps. The straps are the top
+level's grid over the block. The top level continues them at the same pitch and
+offset and can connect to them anywhere along their length.
 
 The block uses no met5 for signals. Its own signals and clocks stay on met1 to
-met4, and the abstract obstructs met1 to met4 over the whole L.
+met4. The abstract obstructs li1 to met4 over the whole L, except for a
+clearance of the layer's minimum spacing round each pin, and puts no obstruction
+on met5, where only the supply pins lie. The top level can therefore route on
+met5 over the block between the straps.
 
 The block holds its static drop to 3% of the supply on each rail, measured from
 the met5 straps, with each SRAM counted as 5 mW. The drop of the top level's
-grid down to the straps adds to it, so the top level's share of the chip's
-drop budget must allow for the block's.
+grid down to the straps adds to it, so the top level's share of the chip's drop
+budget must allow for the block's.
 
 Clocks
 ------
 
-========== =================== ================ ======================================
-Clock      Function            Shift            Insertion delay
-========== =================== ================ ======================================
-clk        12.8 ns (78 MHz)    40 ns (25 MHz)   at most 3.5 ns at every corner, with
-                                                skew of at most 0.6 ns
-ring_clk   50 ns (20 MHz)      40 ns (25 MHz)   small tree, given by the timing model
-========== =================== ================ ======================================
+The top level delivers clk and ring_clk to their pins on the north edge. Inside
+the block each clock has its own tree, built once for trencher_vr and left
+unchanged by the ECO. The insertion delay is held to at most 3.5 ns and the skew
+to at most 0.6 ns at every corner.
 
-clk and ring_clk are asynchronous to each other in both modes. The timing model
-of each corner carries the insertion delay of each clock, and the top level
-balances its own clock tree against it.
+========== ================ ================ =======================================
+Clock      func             shift            Mean arrival at the registers
+                                             (ss_100C_1v60, tt_025C_1v80,
+                                             ff_n40C_1v95)
+========== ================ ================ =======================================
+clk        12.8 ns (78 MHz) 40 ns (25 MHz)   2.77 ns, 1.55 ns, 1.03 ns
+ring_clk   50 ns (20 MHz)   40 ns (25 MHz)   2.26 ns, 1.25 ns, 0.84 ns
+========== ================ ================ =======================================
+
+clk and ring_clk are asynchronous to each other in both modes. The mean arrival
+is taken on the parasitics of the views, with the clock pin driven as the
+constraints drive it, and is the same for both revisions to within 2 ps. The
+timing model of each corner carries the block's clock tree as its minimum and
+maximum clock tree paths, and the top level balances its own tree against them.
 
 Port budgets
 ------------
@@ -82,18 +106,38 @@ the pin. The minimum delay on every port is 0 ns, so an input must not change
 before the mean arrival of the edge that launches it, and an output can change
 from the mean arrival onwards.
 
-================================ ============ ================ ====================
-Ports                            Clock        trencher_vr      trencher_vr_eco
-================================ ============ ================ ====================
-s_axis_* inputs and output       clk          5.1 ns outside   6.4 ns outside
-m_axi_* inputs and outputs       clk          5.1 ns outside   6.7 ns outside
-ring_in_*, ring_out_*            ring_clk     22 ns outside    22 ns outside
-================================ ============ ================ ====================
+================================ ======= ============ ================ ====================
+Ports                            Mode    Clock        trencher_vr      trencher_vr_eco
+================================ ======= ============ ================ ====================
+s_axis_* inputs and output       func    clk          5.1 ns outside   6.4 ns outside
+m_axi_* inputs and outputs       func    clk          5.1 ns outside   6.7 ns outside
+ring_in_*, ring_out_*            func    ring_clk     22 ns outside    22 ns outside
+scan_in[6:0], scan_out[6:0]      func    clk          5.1 ns outside   5.1 ns outside
+scan_in[7], scan_out[7]          func    ring_clk     22 ns outside    22 ns outside
+scan_in, scan_out                shift   own clock    10 ns outside    10 ns outside
+s_axis_*, m_axi_*                shift   clk          5.1 ns outside   5.1 ns outside
+ring_in_*, ring_out_*            shift   ring_clk     22 ns outside    22 ns outside
+================================ ======= ============ ================ ====================
+
+The constraints of each revision's views name the register that stands for the
+mean arrival of each clock as the reference pin of every port delay. It is the
+register nearest the mean at all three corners at once, so the same register
+serves every corner.
 
 The registers on port paths are within 0.38 ns of the mean arrival of clk, and
 within 0.5 ns of the mean arrival of ring_clk, at every corner. m_axi_awready
 and m_axi_wready are not registered inside the block and drive the load enables
 of their channel's output registers directly, within the same budget.
+
+Drivers and loads
+-----------------
+
+Every input of the block is timed as driven by sky130_fd_sc_hd__buf_2, and every
+port, input or output, carries a load of 20 fF. The budgets above hold for these
+drivers and loads. The timing models give the arcs for other slews and loads
+within the range of their tables, which reach a slew of 1.5 ns at every pin and
+an output load of 0.27 pF at the slow corner, 0.13 pF at the typical corner and
+0.17 pF at the fast corner.
 
 Resets
 ------
@@ -129,34 +173,58 @@ after a shift.
 Hand-off views
 --------------
 
-make handoff writes the views of the base revision into
-build/trencher_vr/handoff/. The ECO revision will write the same file names into
-build/trencher_vr_eco/handoff/, so that the top level changes revision by
-changing the folder; that revision has not been built yet.
+make handoff writes the views of both revisions, each into
+build/<revision>/handoff/, and fails if either revision cannot be built. The
+views of trencher_vr_eco are made from its final database, which make eco
+builds. Session logs stay in the logs folder beside the views.
 
-================================== ==============================================================
-File                               Contents
-================================== ==============================================================
-trencher_vr.gds                    full layout, with the cells and SRAMs merged
-trencher_vr.lef                    abstract: the bounding box as SIZE, signal pins, met5 supply
-                                   pins and obstructions of the block's own shapes; the notch
-                                   holds no pin and no obstruction on any layer
-trencher_vr_ss_100C_1v60.lib       timing model at the slow corner
-trencher_vr_tt_025C_1v80.lib       timing model at the typical corner
-trencher_vr_ff_n40C_1v95.lib       timing model at the fast corner
-trencher_vr_<corner>.spef          parasitics of the routed layout, one file for each corner
-                                   above, extracted with the flow platform's rules
-trencher_vr.v                      routed netlist with the scan chains stitched
-trencher_vr_func.sdc,              constraints of the func and shift modes
-trencher_vr_shift.sdc
-================================== ==============================================================
+=============== ============================================= ==========================================================
+View            File                                          How it is made
+=============== ============================================= ==========================================================
+routed database <revision>.odb, <revision>.def                copied from the final stage of the layout
+layout          <revision>.gds                                copied from the final stage, with the kit's cell and SRAM
+                                                              layouts merged and the pin shapes also on the drawing
+                                                              datatype
+abstract        <revision>.lef                                written from the routed database by the layout tool,
+                                                              with its obstructions replaced by li1 to met4 over the
+                                                              L, less the pin clearances, and the notch free on every
+                                                              layer
+timing model    <revision>_ss_100C_1v60.lib,                  one layout session for each corner, with only that
+                <revision>_tt_025C_1v80.lib,                  corner's libraries, on that corner's parasitics, from the
+                <revision>_ff_n40C_1v95.lib                   func constraints without set_driving_cell
+parasitics      <revision>_<corner>.spef                      extracted from the routed database with the kit's rules
+                                                              that sign-off takes at that corner, maximum RC at
+                                                              ss_100C_1v60, nominal at tt_025C_1v80 and minimum at
+                                                              ff_n40C_1v95
+netlist         <revision>.v                                  written from the routed database without filler, decap
+                                                              and tap cells, with the scan chains stitched
+constraints     <revision>_func.sdc, <revision>_shift.sdc     the mode's constraints read on the routed database with
+                                                              the tree built and the three corners' parasitics, then
+                                                              written out with every helper procedure resolved
+=============== ============================================= ==========================================================
 
-The routed database and DEF stay in build/trencher_vr/final/. Each timing model
-is written in a session with only its corner loaded, from the func constraints
-without the driving cell. The technology has no overlap layer, so the abstract
-declares the L by leaving the notch free rather than by a polygon. The
-parasitics use the platform's one set of extraction rules for every corner,
-while sign-off extracts each corner with the kit's maximum or minimum rules.
+A timing model leaves out the driving cell because it would otherwise be counted
+into every arc. The models are those of the func mode. Their setup and hold
+arcs carry the 5% derates of the constraints, because the top level puts no
+derate on a check. Their clock-to-output arcs and clock tree paths carry none,
+so that the top level's own derates apply to them. Each output has a late and an
+early table, and the early one is the timing group with an sdf_cond. The models
+leave out the exceptions between clk and ring_clk, which no port path crosses.
+
+The written constraints source no file. Each is read back in a session of its
+own with the netlist, the kit's Liberty of the cells and SRAM, and the three
+SPEF files, and its worst setup and hold slack must equal the layout's to within
+1 ps at every corner. The driving cell is written without a library, so that each
+session takes the buf_2 of its own corner.
+
+make check-models compares each model with the layout's own timing at the same
+corner, for 24 ports of the four interfaces. Setup and hold at the inputs and
+both clock-to-output tables are read at the slews that the constraints' drivers
+give and at the constraints' loads, and each arc passes within the interpolation
+error of its table plus 2 ps. An early clock-to-output arc may lie lower by a
+further 0.5% of the arc, which is pessimistic for hold at the top level. make
+test-check-models shows that the comparison fails on a damaged, missing or
+unreadable model and on a missing arc.
 
 The SRAM Liberty view is typical only. The SRAM arcs in the slow and fast timing
 models are the typical ones with a 10% derate, so those figures are estimates.
@@ -179,4 +247,5 @@ insertion delay and skew       as built                   those of trencher_vr
 
 trencher_vr_eco is made from the routed trencher_vr database by a change that
 adds, moves or resizes at most 4% of the instances and touches no clock cell.
-Both revisions are signed off against the same limits.
+Both revisions are signed off against the same limits. The status of each
+revision is given in the README.
