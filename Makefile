@@ -406,26 +406,51 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # every landing: the README's test command
-ci: model-check function ci-flow equivalence early test-check-floorplan test-equivalence \
+ci: model-check function ci-flow equivalence early early-eco test-check-floorplan test-equivalence \
 	scan-shift test-scan-shift xcheck test-xcheck
 	@echo "ci: every check passed"
 
-# sign-off from a clean build to GDS, then the project's own checks on the final layout
+# sign-off of both revisions from a clean build to GDS, then the project's own checks on
+# each final layout and on the hand-off views
 FINAL_NETLIST = $(FINAL).v
+SIGNOFF_CORES ?= 7
+SIGNOFF_LOGS = build/signoff
+SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv
-SIGNOFF_CORES ?= 8
-
-signoff: finish gds picture
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv. Each recording run rewrites that file, so
+# the two revisions then run one after the other, and otherwise side by side.
+signoff: finish gds picture eco
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "$(SIGNOFF_RUN) $(SIGNOFF_CONFIG)"
+	@echo "$(SIGNOFF_RUN) $(ECO_CONFIG)"
 	@status=0; \
+	if echo "$(SIGNOFF_FLAGS)" | grep -q -- --record; then \
+		$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) > $(SIGNOFF_LOGS)/$(DESIGN_NAME).log 2>&1 || status=1; \
+		$(SIGNOFF_RUN) $(ECO_CONFIG) > $(SIGNOFF_LOGS)/$(ECO_NAME).log 2>&1 || status=1; \
+	else \
+		$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) > $(SIGNOFF_LOGS)/$(DESIGN_NAME).log 2>&1 & base=$$!; \
+		$(SIGNOFF_RUN) $(ECO_CONFIG) > $(SIGNOFF_LOGS)/$(ECO_NAME).log 2>&1 & eco=$$!; \
+		wait $$base || status=1; \
+		wait $$eco || status=1; \
+	fi; \
+	cat $(SIGNOFF_LOGS)/$(DESIGN_NAME).log $(SIGNOFF_LOGS)/$(ECO_NAME).log; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-eco || status=1; \
+	$(MAKE) --no-print-directory check-clocks-eco || status=1; \
+	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(ECO_FINAL).v CHECKS=$(ECO_BUILD)/checks || status=1; \
+	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(ECO_FINAL).v CHECKS=$(ECO_BUILD)/checks || status=1; \
+	$(MAKE) --no-print-directory handoff || status=1; \
+	$(MAKE) --no-print-directory check-models || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; \
 	exit $$status
 
 .PHONY: model-check function ci signoff
 
 clean:
 	rm -rf $(BUILD)
+
+# the ECO revision
+include eco/eco.mk

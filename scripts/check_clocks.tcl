@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. flow corners.tcl]
 read_def $::env(CHECK_DEF)
 
 set mode $::env(CLOCK_MODE)
-set sdc constraints/$mode.sdc
+set sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/$mode.sdc"}]
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
@@ -19,7 +19,7 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
-    set spef $::env(REPORTS_DIR)/check_clocks_$mode.spef
+    set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$::env(REPORTS_DIR)/check_clocks_$mode.spef"}]
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $spef
     read_spef $spef
@@ -97,6 +97,7 @@ puts $report [format "%-9s %-13s %6s %8s %8s %8s %8s %6s %9s %-44s %9s %s" \
     clock corner sinks min_ns max_ns skew_ns mean_ns ports worst_ns "worst port register" slew_ns "at"]
 
 set failures {}
+set figures {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set sinks [get_pins -of_objects [all_registers -clock $name -edge_triggered] -filter "is_clock"]
@@ -144,6 +145,7 @@ foreach clock [all_clocks] {
         }
         puts $report [format "%-9s %-13s %6d %8.3f %8.3f %8.3f %8.3f %6d %+9.3f %-44s %9.3f %s" \
             $name $corner [llength $sinks] $low $high [expr {$high - $low}] $mean $ports $worst $worst_name $slew $slew_pin]
+        dict set figures $name $corner [list $high [expr {$high - $low}] $worst]
         if {$high > [dict get $limits latency]} {
             lappend failures "latency/$name/$corner [format %.3f $high] ns"
         }
@@ -155,6 +157,42 @@ foreach clock [all_clocks] {
         }
         if {$slew_limit ne "" && $slew > $slew_limit} {
             lappend failures "slew/$name/$corner [format %.3f $slew] ns at a clock pin"
+        }
+    }
+}
+
+# The ECO revision keeps the base revision's tree, so its figures are held to those that the
+# same check reported on the base layout.
+if {[info exists ::env(CLOCK_BASE_REPORT)]} {
+    set tolerance [expr {[info exists ::env(CLOCK_BASE_TOLERANCE)] ? $::env(CLOCK_BASE_TOLERANCE) : 0.01}]
+    set base {}
+    set file [open $::env(CLOCK_BASE_REPORT)]
+    foreach line [split [read $file] \n] {
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] >= 9 && [lindex $fields 1] in $corner_names && [string is double [lindex $fields 4]]} {
+            lassign $fields name corner sinks low high skew mean ports worst
+            dict set base $name $corner [list $high $skew $worst]
+        }
+    }
+    close $file
+    puts $report ""
+    puts $report "against the base layout ([file tail $::env(CLOCK_BASE_REPORT)]), tolerance $tolerance ns"
+    puts $report [format "%-9s %-13s %10s %10s %10s %10s %10s %10s" \
+        clock corner latency_ns base_ns skew_ns base_ns window_ns base_ns]
+    dict for {name corners} $figures {
+        dict for {corner values} $corners {
+            if {![dict exists $base $name $corner]} {
+                lappend failures "base/$name/$corner not in [file tail $::env(CLOCK_BASE_REPORT)]"
+                continue
+            }
+            set reference [dict get $base $name $corner]
+            puts $report [format "%-9s %-13s %10.3f %10.3f %10.3f %10.3f %+10.3f %+10.3f" $name $corner \
+                [lindex $values 0] [lindex $reference 0] [lindex $values 1] [lindex $reference 1] [lindex $values 2] [lindex $reference 2]]
+            foreach figure {latency skew window} value $values other $reference {
+                if {abs($value - $other) > $tolerance} {
+                    lappend failures "base/$figure/$name/$corner [format %+.3f [expr {$value - $other}]] ns from the base"
+                }
+            }
         }
     }
 }

@@ -21,6 +21,13 @@ set pin_sides {
     south_east_third {m_axi_*}
 }
 
+# The ECO revision has the m_axi pins on the east edge of the lower leg, in the order that
+# they had along the south edge, and every other pin as the base revision has it.
+set revision [expr {[info exists ::env(PIN_REVISION)] ? $::env(PIN_REVISION) : "base"}]
+if {$revision eq "eco"} {
+    set pin_sides [string map {south_east_third east_lower_leg} $pin_sides]
+}
+
 set block [ord::get_db_block]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
 set report_name [expr {[info exists ::env(CHECK_REPORT)] ? $::env(CHECK_REPORT) : "$::env(REPORTS_DIR)/check_floorplan.txt"}]
@@ -294,6 +301,8 @@ foreach {side patterns} $pin_sides {
                     north_left_leg {set ok [expr {$y1 >= $die_y1 - 0.01 && $x1 <= $notch_x}]}
                     west_upper {set ok [expr {$x0 <= $die_x0 + 0.01 && $y0 >= $die_y0 + $die_height / 2}]}
                     south_east_third {set ok [expr {$y0 <= $die_y0 + 0.01 && $x0 >= $die_x0 + $die_width * 2 / 3}]}
+                    east_lower_leg {set ok [expr {$x1 >= $die_x1 - 0.01 && $y0 >= $die_y0 + $least_channel \
+                        && $y1 <= $notch_y - $least_channel && $layer eq $::env(IO_PLACER_H)}]}
                 }
                 if {!$ok || $layer ni $signal_layers} {
                     lappend wrong "$name at [format {%.1f %.1f} $x0 $y0] on $layer"
@@ -302,6 +311,64 @@ foreach {side patterns} $pin_sides {
         }
     }
     result pins/$side [expr {$count > 0 && ![llength $wrong]}] "$count ports, [llength $wrong] misplaced [lrange $wrong 0 3]"
+}
+
+# pins of the ECO revision against the base revision's DEF
+if {$revision eq "eco"} {
+    set base_pins {}
+    set def [open $::env(BASE_DEF)]
+    set in_pins 0
+    set shape {}
+    while {[gets $def line] >= 0} {
+        if {[regexp {^PINS} $line]} {
+            set in_pins 1
+        } elseif {[regexp {^END PINS} $line]} {
+            break
+        } elseif {$in_pins && [regexp {^\s*-\s+(\S+)} $line -> name]} {
+            set pin_name $name
+            set shape {}
+        } elseif {$in_pins && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1] && $shape eq ""} {
+            set shape [list $layer $x0 $y0 $x1 $y1]
+        } elseif {$in_pins && [regexp {\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) N} $line -> x y] && $shape ne ""} {
+            lassign $shape layer x0 y0 x1 y1
+            dict set base_pins $pin_name [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+        }
+    }
+    close $def
+
+    set moved {}
+    set changed {}
+    set compared 0
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set shape [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![dict exists $base_pins $name]} {
+            lappend changed "$name not in the base"
+        } elseif {[string match m_axi_* $name]} {
+            lappend moved [list [lindex [dict get $base_pins $name] 1] [lindex $shape 2] $name]
+        } else {
+            incr compared
+            if {$shape ne [dict get $base_pins $name]} {
+                lappend changed "$name at [format {%.2f %.2f} [um [lindex $shape 1]] [um [lindex $shape 2]]]"
+            }
+        }
+    }
+    result pins/unchanged [expr {$compared > 0 && ![llength $changed]}] \
+        "$compared pins other than m_axi, [llength $changed] not as in the base [lrange $changed 0 3]"
+
+    # west to east along the south edge becomes south to north along the east edge
+    set south [lmap item [lsort -integer -index 0 $moved] {lindex $item 2}]
+    set east [lmap item [lsort -integer -index 1 $moved] {lindex $item 2}]
+    set first ""
+    foreach a $south b $east {
+        if {$a ne $b} {
+            set first "$b where $a was expected"
+            break
+        }
+    }
+    result pins/m_axi_order [expr {[llength $moved] > 0 && $first eq ""}] "[llength $moved] m_axi pins $first"
 }
 
 # routing layers: signals on met1 to met4, met5 for the supply alone
@@ -387,13 +454,14 @@ proc driver_of {net} {
 }
 
 # Repair strings buffers and inverter pairs on these nets: a trace passes them and counts inversions.
+# bufinv and clkinvlp are inverters, which the routed layout's repairs use too.
 proc repeater {inst} {
     set master [[$inst getMaster] getName]
+    if {[regexp {__(bufinv|clkinvlp|(clk)?inv)_\d+$} $master]} {
+        return inverter
+    }
     if {[regexp {__(clk)?(buf|dlygate|dlymetal)[a-z0-9]*_\d+$} $master]} {
         return buffer
-    }
-    if {[regexp {__(clk)?inv_\d+$} $master]} {
-        return inverter
     }
     return ""
 }
@@ -474,6 +542,7 @@ foreach inst [$block getInsts] {
 result scan/enable [expr {![llength $enables]}] "[llength $enables] scan and clock-gate enables not on scan_en [lrange $enables 0 2]"
 
 # scan data pins and scan outputs reached from a net through repeaters, with their inversion
+# The antenna repair's load gates on routed nets drive nothing and are passed over.
 proc scan_loads {net} {
     set found {}
     set nets [list [list $net 0]]
@@ -491,7 +560,7 @@ proc scan_loads {net} {
                 set inst [$iterm getInst]
                 if {[[$iterm getMTerm] getName] eq "SCD"} {
                     lappend found [list flop $inst $inverted]
-                } elseif {[set kind [repeater $inst]] ne ""} {
+                } elseif {[set kind [repeater $inst]] ne "" && [repeater_output $inst] ne "NULL"} {
                     lappend next [list [repeater_output $inst] [expr {$inverted ^ ($kind eq "inverter")}]]
                 }
             }
