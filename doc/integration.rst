@@ -247,5 +247,5 @@ insertion delay and skew       as built                   those of trencher_vr
 
 trencher_vr_eco is made from the routed trencher_vr database by a change that
 adds, moves or resizes at most 4% of the instances and touches no clock cell.
-Both revisions are signed off against the same limits. The status of each
+Both revisions are judged by sign-off against the same limits. The status of each
 revision is given in the README.

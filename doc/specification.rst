@@ -624,3 +624,12 @@ may be added, moved or resized. The m_axi port registers and skid buffers are
 about 250 flops, well inside that share (4% of the cells alone is about 1,500). New flops join existing clock leaves
 and existing scan chains. The ECO revision must meet its budgets with the base
 revision's insertion delay and skew.
+
+As built (run eco-2), the ECO needs no RTL change and adds no flop. The 126
+m_axi pins stand on met3 at the east edge, every second track from y = 60.18 µm
+to 230.18 µm, in the base revision's south-edge order continued
+counter-clockwise round the southeast corner. Each m_axi port buffer is moved
+beside its pin, 148 repeaters are added on the longer port nets, and 4 buffers
+are resized. These 278 cells are 0.66% of the base revision's 41,809 placed
+cells. The clock tree, the SRAMs and every other cell keep their places, and
+393 nets are rerouted.

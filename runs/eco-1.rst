@@ -2,7 +2,7 @@ eco-1: repair moved frozen cells
 ================================
 
 The first whole pass of the ECO, from the pin move to GDS, on the routed
-trencher_vr database that run signoff-3 signed off. The stages were those of
+trencher_vr database, the layout of runs signoff-3 and signoff-4. The stages were those of
 ``eco/`` at the time, run by ``make eco``. The m_axi pins were moved to the
 east edge of the lower leg and their 126 port buffers placed beside them, and
 the port paths were then repaired on the global routes with every cell and

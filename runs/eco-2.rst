@@ -2,7 +2,7 @@ eco-2: the ECO revision as built
 ================================
 
 The ECO revision trencher_vr_eco, made by ``make eco`` from the routed
-trencher_vr database that run signoff-3 signed off, with every cell but the
+trencher_vr database, the layout of runs signoff-3 and signoff-4, with every cell but the
 port buffers locked through repair (see eco-1). The four layout stages took
 23 s at 4 threads, and the GDS and picture 10 s more. A second run of the
 stages into another folder gave a DEF and netlist equal byte for byte.

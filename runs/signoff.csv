@@ -16,3 +16,21 @@ trencher_vr,setup_slack_ns,0.907488
 trencher_vr,synth_cells,36233
 trencher_vr,timed_endpoints,44642
 trencher_vr,wire_length_um,2.71738e+06
+trencher_vr_eco,bench_cycles,16837
+trencher_vr_eco,bench_live_samples_per_cycle,1.99199
+trencher_vr_eco,bench_samples_per_cycle,1.99974
+trencher_vr_eco,bench_sustained_samples_per_cycle,2
+trencher_vr_eco,cell_area_um2,498106
+trencher_vr_eco,core_area_um2,5.94108e+06
+trencher_vr_eco,die_area_um2,6.04535e+06
+trencher_vr_eco,eco_changed_cells_share,0.00664929
+trencher_vr_eco,excepted_endpoints,9594
+trencher_vr_eco,exceptions,16
+trencher_vr_eco,hold_slack_ns,0.10611
+trencher_vr_eco,max_delays_ns,52.8
+trencher_vr_eco,period_ns,12.8
+trencher_vr_eco,power_mw,123.568
+trencher_vr_eco,setup_slack_ns,0.46465
+trencher_vr_eco,synth_cells,36233
+trencher_vr_eco,timed_endpoints,44642
+trencher_vr_eco,wire_length_um,2.86494e+06
