@@ -278,7 +278,8 @@ build, its shift and load cycles, before its first issue (see the
 Microarchitecture chapter, section Issue). This fill latency is the only bubble
 that +test=workload shows. It falls once, at the first row pair of the run,
 ahead of the window. The hold stops the lanes with a row pair loaded and
-waiting for its slot, so the lanes resume without a fill.
+waiting for its slot, so the lanes resume without a fill. The table gives the
+counters of +test=workload in sign-off runs signoff-4 and signoff-5.
 
 ============================= ============ ============== ==========
 Span of +test=workload        FED_CYCLES   LANE_SAMPLES   Ratio

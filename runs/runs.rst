@@ -22,6 +22,7 @@ signoff-4 bbf6227, clean clone      sign-off     0          0        +0.107 ns  
 eco-1     signoff-3 layout, ECO      ECO GDS      0          0        +0.106 ns    incremental      0        n/a               131 cells moved, frozen placement fails
 eco-2     signoff-3 layout, ECO      ECO GDS      0          0        +0.106 ns    incremental      0        498,110 µm²       278 cells changed (0.66%), frozen passes
 signoff-5 1decbd6, clean clone      sign-off     0          0        +0.106 ns    9 places         0        498,110 µm²       SIGNOFF PASS on both revisions
+rel-1.0   3d8c986, release bars      sign-off     0          0        +0.106 ns    9 places         0        498,110 µm²       --release passes on both revisions
 ========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of

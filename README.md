@@ -20,6 +20,8 @@ frame-memory budgets become 6.4 ns and 6.7 ns
 Both revisions are signed off: `make signoff` on a clean checkout of commit
 1decbd6 ended SIGNOFF PASS for trencher_vr and for trencher_vr_eco, with the
 project's own checks passing on both layouts (run signoff-5).
+Release 1.0 is commit 3d8c986. `signoff run --release` passed on each
+revision there (run release-1.0). Nothing is open.
 
 The RTL is frozen at commit 26de0be. Later RTL changes and their reasons are
 listed in `runs/rtl-changes.rst`.
