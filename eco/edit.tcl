@@ -1,6 +1,6 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set spare_masters [concat $::env(FILL_CELLS) $::env(DECAP_CELLS)]
+set fill_masters [concat $::env(FILL_CELLS) $::env(DECAP_CELLS)]
 
 # buffer between each m_axi port and the logic
 proc port_buffers {} {
@@ -36,7 +36,7 @@ proc unroute {inst} {
     }
 }
 
-# occupied stretches of each row, as {x0 x1 inst spare} by the row's y
+# occupied stretches of each row, as {x0 x1 inst fill} by the row's y
 proc load_rows {} {
     global block rows occupants
     set rows {}
@@ -48,7 +48,7 @@ proc load_rows {} {
     foreach inst [$block getInsts] {
         if {![$inst isPlaced] || [$inst isBlock]} continue
         set box [$inst getBBox]
-        dict lappend occupants [$box yMin] [list [$box xMin] [$box xMax] $inst [expr {[[$inst getMaster] getName] in $::spare_masters}]]
+        dict lappend occupants [$box yMin] [list [$box xMin] [$box xMax] $inst [expr {[[$inst getMaster] getName] in $::fill_masters}]]
     }
 }
 
@@ -119,8 +119,8 @@ proc place_beside {inst x y} {
     set kept {}
     set occupied [expr {[dict exists $occupants $row_y] ? [dict get $occupants $row_y] : {}}]
     foreach item $occupied {
-        lassign $item low high other spare
-        if {$spare && $low < $place + $width && $high > $place} {
+        lassign $item low high other fill
+        if {$fill && $low < $place + $width && $high > $place} {
             lappend removed [$other getName]
             odb::dbInst_destroy $other
         } else {

@@ -92,7 +92,7 @@ set report [open $::env(REPORTS_DIR)/eco_pins.txt w]
 puts $report "pins_moved [llength $order]"
 puts $report "pin_span_um [format %.2f [expr {[lindex $tracks 0] / double($dbu)}]] [format %.2f [expr {[lindex $tracks [expr {2 * [llength $order] - 2}]] / double($dbu)}]]"
 puts $report "buffers_moved [dict size $moved]"
-puts $report "spares_removed [llength $removed]"
+puts $report "fill_removed [llength $removed]"
 foreach inst [dict keys $moved] {
     puts $report "moved [$inst getName]"
 }

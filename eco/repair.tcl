@@ -79,7 +79,7 @@ estimate_parasitics -placement
 set report [open $::env(REPORTS_DIR)/eco_repair.txt w]
 puts $report "cells_added [llength $added]"
 puts $report "buffers_resized $resized"
-puts $report "spares_removed [llength $removed]"
+puts $report "fill_removed [llength $removed]"
 foreach corner [sta::scenes] {
     set name [$corner name]
     puts $report "$name worst_setup_ns [format %.3f [worst_slack -max -scene $name]] worst_hold_ns [format %.3f [worst_slack -min -scene $name]]"

@@ -24,6 +24,9 @@ stages' own reports::
   eco_repair.txt   cells_added 148, buffers_resized 4, spares_removed 139
   eco_route.log    390 nets to route; 0 antenna cells, 0 filler and decap cells removed
 
+The field spares_removed counts filler and decap cells. From release 1.1 on, the
+stages name it fill_removed.
+
 On the global routes, 99 nets broke the slew and load limits, and the repair
 buffered 141 nets with 145 buffers. The one setup miss left, m_axi_awready
 into the AW skid buffer (-0.053 ns), took its port buffer from clkbuf_1 to
