@@ -107,6 +107,11 @@ what that moves.
 The parameter LANES (1 or 2) sets the number of compositing lanes and is 2. The
 throughput target needs 2. With 1 lane the rate halves.
 
+LANES = 1 is not built, and its counters have a known limit. LANE_SAMPLES still
+adds two for every issue, while a pair with both lanes enabled issues in two
+cycles there, so LANE_SAMPLES and the throughput figure would read double the
+samples blended. The RTL is frozen, so the limit stands for that configuration.
+
 Kit cells and macros are used only through wrappers.
 
 =============== ===============================================================
