@@ -77,6 +77,46 @@ make test-opaque-count runs the scanline_boundary run in the simulator twice. As
 generated it must pass. With +opaque_count_offset=1, which shifts the expected
 lane samples by one, it must fail with the opaque count as its only error.
 
+Warp rate
+---------
+
+The warp issues line-buffer reads for one screen pixel per cycle while fewer
+than 8 pixels are outstanding, and the frame writer takes each pixel 8 cycles
+after its issue. The bench's throughput figure counts lane samples and does not
+show a warp that falls below that rate, so the rate is measured apart, in
++test=workload.
+
+A monitor (tests/warp_rate/warp_monitor.sv) is bound into the warp and watches
+its pixel_valid, pixel_ready and pixel_row_last ports. A band runs from its
+first pixel take to the take with pixel_row_last. Its rate is the number of
+pixel takes divided by the cycles of that span in which pixel_ready was high,
+so frame-memory back-pressure is not counted against the warp. Every band of at
+least 16 pixels must reach 1 pixel per ready cycle. The script reports the
+lowest band rate and the overall rate of all bands, and it fails when the lowest
+rate is below 1, when the run does not end in BENCH PASS, or when the monitor's
+lines are missing or cannot be read.
+
+make warp-rate runs scripts/warp_rate.py on the files of design.json at
+12.8 ns and writes to build/warp_rate/trencher_vr. WARP_DESIGN, WARP_PERIOD and
+WARP_NAME give another design description of the same form, its clock period
+and the name of its output folder under build/warp_rate/. make test-warp-rate
+runs the script on a copy of the RTL whose warp issues only while fewer than 7
+pixels are outstanding, which gives 7 pixels every 8 cycles, and it must fail on
+the rate.
+
+=============================== ====== ======= ============ ======== =======
+Run                             Bands  Pixels  Ready cycles Min rate Overall
+=============================== ====== ======= ============ ======== =======
+trencher_vr                     25     1600    1600         1.0000   1.0000
+copy with 7 credits             25     1600    1824         0.8767   0.8772
+=============================== ====== ======= ============ ======== =======
+
+The first row comes from make warp-rate on 79b4363 and the second from make
+test-warp-rate, both with the script and monitor not yet committed. Every band
+of the workload has 64 pixels. In band 5 the write channels are held for the
+throughput window, and pixel_ready is low for 985 of the band's 1049 cycles,
+yet the band takes its 64 pixels in 64 ready cycles.
+
 Assertions
 ----------
 
