@@ -91,7 +91,7 @@ ring_clk   50 ns (20 MHz)   40 ns (25 MHz)   2.26 ns, 1.25 ns, 0.84 ns
 clk and ring_clk are asynchronous to each other in both modes. The mean arrival
 is taken on the parasitics of the views, with the clock pin driven as the
 constraints drive it, and is the same for both revisions to within 2 ps. The
-timing model of each corner carries the block's clock tree as its minimum and
+timing models of each corner carry the block's clock tree as their minimum and
 maximum clock tree paths, and the top level balances its own tree against them.
 
 Port budgets
@@ -178,38 +178,64 @@ build/<revision>/handoff/, and fails if either revision cannot be built. The
 views of trencher_vr_eco are made from its final database, which make eco
 builds. Session logs stay in the logs folder beside the views.
 
-=============== ============================================= ==========================================================
-View            File                                          How it is made
-=============== ============================================= ==========================================================
-routed database <revision>.odb, <revision>.def                copied from the final stage of the layout
-layout          <revision>.gds                                copied from the final stage, with the kit's cell and SRAM
-                                                              layouts merged and the pin shapes also on the drawing
-                                                              datatype
-abstract        <revision>.lef                                written from the routed database by the layout tool,
-                                                              with its obstructions replaced by li1 to met4 over the
-                                                              L, less the pin clearances, and the notch free on every
-                                                              layer
-timing model    <revision>_ss_100C_1v60.lib,                  one layout session for each corner, with only that
-                <revision>_tt_025C_1v80.lib,                  corner's libraries, on that corner's parasitics, from the
-                <revision>_ff_n40C_1v95.lib                   func constraints without set_driving_cell
-parasitics      <revision>_<corner>.spef                      extracted from the routed database with the kit's rules
-                                                              that sign-off takes at that corner, maximum RC at
-                                                              ss_100C_1v60, nominal at tt_025C_1v80 and minimum at
-                                                              ff_n40C_1v95
-netlist         <revision>.v                                  written from the routed database without filler, decap
-                                                              and tap cells, with the scan chains stitched
-constraints     <revision>_func.sdc, <revision>_shift.sdc     the mode's constraints read on the routed database with
-                                                              the tree built and the three corners' parasitics, then
-                                                              written out with every helper procedure resolved
-=============== ============================================= ==========================================================
+================== ============================================= ==========================================================
+View               File                                          How it is made
+================== ============================================= ==========================================================
+routed database    <revision>.odb, <revision>.def                copied from the final stage of the layout
+layout             <revision>.gds                                copied from the final stage, with the kit's cell and SRAM
+                                                                 layouts merged and the pin shapes also on the drawing
+                                                                 datatype
+abstract           <revision>.lef                                written from the routed database by the layout tool,
+                                                                 with its obstructions replaced by li1 to met4 over the
+                                                                 L, less the pin clearances, and the notch free on every
+                                                                 layer
+func timing model  <revision>_ss_100C_1v60.lib,                  one layout session for each corner, with only that
+                   <revision>_tt_025C_1v80.lib,                  corner's libraries, on that corner's parasitics, from the
+                   <revision>_ff_n40C_1v95.lib                   func constraints without set_driving_cell
+shift timing model <revision>_shift_ss_100C_1v60.lib,            one layout session for each corner, as for the func
+                   <revision>_shift_tt_025C_1v80.lib,            models, from the shift constraints without
+                   <revision>_shift_ff_n40C_1v95.lib             set_driving_cell
+parasitics         <revision>_<corner>.spef                      extracted from the routed database with the kit's rules
+                                                                 that sign-off takes at that corner, maximum RC at
+                                                                 ss_100C_1v60, nominal at tt_025C_1v80 and minimum at
+                                                                 ff_n40C_1v95
+netlist            <revision>.v                                  written from the routed database without filler, decap
+                                                                 and tap cells, with the scan chains stitched
+constraints        <revision>_func.sdc, <revision>_shift.sdc     the mode's constraints read on the routed database with
+                                                                 the tree built and the three corners' parasitics, then
+                                                                 written out with every helper procedure resolved
+================== ============================================= ==========================================================
 
-A timing model leaves out the driving cell because it would otherwise be counted
-into every arc. The models are those of the func mode. Their setup and hold
-arcs carry the 5% derates of the constraints, because the top level puts no
-derate on a check. Their clock-to-output arcs and clock tree paths carry none,
-so that the top level's own derates apply to them. Each output has a late and an
-early table, and the early one is the timing group with an sdf_cond. The models
-leave out the exceptions between clk and ring_clk, which no port path crosses.
+Each mode has a timing model for each corner, so the top level loads the
+library of the mode and corner that it times. The libraries are named like
+their files (trencher_vr_ss_100C_1v60 and trencher_vr_shift_ss_100C_1v60 for
+trencher_vr, for example), and each holds the one cell trencher_vr. A timing
+model leaves out the driving cell because it would otherwise be counted into
+every arc. The setup and hold arcs of the models carry the 5% derates of the
+constraints, because the top level puts no derate on a check. Their
+clock-to-output arcs and clock tree paths carry none, so that the top level's
+own derates apply to them. Each output has a late and an early table, and the
+early one is the timing group with an sdf_cond. The models leave out the
+exceptions between clk and ring_clk, which no port path crosses.
+
+The shift models are made with both clocks at 40 ns and with scan_en and
+test_mode held at 1. They hold the following arcs:
+
+* setup and hold on scan_in[6:0] to clk and on scan_in[7] to ring_clk, and
+  clock-to-output from the same clocks on scan_out[6:0] and scan_out[7]
+* setup and hold on the other data inputs and clock-to-output on the other
+  outputs, to the clock of their interface, as in the func models. The outputs
+  that the block drives with a constant (m_axi_awaddr[2:0], m_axi_awlen[7:4],
+  m_axi_awsize and m_axi_awburst) have no arc in either mode.
+* setup on rst_n to clk and on ring_rst_n to ring_clk, for both edges, because
+  with test_mode high each reset reaches its flops directly
+* the clock tree paths, minimum period and minimum pulse width of clk and
+  ring_clk
+
+scan_en and test_mode have no arc in any model, because each mode's constraints
+hold them (at 0 in func and at 1 in shift). The top level must hold them at the
+same values when it times each mode, and must time the change of scan_en
+between shift and capture by its own constraints.
 
 The written constraints source no file. Each is read back in a session of its
 own with the netlist, the kit's Liberty of the cells and SRAM, and the three
@@ -217,14 +243,20 @@ SPEF files, and its worst setup and hold slack must equal the layout's to within
 1 ps at every corner. The driving cell is written without a library, so that each
 session takes the buf_2 of its own corner.
 
-make check-models compares each model with the layout's own timing at the same
-corner, for 24 ports of the four interfaces. Setup and hold at the inputs and
-both clock-to-output tables are read at the slews that the constraints' drivers
-give and at the constraints' loads, and each arc passes within the interpolation
-error of its table plus 2 ps. An early clock-to-output arc may lie lower by a
-further 0.5% of the arc, which is pessimistic for hold at the top level. make
-test-check-models shows that the comparison fails on a damaged, missing or
-unreadable model and on a missing arc.
+make check-models compares each model with the layout's own timing in the same
+mode and at the same corner, and reports each mode on its own. A func model is
+compared for 24 ports of the four interfaces. A shift model is compared for 36
+ports, which are all 16 scan ports and the 20 other ports of the func
+comparison. In shift, scan_en and test_mode must have no arc in the model and no
+path in the layout. Setup and hold at the inputs and both clock-to-output tables
+are read at the slews that the constraints' drivers give and at the
+constraints' loads, and each arc passes within the interpolation error of its
+table plus 2 ps. An early clock-to-output arc may lie lower by a further 0.5%
+of the arc, which is pessimistic for hold at the top level. The arcs of rst_n
+and ring_rst_n are not compared. A missing model of either mode fails the
+check. make test-check-models shows that the comparison fails on a damaged,
+missing or unreadable model, on a missing arc, on a shift model with an arc on
+scan_en and on shift constraints that no longer hold scan_en.
 
 The SRAM Liberty view is typical only. The SRAM arcs in the slow and fast timing
 models are the typical ones with a 10% derate, so those figures are estimates.

@@ -18,7 +18,7 @@ proc write_text {path text} {
     close $file
 }
 
-if {$step eq "corner"} {
+if {$step in {corner model}} {
     set corner_names [list $::env(HANDOFF_CORNER)]
 } else {
     set corner_names {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
@@ -31,7 +31,7 @@ if {$step ne "readback"} {
     set ::clock_tree_built 1
 }
 
-# parasitics and timing model of one corner, from constraints without the driving cell
+# parasitics and func timing model of one corner, from constraints without the driving cell
 if {$step eq "corner"} {
     set corner $::env(HANDOFF_CORNER)
     read_sdc $::env(HANDOFF_SDC)
@@ -41,6 +41,17 @@ if {$step eq "corner"} {
     read_spef $views/${revision}_$corner.spef
     write_timing_model -corner $corner -library_name ${revision}_$corner -cell_name $cell \
         $views/${revision}_$corner.lib
+}
+
+# timing model of another mode, on the parasitics that the corner's session wrote
+if {$step eq "model"} {
+    set mode $::env(HANDOFF_MODE)
+    set corner $::env(HANDOFF_CORNER)
+    read_sdc $::env(HANDOFF_SDC)
+    set_propagated_clock [all_clocks]
+    read_spef $views/${revision}_$corner.spef
+    write_timing_model -corner $corner -library_name ${revision}_${mode}_$corner -cell_name $cell \
+        $views/${revision}_${mode}_$corner.lib
 }
 
 # one mode's constraints with the helper procedures resolved on the extracted layout

@@ -37,9 +37,19 @@ PORTS = [
     ("scan_out[7]", "ring_clk", "output"),
 ]
 
+# In shift the ports of every chain, and the other ports above, which the shift constraints
+# keep at their func budgets. scan_en and test_mode are held at 1 there, so neither the model
+# nor the layout may time them.
+SHIFT_PORTS = ([(f"scan_in[{chain}]", "clk" if chain < 7 else "ring_clk", "input") for chain in range(8)]
+               + [(f"scan_out[{chain}]", "clk" if chain < 7 else "ring_clk", "output") for chain in range(8)]
+               + [port for port in PORTS if not port[0].startswith("scan_")])
+SHIFT_HELD = ["scan_en", "test_mode"]
+
+MODES = {"func": (PORTS, []), "shift": (SHIFT_PORTS, SHIFT_HELD)}
+
 # An arc passes within the bound of its table's interpolation error at the compared point,
 # taken from the table's second differences, plus a floor. Beyond that bound the arcs of
-# both revisions lay within 1.1 ps of the layout, and the floor is about twice that.
+# both revisions lay within 1.3 ps of the layout in either mode, and the floor is above that.
 FLOOR_NS = 0.002
 # The model's early clock-to-output tables lie a constant 1 to 11 ps below its late ones
 # (0.2% of the arc at most, at the slow corner), where the layout's early and late figures
@@ -231,40 +241,38 @@ def timing_groups(pin_body, clock, timing_type):
     return found
 
 
-def run_layout(layout, step, corner, arguments, out, sdc, result, slews=None):
+def model_name(revision, mode, corner):
+    # the func models carry no mode in their names
+    return f"{revision}_{corner}.lib" if mode == "func" else f"{revision}_{mode}_{corner}.lib"
+
+
+def run_layout(layout, step, mode, corner, arguments, sdc, result, slews=None):
     environment = dict(os.environ, CHECK_STEP=step, CHECK_CORNER=corner, CHECK_DATABASE=arguments.database,
                        CHECK_SPEF=os.path.join(arguments.views, f"{arguments.revision}_{corner}.spef"),
-                       CHECK_SDC=sdc, CHECK_PORTS=os.path.join(out, "ports.txt"), CHECK_RESULT=result,
+                       CHECK_SDC=sdc, CHECK_PORTS=os.path.join(arguments.out, f"ports_{mode}.txt"), CHECK_RESULT=result,
                        CHECK_SLEWS=slews or "")
-    log = os.path.join(out, f"{step}_{corner}.log")
+    log = os.path.join(arguments.out, f"{step}_{mode}_{corner}.log")
     with open(log, "w") as file:
         status = subprocess.run(layout + [os.path.join(os.path.dirname(__file__), "check_models.tcl")],
                                 env=environment, stdout=file, stderr=subprocess.STDOUT, timeout=1800).returncode
     if status != 0 or not os.path.exists(result):
-        raise RuntimeError(f"the layout session {step} at {corner} failed, see {log}")
+        raise RuntimeError(f"the layout session {step} of {mode} at {corner} failed, see {log}")
     with open(result) as file:
         return [line.split() for line in file if line.strip()]
 
 
-def main():
-    parser = argparse.ArgumentParser(description="Compare the timing models of a revision with its layout's own timing.")
-    parser.add_argument("--revision", required=True)
-    parser.add_argument("--cell", default="trencher_vr")
-    parser.add_argument("--views", required=True, help="folder of the hand-off views")
-    parser.add_argument("--database", required=True, help="routed database of the revision")
-    parser.add_argument("--layout", required=True, help="command that runs a layout script")
-    parser.add_argument("--corners", nargs="+", default=CORNERS)
-    parser.add_argument("--out", required=True)
-    arguments = parser.parse_args()
-    os.makedirs(arguments.out, exist_ok=True)
+def check_mode(arguments, layout, mode):
+    """Print the comparison of one mode's models with the layout, and return its failures."""
+    ports, held = MODES[mode]
     failures = []
 
     # every file first
-    mode_sdc = os.path.join(arguments.views, f"{arguments.revision}_func.sdc")
-    model_sdc = os.path.join(arguments.views, "logs", "model_func.sdc")
+    mode_sdc = os.path.join(arguments.views, f"{arguments.revision}_{mode}.sdc")
+    model_sdc = os.path.join(arguments.views, "logs", f"model_{mode}.sdc")
     needed = [arguments.database, mode_sdc, model_sdc]
     for corner in arguments.corners:
-        needed += [os.path.join(arguments.views, f"{arguments.revision}_{corner}.{kind}") for kind in ("lib", "spef")]
+        needed += [os.path.join(arguments.views, model_name(arguments.revision, mode, corner)),
+                   os.path.join(arguments.views, f"{arguments.revision}_{corner}.spef")]
     for path in needed:
         if not os.path.isfile(path):
             failures.append(f"FAIL {path}: missing")
@@ -277,14 +285,14 @@ def main():
                 match = re.match(r"set_load -pin_load (\S+) \[get_ports \{(.+)\}\]$", line.strip())
                 if match:
                     loads[match.group(2)] = float(match.group(1))
-    for name, clock, direction in PORTS:
+    for name, clock, direction in ports:
         if direction == "output" and name not in loads:
             failures.append(f"FAIL {mode_sdc}: no set_load on {name}")
 
     # the arcs of every model
     models = {}
     for corner in arguments.corners:
-        path = os.path.join(arguments.views, f"{arguments.revision}_{corner}.lib")
+        path = os.path.join(arguments.views, model_name(arguments.revision, mode, corner))
         if not os.path.isfile(path):
             continue
         try:
@@ -293,12 +301,12 @@ def main():
             failures.append(f"FAIL {path}: unparsed, {error}")
             continue
         arcs = {}
-        for name, clock, direction in PORTS:
+        for name, clock, direction in ports:
             if name not in pins:
-                failures.append(f"FAIL {corner} {name}: no pin in the model")
+                failures.append(f"FAIL {mode} {corner} {name}: no pin in the model")
                 continue
             if attribute(pins[name], "direction") != direction:
-                failures.append(f"FAIL {corner} {name}: not an {direction} in the model")
+                failures.append(f"FAIL {mode} {corner} {name}: not an {direction} in the model")
                 continue
             wanted = [("setup", "setup_rising"), ("hold", "hold_rising")] if direction == "input" else [("late", "rising_edge"), ("early", "rising_edge")]
             for kind, timing_type in wanted:
@@ -310,46 +318,52 @@ def main():
                 for edge, table_name in tables.items():
                     table_groups = [table for group in found for table in groups(group, table_name)]
                     if len(table_groups) != 1:
-                        failures.append(f"FAIL {corner} {name} {kind} {edge}: {len(table_groups)} {table_name} tables for {clock} in the model")
+                        failures.append(f"FAIL {mode} {corner} {name} {kind} {edge}: {len(table_groups)} {table_name} tables for {clock} in the model")
                         continue
                     try:
                         arcs[(name, kind, edge)] = Table(table_groups[0], templates)
                     except (Unparsed, KeyError, TypeError, ValueError, ZeroDivisionError) as error:
-                        failures.append(f"FAIL {corner} {name} {kind} {edge}: unparsed table, {error}")
+                        failures.append(f"FAIL {mode} {corner} {name} {kind} {edge}: unparsed table, {error}")
             for edge in ("rise", "fall"):
                 value = attribute(pins[name], f"{edge}_capacitance") or attribute(pins[name], "capacitance")
                 try:
                     arcs[(name, "capacitance", edge)] = float(value)
                 except (TypeError, ValueError):
-                    failures.append(f"FAIL {corner} {name}: no {edge} capacitance in the model")
+                    failures.append(f"FAIL {mode} {corner} {name}: no {edge} capacitance in the model")
+        for name in held:
+            if name not in pins or attribute(pins[name], "direction") != "input":
+                failures.append(f"FAIL {mode} {corner} {name}: no input pin in the model")
+            elif groups(pins[name], "timing"):
+                failures.append(f"FAIL {mode} {corner} {name}: {len(groups(pins[name], 'timing'))} timing groups in the model of a held input")
         models[corner] = arcs
 
     if failures:
         print("\n".join(failures))
-        print(f"check_models {arguments.revision}: FAIL before timing, {len(failures)} faults")
-        return 1
+        print(f"check_models {arguments.revision} {mode}: FAIL before timing, {len(failures)} faults")
+        return failures
 
-    with open(os.path.join(arguments.out, "ports.txt"), "w") as file:
-        for name, clock, direction in PORTS:
+    with open(os.path.join(arguments.out, f"ports_{mode}.txt"), "w") as file:
+        for name, clock, direction in ports:
             file.write(f"{{{name}}} {clock} {direction}\n")
+        for name in held:
+            file.write(f"{{{name}}} clk held\n")
 
-    layout = shlex.split(arguments.layout)
     report = []
     worst = {}
     compared = {corner: 0 for corner in arguments.corners}
     for corner in arguments.corners:
-        slew_file = os.path.join(arguments.out, f"slews_{corner}.txt")
-        slew_rows = run_layout(layout, "slews", corner, arguments, arguments.out, mode_sdc, slew_file)
+        slew_file = os.path.join(arguments.out, f"slews_{mode}_{corner}.txt")
+        slew_rows = run_layout(layout, "slews", mode, corner, arguments, mode_sdc, slew_file)
         slews = {(row[0], row[1], row[2]): float(row[3]) for row in slew_rows}
-        measured = run_layout(layout, "arcs", corner, arguments, arguments.out, model_sdc,
-                              os.path.join(arguments.out, f"arcs_{corner}.txt"), slew_file)
+        measured = run_layout(layout, "arcs", mode, corner, arguments, model_sdc,
+                              os.path.join(arguments.out, f"arcs_{mode}_{corner}.txt"), slew_file)
         layout_values = {(row[0], row[1], row[2]): row[3:] for row in measured}
 
-        report.append(f"{arguments.revision} at {corner}")
+        report.append(f"{arguments.revision} {mode} at {corner}")
         report.append(f"{'port':<18} {'arc':<6} {'edge':<5} {'model ns':>9} {'layout ns':>9} {'diff ps':>8} {'limit ps':>11}  result")
         arcs = models[corner]
         worst[corner] = (0.0, "")
-        for name, clock, direction in PORTS:
+        for name, clock, direction in ports:
             kinds = ("setup", "hold") if direction == "input" else ("late", "early")
             for kind in kinds:
                 for edge in ("rise", "fall"):
@@ -357,11 +371,11 @@ def main():
                     entry = layout_values.get(key)
                     side = "max" if kind in ("setup", "late") else "min"
                     if entry is None or entry[0] == "none":
-                        failures.append(f"FAIL {corner} {name} {kind} {edge}: no path in the layout")
+                        failures.append(f"FAIL {mode} {corner} {name} {kind} {edge}: no path in the layout")
                         report.append(f"{name:<18} {kind:<6} {edge:<5} {'':>9} {'none':>9} {'':>8} {'':>11}  FAIL")
                         continue
                     if direction == "input" and entry[1] != "rise":
-                        failures.append(f"FAIL {corner} {name} {kind} {edge}: the layout's register captures on the {entry[1]}ing edge")
+                        failures.append(f"FAIL {mode} {corner} {name} {kind} {edge}: the layout's register captures on the {entry[1]}ing edge")
                     clock_slew = slews.get((clock, "rise", side))
                     if direction == "input":
                         data_slew = slews.get((name, edge, side))
@@ -372,7 +386,7 @@ def main():
                         point = {"input_net_transition": clock_slew, "total_output_net_capacitance": load}
                     table = arcs[key]
                     if any(point.get(variable) is None for variable in table.variables):
-                        failures.append(f"FAIL {corner} {name} {kind} {edge}: the model's table has the variables {table.variables}")
+                        failures.append(f"FAIL {mode} {corner} {name} {kind} {edge}: the model's table has the variables {table.variables}")
                         continue
                     model, bound = table.at(point)
                     layout_value = float(entry[0])
@@ -382,24 +396,57 @@ def main():
                     verdict = "pass" if -low <= difference <= high else "FAIL"
                     limit = f"-{low * 1000:.1f}/+{high * 1000:.1f}"
                     if verdict == "FAIL":
-                        failures.append(f"FAIL {corner} {name} {kind} {edge}: model {model:.4f} ns, layout {layout_value:.4f} ns, "
+                        failures.append(f"FAIL {mode} {corner} {name} {kind} {edge}: model {model:.4f} ns, layout {layout_value:.4f} ns, "
                                         f"{difference * 1000:+.1f} ps beyond {limit} ps")
                     if abs(difference) >= abs(worst[corner][0]):
                         worst[corner] = (difference, f"{name} {kind} {edge}")
                     compared[corner] += 1
                     report.append(f"{name:<18} {kind:<6} {edge:<5} {model:9.4f} {layout_value:9.4f} {difference * 1000:+8.1f} {limit:>11}  {verdict}")
+        for name in held:
+            for edge in ("rise", "fall"):
+                entry = layout_values.get((name, "held", edge))
+                if entry is None:
+                    failures.append(f"FAIL {mode} {corner} {name} held {edge}: not counted in the layout")
+                    report.append(f"{name:<18} {'held':<6} {edge:<5} {'none':>9} {'':>9} {'':>8} {'':>11}  FAIL")
+                    continue
+                verdict = "pass" if entry[0] == "0" else "FAIL"
+                if verdict == "FAIL":
+                    failures.append(f"FAIL {mode} {corner} {name} held {edge}: {entry[0]} paths in the layout from a held input")
+                report.append(f"{name:<18} {'held':<6} {edge:<5} {'none':>9} {entry[0] + ' paths':>9} {'':>8} {'':>11}  {verdict}")
         report.append(f"worst at {corner}: {worst[corner][0] * 1000:+.1f} ps, {worst[corner][1]}")
         report.append("")
 
-    path = os.path.join(arguments.out, "check_models.txt")
+    path = os.path.join(arguments.out, f"check_models_{mode}.txt")
     with open(path, "w") as file:
         file.write("\n".join(report + failures) + "\n")
-    print(f"{arguments.revision}: {sum(compared.values())} arcs of {len(PORTS)} ports, each table in {path}")
+    held_note = f", {' and '.join(held)} held" if held else ""
+    print(f"{arguments.revision} {mode}: {sum(compared.values())} arcs of {len(ports)} ports{held_note}, each table in {path}")
     print(f"{'corner':<14} {'arcs':>5} {'worst ps':>9}  arc")
     for corner in arguments.corners:
         print(f"{corner:<14} {compared[corner]:5d} {worst[corner][0] * 1000:+9.1f}  {worst[corner][1]}")
     for failure in failures:
         print(failure)
+    print(f"check_models {arguments.revision} {mode}: {'FAIL' if failures else 'pass'}, {len(failures)} faults")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Compare the timing models of a revision with its layout's own timing.")
+    parser.add_argument("--revision", required=True)
+    parser.add_argument("--cell", default="trencher_vr")
+    parser.add_argument("--views", required=True, help="folder of the hand-off views")
+    parser.add_argument("--database", required=True, help="routed database of the revision")
+    parser.add_argument("--layout", required=True, help="command that runs a layout script")
+    parser.add_argument("--corners", nargs="+", default=CORNERS)
+    parser.add_argument("--modes", nargs="+", choices=list(MODES), default=list(MODES))
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+    os.makedirs(arguments.out, exist_ok=True)
+
+    layout = shlex.split(arguments.layout)
+    failures = []
+    for mode in arguments.modes:
+        failures += check_mode(arguments, layout, mode)
     verdict = "FAIL" if failures else "pass"
     print(f"check_models {arguments.revision}: {verdict}, {len(failures)} faults")
     return 1 if failures else 0

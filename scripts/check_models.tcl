@@ -64,7 +64,7 @@ if {$step eq "arcs"} {
 
     dict for {name entry} $ports {
         lassign $entry clock direction
-        if {$direction eq "input"} {
+        if {$direction in {input held}} {
             set_input_delay 0 -clock $clock [get_ports $name]
         } else {
             set_output_delay 0 -clock $clock [get_ports $name]
@@ -87,6 +87,14 @@ if {$step eq "arcs"} {
         foreach edge {rise fall} {
             puts $result [measure $name late $edge max]
             puts $result [measure $name early $edge min]
+        }
+    }
+
+    # inputs that the constraints hold, counted by the paths they start
+    dict for {name entry} $ports {
+        if {[lindex $entry 1] ne "held"} continue
+        foreach edge {rise fall} {
+            puts $result "$name held $edge [llength [find_timing_paths -${edge}_from [get_ports $name] -path_delay min_max]]"
         }
     }
 }

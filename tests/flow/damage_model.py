@@ -39,35 +39,41 @@ def timing_span(text, start, end, timing_type):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Copy a revision's views with its slow model damaged in one way.")
-    parser.add_argument("case", choices=["scaled", "missing", "garbled", "dropped"])
+    parser = argparse.ArgumentParser(description="Copy a revision's views with one slow model, or the shift constraints "
+                                                 "that the check times, damaged in one way.")
+    parser.add_argument("case", choices=["scaled", "missing", "garbled", "dropped",
+                                         "shift_scaled", "shift_missing", "shift_held", "shift_unheld"])
     parser.add_argument("views")
     parser.add_argument("revision")
     parser.add_argument("out")
     arguments = parser.parse_args()
 
+    mode = "shift" if arguments.case.startswith("shift_") else "func"
+    model = f"{arguments.revision}_{CORNER}.lib" if mode == "func" else f"{arguments.revision}_{mode}_{CORNER}.lib"
+    damaged = os.path.join("logs", "model_shift.sdc") if arguments.case == "shift_unheld" else model
     os.makedirs(os.path.join(arguments.out, "logs"), exist_ok=True)
-    model = f"{arguments.revision}_{CORNER}.lib"
-    for name in os.listdir(arguments.views):
-        if os.path.isfile(os.path.join(arguments.views, name)) and name != model:
+    copied = [name for name in os.listdir(arguments.views) if os.path.isfile(os.path.join(arguments.views, name))]
+    copied += [os.path.join("logs", name) for name in os.listdir(os.path.join(arguments.views, "logs"))
+               if re.fullmatch(r"model_\w+\.sdc", name)]
+    for name in copied:
+        if name != damaged:
             os.symlink(os.path.abspath(os.path.join(arguments.views, name)), os.path.join(arguments.out, name))
-    os.symlink(os.path.abspath(os.path.join(arguments.views, "logs", "model_func.sdc")),
-               os.path.join(arguments.out, "logs", "model_func.sdc"))
 
-    with open(os.path.join(arguments.views, model)) as file:
+    with open(os.path.join(arguments.views, damaged)) as file:
         text = file.read()
 
-    if arguments.case == "scaled":
-        # every value of one setup arc 10% longer
-        start, end = pin_span(text, "s_axis_tdata[0]")
+    if arguments.case in ("scaled", "shift_scaled"):
+        # every value of one setup arc scaled by 1.1
+        port = "s_axis_tdata[0]" if mode == "func" else "scan_in[0]"
+        start, end = pin_span(text, port)
         begin, finish = timing_span(text, start, end, "setup_rising")
         group = text[begin:finish]
         table = re.search(r"rise_constraint\([^)]*\) \{\s*values\((.*?)\);", group, re.S)
         scaled = re.sub(r"-?\d+\.\d+(?:e-?\d+)?", lambda number: f"{float(number.group(0)) * 1.1:.5f}", table.group(1))
         group = group[:table.start(1)] + scaled + group[table.end(1):]
         text = text[:begin] + group + text[finish:]
-        expected = [rf"^FAIL {CORNER} s_axis_tdata\[0\] setup rise: "]
-    elif arguments.case == "missing":
+        expected = [rf"^FAIL {mode} {CORNER} {re.escape(port)} setup rise: "]
+    elif arguments.case in ("missing", "shift_missing"):
         text = None
         expected = [rf"^FAIL .*/{model}: missing$"]
     elif arguments.case == "garbled":
@@ -75,14 +81,28 @@ def main():
         lines[len(lines) // 2] = "    ?? this line is no Liberty"
         text = "\n".join(lines)
         expected = [rf"^FAIL .*/{model}: unparsed, line {len(lines) // 2 + 1}: "]
-    else:
+    elif arguments.case == "dropped":
         start, end = pin_span(text, "m_axi_awready")
         begin, finish = timing_span(text, start, end, "hold_rising")
         text = text[:begin] + text[finish:]
-        expected = [rf"^FAIL {CORNER} m_axi_awready hold rise: ", rf"^FAIL {CORNER} m_axi_awready hold fall: "]
+        expected = [rf"^FAIL {mode} {CORNER} m_axi_awready hold rise: ", rf"^FAIL {mode} {CORNER} m_axi_awready hold fall: "]
+    elif arguments.case == "shift_held":
+        # scan_en given the setup arc of scan_in[0], as if the constraints no longer held it
+        start, end = pin_span(text, "scan_in[0]")
+        begin, finish = timing_span(text, start, end, "setup_rising")
+        group = text[begin:finish]
+        start, end = pin_span(text, "scan_en")
+        closing = text.rindex("}", start, end)
+        text = text[:closing] + "  " + group + "\n    " + text[closing:]
+        expected = [rf"^FAIL {mode} {CORNER} scan_en: 1 timing groups in the model of a held input$"]
+    else:
+        text, count = re.subn(r"^set_case_analysis 1 \[get_ports scan_en\]\n", "", text, flags=re.M)
+        if count != 1:
+            sys.exit("damage_model: scan_en is not held in the shift constraints")
+        expected = [rf"^FAIL {mode} {CORNER} scan_en held {edge}: [1-9][0-9]* paths in the layout from a held input$" for edge in ("rise", "fall")]
 
     if text is not None:
-        with open(os.path.join(arguments.out, model), "w") as file:
+        with open(os.path.join(arguments.out, damaged), "w") as file:
             file.write(text)
     with open(os.path.join(arguments.out, "expected.txt"), "w") as file:
         file.write("\n".join(expected) + "\n")
