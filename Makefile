@@ -1,25 +1,38 @@
 include flow/settings.mk
 include tools/tools.mk
 
+# Another level of the design is built from its own folder's settings, which override the base's.
+LEVEL ?= $(DESIGN_NAME)
+export LEVEL
+# The base level sets its own values, so that none leaks from a level that runs it as a sub-make.
+ifneq ($(LEVEL),$(DESIGN_NAME))
+include $(LEVEL)/settings.mk
+else
+CONSTRAINTS = constraints/
+unexport OUTLINE_DEF CLOCK_WINDOW_LIMIT PIN_REVISION BASE_DEF
+OUTLINE_DEF =
+endif
+
 THREADS := 4
 export THREADS
 export NUM_CORES = $(THREADS)
 
 DESIGN_JSON ?= design.json
 BUILD ?= build/$(DESIGN_NAME)
+export CONSTRAINTS
 export RESULTS_DIR = $(BUILD)
 export REPORTS_DIR = $(BUILD)/reports
 LOGS = $(BUILD)/logs
 STAMPS = $(BUILD)/stamps
 
 export RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
-export SDC_FILE = constraints/func.sdc
+export SDC_FILE = $(CONSTRAINTS)func.sdc
 export ADDITIONAL_LIBS = $(BUILD)/views/$(SRAM_MACRO).lib
 export ADDITIONAL_LEFS = $(BUILD)/views/$(SRAM_MACRO).lef
 
 LAYOUT_INPUTS = tools/tools.mk flow/libraries.tcl $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
 
-SIGNOFF_CONFIG = signoff/$(DESIGN_NAME).toml
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 
 .PHONY: all views synth floorplan scan pdn place timing early check-floorplan test-check-floorplan \
 	equivalence test-equivalence ci-flow clean FORCE cts route finish gds picture check-clocks test-check-clocks
@@ -54,10 +67,25 @@ $(STAMPS)/views: FORCE
 $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS) &: $(STAMPS)/views
 	$(call run,views,python3 scripts/make_views.py $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS))
 
+# a level's own copy of the RTL, with its patches applied
+ifdef RTL_COPY
+BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+$(STAMPS)/source: FORCE
+	$(call stamp,$(BASE_RTL_FILES) $(RTL_PATCHES))
+
+$(RTL_FILES) &: $(STAMPS)/source
+	@rm -rf $(RTL_COPY)
+	@mkdir -p $(RTL_COPY)
+	cp --parents $(BASE_RTL_FILES) $(RTL_COPY)
+	@for patch in $(RTL_PATCHES); do echo "patch $$patch"; patch -s -d $(RTL_COPY) -p1 < $$patch || exit 1; done
+	@touch $(RTL_FILES)
+endif
+
 # synthesis
 synth: $(BUILD)/synth.v
 
-$(STAMPS)/synth: $(ADDITIONAL_LIBS) FORCE
+$(STAMPS)/synth: $(ADDITIONAL_LIBS) $(RTL_FILES) FORCE
 	@test -f $(DESIGN_JSON) || { echo "no $(DESIGN_JSON)"; exit 1; }
 	$(call stamp,$(DESIGN_JSON) $(RTL_FILES) $(SDC_FILE) tools/tools.mk $(SYNTHESIS_SCRIPT) $(LIB_FILES) $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS),$(SYNTH_SETTINGS))
 
@@ -67,8 +95,8 @@ $(BUILD)/synth.v: $(STAMPS)/synth
 # floorplan
 floorplan: $(BUILD)/floorplan.odb
 
-$(STAMPS)/floorplan: $(BUILD)/synth.v FORCE
-	$(call stamp,$< flow/floorplan.tcl flow/scan_cells.tcl $(LAYOUT_INPUTS) $(SDC_FILE),$(FLOORPLAN_SETTINGS))
+$(STAMPS)/floorplan: $(BUILD)/synth.v $(OUTLINE_DEF) FORCE
+	$(call stamp,$< flow/floorplan.tcl flow/scan_cells.tcl $(LAYOUT_INPUTS) $(SDC_FILE) $(OUTLINE_DEF),$(FLOORPLAN_SETTINGS))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	$(call run,floorplan,$(LAYOUT) flow/floorplan.tcl)
@@ -104,7 +132,7 @@ $(BUILD)/place.odb: $(STAMPS)/place
 timing: $(REPORTS_DIR)/place_timing_func.rpt $(REPORTS_DIR)/place_timing_shift.rpt
 
 $(STAMPS)/timing_%: $(BUILD)/place.odb FORCE
-	$(call stamp,$< flow/timing.tcl $(LAYOUT_INPUTS) constraints/$*.sdc $(SET_RC_TCL))
+	$(call stamp,$< flow/timing.tcl $(LAYOUT_INPUTS) $(CONSTRAINTS)$*.sdc $(SET_RC_TCL))
 
 $(REPORTS_DIR)/place_timing_%.rpt: $(STAMPS)/timing_%
 	$(call run,timing_$*,env TIMING_MODE=$* $(LAYOUT) flow/timing.tcl)
@@ -130,7 +158,7 @@ $(BUILD)/route.odb: $(STAMPS)/route
 	$(call run,route,$(LAYOUT) flow/route.tcl)
 
 # filler, decap, the final database, DEF, netlist and parasitics
-FINAL = $(BUILD)/final/$(DESIGN_NAME)
+FINAL = $(BUILD)/final/$(LEVEL)
 
 finish: $(FINAL).def
 
@@ -172,7 +200,8 @@ check-clocks: $(FINAL).def
 	@status=0; for mode in func shift; do \
 		echo "check_clocks_$$mode: $(CLOCK_CHECK)"; \
 		rm -f $(REPORTS_DIR)/check_clocks_$$mode.txt; \
-		env CLOCK_MODE=$$mode CHECK_DEF=$(FINAL).def $(CLOCK_CHECK) > $(LOGS)/check_clocks_$$mode.log 2>&1 || status=1; \
+		env CLOCK_MODE=$$mode CLOCK_SDC=$(CONSTRAINTS)$$mode.sdc CHECK_DEF=$(FINAL).def \
+			$(CLOCK_CHECK) > $(LOGS)/check_clocks_$$mode.log 2>&1 || status=1; \
 		cat $(REPORTS_DIR)/check_clocks_$$mode.txt 2>/dev/null || tail -n 30 $(LOGS)/check_clocks_$$mode.log; \
 	done; exit $$status
 
@@ -289,15 +318,40 @@ test-opaque-count:
 	@test $$(grep -c '^ERROR' $(OPAQUE_COUNT)/shifted/simulation.log) -eq 1 || { echo "other checks failed too"; exit 1; }
 	@echo "the opaque count fails on a shifted lane count, as it must"
 
+# pixel rate of the warp while a band is written, on +test=workload at the level's clock
+CLOCK_PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $(DESIGN_JSON) 2>/dev/null)
+WARP_RATE = build/warp_rate
+WARP_RATE_TEST = $(WARP_RATE)/test_warp_rate
+
+.PHONY: warp-rate test-warp-rate
+
+warp-rate: $(RTL_FILES)
+	python3 scripts/warp_rate.py --design $(DESIGN_JSON) --period $(CLOCK_PERIOD) --out $(WARP_RATE)/$(LEVEL)
+
+# The rate must fail on a copy of the RTL whose warp issues only while fewer than 7 pixels are
+# outstanding, which gives 7 pixels every 8 cycles.
+test-warp-rate:
+	@rm -rf $(WARP_RATE_TEST)
+	@mkdir -p $(WARP_RATE_TEST)
+	cp --parents $(RTL_FILES) $(WARP_RATE_TEST)
+	patch -s -d $(WARP_RATE_TEST) -p1 < tests/warp_rate/credit_seven.patch
+	@if python3 scripts/warp_rate.py --design $(DESIGN_JSON) --copy $(WARP_RATE_TEST) --period 12.8 \
+		--out $(WARP_RATE_TEST)/run > $(WARP_RATE_TEST)/result.txt 2>&1; then \
+		cat $(WARP_RATE_TEST)/result.txt; echo "warp_rate passed a warp with seven credits"; exit 1; fi
+	@cat $(WARP_RATE_TEST)/result.txt
+	@tail -n 1 $(WARP_RATE_TEST)/result.txt | grep -q '^warp_rate FAIL min rate' || { echo "no failure on the rate"; exit 1; }
+	@echo "warp_rate fails on a warp with seven credits, as it must"
+
 ci-flow: timing check-floorplan
 
-# hand-off views of each revision: the routed database, GDS, abstract, netlist, a timing
-# model and SPEF for each corner, and the constraints of each mode
-HANDOFF_REVISIONS = trencher_vr trencher_vr_eco
+# hand-off views of each revision: the routed database, GDS, abstract, netlist, SPEF for each
+# corner, and the constraints of each mode and its timing model for each corner
+HANDOFF_REVISIONS = trencher_vr trencher_vr_eco trencher_vr_90
 HANDOFF = build/$*/handoff
 HANDOFF_MODES = func shift
 HANDOFF_CONSTRAINTS_trencher_vr = constraints/
 HANDOFF_CONSTRAINTS_trencher_vr_eco = constraints/eco_
+HANDOFF_CONSTRAINTS_trencher_vr_90 = trencher_vr_90/
 # each corner with the kit's extraction rules that sign-off takes there
 HANDOFF_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 HANDOFF_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -312,20 +366,32 @@ handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 
 handoff-trencher_vr: $(FINAL).def $(FINAL).gds
 handoff-trencher_vr_eco: build/trencher_vr_eco/final/trencher_vr_eco.def build/trencher_vr_eco/final/trencher_vr_eco.gds
+handoff-trencher_vr_90: grade
 
-# Each corner's model is written in a session of its own, from the constraints without the
-# driving cell, which would otherwise be counted into every arc of the model. Each mode's
-# constraints are written once the tree is built and the wires are extracted, so that the
-# budgets name their reference register, and are then read back with the views alone.
+# Each model is written in a session of its own for its corner and mode, from the mode's
+# constraints without the driving cell, which would otherwise be counted into every arc of
+# the model. The func sessions also extract each corner's wires, which the other modes' models
+# then read. The func models keep the names without a mode. Each mode's constraints are
+# written once the tree is built and the wires are extracted, so that the budgets name their
+# reference register, and are then read back with the views alone.
 handoff-%:
 	@rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/logs
-	@grep -v '^set_driving_cell' $(HANDOFF_CONSTRAINTS_$*)func.sdc > $(HANDOFF)/logs/model_func.sdc
-	@! grep -n 'set_driving_cell' $(HANDOFF)/logs/model_func.sdc
+	@for mode in $(HANDOFF_MODES); do \
+		grep -v '^set_driving_cell' $(HANDOFF_CONSTRAINTS_$*)$$mode.sdc > $(HANDOFF)/logs/model_$$mode.sdc || exit 1; \
+		if grep -n 'set_driving_cell' $(HANDOFF)/logs/model_$$mode.sdc; then exit 1; fi; \
+	done
 	@for pair in $(HANDOFF_CORNERS); do \
 		corner=$${pair%%:*}; \
 		$(call handoff_session,$$corner,HANDOFF_STEP=corner HANDOFF_CORNER=$$corner \
 			HANDOFF_SDC=$(HANDOFF)/logs/model_func.sdc HANDOFF_RULES=$(HANDOFF_RULES).$${pair#*:}.calibre); \
+	done
+	@for mode in $(filter-out func,$(HANDOFF_MODES)); do \
+		for pair in $(HANDOFF_CORNERS); do \
+			corner=$${pair%%:*}; \
+			$(call handoff_session,$${mode}_$$corner,HANDOFF_STEP=model HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner \
+				HANDOFF_SDC=$(HANDOFF)/logs/model_$$mode.sdc); \
+		done; \
 	done
 	@$(call handoff_session,abstract,HANDOFF_STEP=abstract)
 	@for mode in $(HANDOFF_MODES); do \
@@ -365,21 +431,23 @@ MODEL_CHECK = python3 scripts/check_models.py --layout "$(LAYOUT)"
 
 check-models:
 	@status=0; for revision in $(HANDOFF_REVISIONS); do \
-		$(MODEL_CHECK) --revision $$revision --views build/$$revision/handoff \
+		$(MODEL_CHECK) --revision $$revision --modes $(HANDOFF_MODES) --views build/$$revision/handoff \
 			--database build/$$revision/final/$$revision.odb --out build/$$revision/handoff/checks || status=1; \
 	done; exit $$status
 
-# The check must fail on copies of the base's views whose slow model has one setup arc 10%
-# longer, is missing, has a line that is no Liberty, or has lost one hold arc, and on that
-# fault alone.
+# The check must fail on copies of the base's views whose slow func model has one setup arc
+# 10% longer, is missing, has a line that is no Liberty, or has lost one hold arc, whose slow
+# shift model has one setup arc of a scan input scaled by 1.1, is missing, or has an arc on
+# scan_en, or whose shift constraints no longer hold scan_en, and on that fault alone.
 MODEL_TESTS = build/trencher_vr/handoff/tests
 
 test-check-models:
 	@rm -rf $(MODEL_TESTS)
-	@for case in scaled missing garbled dropped; do \
+	@for case in scaled missing garbled dropped shift_scaled shift_missing shift_held shift_unheld; do \
 		python3 tests/flow/damage_model.py $$case build/trencher_vr/handoff trencher_vr $(MODEL_TESTS)/$$case || exit 1; \
-		if $(MODEL_CHECK) --revision trencher_vr --views $(MODEL_TESTS)/$$case --database build/trencher_vr/final/trencher_vr.odb \
-			--corners ss_100C_1v60 --out $(MODEL_TESTS)/$$case/checks > $(MODEL_TESTS)/$$case/result.txt 2>&1; then \
+		if $(MODEL_CHECK) --revision trencher_vr --modes $(HANDOFF_MODES) --views $(MODEL_TESTS)/$$case \
+			--database build/trencher_vr/final/trencher_vr.odb --corners ss_100C_1v60 --out $(MODEL_TESTS)/$$case/checks \
+			> $(MODEL_TESTS)/$$case/result.txt 2>&1; then \
 			echo "check_models passed the $$case model"; exit 1; fi; \
 		grep '^FAIL' $(MODEL_TESTS)/$$case/result.txt > $(MODEL_TESTS)/$$case/failures.txt; \
 		while read -r pattern; do \
@@ -407,33 +475,50 @@ function:
 
 # every landing: the README's test command
 ci: model-check function ci-flow equivalence early early-eco test-check-floorplan test-equivalence \
-	scan-shift test-scan-shift xcheck test-xcheck
+	scan-shift test-scan-shift xcheck test-xcheck ci-grade
 	@echo "ci: every check passed"
 
-# sign-off of both revisions from a clean build to GDS, then the project's own checks on
-# each final layout and on the hand-off views
+# the 90 MHz grade through placement, its floorplan against the base's, sign-off's early checks,
+# and its placed netlist against its own RTL
+ci-grade:
+	@$(MAKE) --no-print-directory LEVEL=$(GRADE) ci-flow early equivalence test-check-floorplan-grade
+
+.PHONY: ci-grade
+
+# sign-off of every level from a clean build to GDS, then the project's own checks on each
+# final layout and on the hand-off views
 FINAL_NETLIST = $(FINAL).v
 SIGNOFF_CORES ?= 7
 SIGNOFF_LOGS = build/signoff
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+GRADE = trencher_vr_90
+GRADE_FINAL = build/$(GRADE)/final/$(GRADE)
+SIGNOFF_LEVELS = $(DESIGN_NAME) $(ECO_NAME) $(GRADE)
+
+.PHONY: grade
+
+# the 90 MHz grade to GDS
+grade:
+	@$(MAKE) --no-print-directory LEVEL=$(GRADE) finish gds picture
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv. Each recording run rewrites that file, so
-# the two revisions then run one after the other, and otherwise side by side.
-signoff: finish gds picture eco
+# the levels then run one after the other, and otherwise side by side.
+signoff: finish gds picture eco grade
 	@mkdir -p $(SIGNOFF_LOGS)
-	@echo "$(SIGNOFF_RUN) $(SIGNOFF_CONFIG)"
-	@echo "$(SIGNOFF_RUN) $(ECO_CONFIG)"
+	@for level in $(SIGNOFF_LEVELS); do echo "$(SIGNOFF_RUN) signoff/$$level.toml"; done
 	@status=0; \
 	if echo "$(SIGNOFF_FLAGS)" | grep -q -- --record; then \
-		$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) > $(SIGNOFF_LOGS)/$(DESIGN_NAME).log 2>&1 || status=1; \
-		$(SIGNOFF_RUN) $(ECO_CONFIG) > $(SIGNOFF_LOGS)/$(ECO_NAME).log 2>&1 || status=1; \
+		for level in $(SIGNOFF_LEVELS); do \
+			$(SIGNOFF_RUN) signoff/$$level.toml > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
+		done; \
 	else \
-		$(SIGNOFF_RUN) $(SIGNOFF_CONFIG) > $(SIGNOFF_LOGS)/$(DESIGN_NAME).log 2>&1 & base=$$!; \
-		$(SIGNOFF_RUN) $(ECO_CONFIG) > $(SIGNOFF_LOGS)/$(ECO_NAME).log 2>&1 & eco=$$!; \
-		wait $$base || status=1; \
-		wait $$eco || status=1; \
+		jobs=""; \
+		for level in $(SIGNOFF_LEVELS); do \
+			$(SIGNOFF_RUN) signoff/$$level.toml > $(SIGNOFF_LOGS)/$$level.log 2>&1 & jobs="$$jobs $$!"; \
+		done; \
+		for job in $$jobs; do wait $$job || status=1; done; \
 	fi; \
-	cat $(SIGNOFF_LOGS)/$(DESIGN_NAME).log $(SIGNOFF_LOGS)/$(ECO_NAME).log; \
+	for level in $(SIGNOFF_LEVELS); do cat $(SIGNOFF_LOGS)/$$level.log; done; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
@@ -442,6 +527,12 @@ signoff: finish gds picture eco
 	$(MAKE) --no-print-directory check-clocks-eco || status=1; \
 	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(ECO_FINAL).v CHECKS=$(ECO_BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(ECO_FINAL).v CHECKS=$(ECO_BUILD)/checks || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) check-floorplan || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) check-clocks || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) scan-shift CHECK_NETLIST=$(GRADE_FINAL).v || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) xcheck CHECK_NETLIST=$(GRADE_FINAL).v || status=1; \
+	$(MAKE) --no-print-directory warp-rate || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) warp-rate || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check-models || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; \

@@ -29,19 +29,20 @@ check_antennas -report_file $::env(REPORTS_DIR)/final_antenna.rpt
 
 # Extraction drops the router's patches, so the database and DEF are written first.
 set final $::env(RESULTS_DIR)/final
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : $::env(DESIGN_NAME)}]
 file mkdir $final
-write_db $final/$::env(DESIGN_NAME).odb
-write_def $final/$::env(DESIGN_NAME).def
+write_db $final/$level.odb
+write_def $final/$level.def
 write_verilog -remove_cells [concat $::env(DECAP_CELLS) $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] \
-    $final/$::env(DESIGN_NAME).v
+    $final/$level.v
 
 # timing on extracted wires, functional mode
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $final/$::env(DESIGN_NAME).spef
-read_spef $final/$::env(DESIGN_NAME).spef
+write_spef $final/$level.spef
+read_spef $final/$level.spef
 
 set report $::env(REPORTS_DIR)/final_timing.rpt
 set summary [open $report w]

@@ -56,6 +56,20 @@ while {$high - $low > 0.01} {
 set die_width [expr {ceil($high / $site_width) * $site_width}]
 set die_height [expr {ceil($aspect * $high / $row_height) * $row_height}]
 
+# A level that keeps another level's outline and pins reads both from that level's floorplan.
+if {[info exists ::env(OUTLINE_DEF)]} {
+    set outline [open $::env(OUTLINE_DEF)]
+    set outline_text [read $outline]
+    close $outline
+    if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $outline_text -> outline_dbu]
+        || ![regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $outline_text -> width_dbu height_dbu]} {
+        error "floorplan: no die area in $::env(OUTLINE_DEF)"
+    }
+    set die_width [expr {$width_dbu / double($outline_dbu)}]
+    set die_height [expr {$height_dbu / double($outline_dbu)}]
+    puts "floorplan: outline of $::env(OUTLINE_DEF), [format %.2f $die_width] x [format %.2f $die_height] um"
+}
+
 # the macro stack needs this much height, whatever the logic
 set channel $::env(MACRO_CHANNEL)
 set sram [[ord::get_db] findMaster $::env(SRAM_MACRO)]
@@ -192,8 +206,39 @@ set north_ports [get_ports {clk rst_n ring_clk ring_rst_n ring_in_* ring_out_* s
 set_io_pin_constraint -pin_names $north_ports -region $left_leg_top
 set_io_pin_constraint -pin_names [get_ports s_axis_*] -region $upper_west
 set_io_pin_constraint -pin_names [get_ports m_axi_*] -region $south_east
-place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
-    -exclude top:$notch_x-$die_width -exclude right:$notch_y-$die_height
+if {![info exists ::env(OUTLINE_DEF)]} {
+    place_pins -hor_layers $::env(IO_PLACER_H) -ver_layers $::env(IO_PLACER_V) \
+        -exclude top:$notch_x-$die_width -exclude right:$notch_y-$die_height
+} else {
+    if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $outline_text -> pins_text]} {
+        error "floorplan: no pins in $::env(OUTLINE_DEF)"
+    }
+    set copied 0
+    set tech [[ord::get_db] getTech]
+    set scale [expr {$dbu / double($outline_dbu)}]
+    foreach {match name layer x0 y0 x1 y1 x y} [regexp -all -inline \
+        {\n\s*- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+        $pins_text] {
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "floorplan: no port $name for the pin in $::env(OUTLINE_DEF)"
+        }
+        foreach pin [$bterm getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin [$tech findLayer $layer] \
+            [expr {round(($x + $x0) * $scale)}] [expr {round(($y + $y0) * $scale)}] \
+            [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}]
+        $pin setPlacementStatus FIRM
+        incr copied
+    }
+    set signal_ports [llength [lsearch -all -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+    if {$copied != $signal_ports} {
+        error "floorplan: $copied pins copied from $::env(OUTLINE_DEF) for $signal_ports signal ports"
+    }
+    puts "floorplan: $copied pins as in $::env(OUTLINE_DEF)"
+}
 
 # taps
 tapcell -tapcell_master $::env(TAP_CELL_NAME) -distance $::env(TAP_DISTANCE) \

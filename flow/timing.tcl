@@ -39,7 +39,7 @@ foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
 }
 
 set mode $::env(TIMING_MODE)
-set sdc constraints/$mode.sdc
+set sdc [expr {[info exists ::env(CONSTRAINTS)] ? "$::env(CONSTRAINTS)$mode.sdc" : "constraints/$mode.sdc"}]
 read_sdc $sdc
 
 source $::env(SET_RC_TCL)

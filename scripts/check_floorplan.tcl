@@ -313,8 +313,9 @@ foreach {side patterns} $pin_sides {
     result pins/$side [expr {$count > 0 && ![llength $wrong]}] "$count ports, [llength $wrong] misplaced [lrange $wrong 0 3]"
 }
 
-# pins of the ECO revision against the base revision's DEF
-if {$revision eq "eco"} {
+# pins of the ECO revision and of a speed grade against the base revision's DEF
+# A speed grade keeps every pin, the m_axi pins too.
+if {$revision in {eco grade}} {
     set base_pins {}
     set def [open $::env(BASE_DEF)]
     set in_pins 0
@@ -346,7 +347,7 @@ if {$revision eq "eco"} {
         set shape [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         if {![dict exists $base_pins $name]} {
             lappend changed "$name not in the base"
-        } elseif {[string match m_axi_* $name]} {
+        } elseif {$revision eq "eco" && [string match m_axi_* $name]} {
             lappend moved [list [lindex [dict get $base_pins $name] 1] [lindex $shape 2] $name]
         } else {
             incr compared
@@ -355,9 +356,44 @@ if {$revision eq "eco"} {
             }
         }
     }
+    set compared_pins [expr {$revision eq "eco" ? "pins other than m_axi" : "pins"}]
     result pins/unchanged [expr {$compared > 0 && ![llength $changed]}] \
-        "$compared pins other than m_axi, [llength $changed] not as in the base [lrange $changed 0 3]"
+        "$compared $compared_pins, [llength $changed] not as in the base [lrange $changed 0 3]"
+}
 
+# outline and macros of a speed grade against the base revision's DEF
+if {$revision eq "grade"} {
+    set def [open $::env(BASE_DEF)]
+    set base_text [read $def]
+    close $def
+    set die_box [$block getDieArea]
+    set die_now "( 0 0 ) ( [$die_box xMax] [$die_box yMax] )"
+    set die_base [expr {[regexp {DIEAREA (\( 0 0 \) \( \d+ \d+ \)) ;} $base_text -> found] ? $found : "none"}]
+    result outline/base [expr {$die_now eq $die_base}] "die $die_now, base $die_base"
+
+    proc macro_places {text} {
+        set places {}
+        foreach {match name place} [regexp -all -inline -line \
+            "^\\s*- (\\S+) $::env(SRAM_MACRO) \\+ (\\S+ \\( -?\\d+ -?\\d+ \\) \\S+) ;" $text] {
+            dict set places $name $place
+        }
+        return $places
+    }
+    set def [open $::env(PLACED_DEF)]
+    set placed_places [macro_places [read $def]]
+    close $def
+    set base_places [macro_places $base_text]
+    set macro_count [dict size $placed_places]
+    set differ {}
+    dict for {name place} $placed_places {
+        if {![dict exists $base_places $name] || [dict get $base_places $name] ne $place} {
+            lappend differ $name
+        }
+    }
+    result macros/base [expr {$macro_count == [llength $wrappers] && ![llength $differ]}] \
+        "$macro_count macros, [llength $differ] not as in the base [lrange $differ 0 3]"
+}
+if {$revision eq "eco"} {
     # west to east along the south edge becomes south to north along the east edge
     set south [lmap item [lsort -integer -index 0 $moved] {lindex $item 2}]
     set east [lmap item [lsort -integer -index 1 $moved] {lindex $item 2}]
