@@ -220,8 +220,10 @@ early: $(BUILD)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def
 
 # floorplan and scan targets
+FLOORPLAN_CHECK_DEF = $(BUILD)/place.def
+
 check-floorplan: $(BUILD)/place.odb
-	$(call run,check_floorplan,env FLOORPLAN_DEF=$(BUILD)/scan.def PLACED_DEF=$(BUILD)/place.def $(LAYOUT) scripts/check_floorplan.tcl)
+	$(call run,check_floorplan,env FLOORPLAN_DEF=$(BUILD)/scan.def PLACED_DEF=$(FLOORPLAN_CHECK_DEF) $(LAYOUT) scripts/check_floorplan.tcl)
 	@cat $(REPORTS_DIR)/check_floorplan.txt
 
 # The check must fail on a placed design with one SRAM turned by 90 degrees, and on one
@@ -527,7 +529,7 @@ signoff: finish gds picture eco grade
 	$(MAKE) --no-print-directory check-clocks-eco || status=1; \
 	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(ECO_FINAL).v CHECKS=$(ECO_BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(ECO_FINAL).v CHECKS=$(ECO_BUILD)/checks || status=1; \
-	$(MAKE) --no-print-directory LEVEL=$(GRADE) check-floorplan || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) check-floorplan FLOORPLAN_CHECK_DEF=$(GRADE_FINAL).def || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) check-clocks || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) scan-shift CHECK_NETLIST=$(GRADE_FINAL).v || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) xcheck CHECK_NETLIST=$(GRADE_FINAL).v || status=1; \

@@ -130,7 +130,9 @@ proc master_area {master} {
     expr {[$master getWidth] * [$master getHeight] / $::dbu / $::dbu}
 }
 set placed_area 0.0
+set fill_masters [concat $::env(FILL_CELLS) $::env(DECAP_CELLS)]
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] in $fill_masters} continue
     set placed_area [expr {$placed_area + [master_area [$inst getMaster]]}]
 }
 set floorplan_area 0.0
@@ -154,7 +156,7 @@ close $def
 set floorplan_utilization [expr {100.0 * $floorplan_area / $l_core}]
 result utilization/floorplan [expr {abs($floorplan_utilization - $target_utilization) <= $utilization_tolerance}] \
     "[format %.2f $floorplan_utilization]% of [format %.0f $l_core] um2 (cells, taps and macros of the scan netlist)"
-result utilization/placed 1 "[format %.2f [expr {100.0 * $placed_area / $l_core}]]% after placement and repair"
+result utilization/placed 1 "[format %.2f [expr {100.0 * $placed_area / $l_core}]]% in [file tail $::env(PLACED_DEF)], filler and decap left out"
 puts $report "NOTE die [format %.2f $die_width] x [format %.2f $die_height] um, notch from [format %.2f $notch_x] [format %.2f $notch_y]"
 
 # macros
@@ -496,7 +498,7 @@ proc repeater {inst} {
     if {[regexp {__(bufinv|clkinvlp|(clk)?inv)_\d+$} $master]} {
         return inverter
     }
-    if {[regexp {__(clk)?(buf|dlygate|dlymetal)[a-z0-9]*_\d+$} $master]} {
+    if {[regexp {__(clk)?(buf|dlybuf|dlygate|dlymetal)[a-z0-9]*_\d+$} $master]} {
         return buffer
     }
     return ""
