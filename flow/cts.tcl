@@ -12,42 +12,49 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # clk pin above the middle of its sinks
-# The middle of the bounding box, not the centroid, is taken because it evens out the
-# farthest branches, which set the insertion delay.
-set x0 1e12
-set x1 -1e12
-foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
-    set box [[sta::sta_to_db_pin $pin] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set x0 [expr {min($x0, $x)}]
-    set x1 [expr {max($x1, $x)}]
-}
-set port [$block findBTerm clk]
-set pin_y [lindex [$port getFirstPinLocation] 2]
-set layer [[ord::get_db_tech] findLayer $::env(IO_PLACER_V)]
-set grid [$block findTrackGrid $layer]
-set tracks [$grid getGridX]
-set pin_x [lindex $tracks 0]
-foreach track $tracks {
-    if {abs($track - ($x0 + $x1) / 2) < abs($pin_x - ($x0 + $x1) / 2)} {
-        set pin_x $track
+# A level that keeps another level's pins keeps its clk pin too.
+if {![info exists ::env(OUTLINE_DEF)]} {
+    # The middle of the bounding box, not the centroid, is taken because it evens out the
+    # farthest branches, which set the insertion delay.
+    set x0 1e12
+    set x1 -1e12
+    foreach pin [get_pins -of_objects [all_registers -clock clk] -filter "is_clock"] {
+        set box [[sta::sta_to_db_pin $pin] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set x0 [expr {min($x0, $x)}]
+        set x1 [expr {max($x1, $x)}]
     }
-}
-foreach other [$block getBTerms] {
-    lassign [$other getFirstPinLocation] placed other_x other_y
-    if {$other ne $port && $placed && $other_y == $pin_y && abs($other_x - $pin_x) < 2 * [$layer getPitch]} {
-        error "cts: the clk pin would land on [$other getName]"
+    set port [$block findBTerm clk]
+    set pin_y [lindex [$port getFirstPinLocation] 2]
+    set layer [[ord::get_db_tech] findLayer $::env(IO_PLACER_V)]
+    set grid [$block findTrackGrid $layer]
+    set tracks [$grid getGridX]
+    set pin_x [lindex $tracks 0]
+    foreach track $tracks {
+        if {abs($track - ($x0 + $x1) / 2) < abs($pin_x - ($x0 + $x1) / 2)} {
+            set pin_x $track
+        }
     }
-}
-set pin_x [expr {$pin_x / double($dbu)}]
-place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $pin_x [expr {$pin_y / double($dbu)}]]
+    foreach other [$block getBTerms] {
+        lassign [$other getFirstPinLocation] placed other_x other_y
+        if {$other ne $port && $placed && $other_y == $pin_y && abs($other_x - $pin_x) < 2 * [$layer getPitch]} {
+            error "cts: the clk pin would land on [$other getName]"
+        }
+    }
+    set pin_x [expr {$pin_x / double($dbu)}]
+    place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $pin_x [expr {$pin_y / double($dbu)}]]
 
-# The placer draws the pin to the layer's least area, which can reach past the die edge.
-set over [expr {[[lindex [[lindex [$port getBPins] 0] getBoxes] 0] yMax] - [[$block getDieArea] yMax]}]
-if {$over > 0} {
-    place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $pin_x [expr {($pin_y - $over) / double($dbu)}]]
+    # The placer draws the pin to the layer's least area, which can reach past the die edge.
+    set over [expr {[[lindex [[lindex [$port getBPins] 0] getBoxes] 0] yMax] - [[$block getDieArea] yMax]}]
+    if {$over > 0} {
+        place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $pin_x [expr {($pin_y - $over) / double($dbu)}]]
+    }
+    puts "cts: clk pin at x [format %.2f $pin_x] um, sinks from [format %.1f [expr {$x0 / double($dbu)}]] to [format %.1f [expr {$x1 / double($dbu)}]] um"
+} else {
+    lassign [[$block findBTerm clk] getFirstPinLocation] placed pin_x pin_y
+    set pin_x [expr {$pin_x / double($dbu)}]
+    puts "cts: clk pin kept at x [format %.2f $pin_x] um"
 }
-puts "cts: clk pin at x [format %.2f $pin_x] um, sinks from [format %.1f [expr {$x0 / double($dbu)}]] to [format %.1f [expr {$x1 / double($dbu)}]] um"
 
 # clock gates of clk
 set gates [get_cells -filter "is_clock_gate" -of_objects [get_pins -of_objects [get_nets clk] -filter "direction == input"]]

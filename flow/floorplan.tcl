@@ -217,7 +217,7 @@ if {![info exists ::env(OUTLINE_DEF)]} {
     set tech [[ord::get_db] getTech]
     set scale [expr {$dbu / double($outline_dbu)}]
     foreach {match name layer x0 y0 x1 y1 x y} [regexp -all -inline \
-        {\n\s*- (\S+) \+ NET [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+        {\n\s*- (\S+) \+ NET \S+ \+ DIRECTION [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
         $pins_text] {
         set bterm [$block findBTerm $name]
         if {$bterm eq "NULL"} {

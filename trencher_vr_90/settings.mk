@@ -8,22 +8,25 @@ RTL_PATCHES = $(sort $(wildcard trencher_vr_90/*.patch))
 RTL_COPY = $(BUILD)/source
 
 # floorplan
-# The die, the pins and with them the macros and the grid are those of the base revision.
-export OUTLINE_DEF = build/trencher_vr/floorplan.def
+# The die and the pins, the clk pin as the base's tree placed it, and with them the macros and
+# the grid are those of the base revision.
+export OUTLINE_DEF = build/trencher_vr/final/trencher_vr.def
 
 # clock tree and timing repair
-# Repair aims 0.2 ns past zero, which took the slow corner from +0.15 to +0.94 ns (run grade-3).
+# Repair aims 0.2 ns past zero in setup, which took the slow corner from +0.15 to +0.94 ns, and
+# 0.15 ns in hold, which took the fast corner from -0.016 to +0.123 ns (runs grade-3 and grade-4).
 export SETUP_SLACK_MARGIN = 0.2
+export HOLD_SLACK_MARGIN = 0.15
 
 # checks of the layout
-# Pins, outline and macros against the base revision's floorplan.
+# Pins, outline and macros against the base revision's layout.
 export PIN_REVISION = grade
 export BASE_DEF = $(OUTLINE_DEF)
 # Port registers within 3% of the 11.1 ns period of the mean clock arrival.
 export CLOCK_WINDOW_LIMIT = 0.33
 
 $(OUTLINE_DEF): FORCE
-	@$(MAKE) --no-print-directory LEVEL=$(DESIGN_NAME) build/$(DESIGN_NAME)/floorplan.odb
+	@$(MAKE) --no-print-directory LEVEL=$(DESIGN_NAME) build/$(DESIGN_NAME)/final/$(DESIGN_NAME).def
 
 # The floorplan check must fail on the grade's placed design with two m_axi pins swapped, and
 # with one SRAM turned by 90 degrees.
