@@ -477,7 +477,7 @@ function:
 
 # every landing: the README's test command
 ci: model-check function ci-flow equivalence early early-eco test-check-floorplan test-equivalence \
-	scan-shift test-scan-shift xcheck test-xcheck ci-grade
+	scan-shift test-scan-shift xcheck test-xcheck ci-grade check-released test-check-released
 	@echo "ci: every check passed"
 
 # the 90 MHz grade through placement, its floorplan against the base's, sign-off's early checks,
@@ -486,6 +486,26 @@ ci-grade:
 	@$(MAKE) --no-print-directory LEVEL=$(GRADE) ci-flow early equivalence test-check-floorplan-grade
 
 .PHONY: ci-grade
+
+# The 78 MHz revisions must rebuild to the synthesized netlist, final netlist and final DEF of
+# release 1.0, whose checksums runs/release-1.0.sha256 holds (written by sha256sum from a build
+# of commit 3d8c986).
+RELEASED = runs/release-1.0.sha256
+
+check-released: finish eco
+	sha256sum --strict -c $(RELEASED)
+
+# The comparison must fail on a copy of the checksums with one digit changed.
+test-check-released: finish eco
+	@mkdir -p build/tests
+	awk 'NR == 2 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $(RELEASED) > build/tests/release-1.0.sha256
+	@if sha256sum --strict -c build/tests/release-1.0.sha256 > build/tests/check_released.log 2>&1; then \
+		echo "the comparison passed a changed checksum"; exit 1; fi
+	@cat build/tests/check_released.log
+	@grep -q 'FAILED$$' build/tests/check_released.log || { echo "no file failed"; exit 1; }
+	@echo "the comparison fails on a changed checksum, as it must"
+
+.PHONY: check-released test-check-released
 
 # sign-off of every level from a clean build to GDS, then the project's own checks on each
 # final layout and on the hand-off views
@@ -533,6 +553,7 @@ signoff: finish gds picture eco grade
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) check-clocks || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) scan-shift CHECK_NETLIST=$(GRADE_FINAL).v || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) xcheck CHECK_NETLIST=$(GRADE_FINAL).v || status=1; \
+	$(MAKE) --no-print-directory check-released || status=1; \
 	$(MAKE) --no-print-directory warp-rate || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) warp-rate || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \

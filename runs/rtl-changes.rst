@@ -46,3 +46,11 @@ and g_band_read_check                                                       copi
 (line_buffer), for each of the                                              and with slot 2 offered to the warp while
 three slots                                                                 current.
 ================================ ========================================== ==============================================
+
+Speed grade trencher_vr_90
+--------------------------
+
+The grade's RTL is a copy of rtl/ with the patches of its folder applied. It
+met 11.1 ns with synthesis against its own clock and the flow's repair margins
+(runs grade-1 to grade-3), so no register stage was added and the patch list is
+empty. The grade's copy equals rtl/ at every commit of release 1.1.
