@@ -7,7 +7,10 @@ severity, the fix or the reason for none, and the bench run or flow run that
 covers it. Rows DR-1 to DR-19 come from that review. Rows R2-1 to R2-3 come from
 a second reading of the plan. Each of them held for the plan and was settled in
 the Specification chapter before the RTL was written. Every fix is part of the
-Specification, Interface and Microarchitecture chapters.
+Specification, Interface and Microarchitecture chapters. Rows SG-1 to SG-5 come
+from the review of the plan's section on the speed grade trencher_vr_90, before
+the grade was built, and their fixes are in the Specification chapter, section
+Speed grade trencher_vr_90.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +204,57 @@ Specification, Interface and Microarchitecture chapters.
        pair, and only a finished scanline is offered to the warp.
      - +test=edges, and the assertions g_writeback_check and
        g_band_read_check for each of the three slots in every run
+   * - SG-1
+     - One RTL for every level. A warp or compositor stage made for 90 MHz
+       changes trencher_vr's netlist, so the released base is rebuilt to a new
+       database, its sign-off lapses, and the ECO revision, defined as a change
+       of the released base database, no longer describes what the top level
+       integrated.
+     - serious
+     - trencher_vr and trencher_vr_eco keep their RTL, constraints, settings
+       and scripts. The grade's RTL changes would be patches in its own folder,
+       applied by make to a copy. The grade needed none, so the copy equals
+       rtl/. Its settings and constraints are its own files, and the shared
+       flow scripts take the grade's differences through variables that the
+       78 MHz revisions leave unset.
+     - a rebuild of both 78 MHz revisions from a clean checkout of release 1.1,
+       whose synthesized netlist, final netlist and final DEF equal those of
+       release 1.0 by checksum (run record release-1.1)
+   * - SG-2
+     - A stage after the blend, ahead of the write-back, puts the write at the
+       end of B+2. With four live pairs in a row pair, pair 0 blends at B and
+       B+4 and reads its slot in the cycle of the pending write, so distance 4
+       falls outside the 1-to-3 bypass and the blend takes undefined data.
+     - serious
+     - No stage after the blend. The grade met 11.1 ns with synthesis against
+       its own clock and the flow's repair margins, so no stage was added
+       anywhere and the write-back path keeps its depth.
+     - the locked bench on the grade's RTL at 11.1 ns, in the grade's
+       sign-off; equivalence of the grade's netlist with its own RTL (make
+       LEVEL=trencher_vr_90 equivalence, and sign-off's rtl and equiv checks)
+   * - SG-3
+     - A register stage on the warp's weight products moves the take from t+8
+       to t+9 while the credit limit stays 8, so the warp issues 8 pixels every
+       9 cycles. The throughput figure does not see it.
+     - serious
+     - No warp stage was added, so the credit limit of 8 matches the take at
+       t+8. The warp's rate is measured apart from the throughput figure, on
+       every level.
+     - make warp-rate on trencher_vr and trencher_vr_90, 1.0 pixel per ready
+       cycle in every band of +test=workload; make test-warp-rate shows it
+       failing at 7 pixels in 8 cycles
+   * - SG-4
+     - Scaling the port budgets to 40% of the period assumes the top level's
+       delays shrink with the clock. If the top keeps 5.1 ns, paths closed to
+       6.65 ns inside miss by 0.65 ns.
+     - serious
+     - The grade keeps 5.1 ns outside for the voxel stream and frame memory
+       (6.0 ns inside at 11.1 ns), as its locked limits state.
+     - sign-off timing of trencher_vr_90
+   * - SG-5
+     - A blend budget of about 10.1 ns drops the 0.3 ns clock derate on the
+       unshared tree that the 78 MHz figure counted.
+     - minor
+     - The loop's budget reads 9.9 ns, and the blend stays one cycle.
+     - placed and signed-off timing of trencher_vr_90 (run records grade-1 and
+       release-1.1)

@@ -2,11 +2,13 @@ Integration
 ===========
 
 trencher-vr is delivered as one hard macro with the cell name trencher_vr, in
-two revisions that differ only in the edge of the frame-memory pins and in the
-port budgets that follow from it. Both revisions are the same module, so the top
-level uses one of them. The cell is named trencher_vr in the abstract, the
-timing models, the netlist and the GDS of both revisions, and only the file
-names carry the revision (trencher_vr or trencher_vr_eco).
+two revisions at 78 MHz that differ only in the edge of the frame-memory pins
+and in the port budgets that follow from it, and in a speed grade at 90 MHz
+with the pins and outline of the base revision. All three are the same module,
+so the top level uses one of them. The cell is named trencher_vr in the
+abstract, the timing models, the netlist and the GDS of each, and only the file
+names carry the level (trencher_vr, trencher_vr_eco or trencher_vr_90). The
+section Speed grade trencher_vr_90 gives what differs in the grade.
 
 The outline is an L inside a bounding box of 2,813.36 µm x 2,148.80 µm. The
 northeast notch reaches from (1,875.88, 1,074.40) to the corner of the box,
@@ -173,10 +175,10 @@ after a shift.
 Hand-off views
 --------------
 
-make handoff writes the views of both revisions, each into
-build/<revision>/handoff/, and fails if either revision cannot be built. The
-views of trencher_vr_eco are made from its final database, which make eco
-builds. Session logs stay in the logs folder beside the views.
+make handoff writes the views of every level, each into
+build/<revision>/handoff/, and fails if any level cannot be built. The views of
+trencher_vr_eco are made from its final database, which make eco builds, and
+those of trencher_vr_90 from the grade's, which make grade builds. Session logs stay in the logs folder beside the views.
 
 ================== ============================================= ==========================================================
 View               File                                          How it is made
@@ -281,3 +283,41 @@ trencher_vr_eco is made from the routed trencher_vr database by a change that
 adds, moves or resizes at most 4% of the instances and touches no clock cell.
 Both revisions are judged by sign-off against the same limits. The status of each
 revision is given in the README.
+
+Speed grade trencher_vr_90
+--------------------------
+
+trencher_vr_90 is trencher_vr hardened at 11.1 ns (90 MHz). It is a drop-in
+for trencher_vr on the base floorplan. Its outline, notch, every pin (clk
+included), the supply straps and the macro placement are those of trencher_vr,
+and the floorplan check compares each with the base's routed layout. Its
+netlist, clock tree, timing models and parasitics are its own.
+
+============================== ========================== ==========================
+Item                           trencher_vr                trencher_vr_90
+============================== ========================== ==========================
+clk period, func               12.8 ns (78 MHz)           11.1 ns (90 MHz)
+ring_clk, shift clocks         50 ns, 40 ns               50 ns, 40 ns
+s_axis_* budget, outside       5.1 ns                     5.1 ns
+m_axi_* budget, outside        5.1 ns                     5.1 ns
+ring_* budget, outside         22 ns                      22 ns
+port registers from the mean   within 0.38 ns             within 0.33 ns
+clk mean arrival, ss/tt/ff     2.65, 1.55, 1.08 ns        2.62, 1.53, 1.06 ns
+ring_clk mean arrival          2.20, 1.25, 0.86 ns        2.57, 1.45, 0.99 ns
+pins, outline, straps, macros  as built                   those of trencher_vr
+============================== ========================== ==========================
+
+The budgets keep their values in ns because they are the top level's delays on
+the base floorplan. At 11.1 ns they leave 6.0 ns inside the block for the voxel
+stream and the frame-memory channels. The top level that takes the grade runs
+its clk at 11.1 ns and balances its tree against the grade's own models, whose
+clock tree paths differ from the base's. The mean arrivals in this table come
+from the project's clock check on each level's routed layout, on the flow's
+extraction, so they differ from those of the Clocks section, which are taken on
+the parasitics of the views.
+
+The views of the grade are the same set as those of the other levels, with the
+file names trencher_vr_90.*, and make check-models checks its func and shift
+models in the same way. The grade's constraints are in the folder
+trencher_vr_90 of the repository (func.sdc and shift.sdc), and its written
+constraints in its views.

@@ -14,14 +14,16 @@ The block is hardened flat in sky130 (sky130_fd_sc_hd) at 78 MHz, with nine
 cells as placed. A flat block keeps timing, power and IR drop in one run, and a
 block of this size goes to GDS in minutes. There is no hardened partition.
 
-Two revisions are built and shipped.
+Two revisions at 78 MHz and one speed grade at 90 MHz are built and shipped.
 
 =================== ==========================================================
-Revision            Description
+Level               Description
 =================== ==========================================================
 trencher_vr         base revision, top module trencher_vr
 trencher_vr_eco     pin and budget change on the routed trencher_vr database
                     (see `ECO`_)
+trencher_vr_90      speed grade at 11.1 ns with the pins, outline, macros and
+                    grid of trencher_vr (see `Speed grade trencher_vr_90`_)
 =================== ==========================================================
 
 Behaviour at the ports, including the exact pixel arithmetic, is defined in the
@@ -639,3 +641,69 @@ beside its pin, 148 repeaters are added on the longer port nets, and 4 buffers
 are resized. These 278 cells are 0.66% of the base revision's 41,809 placed
 cells. The clock tree, the SRAMs and every other cell keep their places, and
 393 nets are rerouted.
+
+Speed grade trencher_vr_90
+--------------------------
+
+trencher_vr_90 is the block hardened at 11.1 ns (90 MHz), so that at 2 samples
+per fed cycle it renders 180 Msamples/s. It is a level of its own, with its own
+build folder and sign-off configuration, and serves the base floorplan with the
+write bus on the south edge. No ECO revision of it is built.
+
+The grade keeps everything of trencher_vr but the core clock: pins (clk
+included, where the base's tree placed it), outline, macro placement, power
+grid, modes, corners, uncertainty, OCV and the ring and scan clocks. The port
+budgets stay in ns, because they are the top level's delays on the base
+floorplan and do not shrink with the clock.
+
+================================= ================== ==================
+Item                              trencher_vr        trencher_vr_90
+================================= ================== ==================
+clk period, func                  12.8 ns            11.1 ns
+voxel stream budget, outside      5.1 ns             5.1 ns
+voxel stream budget, inside       7.7 ns             6.0 ns
+frame-memory budget, outside      5.1 ns             5.1 ns
+frame-memory budget, inside       7.7 ns             6.0 ns
+blend loop budget                 about 11.5 ns      about 9.9 ns
+port registers from the mean      0.38 ns            0.33 ns
+clock insertion delay, skew       3.5 ns, 0.6 ns     3.5 ns, 0.6 ns
+================================= ================== ==================
+
+At 11.1 ns the blend loop budget is the period less 0.4 ns of uncertainty, 5%
+of OCV and about 0.3 ns of clock derate on the unshared tree. The blend stays
+one cycle.
+
+trencher_vr and trencher_vr_eco stay exactly as released, so the grade changes
+nothing that they use. Its folder (trencher_vr_90) holds its design file, its
+constraints by mode and its flow settings, and would hold its RTL patches.
+make copies rtl/ into the grade's build folder and applies those patches, and
+the grade's design file lists the copy, so that every check of the grade runs
+on the grade's RTL. The flow scripts are shared, and take the grade's
+differences through variables that the 78 MHz levels leave unset.
+
+Closure follows this order: synthesis of the adders and multipliers, then a
+register stage in feed-forward arithmetic where the function allows it, then
+placement. A stage has these hazards.
+
+* A stage between the issue and the blend moves the slot read later by the same
+  stage, and carries the lane enables, line slot, pixel and frame parity with
+  the data, so that the bypass distances stay 1 to 3.
+* The write-back path keeps its depth. A stage after the blend would need
+  bypass distances 1 to 4.
+* Each stage in the warp's datapath raises its credit limit and output queue by
+  one, because a pixel is taken one cycle later after its issue.
+* Table writes stay refused while anything of a frame is in a stage.
+
+The warp's rate is measured apart from the throughput figure. The throughput
+figure counts fed cycles only, and a slower warp throttles the lanes through
+slot availability, which is not counted. make warp-rate measures, for each band
+of +test=workload, the pixels that the frame writer takes in the cycles in
+which it is ready, and holds it at 1 pixel per cycle (Verification chapter,
+section Warp rate).
+
+As built (runs grade-1 to grade-3), the grade needs only the first step.
+Synthesis against 11.1 ns builds the blend, the warp's weight products and the
+classifier's premultiply with faster adders, and the flow's repair aims at
+0.2 ns of setup slack and 0.15 ns of hold slack. No register stage is added, so
+the grade's RTL is rtl/ as it stands, its patch list is empty, and none of the
+hazards above arises.

@@ -96,26 +96,29 @@ lowest band rate and the overall rate of all bands, and it fails when the lowest
 rate is below 1, when the run does not end in BENCH PASS, or when the monitor's
 lines are missing or cannot be read.
 
-make warp-rate runs scripts/warp_rate.py on the files of design.json at
-12.8 ns and writes to build/warp_rate/trencher_vr. WARP_DESIGN, WARP_PERIOD and
-WARP_NAME give another design description of the same form, its clock period
-and the name of its output folder under build/warp_rate/. make test-warp-rate
-runs the script on a copy of the RTL whose warp issues only while fewer than 7
-pixels are outstanding, which gives 7 pixels every 8 cycles, and it must fail on
-the rate.
+make warp-rate runs scripts/warp_rate.py on the design file of the level that
+make builds, at that level's clock, and writes to build/warp_rate/<level>.
+make LEVEL=trencher_vr_90 warp-rate runs it on the grade's copy of the RTL at
+11.1 ns. make test-warp-rate runs the script on a copy of the RTL whose warp
+issues only while fewer than 7 pixels are outstanding, which gives 7 pixels
+every 8 cycles, and it must fail on the rate.
 
 =============================== ====== ======= ============ ======== =======
 Run                             Bands  Pixels  Ready cycles Min rate Overall
 =============================== ====== ======= ============ ======== =======
-trencher_vr                     25     1600    1600         1.0000   1.0000
-copy with 7 credits             25     1600    1824         0.8767   0.8772
+trencher_vr, 12.8 ns            25     1600    1600         1.0000   1.0000
+trencher_vr_90, 11.1 ns         25     1600    1600         1.0000   1.0000
+copy with 7 credits, 12.8 ns    25     1600    1824         0.8767   0.8772
 =============================== ====== ======= ============ ======== =======
 
-The first row comes from make warp-rate on 79b4363 and the second from make
-test-warp-rate, both with the script and monitor not yet committed. Every band
-of the workload has 64 pixels. In band 5 the write channels are held for the
+The three rows come from make warp-rate, make LEVEL=trencher_vr_90 warp-rate
+and make test-warp-rate on d9a66a4, whose figures equal those of the first runs
+on 79b4363. Every band of the
+workload has 64 pixels. In band 5 the write channels are held for the
 throughput window, and pixel_ready is low for 985 of the band's 1049 cycles,
-yet the band takes its 64 pixels in 64 ready cycles.
+yet the band takes its 64 pixels in 64 ready cycles. The grade's RTL equals
+trencher_vr's, so its rate can differ only through the clock period, which the
+bench uses for its own timing.
 
 Assertions
 ----------
