@@ -27,6 +27,7 @@ grade-1   79b4363, grade netlist     placement    -0.736 ns  -13.491  n/a       
 grade-2   d9a66a4, grade layouts     route        0          0        -0.016 ns    65 places        0        n/a               pins as in the base's routed layout
 grade-3   d9a66a4, grade layouts     route        0          0        +0.123 ns    65 places        0        n/a               repair margins 0.2 and 0.15 ns, +0.792 ns
 grade-4   grade layouts, working     sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       29 pass, record open without --record
+signoff-6 489aedb, clean clone      sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       SIGNOFF PASS on all three levels (grade row)
 ========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of

@@ -16,6 +16,23 @@ trencher_vr,setup_slack_ns,0.907488
 trencher_vr,synth_cells,36233
 trencher_vr,timed_endpoints,44642
 trencher_vr,wire_length_um,2.71738e+06
+trencher_vr_90,bench_cycles,16968
+trencher_vr_90,bench_live_samples_per_cycle,1.99199
+trencher_vr_90,bench_samples_per_cycle,1.99974
+trencher_vr_90,bench_sustained_samples_per_cycle,2
+trencher_vr_90,cell_area_um2,505982
+trencher_vr_90,core_area_um2,5.94108e+06
+trencher_vr_90,die_area_um2,6.04535e+06
+trencher_vr_90,excepted_endpoints,9594
+trencher_vr_90,exceptions,16
+trencher_vr_90,hold_slack_ns,0.106021
+trencher_vr_90,max_delays_ns,63.9
+trencher_vr_90,period_ns,11.1
+trencher_vr_90,power_mw,135.992
+trencher_vr_90,setup_slack_ns,0.705899
+trencher_vr_90,synth_cells,37155
+trencher_vr_90,timed_endpoints,44642
+trencher_vr_90,wire_length_um,2.77195e+06
 trencher_vr_eco,bench_cycles,16837
 trencher_vr_eco,bench_live_samples_per_cycle,1.99199
 trencher_vr_eco,bench_samples_per_cycle,1.99974
