@@ -28,6 +28,7 @@ grade-2   d9a66a4, grade layouts     route        0          0        -0.016 ns 
 grade-3   d9a66a4, grade layouts     route        0          0        +0.123 ns    65 places        0        n/a               repair margins 0.2 and 0.15 ns, +0.792 ns
 grade-4   grade layouts, working     sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       29 pass, record open without --record
 signoff-6 489aedb, clean clone      sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       SIGNOFF PASS on all three levels (grade row)
+rel-1.1   f799b2f, release bars      sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       --release passes on all three levels (grade row)
 ========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of

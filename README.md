@@ -25,9 +25,8 @@ patches of its folder `trencher_vr_90/`, of which there are none: it met
 All three are signed off: `make signoff` on a clean checkout of commit
 489aedb ended SIGNOFF PASS for trencher_vr, trencher_vr_eco and
 trencher_vr_90, with the project's own checks passing on each layout (run
-signoff-6). Release 1.1 is the commit that records signoff-6 and its
-runs/signoff.csv, and `signoff run --release` is run on it for each level
-(run release-1.1). Release 1.0 is commit 3d8c986. trencher_vr and trencher_vr_eco
+signoff-6). Release 1.1 is commit f799b2f, where `signoff run --release`
+passed on each level (run release-1.1). Release 1.0 is commit 3d8c986. trencher_vr and trencher_vr_eco
 rebuild to the synthesized netlist, final netlist and final DEF of release 1.0,
 which `make check-released` holds by checksum. Nothing is
 open.
