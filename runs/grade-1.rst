@@ -9,6 +9,12 @@ synthesized against 11.1 ns with the same script and settings. Both were run
 by make with the grade's constraints in scratch build folders, on commit
 79b4363 with the timing stage changed to read the grade's constraints.
 
+The flow has no timing stage at the floorplan. Synthesis's own estimate, with
+ideal clocks and wire loads by fan-out before any repair, reads -2.33 ns for
+the netlist built against 11.1 ns and -2.08 ns for the base's netlist against
+12.8 ns, which met after layout, so placement gave the first reading that
+ranks the paths.
+
 Cause
 -----
 
