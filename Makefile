@@ -487,23 +487,36 @@ ci-grade:
 
 .PHONY: ci-grade
 
-# The 78 MHz revisions must rebuild to the synthesized netlist, final netlist and final DEF of
-# release 1.0, whose checksums runs/release-1.0.sha256 holds (written by sha256sum from a build
-# of commit 3d8c986).
-RELEASED = runs/release-1.0.sha256
+# Each level must rebuild to the synthesized netlist, final netlist and final DEF it was released
+# with. The checksums were written by sha256sum, those of the 78 MHz revisions in
+# runs/release-1.0.sha256 from a build of commit 3d8c986 (release 1.0), and those of the 90 MHz
+# grade in runs/release-1.1.sha256 from a build of commit f799b2f (release 1.1).
+RELEASED = runs/release-1.0.sha256 runs/release-1.1.sha256
 
-check-released: finish eco
+check-released: finish eco grade
 	sha256sum --strict -c $(RELEASED)
 
-# The comparison must fail on a copy of the checksums with one digit changed.
-test-check-released: finish eco
+# The comparison must fail on copies of both checksum files with one digit changed in the
+# second line of each, on those two files alone.
+RELEASED_TESTS = $(addprefix build/tests/,$(notdir $(RELEASED)))
+
+test-check-released: finish eco grade
 	@mkdir -p build/tests
-	awk 'NR == 2 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $(RELEASED) > build/tests/release-1.0.sha256
-	@if sha256sum --strict -c build/tests/release-1.0.sha256 > build/tests/check_released.log 2>&1; then \
+	@for file in $(RELEASED); do \
+		echo "build/tests/$$(basename $$file): second checksum changed"; \
+		awk 'NR == 2 { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2) } { print }' $$file \
+			> build/tests/$$(basename $$file) || exit 1; \
+	done
+	@if sha256sum --strict -c $(RELEASED_TESTS) > build/tests/check_released.log 2>&1; then \
 		echo "the comparison passed a changed checksum"; exit 1; fi
 	@cat build/tests/check_released.log
-	@grep -q 'FAILED$$' build/tests/check_released.log || { echo "no file failed"; exit 1; }
-	@echo "the comparison fails on a changed checksum, as it must"
+	@for file in $(RELEASED); do \
+		changed=$$(awk 'NR == 2 { print $$2 }' $$file); \
+		grep -qx "$$changed: FAILED" build/tests/check_released.log || { echo "$$changed did not fail"; exit 1; }; \
+	done
+	@test $$(grep -c 'FAILED$$' build/tests/check_released.log) -eq $(words $(RELEASED)) \
+		|| { echo "other files failed too"; exit 1; }
+	@echo "the comparison fails on a changed checksum in each file, as it must"
 
 .PHONY: check-released test-check-released
 

@@ -29,6 +29,7 @@ grade-3   d9a66a4, grade layouts     route        0          0        +0.123 ns 
 grade-4   grade layouts, working     sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       29 pass, record open without --record
 signoff-6 489aedb, clean clone      sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       SIGNOFF PASS on all three levels (grade row)
 rel-1.1   f799b2f, release bars      sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       --release passes on all three levels (grade row)
+skew-1.1  f799b2f, release layout  sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       grade-skew: clk skew 0.589 ns against 0.518
 ========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of
