@@ -164,7 +164,8 @@ like any other.
 
 BREADY is high whenever the core is out of reset. Every response is counted in
 B_RESPONSES, and every response other than OKAY also in B_ERRORS. An error
-response changes nothing else: the frame goes on and is counted as done.
+response does not stop the frame, which goes on and is counted as done. In the
+f1 revisions it also sets STATUS[3] (see `Write error`_).
 
 Ring node
 ---------
@@ -218,7 +219,8 @@ Address Name           Access Reset       Fields
 ======= ============== ====== =========== =============================================
 0x00    CTRL           RW     0           [0] enable: frame starts are taken only while 1
 0x01    STATUS         RO     0           [0] core idle, [1] frame in flight,
-                                          [2] core out of reset, [15:8] snapshots (count)
+                                          [2] core out of reset, [3] write error
+                                          (f1 revisions), [15:8] snapshots (count)
 0x02    THRESHOLD      RW     0x000000FF  [7:0] opacity at which a pixel is held
 0x03    FRAME_BASE     RW     0           [31:2] byte address of screen pixel (0, 0)
 0x04    FRAME_STRIDE   RW     0           [31:2] bytes from one screen row to the next
@@ -236,8 +238,9 @@ Address Name           Access Reset       Fields
 0x16    TABLE_REFUSED  RO     0           table writes answered with status 1
 ======= ============== ====== =========== =============================================
 
-Counters at 0x10 to 0x15 are reset by rst_n and TABLE_REFUSED and STATUS[15:8]
-by ring_rst_n. Counters wrap at 2^32 (STATUS[15:8] at 256).
+Counters at 0x10 to 0x15 and the write error flag behind STATUS[3] are reset by
+rst_n, and TABLE_REFUSED and STATUS[15:8] by ring_rst_n. Counters wrap at 2^32
+(STATUS[15:8] at 256).
 
 A cycle is fed when the row pair at the head of compositing has been loaded
 completely, still holds a pixel pair that is live, not yet issued and not
@@ -250,6 +253,65 @@ the opaque mask follows write-back by several cycles, so LANE_SAMPLES and
 LIVE_SAMPLES lie between two bounds. The upper bound counts every pair with a
 live pixel. The lower bound counts only the pairs with a live pixel that had not
 reached the threshold at the end of the scanline's earlier row pairs.
+
+Write error
+-----------
+
+In trencher_vr_f1 and trencher_vr_eco_f1, STATUS[3] reads 1 once a write
+response other than OKAY has been taken since the last rst_n, and only the next
+rst_n clears it. Like the other status bits it is a copy at most 2 us old. In
+trencher_vr, trencher_vr_eco and trencher_vr_90 it always reads 0. B_ERRORS
+counts the same responses in every level.
+
+The core domain keeps the error in a sticky flag and sends it in every status
+word, together with the idle flag and the count of frames done. STATUS[0] and
+STATUS[3] therefore always come from the same status word. The flag is set no
+later than the cycle in which the response that it records can make the core
+idle, so a STATUS read that shows the core idle after a frame also shows any
+error among that frame's responses. B_ERRORS cannot be used for this, because
+its copy reaches the ring domain with only one status word in six.
+
+For a response taken at the clk edge that ends cycle T (BVALID, BREADY high and
+BRESP other than OKAY), the core domain changes as follows.
+
+======= ==================================================================
+Cycle   Change
+======= ==================================================================
+T+1     the response is registered in the frame writer
+T+2     the error is registered in the ring node (error_step)
+T+3     the write error flag reads 1. If the response was the last one owed
+        by the oldest frame, that frame is done (frame_done).
+T+4     the core's frame count, the idle term of the status word, drops
+T+5     the count of frames done rises
+======= ==================================================================
+
+A status word samples the flag, the idle term and the count of frames done in
+the same cycle, and the flag leads the idle term by one cycle. The ring domain
+sees a frame done through the count, so STATUS[1] can drop only with a word that
+already carries the flag.
+
+================================ ============================================================
+STATUS read                      STATUS[3]
+================================ ============================================================
+[0] = 1 after a frame            1 if any response of that frame, or an earlier one since
+                                 rst_n, was not OKAY
+[1] = 0 after a frame            as for [0] = 1
+[0] = 0 or [1] = 1               may already show an error of a frame still in flight
+================================ ============================================================
+
+================== ===========================================================================
+Reset              STATUS[3]
+================== ===========================================================================
+rst_n alone        The flag is cleared. STATUS[3] reads 0 within one ring_clk cycle of
+                   STATUS[2] showing the core in reset, as STATUS[0] does, and stays 0 until
+                   an error response is taken after the reset ends.
+ring_rst_n alone   The flag is kept. STATUS[3] reads 0 until the first status word after the
+                   reset, which arrives within 2 us, and then the flag again. No status word
+                   arrives in the first four ring_clk cycles after the reset ends, so a read
+                   whose header arrives in one of them reads STATUS[0] and STATUS[3] as 0.
+both               The flag is cleared, and STATUS[3] reads 0 until an error response is
+                   taken after the resets end.
+================== ===========================================================================
 
 Classification table
 --------------------
@@ -368,6 +430,7 @@ Table write answered done before a snapshot      Applied before that frame's fir
 Two frames in flight                             Each uses its own snapshot; rows of frame N
                                                  are all written before those of N+1.
 Register write while a frame is in flight        Applies from the next snapshot.
-Error response                                   Counted; the frame goes on.
+Error response                                   Counted, and STATUS[3] set in the f1
+                                                 revisions. The frame goes on.
 Two runs covering one voxel                      The later run's byte is stored.
 ================================================ ===========================================

@@ -15,6 +15,7 @@ cells as placed. A flat block keeps timing, power and IR drop in one run, and a
 block of this size goes to GDS in minutes. There is no hardened partition.
 
 Two revisions at 78 MHz and one speed grade at 90 MHz are built and shipped.
+The functional ECO f1 makes one further revision of each 78 MHz revision.
 
 =================== ==========================================================
 Level               Description
@@ -24,6 +25,9 @@ trencher_vr_eco     pin and budget change on the routed trencher_vr database
                     (see `ECO`_)
 trencher_vr_90      speed grade at 11.1 ns with the pins, outline, macros and
                     grid of trencher_vr (see `Speed grade trencher_vr_90`_)
+trencher_vr_f1      STATUS[3] (write error) added by an ECO on the routed
+                    trencher_vr database (see `Functional ECO f1`_)
+trencher_vr_eco_f1  the same change on the routed trencher_vr_eco database
 =================== ==========================================================
 
 Behaviour at the ports, including the exact pixel arithmetic, is defined in the
@@ -707,3 +711,46 @@ classifier's premultiply with faster adders, and the flow's repair aims at
 0.2 ns of setup slack and 0.15 ns of hold slack. No register stage is added, so
 the grade's RTL is rtl/ as it stands, its patch list is empty, and none of the
 hazards above arises.
+
+Functional ECO f1
+-----------------
+
+The f1 revisions add STATUS[3], write error, which reads 1 once a write
+response other than OKAY has been taken since rst_n. A STATUS read that shows
+the core idle after a frame then also shows whether any write of that frame was
+answered with an error. B_ERRORS counts the same responses, but its copy in the
+ring domain lags the idle flag by about five status words, so a read of it
+could find the core idle with the error still missing. The bit and its behaviour at each reset are
+defined in the Interface chapter, section Write error. In trencher_vr,
+trencher_vr_eco and trencher_vr_90 STATUS[3] reads 0.
+
+=================== ======================== ===========================
+Level               Start database           Limits
+=================== ======================== ===========================
+trencher_vr_f1      routed trencher_vr       those of trencher_vr
+trencher_vr_eco_f1  routed trencher_vr_eco   those of trencher_vr_eco
+=================== ======================== ===========================
+
+The released RTL and testbench are not edited. The change to each is a patch
+in eco/f1, which make applies to a copy, and the f1 design file lists that
+copy, so every check of the f1 revisions runs on the patched sources. The RTL
+patch adds exactly three registers to ring_node.
+
+=================== ========= ============ ====================================================
+Register            Clock     Reset        Function
+=================== ========= ============ ====================================================
+write_error         clk       rst_n        sticky flag, set by the registered error step that
+                                           also counts B_ERRORS
+status_hold[38]     clk       none         field error of the status word, loaded with
+                                           write_error beside the idle flag and the count
+write_error_copy    ring_clk  ring_rst_n   copy of the field, loaded with each status word as
+                                           the idle flag's copy is
+=================== ========= ============ ====================================================
+
+STATUS[3] is write_error_copy while the ring domain holds a status word that
+arrived after the last reset of either domain, and 0 otherwise. The new field
+is the most significant bit of the status word, so status_hold[37:0] and every
+other register keep their names and bits. The ECO relies on this, because it
+copies only the logic of the changed registers into the routed database. The
+status word keeps its crossing scheme (held in the core domain, qualified by
+the request and acknowledge).

@@ -54,3 +54,30 @@ The grade's RTL is a copy of rtl/ with the patches of its folder applied. It
 met 11.1 ns with synthesis against its own clock and the flow's repair margins
 (runs grade-1 to grade-3), so no register stage was added and the patch list is
 empty. The grade's copy equals rtl/ at every commit of release 1.1.
+
+Functional ECO f1
+-----------------
+
+The f1 revisions (trencher_vr_f1 and trencher_vr_eco_f1) take a copy of rtl/
+with the patch of eco/f1 applied. rtl/ itself is not changed, so trencher_vr,
+trencher_vr_eco and trencher_vr_90 keep STATUS[3] at 0.
+
+================================ ========================================== ==============================================
+Change                           Reason                                     Effect
+================================ ========================================== ==============================================
+STATUS[3], write error           a STATUS read could show the core idle     three registers added (write_error,
+(ring_node): a sticky flag in    after a frame with an error response of    status_hold[38], write_error_copy), every
+the core domain, carried in      that frame missing. B_ERRORS cannot        other register unchanged. The flag is set in
+every status word beside the     serve, because its copy in the ring        the third cycle after the response and the
+idle flag, and its copy in the   domain lags the idle flag by about five    idle term changes in the fourth. All twelve
+ring domain                      status words (one word in six carries it)  runs of the f1 testbench pass, and the
+                                                                            mutant draw stays at 29 of 30 and 19 of 20.
+================================ ========================================== ==============================================
+
+The f1 testbench checks STATUS[3] in every run (Verification chapter, section
+Write error in the f1 revisions). A copy whose STATUS[3] is taken from the ring
+copy of B_ERRORS fails +test=error_response at the first STATUS that shows the
+core idle after a frame whose last burst alone was answered SLVERR. A flag set
+one cycle later than the patch sets it still meets the rule, and one set two
+cycles later is not caught by the testbench.
+
