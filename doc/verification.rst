@@ -52,6 +52,80 @@ All twelve runs together take less than 40 s in Verilator. Every run also
 checks the whole frame-memory image against the model, so the cleared-slot and
 alpha rules are covered by all of them.
 
+Write error in the f1 revisions
+-------------------------------
+
+The f1 revisions run the testbench with the bench patch of eco/f1, which checks
+STATUS[3] against the Interface chapter, section Write error. The twelve runs
+keep their names and plusargs. The ring model takes bit 3 as a used bit of
+STATUS, and the frame-memory model gains a mode that answers only the last
+burst of a case with SLVERR.
+
+=========================================== ===================== ==========================================
+Check                                       Runs                  Passes when
+=========================================== ===================== ==========================================
+every STATUS read with no error response    all                   STATUS[3] = 0
+taken since rst_n last rose
+every STATUS read more than 2.2 us after    error_response        STATUS[3] = 1
+the first error response and after the
+last ring reset, with rst_n high
+first STATUS read that shows the core idle  all but workload and  STATUS[3] = 1 if an error response was
+after the last response of a case, which    ring_reset            taken since rst_n, else 0
+is held back until STATUS shows the core
+busy
+STATUS read 400 ns into a core reset        error_response        STATUS[3] = 0 and STATUS[2] = 0
+STATUS read whose header arrives in the     error_response        STATUS[3] = 0 and STATUS[0] = 0
+first ring cycle after a ring reset
+the reads that follow, with the core idle   error_response        STATUS[3] = STATUS[0], both 1 within
+since an error                                                    2.2 us
+STATUS 2.2 us after a later core reset      error_response        STATUS[3:0] = 0101
+=========================================== ===================== ==========================================
+
++test=error_response first runs its case with SLVERR and DECERR on every third
+burst, as in the released testbench. It then resets the core three times and
+runs the case again after each reset with only its last burst answered SLVERR.
+That response is held back until STATUS has shown the core busy with STATUS[3]
+at 0, and the first STATUS read that then shows the core idle must show
+STATUS[3]. The case is run three times because the status words reach the ring
+domain at a phase that the testbench does not set. A ring reset alone and a
+last core reset close the run.
+
+make test-write-error applies tests/f1/late_flag.patch over the patched copy.
+That copy takes STATUS[3] from the ring copy of B_ERRORS, and
++test=error_response must fail on it at the first STATUS that shows the core
+idle. Over 24 seeds it failed there in every seed, in the first pass in 17, the
+second in 5 and the third in 2.
+
+Sign-off's mutant draw on the f1 copy catches 29 of 30 mutants and 19 of 20 in
+control logic, with the two survivors listed under Mutants and known
+weaknesses, and none of its mutants falls in the new lines. The changes below were therefore made by hand
+to the f1 copy of ring_node.
+
+=============================================== ===============================================================
+Change                                          Result
+=============================================== ===============================================================
+write_error stuck at 0, or ANDed with its step  error_response fails, STATUS[3] missing 2.2 us after an error
+write_error stuck at 1, or set on no error      all twelve runs fail, STATUS[3] with no error given
+field error stuck at 0                          error_response fails
+field error inverted                            all twelve runs fail
+write_error_copy stuck at 1, or loaded inverted all twelve runs fail
+STATUS[3] stuck at 0                            error_response fails
+STATUS[3] without status_fresh                  error_response fails, STATUS[3] read during a core reset
+write_error without its reset                   error_response fails in Verilator, STATUS[3] after a core reset
+                                                with no error since, and every run fails in four states
+write_error_copy without its reset              passes. STATUS[3] reads the copy only once a status word has
+                                                loaded it, so the change cannot be seen.
+STATUS[3] from the ring copy of B_ERRORS        error_response fails at the first idle STATUS
+flag set one cycle later (from b_errors)        passes, and meets the rule
+flag set two cycles later                       passes on 24 of 24 seeds
+=============================================== ===============================================================
+
+The flag is set one cycle before the idle term changes, so a flag one cycle
+late still meets the rule. A flag two cycles late breaks it only when a status
+word is loaded in that very cycle, about one cycle in 15, and the testbench
+cannot arrange that from the ports. The checks therefore catch a flag that lags
+the idle flag by a status word or more, and not one that lags by two cycles.
+
 Opaque skipping
 ---------------
 
@@ -171,6 +245,99 @@ sign-off                            function, logic, layout, timing and decks, a
 
 The design review's findings and the run that covers each are listed in the
 Design review chapter.
+
+Spare cells
+-----------
+
+The f1 levels (trencher_vr_f1 and trencher_vr_eco_f1) carry clusters of spare
+cells for later metal-only fixes. Each cluster contains the 16 cells below,
+named spare_<k>_<kind>, where k is a two-digit cluster number counted from 00.
+Every input of a spare, the flop's CLK, D, SCD, SCE and RESET_B included, is on
+the net spare_<k>_low, which the cluster's tie cell drives from its LO pin. The
+outputs are left open. The gates are dont_touch in the database. The flop is
+not, so that a fix can take it into a clock domain and a chain.
+
+=================================== ==========================================
+Kind                                Cell (sky130_fd_sc_hd)
+=================================== ==========================================
+inv_a, inv_b                        inv_2
+nand2, nand3, nand4                 nand2_1, nand3_1, nand4_1
+nor2, nor3, nor4                    nor2_1, nor3_1, nor4_1
+aoi21, oai21                        a21oi_1, o21ai_1
+xor2, xnor2                         xor2_1, xnor2_1
+mux2                                mux2_1
+buf4                                buf_4
+dff                                 sdfrtp_1
+tie                                 conb_1
+=================================== ==========================================
+
+make check-spares runs scripts/check_spares.tcl on the final database of the
+level named by F1_LEVEL (trencher_vr_f1 by default). It reports the number of
+clusters and cells, their area, their share of the placed cells and the
+register farthest from a spare cell. A register is any flip-flop or latch
+other than a spare, clock gates and SRAMs excepted, and its distance is taken
+from its centre to the centre of the nearest spare cell, in the Manhattan
+metric. A spare whose output drives a load has been taken into use by a fix.
+It is listed, and its inputs are no longer held to the tie net.
+
+=================================== =====================================================================
+Item                                Passes when
+=================================== =====================================================================
+names                               no cell named spare_* falls outside the naming pattern
+clusters/found                      at least one cluster, numbered from 00 without a gap
+cluster/<k>                         each of the 16 kinds is present once, on its cell
+tie/<k>                             spare_<k>_low is driven by spare_<k>_tie/LO alone, and every input
+                                    of the cluster's unused cells is on it
+dont_touch/gates                    every unused spare gate is dont_touch (database only, a DEF does
+                                    not hold the attribute)
+dont_touch/dff                      no unused spare flop is dont_touch (database only)
+share                               the spares are between 0.5% and 3% of the placed cells, filler,
+                                    decap and tap left out
+distance                            every register lies within 250 µm of a spare cell
+ring_node                           at least one cluster centre lies within 250 µm of the north edge of
+                                    the bounding box of the ring_node registers
+tie/routes                          every tie net has wires, on a layout that is routed
+=================================== =====================================================================
+
+The spares are meant to be about 1% to 2% of the placed cells. The share
+follows from the 250 µm reach and the outline rather than being a target of
+its own, so the check allows half that range on either side. The tie inputs are
+meant to be joined on met1. The check counts the tie nets whose wires stay on
+li1 and met1 with their vias, and those that climb higher, and reports both
+without a limit.
+
+A flop whose clock pin is driven by tie cells alone is a spare. The scan
+shift, the floorplan check's chain items and the clock check list such a flop
+as passed over. Every other flop must be on a chain and must be a sink of a
+clock. When the clock check is given the start layout's report
+(CLOCK_BASE_REPORT), each clock must also have exactly the start's sinks plus
+the new flops named in CLOCK_NEW_SINKS. For the f1 levels those are the
+registers that synthesis of the patched RTL adds, as the cone report of the
+ECO lists them.
+
+=================================== ========
+New register                        Clock
+=================================== ========
+u_ring_node.status_hold[38]         clk
+u_ring_node.write_error             clk
+u_ring_node.write_error_copy        ring_clk
+=================================== ========
+
+Each check was seen to fail on a damaged copy of the final layout.
+
+=================== ========================================================== ========================================
+Target              Damaged copy                                               Expected failure
+=================== ========================================================== ========================================
+test-check-spares   the cluster whose loss leaves a register farthest from a   FAIL distance
+                    spare cell is taken out (tests/f1/drop_cluster.tcl)
+test-spare-clocked  the first cluster's flop has its CLK on the leaf net of    scan shift: not on any chain,
+                    the nearest register of clk and stays out of every chain   floorplan: FAIL scan/coverage,
+                    (tests/f1/clock_spare.tcl)                                 clocks: FAIL sinks/clk
+=================== ========================================================== ========================================
+
+test-spare-clocked also requires the three checks to pass on the unchanged
+final layout, the floorplan check in its chain items only, and times the start
+layout with the level's own func constraints for the comparison.
 
 Mutants and known weaknesses
 ----------------------------

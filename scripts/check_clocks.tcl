@@ -98,9 +98,15 @@ puts $report [format "%-9s %-13s %6s %8s %8s %8s %8s %6s %9s %-44s %9s %s" \
 
 set failures {}
 set figures {}
+set sink_counts {}
+set sink_clock {}
 foreach clock [all_clocks] {
     set name [get_name $clock]
     set sinks [get_pins -of_objects [all_registers -clock $name -edge_triggered] -filter "is_clock"]
+    dict set sink_counts $name [llength $sinks]
+    foreach pin $sinks {
+        dict set sink_clock [[sta::sta_to_db_inst [get_property $pin instance]] getName] $name
+    }
     if {![llength $sinks]} {
         lappend failures "sinks/$name none"
         continue
@@ -166,12 +172,14 @@ foreach clock [all_clocks] {
 if {[info exists ::env(CLOCK_BASE_REPORT)]} {
     set tolerance [expr {[info exists ::env(CLOCK_BASE_TOLERANCE)] ? $::env(CLOCK_BASE_TOLERANCE) : 0.01}]
     set base {}
+    set base_sinks {}
     set file [open $::env(CLOCK_BASE_REPORT)]
     foreach line [split [read $file] \n] {
         set fields [regexp -all -inline {\S+} $line]
         if {[llength $fields] >= 9 && [lindex $fields 1] in $corner_names && [string is double [lindex $fields 4]]} {
             lassign $fields name corner sinks low high skew mean ports worst
             dict set base $name $corner [list $high $skew $worst]
+            dict set base_sinks $name $sinks
         }
     }
     close $file
@@ -195,6 +203,66 @@ if {[info exists ::env(CLOCK_BASE_REPORT)]} {
             }
         }
     }
+
+    # sinks: those of the base and the new flops named in CLOCK_NEW_SINKS, no others
+    set added {}
+    set new_sinks [expr {[info exists ::env(CLOCK_NEW_SINKS)] ? $::env(CLOCK_NEW_SINKS) : ""}]
+    foreach inst $new_sinks {
+        set key [string map {\\ ""} $inst]
+        set clock ""
+        dict for {sink name} $sink_clock {
+            if {[string map {\\ ""} $sink] eq $key} {
+                set clock $name
+                break
+            }
+        }
+        if {$clock eq ""} {
+            lappend failures "sinks/$inst listed as new, but no sink of any clock"
+        } else {
+            dict incr added $clock
+        }
+    }
+    puts $report ""
+    puts $report [format "%-9s %8s %8s %8s" clock sinks base new]
+    dict for {name count} $sink_counts {
+        set before [expr {[dict exists $base_sinks $name] ? [dict get $base_sinks $name] : 0}]
+        set more [expr {[dict exists $added $name] ? [dict get $added $name] : 0}]
+        puts $report [format "%-9s %8d %8d %8d" $name $count $before $more]
+        if {$count != $before + $more} {
+            lappend failures "sinks/$name $count sinks, [expr {$before + $more}] expected from the base's $before and $more new"
+        }
+    }
+}
+
+# Every flop must be a sink of a clock, unless its clock pin is driven by tie cells alone,
+# which makes it a spare.
+set spares {}
+set unclocked {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]} continue
+    if {[dict exists $sink_clock [$inst getName]]} continue
+    set tied 0
+    foreach pin_name {CLK CLK_N} {
+        set pin [$inst findITerm $pin_name]
+        if {$pin eq "NULL" || [set net [$pin getNet]] eq "NULL" || [llength [$net getBTerms]]} continue
+        set drivers [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [[$iterm getInst] getMaster] : [continue]}}]
+        set tied [expr {[llength $drivers] > 0}]
+        foreach master $drivers {
+            if {![string match *__conb_* [$master getName]]} {
+                set tied 0
+            }
+        }
+    }
+    if {$tied} {
+        lappend spares [$inst getName]
+    } else {
+        lappend unclocked [$inst getName]
+    }
+}
+puts $report ""
+puts $report "spare flops, clock pin tied: [llength $spares][expr {[llength $spares] ? " ([join $spares])" : ""}]"
+foreach inst $unclocked {
+    lappend failures "unclocked/$inst no sink of any clock and no tied clock pin"
 }
 
 # every pin of the tree, where the constraints limit clock-path slew

@@ -24,7 +24,9 @@ set pin_sides {
 # The ECO revision has the m_axi pins on the east edge of the lower leg, in the order that
 # they had along the south edge, and every other pin as the base revision has it.
 set revision [expr {[info exists ::env(PIN_REVISION)] ? $::env(PIN_REVISION) : "base"}]
-if {$revision eq "eco"} {
+# The f1 revisions keep every pin, the outline and the macros of their start layout, which
+# trencher_vr_eco_f1 takes from the ECO revision.
+if {$revision in {eco eco_f1}} {
     set pin_sides [string map {south_east_third east_lower_leg} $pin_sides]
 }
 
@@ -317,7 +319,7 @@ foreach {side patterns} $pin_sides {
 
 # pins of the ECO revision and of a speed grade against the base revision's DEF
 # A speed grade keeps every pin, the m_axi pins too.
-if {$revision in {eco grade}} {
+if {$revision in {eco grade f1 eco_f1}} {
     set base_pins {}
     set def [open $::env(BASE_DEF)]
     set in_pins 0
@@ -363,8 +365,8 @@ if {$revision in {eco grade}} {
         "$compared $compared_pins, [llength $changed] not as in the base [lrange $changed 0 3]"
 }
 
-# outline and macros of a speed grade against the base revision's DEF
-if {$revision eq "grade"} {
+# outline and macros of a speed grade or an f1 revision against the DEF it keeps them from
+if {$revision in {grade f1 eco_f1}} {
     set def [open $::env(BASE_DEF)]
     set base_text [read $def]
     close $def
@@ -557,22 +559,53 @@ proc clock_of {inst} {
     return ""
 }
 
+# A flop whose clock pin is driven by tie cells alone is a spare, which no chain takes. The
+# name of its clock net is returned, else an empty string.
+proc tied {inst} {
+    foreach name {CLK CLK_N} {
+        set pin [$inst findITerm $name]
+        if {$pin eq "NULL"} continue
+        set net [$pin getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]]} {
+            return ""
+        }
+        set drivers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            if {![string match *__conb_* [[[$iterm getInst] getMaster] getName]]} {
+                return ""
+            }
+            incr drivers
+        }
+        return [expr {$drivers ? [$net getName] : ""}]
+    }
+    return ""
+}
+
 set flops {}
 set plain {}
+set spares {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^sky130_fd_sc_hd__se?df} $master]} {
-        lappend flops $inst
+        if {[tied $inst] ne ""} {
+            lappend spares $inst
+        } else {
+            lappend flops $inst
+        }
     } elseif {[regexp {^sky130_fd_sc_hd__e?df} $master]} {
         lappend plain [$inst getName]
     }
 }
 result scan/flops [expr {[llength $flops] > 0 && ![llength $plain]}] "[llength $flops] scan flops, [llength $plain] plain [lrange $plain 0 2]"
+foreach inst $spares {
+    puts $report "NOTE scan/spare [$inst getName] passed over, clock pin on [tied $inst]"
+}
 
 set enables {}
 foreach inst [$block getInsts] {
     set pin [$inst findITerm SCE]
-    if {$pin eq "NULL"} continue
+    if {$pin eq "NULL" || $inst in $spares} continue
     if {[$pin getNet] eq "NULL" || [through_buffers [$pin getNet]] ne {scan_en 0}} {
         lappend enables [$inst getName]
     }
@@ -668,7 +701,14 @@ for {set index 0} {$index <= $core_chains} {incr index} {
 set core_lengths [lrange $lengths 0 [expr {$core_chains - 1}]]
 set spread [expr {[tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths]}]
 result scan/balance [expr {$spread <= 1}] "clk chains from [tcl::mathfunc::min {*}$core_lengths] to [tcl::mathfunc::max {*}$core_lengths] flops"
-result scan/coverage [expr {[dict size $chained] == [llength $flops]}] "[dict size $chained] of [llength $flops] scan flops in a chain"
+set outside {}
+foreach inst $flops {
+    if {![dict exists $chained $inst]} {
+        lappend outside [$inst getName]
+    }
+}
+result scan/coverage [expr {![llength $outside] && [dict size $chained] == [llength $flops]}] \
+    "[dict size $chained] of [llength $flops] scan flops in a chain, [llength $spares] spares with a tied clock passed over [lrange $outside 0 2]"
 
 close $report
 puts "check_floorplan: $failures failures, see $report_name"

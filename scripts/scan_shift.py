@@ -12,7 +12,9 @@ CLOCKS = ["clk"] * 7 + ["ring_clk"]
 MARGIN = 8
 
 STATEMENT = re.compile(r"^\s*(sky130_\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.S | re.M)
-PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s|[^(){}\s]+)\s*\)")
+# An escaped name may carry a bit select after its closing space, as in \bus [3].
+PIN = re.compile(r"\.(\w+)\s*\(\s*(\\\S+\s(?:\s*\[\d+\])?|[^(){}\s]+)\s*\)")
+CONSTANT = re.compile(r"\d*'[bh][0-9a-f]+")
 RESULT = re.compile(r"result chain (\d+) length (\d+) checked (\d+) errors (\d+)")
 
 
@@ -38,6 +40,7 @@ class Netlist:
         self.pins = {}
         self.loads = defaultdict(list)
         self.driver = {}
+        self.tie_nets = set()
         for cell, name, body in STATEMENT.findall(path.read_text()):
             name = plain(name)
             self.cells[name] = cell
@@ -45,6 +48,8 @@ class Netlist:
             for pin, net in self.pins[name].items():
                 if pin in ("X", "Y", "GCLK"):
                     self.driver[net] = name
+                elif pin in ("HI", "LO") and "__conb" in cell:
+                    self.tie_nets.add(net)
                 else:
                     self.loads[net].append((name, pin))
 
@@ -55,6 +60,11 @@ class Netlist:
         if pins == {"A", "Y"}:
             return "inverter"
         return self.cells[name]
+
+    # A flop whose clock pin sits on a tie cell's output or a constant is a spare.
+    def tied(self, flop):
+        net = self.pins[flop].get("CLK_N", self.pins[flop].get("CLK"))
+        return net is not None and (net in self.tie_nets or CONSTANT.fullmatch(net) is not None)
 
     # scan inputs behind a net, through buffers and inverters, with their polarity
     def scan_loads(self, net):
@@ -157,8 +167,12 @@ def main():
     flops = {name for name, cell in netlist.cells.items() if re.match(r"sky130_fd_sc_hd__s?e?df", cell)}
     traced = {chain: trace(chain, chains[chain], netlist) for chain in range(CHAINS)}
     on_chains = {name for order, _ in traced.values() for name in order}
-    outside = sorted(flops - on_chains)
-    print(f"netlist {netlist_path}: {len(flops)} flip-flops, {len(on_chains)} on the traced chains")
+    spares = sorted(name for name in flops - on_chains if netlist.tied(name))
+    outside = sorted(flops - on_chains - set(spares))
+    print(f"netlist {netlist_path}: {len(flops)} flip-flops, {len(on_chains)} on the traced chains, "
+          f"{len(spares)} spares with a tied clock passed over")
+    for name in spares:
+        print(f"passed over (spare): {name}")
     if outside:
         failures += 1
         print(f"not on any chain: {len(outside)}, such as {' '.join(outside[:4])}")
