@@ -222,9 +222,12 @@ early: $(BUILD)/place.odb
 # floorplan and scan targets
 FLOORPLAN_CHECK_DEF = $(BUILD)/place.def
 
+FLOORPLAN_REPORT = $(REPORTS_DIR)/check_floorplan.txt
+
 check-floorplan: $(BUILD)/place.odb
-	$(call run,check_floorplan,env FLOORPLAN_DEF=$(BUILD)/scan.def PLACED_DEF=$(FLOORPLAN_CHECK_DEF) $(LAYOUT) scripts/check_floorplan.tcl)
-	@cat $(REPORTS_DIR)/check_floorplan.txt
+	$(call run,check_floorplan,env FLOORPLAN_DEF=$(BUILD)/scan.def PLACED_DEF=$(FLOORPLAN_CHECK_DEF) CHECK_REPORT=$(FLOORPLAN_REPORT) \
+		$(LAYOUT) scripts/check_floorplan.tcl)
+	@cat $(FLOORPLAN_REPORT)
 
 # The check must fail on a placed design with one SRAM turned by 90 degrees, and on one
 # whose SRAM ground pins are off VGND.
@@ -348,12 +351,14 @@ ci-flow: timing check-floorplan
 
 # hand-off views of each revision: the routed database, GDS, abstract, netlist, SPEF for each
 # corner, and the constraints of each mode and its timing model for each corner
-HANDOFF_REVISIONS = trencher_vr trencher_vr_eco trencher_vr_90
+HANDOFF_REVISIONS = trencher_vr trencher_vr_eco trencher_vr_90 trencher_vr_f1 trencher_vr_eco_f1
 HANDOFF = build/$*/handoff
 HANDOFF_MODES = func shift
 HANDOFF_CONSTRAINTS_trencher_vr = constraints/
 HANDOFF_CONSTRAINTS_trencher_vr_eco = constraints/eco_
 HANDOFF_CONSTRAINTS_trencher_vr_90 = trencher_vr_90/
+HANDOFF_CONSTRAINTS_trencher_vr_f1 = constraints/
+HANDOFF_CONSTRAINTS_trencher_vr_eco_f1 = constraints/eco_
 # each corner with the kit's extraction rules that sign-off takes there
 HANDOFF_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 HANDOFF_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -369,6 +374,8 @@ handoff: $(addprefix handoff-,$(HANDOFF_REVISIONS))
 handoff-trencher_vr: $(FINAL).def $(FINAL).gds
 handoff-trencher_vr_eco: build/trencher_vr_eco/final/trencher_vr_eco.def build/trencher_vr_eco/final/trencher_vr_eco.gds
 handoff-trencher_vr_90: grade
+handoff-trencher_vr_f1: f1-trencher_vr_f1
+handoff-trencher_vr_eco_f1: f1-trencher_vr_eco_f1
 
 # Each model is written in a session of its own for its corner and mode, from the mode's
 # constraints without the driving cell, which would otherwise be counted into every arc of
@@ -523,12 +530,11 @@ test-check-released: finish eco grade
 # sign-off of every level from a clean build to GDS, then the project's own checks on each
 # final layout and on the hand-off views
 FINAL_NETLIST = $(FINAL).v
-SIGNOFF_CORES ?= 7
+SIGNOFF_CORES ?= 5
 SIGNOFF_LOGS = build/signoff
 SIGNOFF_RUN = signoff run -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 GRADE = trencher_vr_90
 GRADE_FINAL = build/$(GRADE)/final/$(GRADE)
-SIGNOFF_LEVELS = $(DESIGN_NAME) $(ECO_NAME) $(GRADE)
 
 .PHONY: grade
 
@@ -536,39 +542,46 @@ SIGNOFF_LEVELS = $(DESIGN_NAME) $(ECO_NAME) $(GRADE)
 grade:
 	@$(MAKE) --no-print-directory LEVEL=$(GRADE) finish gds picture
 
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv. Each recording run rewrites that file, so
-# the levels then run one after the other, and otherwise side by side.
-signoff: finish gds picture eco grade
+# SIGNOFF_FLAGS=--record renews each level's rows of runs/signoff.csv, which sign-off rewrites
+# under a file lock, so recording runs may go side by side too. SIGNOFF_PARALLEL levels run at
+# once, since each takes up to 9 GB in its rule deck run.
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_LEVELS = $(DESIGN_NAME) $(ECO_NAME) $(GRADE) $(F1_LEVELS)
+UTILIZATION = grep -h '^PASS utilization\|^FAIL utilization'
+
+signoff: finish gds picture eco grade f1
 	@mkdir -p $(SIGNOFF_LOGS)
 	@for level in $(SIGNOFF_LEVELS); do echo "$(SIGNOFF_RUN) signoff/$$level.toml"; done
 	@status=0; \
-	if echo "$(SIGNOFF_FLAGS)" | grep -q -- --record; then \
-		for level in $(SIGNOFF_LEVELS); do \
-			$(SIGNOFF_RUN) signoff/$$level.toml > $(SIGNOFF_LOGS)/$$level.log 2>&1 || status=1; \
-		done; \
-	else \
-		jobs=""; \
-		for level in $(SIGNOFF_LEVELS); do \
-			$(SIGNOFF_RUN) signoff/$$level.toml > $(SIGNOFF_LOGS)/$$level.log 2>&1 & jobs="$$jobs $$!"; \
-		done; \
-		for job in $$jobs; do wait $$job || status=1; done; \
-	fi; \
+	printf '%s\n' $(SIGNOFF_LEVELS) | xargs -P $(SIGNOFF_PARALLEL) -I LEVEL \
+		sh -c '$(SIGNOFF_RUN) signoff/LEVEL.toml > $(SIGNOFF_LOGS)/LEVEL.log 2>&1' || status=1; \
 	for level in $(SIGNOFF_LEVELS); do cat $(SIGNOFF_LOGS)/$$level.log; done; \
+	echo "own checks: $(DESIGN_NAME)"; \
 	$(MAKE) --no-print-directory check-floorplan || status=1; \
+	$(MAKE) --no-print-directory check-floorplan FLOORPLAN_CHECK_DEF=$(FINAL).def FLOORPLAN_REPORT=$(REPORTS_DIR)/check_floorplan_routed.txt || status=1; \
 	$(MAKE) --no-print-directory check-clocks || status=1; \
 	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
 	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(FINAL_NETLIST) || status=1; \
+	echo "own checks: $(ECO_NAME)"; \
 	$(MAKE) --no-print-directory check-floorplan-eco || status=1; \
 	$(MAKE) --no-print-directory check-clocks-eco || status=1; \
 	$(MAKE) --no-print-directory scan-shift CHECK_NETLIST=$(ECO_FINAL).v CHECKS=$(ECO_BUILD)/checks || status=1; \
 	$(MAKE) --no-print-directory xcheck CHECK_NETLIST=$(ECO_FINAL).v CHECKS=$(ECO_BUILD)/checks || status=1; \
-	$(MAKE) --no-print-directory LEVEL=$(GRADE) check-floorplan FLOORPLAN_CHECK_DEF=$(GRADE_FINAL).def || status=1; \
+	echo "own checks: $(GRADE)"; \
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) check-floorplan || status=1; \
+	$(MAKE) --no-print-directory LEVEL=$(GRADE) check-floorplan FLOORPLAN_CHECK_DEF=$(GRADE_FINAL).def \
+		FLOORPLAN_REPORT=build/$(GRADE)/reports/check_floorplan_routed.txt || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) check-clocks || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) scan-shift CHECK_NETLIST=$(GRADE_FINAL).v || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) xcheck CHECK_NETLIST=$(GRADE_FINAL).v || status=1; \
+	for level in $(F1_LEVELS); do \
+		echo "own checks: $$level"; \
+		$(MAKE) --no-print-directory F1_LEVEL=$$level f1-own-checks || status=1; \
+	done; \
 	$(MAKE) --no-print-directory check-released || status=1; \
 	$(MAKE) --no-print-directory warp-rate || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) warp-rate || status=1; \
+	$(MAKE) --no-print-directory warp-rate-f1 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check-models || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; \
@@ -581,3 +594,4 @@ clean:
 
 # the ECO revision
 include eco/eco.mk
+include eco/f1.mk

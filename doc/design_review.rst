@@ -10,7 +10,9 @@ the Specification chapter before the RTL was written. Every fix is part of the
 Specification, Interface and Microarchitecture chapters. Rows SG-1 to SG-5 come
 from the review of the plan's section on the speed grade trencher_vr_90, before
 the grade was built, and their fixes are in the Specification chapter, section
-Speed grade trencher_vr_90.
+Speed grade trencher_vr_90. Rows SP-1 to SP-6 come from the review of the
+plan's section on the functional ECO f1 and its spare cells, before the ECO was
+built.
 
 .. list-table::
    :header-rows: 1
@@ -258,3 +260,65 @@ Speed grade trencher_vr_90.
      - The loop's budget reads 9.9 ns, and the blend stays one cycle.
      - placed and signed-off timing of trencher_vr_90 (run records grade-1 and
        release-1.1)
+   * - SP-1
+     - Both revisions ship while the move of the frame-memory controller awaits
+       approval. A fix built only on trencher_vr_eco leaves STATUS[3] at 0 in
+       trencher_vr if the top level integrates that one.
+     - serious
+     - The ECO is made on both routed databases, trencher_vr_f1 and
+       trencher_vr_eco_f1, by one set of scripts in eco/ chosen by F1_LEVEL.
+     - sign-off of both f1 levels; the patched bench, which both levels'
+       configurations name
+   * - SP-2
+     - Spares placed in the common flow change the final netlists and DEFs of
+       trencher_vr and trencher_vr_eco, so check-released fails on every
+       landing and the frozen design's scripts no longer rebuild its database.
+       A mask count against the rebuilt base says nothing about the database
+       that was integrated.
+     - serious
+     - The released levels keep their scripts and rebuild byte for byte. The
+       spares are placed by the ECO on the routed databases, and the change is
+       an ECO with new cells, not a metal-only one.
+     - make check-released, in CI and in make signoff, on all three released
+       levels
+   * - SP-3
+     - A new placement moved the grade's own skew from 0.389 to 0.551 ns in an
+       earlier run, and sign-off reads about 0.04 ns above the flow, so a
+       rebuilt grade with spares can fail the 0.6 ns limit.
+     - serious
+     - The grade is not rebuilt and gets no spares.
+     - make check-released, which holds the grade to the checksums of release
+       1.1; run record skew-1.1
+   * - SP-4
+     - STATUS[3] built from the ring domain's copy of B_ERRORS, which travels in
+       one status word of six, lags the idle flag by about five handshakes.
+       With only the last burst answered SLVERR, a STATUS read shows the core
+       idle with bit 3 still 0.
+     - serious
+     - A sticky flag in the core domain, set in the third cycle after the
+       response while the idle term changes in the fourth, is carried in every
+       status word beside the idle flag.
+     - +test=error_response of the patched bench (STATUS[3] read with the core
+       idle right after a frame whose last burst alone was answered SLVERR),
+       and 0 in every run without error responses; make test-write-error
+       shows the check failing on a flag taken from the copy of B_ERRORS
+   * - SP-5
+     - Spare flip-flops without scan pins cannot join a chain, so a later fix
+       that uses one loses full scan, and a scan check that exempts spares by
+       name passes it.
+     - serious
+     - The spare flip-flop is a scan flip-flop with reset, every input tied.
+       The scan and clock checks pass over a flip-flop only while its clock
+       pin is tied, whatever its name.
+     - make test-spare-clocked: the scan shift, the floorplan check's chain
+       items and the clock check each fail on a copy with one spare
+       flip-flop clocked and outside the chains
+   * - SP-6
+     - A 32-input OR from 2- and 3-input gates needs 18 cells, and one NAND3
+       and NOR3 a cluster puts such a patch across seven clusters. A 250 um
+       grid leaves registers 250 um from a cluster, not 200 um.
+     - minor
+     - Clusters carry 4-input NAND and NOR, extra clusters stand in the north
+       strip beside ring_node, and the spread target is 250 um.
+     - make check-spares (count, area, farthest register) on both f1 levels;
+       make test-check-spares shows it failing without one cluster
