@@ -483,9 +483,33 @@ function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # every landing: the README's test command
-ci: model-check function ci-flow equivalence early early-eco test-check-floorplan test-equivalence \
-	scan-shift test-scan-shift xcheck test-xcheck ci-grade check-released test-check-released
+# The checks of the RTL and benches run beside those of the layouts, each group with its own
+# log, after the patched copies of the f1 levels are made once for both.
+CI_LOGS = build/ci
+
+ci: f1-source
+	@mkdir -p $(CI_LOGS)
+	@status=0; \
+	$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-layout > $(CI_LOGS)/layout.log 2>&1 || status=1; \
+	wait $$function || status=1; \
+	cat $(CI_LOGS)/function.log $(CI_LOGS)/layout.log; \
+	if [ $$status -ne 0 ]; then echo "ci: a check failed"; exit 1; fi
 	@echo "ci: every check passed"
+
+ci-function: model-check function f1-function test-write-error test-xcheck
+
+ci-layout: ci-flow equivalence early early-eco test-check-floorplan test-equivalence \
+	scan-shift test-scan-shift xcheck ci-grade check-released test-check-released ci-f1
+
+# each f1 level to GDS, sign-off's early checks on its patched placement, equivalence of its
+# final netlist with the patched RTL, and the failing inputs of the spare, scan and clock checks
+ci-f1:
+	@for level in $(F1_LEVELS); do \
+		$(MAKE) --no-print-directory F1_LEVEL=$$level f1-early f1-equivalence test-check-spares test-spare-clocked || exit 1; \
+	done
+
+.PHONY: ci-function ci-layout ci-f1
 
 # the 90 MHz grade through placement, its floorplan against the base's, sign-off's early checks,
 # and its placed netlist against its own RTL

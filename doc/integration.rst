@@ -8,7 +8,10 @@ with the pins and outline of the base revision. All three are the same module,
 so the top level uses one of them. The cell is named trencher_vr in the
 abstract, the timing models, the netlist and the GDS of each, and only the file
 names carry the level (trencher_vr, trencher_vr_eco or trencher_vr_90). The
-section Speed grade trencher_vr_90 gives what differs in the grade.
+section Speed grade trencher_vr_90 gives what differs in the grade. The f1
+revisions, trencher_vr_f1 and trencher_vr_eco_f1, replace trencher_vr and
+trencher_vr_eco with the same pins, outline and views, STATUS[3] and spare
+cells added (section Functional ECO f1).
 
 The outline is an L inside a bounding box of 2,813.36 µm x 2,148.80 µm. The
 northeast notch reaches from (1,875.88, 1,074.40) to the corner of the box,
@@ -321,3 +324,75 @@ file names trencher_vr_90.*, and make check-models checks its func and shift
 models in the same way. The grade's constraints are in the folder
 trencher_vr_90 of the repository (func.sdc and shift.sdc), and its written
 constraints in its views.
+
+Functional ECO f1
+-----------------
+
+trencher_vr_f1 and trencher_vr_eco_f1 are trencher_vr and trencher_vr_eco with
+STATUS[3], write error, added by an ECO on each routed database, and with spare
+cells for a later fix. Each is a drop-in for its start: pins, pin order,
+outline, notch, macros, supply straps, clock tree and port budgets are those of
+the start, and the floorplan check compares each with the start's routed
+layout. The top level picks trencher_vr_f1 or trencher_vr_eco_f1 exactly as it
+would pick trencher_vr or trencher_vr_eco. STATUS[3] is defined in the
+Interface chapter, section Write error. The released levels keep it at 0.
+
+============================== ========================== ==========================
+Item                           trencher_vr_f1             trencher_vr_eco_f1
+============================== ========================== ==========================
+start                          trencher_vr                trencher_vr_eco
+pins, outline, macros, straps  those of trencher_vr       those of trencher_vr_eco
+port budgets, constraints      those of trencher_vr       those of trencher_vr_eco
+clock tree                     the start's, three new sinks on existing leaf buffers
+scan chains                    the start's, two flops added to chains 5 and 6 (clk) and one
+                               to chain 7 (ring_clk)
+============================== ========================== ==========================
+
+The views are the same set as those of the other levels, with the file names
+trencher_vr_f1.* and trencher_vr_eco_f1.*, and make check-models checks their
+func and shift models in the same way. The chain order is in each level's
+routed netlist. Chains 0, 1, 5 and 6 hold 1,175 flops, chains 2 to 4 hold
+1,174, and chain 7 holds 820.
+
+Spare cells
+~~~~~~~~~~~
+
+Both f1 revisions carry 53 clusters of 16 spare cells (848 cells, 6,300 µm²),
+placed in rows over the logic. Every register lies within 250 µm, Manhattan,
+of a spare cell. The report of make check-spares lists each cluster's centre.
+
+=============== ==============================================================
+Cells           Use
+=============== ==============================================================
+inv_2 (two)     inverters
+nand2_1,        2-, 3- and 4-input NAND
+nand3_1,
+nand4_1
+nor2_1, nor3_1, 2-, 3- and 4-input NOR
+nor4_1
+a21oi_1         AOI21
+o21ai_1         OAI21
+xor2_1,         XOR and XNOR
+xnor2_1
+mux2_1          2-input multiplexer
+buf_4           buffer of drive 4
+sdfrtp_1        scan flip-flop with reset
+conb_1          tie cell; its LO output ties every input of the cluster
+=============== ==============================================================
+
+Every input of a cluster, the flip-flop's CLK, D, SCD, SCE and RESET_B
+included, is on the net spare_NN_low from the cluster's tie cell, and every
+output is open. A spare flip-flop is therefore on no clock tree and in no scan
+chain. A fix in the interconnect alone uses a spare gate by cutting its inputs
+from the tie net and wiring them and its output to the logic. A fix that uses
+the spare flip-flop connects its CLK to a leaf buffer of its domain's tree near
+the cluster, its RESET_B to the domain's reset net, and stitches it into the
+nearest chain of that clock: the SCD of the next flop in the chain moves to the
+spare's Q, and the spare's SCD takes the net that the next flop had. Its SCE
+joins the chain's scan enable net. The scan, clock and floorplan checks then
+judge it as any other flop. They pass over a spare flip-flop only while its
+clock pin is tied.
+
+In the routed layouts 33 of the 53 tie nets run on met1 alone, with the pins'
+own access, and 20 climb to met2 or met3, so a fix there cuts the tie on those
+layers too.

@@ -90,3 +90,125 @@ DEF. It excepts the m_axi pins and the 126 port buffers by name, and a goal
 holds the cells that the ECO adds, moves or resizes to 4% of the base
 revision's 41,809 placed cells. Filler and decap are not counted by that
 check.
+
+Functional ECO f1
+=================
+
+trencher_vr_f1 and trencher_vr_eco_f1 add STATUS[3] (write error) to the routed
+databases of trencher_vr and trencher_vr_eco, and place spare cells on both.
+One set of scripts serves both levels, chosen by ``F1_LEVEL``, and each writes
+into ``build/F1_LEVEL``. The change itself is a patch of rtl/ring_node.sv and
+one of the testbench, in eco/f1, which make applies to copies in
+``build/f1/source``. rtl/ and tb/ stay as they are, so the released levels
+rebuild byte for byte (``make check-released``).
+
+================ ================= ===============================================================
+Stage            Writes            Work
+================ ================= ===============================================================
+f1-source        build/f1/source   copies of the RTL and the testbench, with the patches applied
+f1-synth         build/f1/synth.v  synthesis of the patched RTL with the base's script, settings
+                                   and constraints
+cones.py         build/f1/         the changed registers and the logic in front of them, as data
+                 patch_data.tcl    for the patch stage
+spares.tcl       spares.odb        spare clusters in free rows over the logic of the start
+patch.tcl        repair.odb        new registers, copied logic, clock, reset and scan joins, the
+                                   sweep of dead gates and the repair of the new logic alone
+eco/route.tcl    route.odb         routes of the new and changed nets, antenna repair
+eco/finish.tcl   final/            filler and decap, final database, DEF, netlist, parasitics
+================ ================= ===============================================================
+
+Changed registers
+-----------------
+
+No tool computes a functional patch, so cones.py compares the synthesized
+netlist of the patched RTL with the start's, register by register, with names
+taken without the suffix that synthesis adds. Synthesis restructures logic all
+over the block after any change, so the comparison is by function: each
+register's inputs are simulated on 1,024 random values of the registers, ports
+and macro outputs in front of them, drawn alike in both netlists. A register
+that a new register reaches through logic counts as changed as well, since a
+decoded read (one address of 256) is rarely hit by random values. For the f1
+patch this gives four registers:
+
+================================================ ========= =====================
+Register                                         State     Master (synthesis)
+================================================ ========= =====================
+u_ring_node.status_hold[38]$_DFF_P_              new       dfxtp_1
+u_ring_node.write_error$_DFF_PN0_                new       dfrtp_1
+u_ring_node.write_error_copy$_DFFE_PN0P_         new       dfrtp_1
+u_ring_node.ring_out_data[3]$_DFF_PN0_           changed   dfrtp_1
+================================================ ========= =====================
+
+The logic in front of them, 75 gates, is copied from the new netlist into the
+database as cells named ``f1_*``. Its leaves join the nets of the start's
+registers of the same name, and an input port is joined behind its port
+buffer. A new register takes the scan twin of its master. The old data net of
+ring_out_data[3] then feeds nothing, and the gates that only it used (11) are
+removed. Sign-off's equiv check proves the final netlist against the synthesis
+of the patched RTL, so a register missed by the comparison fails there.
+
+Placement, clocks and chains
+----------------------------
+
+Each new cell starts at the mean place of the placed cells on its nets. A new
+register then moves beside the nearest start register that shares its clock
+net in the synthesized netlist, takes that register's clock leaf net and reset
+net, and the copied logic settles around it again. Every cell goes to the
+nearest row place that holds only filler or decap, which is removed. Each new
+register goes into the shortest chain of its clock, between the two members
+where it adds the least wire, never at either end. The chain list of the level
+is ``build/F1_LEVEL/scan_chains.txt``.
+
+Repair may buffer and size the copied logic and buffer the nets that it loads,
+so that a start cell that now drives more keeps its slew and load. Every start
+cell is dont_touch and locked during repair and legalization. Clock, reset and
+scan nets that new registers join are not repaired.
+
+Spare cells
+-----------
+
+A cluster has 16 cells: two inverters (inv_2), nand2, nand3, nand4, nor2, nor3,
+nor4, a21oi, o21ai, xor2, xnor2, mux2, buf_4, one scan flip-flop with reset
+(sdfrtp_1) and a tie cell (conb_1). They stand in one row, in that order, with
+the tie cell in the middle and a free site on each side of it. Every input,
+the flip-flop's CLK, D, SCD, SCE and RESET_B included, is on the net
+``spare_NN_low`` from the tie cell's LO pin. Outputs are open. The gates and the
+tie cell are dont_touch. The flip-flop is not, since a dont_touch flip-flop
+stops the tree builder.
+
+Clusters start on a lattice of 240 µm whose points have a register within
+150 µm, with two more in the north strip beside the ring node, and further
+clusters are added at the farthest register until every register lies within
+240 µm of a cluster's centre. A cluster takes the row stretch nearest to its
+point, within 100 µm up or down (three times that where macros leave no room),
+whose cells span at most 80 µm.
+
+Checks of the f1 levels
+-----------------------
+
+============================ =================================================================
+Target                       Work
+============================ =================================================================
+f1-trencher_vr_f1, ...       one level to GDS and its picture (f1 makes both)
+f1-own-checks                floorplan, pins, outline and macros against the start, placed and
+                             routed, clocks in both modes against the start with the new sinks
+                             listed, the scan shift through every chain, four-state simulation
+                             of the patched RTL and the final netlist, and check-spares
+check-spares                 clusters, ties, dont_touch, share and the farthest register
+test-check-spares            check-spares on a copy without one cluster, which must fail
+test-spare-clocked           the scan shift, the floorplan check's chains and the clock check
+                             on a copy with one spare flip-flop clocked and unchained, which
+                             must each fail
+test-write-error             the patched testbench on a copy whose STATUS[3] comes from the
+                             ring domain's copy of B_ERRORS, which must fail
+f1-function                  sign-off's function checks on the patched copies
+f1-early                     sign-off's early checks on the patched placement (repair.def)
+f1-equivalence               the final netlist against the patched RTL
+warp-rate-f1                 the warp's pixel rate on the patched testbench
+============================ =================================================================
+
+Sign-off's frozen check compares each f1 layout with its start's final DEF for
+ports, pins, pin order, outline, placement and clock tree. It excepts the three
+new registers and the spare flip-flops (clock sinks) and the 11 swept gates
+(placement) by name, and a goal holds the cells that the ECO adds, moves or
+resizes to 4% of the start's placed cells.

@@ -67,7 +67,7 @@ endif
 
 # registers that the patch changes, and the logic in front of them
 $(F1_SOURCE)/stamps/cones: $(F1_SOURCE)/synth.v $(BUILD)/synth.v FORCE
-	$(call stamp,$^ eco/f1/cones.py $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES))
+	$(call stamp,$(filter-out FORCE,$^) eco/f1/cones.py $(SC_LEF) $(ADDITIONAL_LEFS) $(LIB_FILES))
 
 $(F1_SOURCE)/patch_data.tcl: $(F1_SOURCE)/stamps/cones
 	$(call run,f1_cones,python3 eco/f1/cones.py --new $(F1_SOURCE)/synth.v --old $(BUILD)/synth.v \
