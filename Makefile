@@ -503,10 +503,12 @@ ci-layout: ci-flow equivalence early early-eco test-check-floorplan test-equival
 	scan-shift test-scan-shift xcheck ci-grade check-released test-check-released ci-f1
 
 # each f1 level to GDS, sign-off's early checks on its patched placement, equivalence of its
-# final netlist with the patched RTL, and the failing inputs of the spare, scan and clock checks
+# final netlist with the patched RTL, and the failing inputs of the spare, scan, clock and
+# floorplan checks
 ci-f1:
 	@for level in $(F1_LEVELS); do \
-		$(MAKE) --no-print-directory F1_LEVEL=$$level f1-early f1-equivalence test-check-spares test-spare-clocked || exit 1; \
+		$(MAKE) --no-print-directory F1_LEVEL=$$level f1-early f1-equivalence test-check-spares test-spare-clocked \
+			test-check-floorplan-f1 || exit 1; \
 	done
 
 .PHONY: ci-function ci-layout ci-f1

@@ -199,6 +199,8 @@ test-check-spares            check-spares on a copy without one cluster, which m
 test-spare-clocked           the scan shift, the floorplan check's chains and the clock check
                              on a copy with one spare flip-flop clocked and unchained, which
                              must each fail
+test-check-floorplan-f1      the floorplan check against the start on copies with two m_axi pins
+                             swapped and with one SRAM turned, which must each fail
 test-write-error             the patched testbench on a copy whose STATUS[3] comes from the
                              ring domain's copy of B_ERRORS, which must fail
 f1-function                  sign-off's function checks on the patched copies

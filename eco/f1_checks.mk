@@ -89,3 +89,22 @@ test-spare-clocked: $(F1_FINAL).def
 	grep -q '^FAIL sinks/clk ' $(F1_TESTS)/clocks_clocked.txt || { echo "clocks_clocked: no sink failure on clk"; exit 1; }; \
 	grep '^FAIL' $(F1_TESTS)/clocks_clocked.txt
 	@echo "the scan, floorplan and clock checks fail on a clocked spare flop, as they must"
+
+# The floorplan check must fail against the start on the final layout with two m_axi pins
+# swapped, and with one SRAM turned by 90 degrees.
+.PHONY: test-check-floorplan-f1
+
+test-check-floorplan-f1: $(F1_FINAL).def
+	@mkdir -p $(F1_TESTS)
+	tclsh eco/swap_pins.tcl $(F1_FINAL).def 'm_axi_wdata[0]' 'm_axi_wdata[1]' $(F1_TESTS)/swapped_pins.def
+	tclsh tests/flow/turn_macro.tcl $(F1_FINAL).def u_class $(F1_TESTS)/turned_macro.def
+	@for case in swapped_pins:pins/unchanged turned_macro:macros/base; do \
+		name=$${case%%:*}; item=$${case#*:}; \
+		if env PLACED_DEF=$(F1_TESTS)/$$name.def CHECK_REPORT=$(F1_TESTS)/$$name.txt $(F1_FLOORPLAN_CHECK) \
+			> $(F1_TESTS)/$$name.log 2>&1; then \
+			echo "check_floorplan passed $$name"; exit 1; fi; \
+		grep -q "^FAIL $$item" $(F1_TESTS)/$$name.txt || { echo "$$name: no $$item failure"; exit 1; }; \
+		grep '^FAIL' $(F1_TESTS)/$$name.txt; \
+	done
+	@rm -f $(F1_TESTS)/swapped_pins.def $(F1_TESTS)/turned_macro.def
+	@echo "check_floorplan fails on both against the start, as it must"
