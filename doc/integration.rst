@@ -357,9 +357,11 @@ routed netlist. Chains 0, 1, 5 and 6 hold 1,175 flops, chains 2 to 4 hold
 Spare cells
 ~~~~~~~~~~~
 
-Both f1 revisions carry 53 clusters of 16 spare cells (848 cells, 6,300 µm²),
-placed in rows over the logic. Every register lies within 250 µm, Manhattan,
-of a spare cell. The report of make check-spares lists each cluster's centre.
+trencher_vr_f1 carries 53 clusters of 16 spare cells (848 cells, 6,300 µm²)
+and trencher_vr_eco_f1 52 (832 cells, 6,181 µm²), placed in rows over the
+logic. Every register lies within 250 µm, Manhattan, of a spare cell, the
+farthest at 223.3 µm in both (run signoff-7). The report of make check-spares
+lists each cluster's centre.
 
 =============== ==============================================================
 Cells           Use
@@ -393,6 +395,6 @@ joins the chain's scan enable net. The scan, clock and floorplan checks then
 judge it as any other flop. They pass over a spare flip-flop only while its
 clock pin is tied.
 
-In the routed layouts 33 of the 53 tie nets run on met1 alone, with the pins'
-own access, and 20 climb to met2 or met3, so a fix there cuts the tie on those
-layers too.
+In the routed layouts 33 of the 53 tie nets of trencher_vr_f1 (32 of 52 in
+trencher_vr_eco_f1) run on met1 alone, with the pins' own access, and 20 climb
+to met2 or met3, so a fix there cuts the tie on those layers too.

@@ -19,17 +19,20 @@ synth-2   f4e8d3e                  placement    0          0        +0.490 ns   
 signoff-2 ab70968                  sign-off     0          0        +0.083 ns    13 tracks        0        498,771 µm²       27 pass; antenna fails on kit LEF
 signoff-3 2202265                  sign-off     0          0        +0.107 ns    9 places         0        496,730 µm²       28 pass; only the throughput goal open
 signoff-4 bbf6227, clean clone      sign-off     0          0        +0.107 ns    9 places         0        496,730 µm²       SIGNOFF PASS, 29 pass
-eco-1     signoff-3 layout, ECO      ECO GDS      0          0        +0.106 ns    incremental      0        n/a               131 cells moved, frozen placement fails
-eco-2     signoff-3 layout, ECO      ECO GDS      0          0        +0.106 ns    incremental      0        498,110 µm²       278 cells changed (0.66%), frozen passes
+eco-1     signoff-3 layout, ECO    ECO GDS      0          0        +0.106 ns    incremental      0        n/a               131 cells moved, frozen placement fails
+eco-2     signoff-3 layout, ECO    ECO GDS      0          0        +0.106 ns    incremental      0        498,110 µm²       278 cells changed (0.66%), frozen passes
 signoff-5 1decbd6, clean clone      sign-off     0          0        +0.106 ns    9 places         0        498,110 µm²       SIGNOFF PASS on both revisions
-rel-1.0   3d8c986, release bars      sign-off     0          0        +0.106 ns    9 places         0        498,110 µm²       --release passes on both revisions
-grade-1   79b4363, grade netlist     placement    -0.736 ns  -13.491  n/a          not routed       n/a      2,115,776 µm²     synthesis at 11.1 ns; base netlist -1.620 ns
-grade-2   d9a66a4, grade layouts     route        0          0        -0.016 ns    65 places        0        n/a               pins as in the base's routed layout
-grade-3   d9a66a4, grade layouts     route        0          0        +0.123 ns    65 places        0        n/a               repair margins 0.2 and 0.15 ns, +0.792 ns
-grade-4   grade layouts, working     sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       29 pass, record open without --record
+rel-1.0   3d8c986, release bars    sign-off     0          0        +0.106 ns    9 places         0        498,110 µm²       --release passes on both revisions
+grade-1   79b4363, grade netlist   placement    -0.736 ns  -13.491  n/a          not routed       n/a      2,115,776 µm²     synthesis at 11.1 ns; base netlist -1.620 ns
+grade-2   d9a66a4, grade layouts   route        0          0        -0.016 ns    65 places        0        n/a               pins as in the base's routed layout
+grade-3   d9a66a4, grade layouts   route        0          0        +0.123 ns    65 places        0        n/a               repair margins 0.2 and 0.15 ns, +0.792 ns
+grade-4   grade layouts, working   sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       29 pass, record open without --record
 signoff-6 489aedb, clean clone      sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       SIGNOFF PASS on all three levels (grade row)
-rel-1.1   f799b2f, release bars      sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       --release passes on all three levels (grade row)
+rel-1.1   f799b2f, release bars    sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       --release passes on all three levels (grade row)
 skew-1.1  f799b2f, release layout  sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       grade-skew: clk skew 0.589 ns against 0.518
+f1-1      working copy (f1)        sign-off     0          0        +0.107 ns    ECO route        0        502,860 µm²       trencher_vr_f1: electrical, frozen fail
+f1-2      c93fee0, working copy    sign-off     0          0        +0.106 ns    ECO route        0        503,462 µm²       both f1 levels: all but the record pass
+signoff-7 676aa73                  sign-off     0          0        +0.106 ns    as signoff-6     0        503,462 µm²       SIGNOFF PASS on all five levels
 ========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of

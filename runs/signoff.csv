@@ -51,3 +51,39 @@ trencher_vr_eco,setup_slack_ns,0.46465
 trencher_vr_eco,synth_cells,36233
 trencher_vr_eco,timed_endpoints,44642
 trencher_vr_eco,wire_length_um,2.86494e+06
+trencher_vr_eco_f1,bench_cycles,16837
+trencher_vr_eco_f1,bench_live_samples_per_cycle,1.99199
+trencher_vr_eco_f1,bench_samples_per_cycle,1.99974
+trencher_vr_eco_f1,bench_sustained_samples_per_cycle,2
+trencher_vr_eco_f1,cell_area_um2,504724
+trencher_vr_eco_f1,core_area_um2,5.94108e+06
+trencher_vr_eco_f1,die_area_um2,6.04535e+06
+trencher_vr_eco_f1,eco_changed_cells_share,0.0217842
+trencher_vr_eco_f1,excepted_endpoints,9602
+trencher_vr_eco_f1,exceptions,16
+trencher_vr_eco_f1,hold_slack_ns,0.106148
+trencher_vr_eco_f1,max_delays_ns,52.8
+trencher_vr_eco_f1,period_ns,12.8
+trencher_vr_eco_f1,power_mw,123.589
+trencher_vr_eco_f1,setup_slack_ns,0.461874
+trencher_vr_eco_f1,synth_cells,37029
+trencher_vr_eco_f1,timed_endpoints,44658
+trencher_vr_eco_f1,wire_length_um,2.87874e+06
+trencher_vr_f1,bench_cycles,16837
+trencher_vr_f1,bench_live_samples_per_cycle,1.99199
+trencher_vr_f1,bench_samples_per_cycle,1.99974
+trencher_vr_f1,bench_sustained_samples_per_cycle,2
+trencher_vr_f1,cell_area_um2,503462
+trencher_vr_f1,core_area_um2,5.94108e+06
+trencher_vr_f1,die_area_um2,6.04535e+06
+trencher_vr_f1,eco_changed_cells_share,0.022244
+trencher_vr_f1,excepted_endpoints,9602
+trencher_vr_f1,exceptions,16
+trencher_vr_f1,hold_slack_ns,0.106744
+trencher_vr_f1,max_delays_ns,52.8
+trencher_vr_f1,period_ns,12.8
+trencher_vr_f1,power_mw,123.508
+trencher_vr_f1,setup_slack_ns,0.906712
+trencher_vr_f1,synth_cells,37029
+trencher_vr_f1,timed_endpoints,44658
+trencher_vr_f1,wire_length_um,2.73138e+06

@@ -11,7 +11,7 @@ at 78 MHz (12.8 ns) with nine 256x32 SRAMs on an L-shaped outline.
 
 ![routed layout of trencher_vr](runs/layout-2.png)
 
-Three levels ship. trencher_vr is the base block. trencher_vr_eco is the pin
+Five levels ship. trencher_vr is the base block. trencher_vr_eco is the pin
 and budget ECO made from the routed trencher_vr database: the frame-memory
 pins move to the east edge of the lower leg, and the voxel-stream and
 frame-memory budgets become 6.4 ns and 6.7 ns
@@ -21,15 +21,20 @@ same port budgets in ns, which renders 180 Msamples/s
 ([picture](runs/signoff-6-grade.png)). Its RTL is a copy of `rtl/` with the
 patches of its folder `trencher_vr_90/`, of which there are none: it met
 11.1 ns with synthesis against its own clock and the flow's repair margins.
+trencher_vr_f1 and trencher_vr_eco_f1 are the functional ECO f1 on the routed
+databases of trencher_vr and trencher_vr_eco: STATUS[3] (write error) and
+spare cells for a later fix in the interconnect alone
+([picture](runs/signoff-7-f1.png)). Their RTL and testbench are copies with the
+patches of `eco/f1/`, while `rtl/` and `tb/` stay those of the released levels.
 
-All three are signed off: `make signoff` on a clean checkout of commit
-489aedb ended SIGNOFF PASS for trencher_vr, trencher_vr_eco and
-trencher_vr_90, with the project's own checks passing on each layout (run
-signoff-6). Release 1.1 is commit f799b2f, where `signoff run --release`
-passed on each level (run release-1.1). Release 1.0 is commit 3d8c986. trencher_vr and trencher_vr_eco
-rebuild to the synthesized netlist, final netlist and final DEF of release 1.0,
-which `make check-released` holds by checksum. Nothing is
-open.
+All five are signed off: `make signoff` on a clean checkout of commit
+676aa73 ended SIGNOFF PASS for trencher_vr, trencher_vr_eco, trencher_vr_90,
+trencher_vr_f1 and trencher_vr_eco_f1, with the project's own checks passing
+on each layout (run signoff-7). Release 1.1 is commit f799b2f and release 1.0
+commit 3d8c986.
+trencher_vr and trencher_vr_eco rebuild to the synthesized netlist, final
+netlist and final DEF of release 1.0, and trencher_vr_90 to those of release
+1.1, which `make check-released` holds by checksum. Nothing is pending.
 
 The RTL is frozen at commit 26de0be. Later RTL changes and their reasons are
 listed in `runs/rtl-changes.rst`.
@@ -37,62 +42,70 @@ listed in `runs/rtl-changes.rst`.
 ## Targets and results
 
 Figures come from the runs named in the last column, recorded in `runs/`.
-signoff-6 is the whole sign-off of all three levels from a clean checkout of
-commit 489aedb, and the project's own checks on the same layouts. The 78 MHz
-layouts of signoff-6 are those of signoff-5, byte for byte, so their figures
-are unchanged. eco-2 records the ECO's channels before and after, and grade-1
-to grade-4 the closure of the grade.
+signoff-7 is the whole sign-off of all five levels from a clean checkout of
+commit 676aa73, with the project's own checks on the same layouts. The
+released layouts of signoff-7 are those of releases 1.0 and 1.1, byte for
+byte, so their sign-off figures are those of signoff-6. eco-2 records the ECO's
+channels, grade-1 to grade-4 the closure of the grade, skew-1.1 the sinks that
+set the grade's skew, and f1-1 and f1-2 the functional ECO.
 
-| Target | Specification | trencher_vr | trencher_vr_eco | trencher_vr_90 | Run |
-|---|---|---|---|---|---|
-| core clock, setup | 12.8 ns (grade 11.1 ns) at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +0.907 ns (func), +4.385 ns (shift) | +0.465 ns (func), +4.385 ns (shift) | +0.706 ns (func), +3.643 ns (shift) | signoff-6 |
-| setup at tt, ff (func) | | +4.712 ns, +5.395 ns | +2.919 ns, +3.930 ns | +3.019 ns, +3.969 ns | signoff-6 |
-| hold | ss, tt and ff, 0.05 ns uncertainty | +0.325, +0.163, +0.107 ns | +0.325, +0.163, +0.106 ns | +0.402, +0.191, +0.106 ns | signoff-6 |
-| ring clock | 50 ns, asynchronous | met in both modes, crossings bounded by 12.8 ns | met in both modes | met in both modes, crossings bounded by 11.1 ns | signoff-6 |
-| modes | func, and shift at 40 ns | both timed at ss, tt and ff | both timed at ss, tt and ff | both timed at ss, tt and ff | signoff-6 |
-| voxel stream delays | 5.1 ns (ECO 6.4 ns) from the mean clock arrival | met | met | met | signoff-6 |
-| frame-memory write channels | 5.1 ns in and out (ECO 6.7 ns, east edge) | met | met, worst +0.465 ns (m_axi_awready) | met | signoff-6, eco-2 |
-| ring ports | 22 ns | met | met | met | signoff-6 |
-| blend loop | one cycle, about 9.9 ns of logic at 11.1 ns | one cycle | same netlist | one cycle, 9.436 ns, +0.888 ns | grade-4, signoff-6 |
-| clock skew | at most 0.6 ns | 0.518 ns (sign-off), 0.455 ns at ss (own check) | 0.518 ns (sign-off), 0.455 ns at ss (own check, equal to the base) | 0.589 ns (sign-off), 0.551 ns at ss (own check) | signoff-6 |
-| insertion delay | at most 3.5 ns | 2.793 ns mean (sign-off), 2.888 ns max at ss (own check) | 2.794 ns mean (sign-off), 2.888 ns max at ss (own check) | 2.778 ns mean (sign-off), 2.883 ns max at ss (own check) | signoff-6 |
-| port registers | within 3% of the period of the mean (0.38 ns, grade 0.33 ns) at every corner | 0.171 ns (sign-off), 0.129 ns at ss (own check) | 0.172 ns (sign-off), 0.131 ns at ss (own check) | 0.164 ns (sign-off), 0.152 ns at ss (own check) | signoff-6 |
-| throughput while fed | 2 samples per cycle, steady state | 2.000000 over 10,836 fed cycles (whole run 1.999742) | same RTL | 2.000000 (whole run 1.999742), 180 Msamples/s | signoff-6 |
-| warp rate | 1 pixel per ready cycle in every band | 1.0000 | same RTL | 1.0000 | signoff-6 (`make warp-rate`) |
-| starting utilization | 45% | 45.02% over the L at the floorplan, 45.47% placed | unchanged | 45.09% at the floorplan, 45.59% placed, 46.10% routed (without filler and decap) | signoff-6 |
-| outline | die area at most 6,050,000 µm² | 6,045,348 µm² (2,813.36 x 2,148.80 µm) | unchanged (frozen) | 6,045,348 µm², outline, pins and macros as the base | signoff-6 |
-| static IR drop | 3% per rail, SRAMs at 5 mW | 0.063% (estimate) | 0.063% (estimate) | 0.077% (estimate) | signoff-6 |
-| layers | signals on met1 to met4 | no signal above met4 | no signal above met4 | no signal above met4 | signoff-6 |
-| cells | about 37,000 | 36,233 synthesized, 41,809 placed | 278 changed (0.66%, limit 4%) | 37,155 synthesized, 43,954 placed | signoff-6, eco-2 |
-| ECO frozen items | tree, macros, other pins, outline | n/a | frozen check passes | n/a | signoff-6 |
-| released revisions | unchanged by the grade | netlists and DEF equal release 1.0's | netlist and DEF equal release 1.0's | n/a | signoff-6 (`make check-released`) |
-| DRC, LVS, antennas | clean | clean | clean | clean | signoff-6 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | same RTL and bench | 99.7% lines, 99.4% branches | signoff-6 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same RTL and bench | 29 of 30, 19 of 20 | signoff-6 |
-| scan | full scan | 9,039 flops in 8 chains, shift passes | shift passes on the ECO netlist | 9,039 flops in 8 chains, shift passes | signoff-6 |
-| hand-off views | routed database, GDS, abstract, func and shift timing models | built, models within tolerance of the layout | built, models within tolerance | built, models within tolerance | signoff-6 (`make check-models`) |
+| Target | Specification | trencher_vr | trencher_vr_eco | trencher_vr_90 | trencher_vr_f1 | trencher_vr_eco_f1 | Run |
+|---|---|---|---|---|---|---|---|
+| core clock, setup | 12.8 ns (grade 11.1 ns) at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +0.907 ns (func), +4.385 ns (shift) | +0.465 ns (func), +4.385 ns (shift) | +0.706 ns (func), +3.643 ns (shift) | +0.907 ns (func), +3.323 ns (shift) | +0.462 ns (func), +3.215 ns (shift) | signoff-7 |
+| setup at tt, ff (func) | | +4.712 ns, +5.395 ns | +2.919 ns, +3.930 ns | +3.019 ns, +3.969 ns | +4.711 ns, +5.395 ns | +2.917 ns, +3.929 ns | signoff-7 |
+| hold | ss, tt and ff, 0.05 ns uncertainty | +0.325, +0.163, +0.107 ns | +0.326, +0.163, +0.106 ns | +0.402, +0.191, +0.106 ns | +0.325, +0.163, +0.107 ns | +0.326, +0.163, +0.106 ns | signoff-7 |
+| ring clock | 50 ns, asynchronous | met in both modes, crossings bounded by 12.8 ns | met in both modes | met in both modes, crossings bounded by 11.1 ns | met in both modes | met in both modes | signoff-7 |
+| modes | func, and shift at 40 ns | both timed at ss, tt and ff | both timed at ss, tt and ff | both timed at ss, tt and ff | both timed at ss, tt and ff | both timed at ss, tt and ff | signoff-7 |
+| voxel stream delays | 5.1 ns (ECO 6.4 ns) from the mean clock arrival | met | met | met | met | met (6.4 ns) | signoff-7 |
+| frame-memory write channels | 5.1 ns in and out (ECO 6.7 ns, east edge) | met | met, worst +0.465 ns (m_axi_awready) | met | met | met (6.7 ns) | signoff-7, eco-2 |
+| ring ports | 22 ns | met | met | met | met | met | signoff-7 |
+| blend loop | one cycle, about 9.9 ns of logic at 11.1 ns | one cycle | same netlist | one cycle, 9.436 ns, +0.888 ns | same as trencher_vr | same as trencher_vr_eco | grade-4, signoff-7 |
+| clock skew | at most 0.6 ns | 0.518 ns (sign-off), 0.455 ns at ss (own check) | 0.518 ns (sign-off), 0.455 ns at ss (own check, equal to the base) | 0.589 ns (sign-off), 0.551 ns at ss (own check) | 0.518 ns (sign-off), 0.455 ns at ss (own check, the start's within 10 ps) | 0.518 ns (sign-off), 0.454 ns at ss (own check, the start's within 10 ps) | signoff-7 |
+| insertion delay | at most 3.5 ns | 2.793 ns mean (sign-off), 2.888 ns max at ss (own check) | 2.794 ns mean (sign-off), 2.888 ns max at ss (own check) | 2.778 ns mean (sign-off), 2.883 ns max at ss (own check) | 2.793 ns mean (sign-off), 2.888 ns max at ss (own check) | 2.794 ns mean (sign-off), 2.888 ns max at ss (own check) | signoff-7 |
+| port registers | within 3% of the period of the mean (0.38 ns, grade 0.33 ns) at every corner | 0.171 ns (sign-off), 0.129 ns at ss (own check) | 0.172 ns (sign-off), 0.131 ns at ss (own check) | 0.164 ns (sign-off), 0.152 ns at ss (own check) | 0.172 ns (sign-off), 0.129 ns at ss (own check) | 0.174 ns (sign-off), 0.131 ns at ss (own check) | signoff-7 |
+| throughput while fed | 2 samples per cycle, steady state | 2.000000 over 10,836 fed cycles (whole run 1.999742) | same RTL | 2.000000 (whole run 1.999742), 180 Msamples/s | 2.000000 on the patched bench (whole run 1.999742) | same RTL and bench | signoff-7 |
+| warp rate | 1 pixel per ready cycle in every band | 1.0000 | same RTL | 1.0000 | 1.0000 on the patched bench | same RTL and bench | signoff-7 (`make warp-rate`, `warp-rate-f1`) |
+| STATUS[3], write error | set no later than the response can make the core idle; 0 in the released levels | 0 | 0 | 0 | checked in all twelve runs of the patched bench | same RTL and bench | signoff-7, f1-2 |
+| starting utilization | 45% | 45.02% over the L at the floorplan, 45.47% placed, 45.91% routed | 45.94% routed | 45.09% at the floorplan, 45.57% placed, 46.10% routed | 46.05% placed, 46.05% routed | 46.07% placed, 46.08% routed | signoff-7 (without filler and decap) |
+| outline | die area at most 6,050,000 µm² | 6,045,348 µm² (2,813.36 x 2,148.80 µm) | unchanged (frozen) | 6,045,348 µm², outline, pins and macros as the base | the start's (frozen) | the start's (frozen) | signoff-7 |
+| static IR drop | 3% per rail, SRAMs at 5 mW | 0.063% (estimate) | 0.063% (estimate) | 0.077% (estimate) | 0.063% (estimate) | 0.063% (estimate) | signoff-7 |
+| layers | signals on met1 to met4 | no signal above met4 | no signal above met4 | no signal above met4 | no signal above met4 | no signal above met4 | signoff-7 |
+| cells | about 37,000 | 36,233 synthesized, 41,809 placed | 278 changed (0.66%, limit 4%) | 37,155 synthesized, 43,954 placed | 930 added (848 spares), 11 removed, 0 moved or resized (2.22%, limit 4%); 42,730 placed | 914 added (832 spares), 11 removed, 0 moved or resized (2.18%, limit 4%); 42,864 placed | signoff-7, eco-2 |
+| spare cells | every register within 250 µm, about 1 to 2% of cells | n/a | n/a | n/a | 53 clusters, 848 cells, 6,300 µm², farthest register 223.3 µm | 52 clusters, 832 cells, 6,181 µm², farthest register 223.3 µm | signoff-7 (`make check-spares`) |
+| ECO frozen items | tree, macros, other pins, outline | n/a | frozen check passes | n/a | frozen check passes, new sinks and swept gates listed | frozen check passes, new sinks and swept gates listed | signoff-7 |
+| released revisions | unchanged | netlists and DEF equal release 1.0's | netlist and DEF equal release 1.0's | netlists and DEF equal release 1.1's | n/a | n/a | signoff-7 (`make check-released`) |
+| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | signoff-7 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | same RTL and bench | 99.7% lines, 99.4% branches | 99.7% lines, 99.4% branches | same RTL and bench | signoff-7 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same RTL and bench | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | same RTL and bench | signoff-7 |
+| scan | full scan | 9,039 flops in 8 chains, shift passes | shift passes on the ECO netlist | 9,039 flops in 8 chains, shift passes | 9,042 flops in 8 chains, shift passes, 53 tied spares passed over | 9,042 flops in 8 chains, shift passes, 52 tied spares passed over | signoff-7 |
+| hand-off views | routed database, GDS, abstract, func and shift timing models | built, models within tolerance of the layout | built, models within tolerance | built, models within tolerance | built, models within tolerance | built, models within tolerance | signoff-7 (`make check-models`) |
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
-Power (123.5 mW on the workload at 78 MHz, 136.0 mW for the grade) and IR drop
-rest on a typical-only SRAM view and are estimates, and timing through the
-SRAMs carries a 10% derate for the same reason. The grade's clock skew leaves
-0.049 ns to the 0.6 ns limit in the project's check, and its first global
-route overflows in 65 places against the base's 9, in the channel between the
-second and third columns of line SRAMs, which the router then clears.
+Power (123.5 mW on the workload at 78 MHz, 136.0 mW for the grade, signoff-7)
+and IR drop rest on a typical-only SRAM view and are estimates, and timing
+through the SRAMs carries a 10% derate for the same reason. The grade's clock
+skew leaves 0.049 ns to the 0.6 ns limit in the project's check (signoff-7),
+and its first global route overflows in 65 places against the base's 9, in the
+channel between the second and third columns of line SRAMs, which the router
+then clears (grade-2). The f1 levels' shift setup at ss is about 1.1 ns below
+their starts' because the copied read logic loads ring_in_valid's port buffer
+(f1-2). Of the spare clusters' tie nets, 33 of 53 (32 of 52) run on met1
+alone, and the rest climb to met2 or met3 (signoff-7).
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, sign-off's function checks (lock, design, bench, coverage, mutants), the base flow through global placement with the floorplan check, equivalence of the placed netlist with the RTL, early sign-off of all three levels' constraints, the grade's flow through global placement with its floorplan check against the base and its equivalence with its own RTL, the released revisions against release 1.0's checksums, and the scan and four-state checks with their failing inputs |
+| `make ci` | the test command: model checks, sign-off's function checks (lock, design, bench, coverage, mutants) on the RTL and on the patched f1 copies, the failing input of the write-error check, the base flow through global placement with the floorplan check, equivalence of the placed netlist with the RTL, early sign-off of every level, the grade's flow through global placement with its floorplan check against the base and its equivalence with its own RTL, the released levels against their checksums, both f1 levels to GDS with equivalence against the patched RTL, and the scan, four-state, spare, clock and floorplan checks with their failing inputs |
 | `make finish gds picture` | the base flow from the RTL to the routed database, DEF and GDS in `build/trencher_vr/` |
 | `make eco` | the ECO stages on the routed base database, to GDS and picture in `build/trencher_vr_eco/` |
 | `make grade` | the speed grade to GDS and picture in `build/trencher_vr_90/`; any other target runs for the grade as `make LEVEL=trencher_vr_90 <target>` |
+| `make f1` | both functional ECO levels on the routed databases of trencher_vr and trencher_vr_eco, to GDS and picture in `build/trencher_vr_f1/` and `build/trencher_vr_eco_f1/`; one level with `make f1-trencher_vr_f1`, and its checks with `make F1_LEVEL=<level> f1-own-checks` |
 | `make handoff` | the hand-off views of every level in `build/<level>/handoff/`: database, GDS, abstract, func and shift timing models and SPEF per corner, netlist, one SDC per mode |
-| `make signoff` | rebuilds all three levels to GDS, runs `signoff run` on each, then the project's own checks on each layout, `check-released`, the warp rate of both clocks, the views and `make check-models`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds all five levels to GDS, runs `signoff run` on each (three at a time), then the project's own checks on each layout, `check-released`, the warp rate of each RTL, the views and `make check-models`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make warp-rate`, `make LEVEL=trencher_vr_90 warp-rate` | the warp's pixels per ready cycle in each band of +test=workload |
-| `make check-released` | the 78 MHz revisions' synthesized netlist, final netlist and final DEF against the checksums of release 1.0 |
-| `make test-check-models`, `test-check-clocks-eco`, `test-check-floorplan-eco`, `test-opaque-count`, `test-handoff-sdc`, `test-warp-rate`, `test-check-released`, `LEVEL=trencher_vr_90 test-check-floorplan-grade` | show each project check failing on a damaged input |
+| `make check-released` | the synthesized netlist, final netlist and final DEF of the 78 MHz revisions against the checksums of release 1.0, and of the grade against those of release 1.1 |
+| `make test-check-models`, `test-check-clocks-eco`, `test-check-floorplan-eco`, `test-opaque-count`, `test-handoff-sdc`, `test-warp-rate`, `test-check-released`, `test-write-error`, `LEVEL=trencher_vr_90 test-check-floorplan-grade`, `F1_LEVEL=<level> test-check-spares`, `test-spare-clocked`, `test-check-floorplan-f1` | show each project check failing on a damaged input |
 | `python3 model/generate_cases.py` | rewrites the bench cases in `tests/cases/` from the reference model |
 
 Every stage keeps its database in `build/<level>/` and reruns only when the
@@ -120,7 +133,7 @@ runs the reference model and its self-checks. The kit is sky130A in
 | `constraints/` | `func.sdc` and `shift.sdc` of the base, `eco_func.sdc` and `eco_shift.sdc` of the ECO |
 | `trencher_vr_90/` | the speed grade's design file, constraints by mode, flow settings and RTL patches (none) |
 | `flow/` | one script per stage of the base flow, the hand-off views and `settings.mk` |
-| `eco/` | one script per stage of the ECO and its make rules |
+| `eco/` | one script per stage of the ECO and its make rules; `eco/f1/` the functional ECO's patches of the RTL and testbench, its design file and stage scripts |
 | `scripts/` | the project's own checks, GDS merge and pictures |
 | `signoff/` | the sign-off configuration of each level, the specification's limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
