@@ -343,9 +343,13 @@ Item                           trencher_vr_f1             trencher_vr_eco_f1
 start                          trencher_vr                trencher_vr_eco
 pins, outline, macros, straps  those of trencher_vr       those of trencher_vr_eco
 port budgets, constraints      those of trencher_vr       those of trencher_vr_eco
-clock tree                     the start's, three new sinks on existing leaf buffers
-scan chains                    the start's, two flops added to chains 5 and 6 (clk) and one
-                               to chain 7 (ring_clk)
+clock tree                     the start's, with three    the start's, with three
+                               new sinks on existing      new sinks on existing
+                               leaf buffers               leaf buffers
+scan chains                    the start's, with one flop the start's, with one flop
+                               added to each of chains 5  added to each of chains 5
+                               and 6 (clk) and 7          and 6 (clk) and 7
+                               (ring_clk)                 (ring_clk)
 ============================== ========================== ==========================
 
 The views are the same set as those of the other levels, with the file names

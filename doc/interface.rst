@@ -359,7 +359,7 @@ and the transparency step is m = 256 - a.
 Compositing. A scanline slot word holds premultiplied red, green and blue and the
 transmittance T, as [7:0] R, [15:8] G, [23:16] B, [31:24] T. A cleared word is
 R = G = B = 0 and T = 255, and every scanline starts cleared. For each live
-pixel, in stream order of its row pairs:
+pixel, in stream order of its row pairs::
 
   if 255 - T >= THRESHOLD: the word is left unchanged
   else: C' = min(255, (C * 256 + T * c + 128) >> 8) for C in R, G, B

@@ -33,6 +33,7 @@ skew-1.1  f799b2f, release layout  sign-off     0          0        +0.106 ns   
 f1-1      working copy (f1)        sign-off     0          0        +0.107 ns    ECO route        0        502,860 µm²       trencher_vr_f1: electrical, frozen fail
 f1-2      c93fee0, working copy    sign-off     0          0        +0.106 ns    ECO route        0        503,462 µm²       both f1 levels: all but the record pass
 signoff-7 676aa73                  sign-off     0          0        +0.106 ns    as signoff-6     0        503,462 µm²       SIGNOFF PASS on all five levels
+rel-1.2   e00a1c2, release bars    sign-off     0          0        +0.106 ns    as signoff-7     0        503,462 µm²       --release passes on both f1 levels
 ========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of

@@ -30,8 +30,9 @@ patches of `eco/f1/`, while `rtl/` and `tb/` stay those of the released levels.
 All five are signed off: `make signoff` on a clean checkout of commit
 676aa73 ended SIGNOFF PASS for trencher_vr, trencher_vr_eco, trencher_vr_90,
 trencher_vr_f1 and trencher_vr_eco_f1, with the project's own checks passing
-on each layout (run signoff-7). Release 1.1 is commit f799b2f and release 1.0
-commit 3d8c986.
+on each layout (run signoff-7). Release 1.2 is commit e00a1c2, where
+`signoff run --release` passed on trencher_vr_f1 and trencher_vr_eco_f1 (run
+release-1.2). Release 1.1 is commit f799b2f and release 1.0 commit 3d8c986.
 trencher_vr and trencher_vr_eco rebuild to the synthesized netlist, final
 netlist and final DEF of release 1.0, and trencher_vr_90 to those of release
 1.1, which `make check-released` holds by checksum. Nothing is pending.
