@@ -364,8 +364,12 @@ Spare cells
 trencher_vr_f1 carries 53 clusters of 16 spare cells (848 cells, 6,300 µm²)
 and trencher_vr_eco_f1 52 (832 cells, 6,181 µm²), placed in rows over the
 logic. Every register lies within 250 µm, Manhattan, of a spare cell, the
-farthest at 223.3 µm in both (run signoff-7). The report of make check-spares
-lists each cluster's centre.
+farthest at 223.3 µm in both (run signoff-7). Clusters 00 to 35 stand on a
+lattice of 240 µm over the logic, clusters 36 and 37 in the north strip beside
+the ring node, at about (1,326, 1,990) and (1,367, 1,987) µm in
+trencher_vr_f1, and the rest beside the registers that the lattice left
+farthest. The spares stage's report (reports/f1_spares.txt of each level's
+build) lists every cluster's centre, and make check-spares checks them.
 
 =============== ==============================================================
 Cells           Use

@@ -35,7 +35,10 @@ on each layout (run signoff-7). Release 1.2 is commit e00a1c2, where
 release-1.2). Release 1.1 is commit f799b2f and release 1.0 commit 3d8c986.
 trencher_vr and trencher_vr_eco rebuild to the synthesized netlist, final
 netlist and final DEF of release 1.0, and trencher_vr_90 to those of release
-1.1, which `make check-released` holds by checksum. Nothing is pending.
+1.1, which `make check-released` holds by checksum. Nothing is pending in
+`signoff/pending`. One item of the plan is met only in part: of the spare
+clusters' tie nets, 33 of 53 (32 of 52 in trencher_vr_eco_f1) run on met1
+alone and the rest climb to met2 or met3 (runs f1-2 and signoff-7).
 
 The RTL is frozen at commit 26de0be. Later RTL changes and their reasons are
 listed in `runs/rtl-changes.rst`.
