@@ -10,20 +10,21 @@ Changed registers
 -----------------
 
 The synthesized netlist of the patched RTL differs from the base's in every
-unit, not only in the ring node (cells per unit from synthesis):
+unit, not only in the ring node (cells per unit from synthesis, build/f1 of the
+committed patch):
 
 ============== ======= =======
 Unit           base    f1
 ============== ======= =======
-u_skip_engine  12,387  12,817
-u_resampler    2,596   2,567
-u_compositor   2,453   2,403
-u_ring_node    2,892   2,893
-total          36,242  36,565
+u_skip_engine  12,387  13,130
+u_compositor   2,453   2,400
+u_frame_writer 3,508   3,528
+u_ring_node    2,892   2,919
+total          36,242  37,038
 ============== ======= =======
 
-A structural comparison of each register's fan-in therefore found 7,041 of
-9,064 registers changed. cones.py compares by function instead: random values
+A structural comparison of each register's fan-in, tried on a first draft of
+the same patch, therefore found 7,041 of 9,064 registers changed. cones.py compares by function instead: random values
 on the registers, ports and macro outputs in front of each register, named
 alike in both netlists. That alone found the three new registers and missed
 ring_out_data[3], whose new term is reached only when a STATUS read is decoded.
