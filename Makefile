@@ -522,18 +522,19 @@ ci-grade:
 
 # Each level must rebuild to the synthesized netlist, final netlist and final DEF it was released
 # with. The checksums were written by sha256sum, those of the 78 MHz revisions in
-# runs/release-1.0.sha256 from a build of commit 3d8c986 (release 1.0), and those of the 90 MHz
-# grade in runs/release-1.1.sha256 from a build of commit f799b2f (release 1.1).
-RELEASED = runs/release-1.0.sha256 runs/release-1.1.sha256
+# runs/release-1.0.sha256 from a build of commit 3d8c986 (release 1.0), those of the 90 MHz
+# grade in runs/release-1.1.sha256 from a build of commit f799b2f (release 1.1), and those of
+# the f1 levels in runs/release-1.2.sha256 from a build of commit e00a1c2 (release 1.2).
+RELEASED = runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256
 
-check-released: finish eco grade
+check-released: finish eco grade f1
 	sha256sum --strict -c $(RELEASED)
 
-# The comparison must fail on copies of both checksum files with one digit changed in the
-# second line of each, on those two files alone.
+# The comparison must fail on copies of the checksum files with one digit changed in the second
+# line of each, on those files alone.
 RELEASED_TESTS = $(addprefix build/tests/,$(notdir $(RELEASED)))
 
-test-check-released: finish eco grade
+test-check-released: finish eco grade f1
 	@mkdir -p build/tests
 	@for file in $(RELEASED); do \
 		echo "build/tests/$$(basename $$file): second checksum changed"; \
@@ -621,3 +622,4 @@ clean:
 # the ECO revision
 include eco/eco.mk
 include eco/f1.mk
+include eco/m1.mk
