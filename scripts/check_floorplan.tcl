@@ -24,9 +24,9 @@ set pin_sides {
 # The ECO revision has the m_axi pins on the east edge of the lower leg, in the order that
 # they had along the south edge, and every other pin as the base revision has it.
 set revision [expr {[info exists ::env(PIN_REVISION)] ? $::env(PIN_REVISION) : "base"}]
-# The f1 revisions keep every pin, the outline and the macros of their start layout, which
-# trencher_vr_eco_f1 takes from the ECO revision.
-if {$revision in {eco eco_f1}} {
+# The f1 and m1 revisions keep every pin, the outline and the macros of their start layout,
+# which trencher_vr_eco_f1 and trencher_vr_eco_m1 take from the ECO revision.
+if {$revision in {eco eco_f1 eco_m1}} {
     set pin_sides [string map {south_east_third east_lower_leg} $pin_sides]
 }
 
@@ -319,7 +319,7 @@ foreach {side patterns} $pin_sides {
 
 # pins of the ECO revision and of a speed grade against the base revision's DEF
 # A speed grade keeps every pin, the m_axi pins too.
-if {$revision in {eco grade f1 eco_f1}} {
+if {$revision in {eco grade f1 eco_f1 m1 eco_m1}} {
     set base_pins {}
     set def [open $::env(BASE_DEF)]
     set in_pins 0
@@ -365,8 +365,8 @@ if {$revision in {eco grade f1 eco_f1}} {
         "$compared $compared_pins, [llength $changed] not as in the base [lrange $changed 0 3]"
 }
 
-# outline and macros of a speed grade or an f1 revision against the DEF it keeps them from
-if {$revision in {grade f1 eco_f1}} {
+# outline and macros of a speed grade or an f1 or m1 revision against the DEF it keeps them from
+if {$revision in {grade f1 eco_f1 m1 eco_m1}} {
     set def [open $::env(BASE_DEF)]
     set base_text [read $def]
     close $def

@@ -112,5 +112,5 @@ reason = "bursts are INCR of 8-byte beats at most 16 long and 8-byte aligned, so
 start = "build/trencher_vr_eco_f1/final/trencher_vr_eco_f1.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["li1", "via3", "met4", "via4", "met5"]
-except = []
+except = ["spare_23_dff"]
 reason = "the used spare flip-flop joins a leaf net of ring_clk as a new clock sink"

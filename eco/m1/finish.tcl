@@ -22,6 +22,13 @@ if {[llength $loose]} {
 drt::check_drc -output_file $::env(REPORTS_DIR)/m1_final_drc.rpt
 check_antennas -report_file $::env(REPORTS_DIR)/m1_final_antenna.rpt
 
+# a DEF carries no dont_touch: the spare gates get it back as the start had it
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match *_dff [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 set final $::env(RESULTS_DIR)/final
 file mkdir $final
 set name $final/$::env(M1_NAME)

@@ -1,8 +1,10 @@
 # CTRL[1], hold on write error, loaded like CTRL[0]
+# The select is the write enable's complement, whose inverter can drive the branch to the
+# cluster; the nor3 that makes the enable itself can't.
 spare load mux2
-join load/S u_ring_node._2816_/Y
-join load/A1 u_ring_node.payload_low[1]$_DFFE_PP_/Q
-join load/A0 @u_ring_node.hold_on_error
+join load/S u_ring_node._2817_/Y
+join load/A0 u_ring_node.payload_low[1]$_DFFE_PP_/Q
+join load/A1 @u_ring_node.hold_on_error
 join load/X @u_ring_node.hold_next
 
 spare hold dff

@@ -38,6 +38,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--report", required=True)
+    parser.add_argument("--patch-report", required=True)
     args = parser.parse_args()
 
     library = Library(args.lef)
@@ -46,9 +47,17 @@ def main():
     report = []
     failures = 0
     touched = {}
+    checked = set()
+    for line in open(args.patch_report):
+        words = line.split()
+        if words and words[0] in ("pruned", "cut", "cleared", "rejoined", "joined"):
+            checked.add(unescape(words[1]))
+        elif words and words[0] == "split":
+            checked.update({unescape(words[1]), unescape(words[5])})
     for line in open(args.nets):
         branch, name = line.split()
         name = unescape(name)
+        checked.add(name)
         elements = routing.get(branch)
         if not elements:
             report.append(f"FAIL branch {branch} of {name} has no wiring")
@@ -69,18 +78,20 @@ def main():
         touched[name] += length
 
     # every changed net must join all of its pins in one piece of wiring
-    for name, net in design.nets.items():
-        if not net.changed:
+    for name in sorted(checked):
+        net = design.nets.get(name)
+        if net is None:
+            failures += 1
+            report.append(f"FAIL missing {name}: named by the patch report, not in the layout")
             continue
         pins = [pin for pin in net.pins]
         if len(pins) < 2:
             continue
         groups = joined_pins(design, net)
         missing = [pin for group in groups[1:] for pin in group]
-        apart = []
-        if missing or apart:
+        if missing:
             failures += 1
-            report.append(f"FAIL open {name}: " + " ".join(f"{i}/{p}" for i, p in missing + apart))
+            report.append(f"FAIL open {name}: " + " ".join(f"{i}/{p}" for i, p in missing))
         else:
             report.append(f"PASS joined {name} {len(pins)} pins, {touched.get(name, 0) / 1000.0:.1f} um added")
     design.write(args.out)
