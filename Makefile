@@ -623,3 +623,5 @@ clean:
 include eco/eco.mk
 include eco/f1.mk
 include eco/m1.mk
+include eco/m1_checks.mk
+include eco/except.mk

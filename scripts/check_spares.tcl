@@ -113,6 +113,42 @@ for {set number 0} {$number < [dict size $clusters]} {incr number} {
 result clusters/found [expr {[dict size $clusters] > 0 && ![llength $gaps]}] \
     "[dict size $clusters] clusters[expr {[llength $gaps] ? ", numbers missing from 00 up: [join $gaps]" : ""}]"
 
+# spares that a metal-only patch uses, from the spare lines of its report
+set listed {}
+set used_given [expr {[info exists ::env(SPARE_USED)] && $::env(SPARE_USED) ne ""}]
+set repeated {}
+set malformed {}
+if {$used_given} {
+    set patch_report $::env(SPARE_USED)
+    if {![file isfile $patch_report] || ![file readable $patch_report]} {
+        error "check_spares: cannot read the patch report $patch_report"
+    }
+    set stream [open $patch_report]
+    foreach line [split [read $stream] \n] {
+        if {[regexp {^spare\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> name kind role distance]} {
+            if {[dict exists $listed $name]} {
+                lappend repeated $name
+            }
+            dict set listed $name [list $kind $role $distance]
+        } elseif {[regexp {^spare\M} $line]} {
+            lappend malformed [string trim $line]
+        }
+    }
+    close $stream
+    set faults {}
+    if {![dict size $listed]} {
+        lappend faults "none, where the patch needs at least one"
+    }
+    if {[llength $repeated]} {
+        lappend faults "listed twice[some $repeated]"
+    }
+    if {[llength $malformed]} {
+        lappend faults "[llength $malformed] lines not of the form spare <instance> <kind> <role> <distance_um>[some $malformed]"
+    }
+    result used/listed [expr {![llength $faults]}] \
+        "[dict size $listed] spares in [file tail $patch_report][expr {[llength $faults] ? ", [join $faults {, }]" : ""}]"
+}
+
 # completeness, tie nets and dont_touch
 set cells 0
 set area 0.0
@@ -123,6 +159,8 @@ set touchable {}
 set gates 0
 set flops 0
 set tie_nets {}
+set taken {}
+set unlisted {}
 foreach index [lsort [dict keys $clusters]] {
     set found {}
     set wrong {}
@@ -154,7 +192,8 @@ foreach index [lsort [dict keys $clusters]] {
     result cluster/$index [expr {![llength $missing] && ![llength $wrong]}] \
         "[llength $found] of [dict size $kinds] kinds[some [concat [lmap kind $missing {string cat "no " $kind}] $wrong]]"
 
-    # A spare whose output drives a load is in use by a fix, and is checked as any other cell.
+    # Spares that the patch report lists have items of their own below. Any other spare whose
+    # output drives a load is in use by a fix, and is checked as any other cell.
     set net_name spare_${index}_low
     set net [$block findNet $net_name]
     set tie [$block findInst spare_${index}_tie]
@@ -172,6 +211,10 @@ foreach index [lsort [dict keys $clusters]] {
     }
     set loose {}
     foreach inst [dict get $clusters $index] {
+        if {[dict exists $listed [$inst getName]]} {
+            dict lappend taken $index $inst
+            continue
+        }
         if {$inst eq $tie} continue
         set used 0
         set inputs {}
@@ -184,6 +227,9 @@ foreach index [lsort [dict keys $clusters]] {
         }
         if {$used} {
             lappend in_use [$inst getName]
+            if {$used_given} {
+                lappend unlisted [$inst getName]
+            }
             continue
         }
         foreach iterm $inputs {
@@ -212,6 +258,49 @@ if {[llength $in_use]} {
     note "in use by a fix: [join $in_use]"
 }
 
+# used spares: every input off the tie nets, the output on logic
+if {$used_given} {
+    result used/unlisted [expr {![llength $unlisted]}] \
+        "[llength $unlisted] spares drive logic without a spare line in the report[some $unlisted]"
+    dict for {name line} $listed {
+        lassign $line kind role distance
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![regexp {^spare_\d\d_(\w+)$} $name -> own_kind]} {
+            result used/$name 0 "$kind as $role, no spare cell of that name"
+            continue
+        }
+        set faults {}
+        set pins {}
+        set loaded 0
+        # The report may give the family alone (inv for inv_a and inv_b).
+        if {$kind ne $own_kind && $kind ne [regsub {_[ab]$} $own_kind ""]} {
+            lappend faults "listed as $kind but named $own_kind"
+        }
+        foreach iterm [$inst getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {[$iterm isInputSignal]} {
+                if {$net eq "NULL"} {
+                    lappend faults "$pin on no net"
+                } elseif {[regexp {^spare_\d\d_low$} [$net getName]]} {
+                    lappend faults "$pin on tie net [$net getName]"
+                } else {
+                    lappend pins "$pin on [$net getName]"
+                }
+            } elseif {[$iterm isOutputSignal]} {
+                set count [loads $iterm]
+                lappend pins "$pin to $count [expr {$count == 1 ? "load" : "loads"}]"
+                incr loaded $count
+            }
+        }
+        if {!$loaded} {
+            lappend faults "output drives no load"
+        }
+        result used/$name [expr {![llength $faults]}] \
+            "$kind as $role, [join [expr {[llength $faults] ? $faults : $pins}] {, }]"
+    }
+}
+
 # dont_touch is held in the database only
 if {$database} {
     result dont_touch/gates [expr {$gates > 0 && ![llength $dont_touch]}] \
@@ -227,34 +316,62 @@ set share [expr {$placed ? 100.0 * $cells / $placed : 0.0}]
 result share [expr {$share >= $least_share && $share <= $most_share}] \
     "[format %.2f $share]% ($cells of $placed placed cells, filler, decap and tap left out), limits $least_share to $most_share%"
 
-# farthest register from the nearest spare cell
-set places {}
-foreach inst $spares {
-    lappend places [centre $inst] [$inst getName]
-}
-set farthest -1.0
-set farthest_name "-"
-set nearest_name "-"
-foreach inst $registers {
-    lassign [centre $inst] x y
-    set best 1e12
-    set best_name "-"
-    foreach {place spare} $places {
-        lassign $place sx sy
-        set distance [expr {abs($x - $sx) + abs($y - $sy)}]
-        if {$distance < $best} {
-            set best $distance
-            set best_name $spare
+# farthest register from the nearest unused spare cell, flop and cluster
+proc farthest {cells} {
+    set places {}
+    foreach inst $cells {
+        lappend places [centre $inst] [$inst getName]
+    }
+    set farthest -1.0
+    set farthest_name "-"
+    set nearest_name "-"
+    foreach inst $::registers {
+        lassign [centre $inst] x y
+        set best 1e12
+        set best_name "-"
+        foreach {place spare} $places {
+            lassign $place sx sy
+            set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+            if {$distance < $best} {
+                set best $distance
+                set best_name $spare
+            }
+        }
+        if {$best > $farthest} {
+            set farthest $best
+            set farthest_name [$inst getName]
+            set nearest_name $best_name
         }
     }
-    if {$best > $farthest} {
-        set farthest $best
-        set farthest_name [$inst getName]
-        set nearest_name $best_name
-    }
+    list $farthest $farthest_name $nearest_name
 }
-result distance [expr {[llength $registers] > 0 && [llength $spares] > 0 && $farthest <= $reach}] \
+
+set free [lmap inst $spares {expr {[dict exists $listed [$inst getName]] ? [continue] : $inst}}]
+lassign [farthest $free] farthest farthest_name nearest_name
+result distance [expr {[llength $registers] > 0 && [llength $free] > 0 && $farthest <= $reach}] \
     "farthest of [llength $registers] registers $farthest_name at [format %.1f $farthest] um from $nearest_name, limit $reach um"
+
+if {$used_given} {
+    set free_flops [lmap inst $free {expr {[string match *_dff [$inst getName]] ? $inst : [continue]}}]
+    set untouched {}
+    set free_clusters {}
+    foreach index [lsort [dict keys $clusters]] {
+        if {![dict exists $taken $index]} {
+            lappend untouched $index
+            lappend free_clusters {*}[dict get $clusters $index]
+        }
+    }
+    lassign [farthest $free_flops] flop_distance flop_register flop_nearest
+    # The reach limit is set for a spare cell of any kind. These two distances are figures for
+    # the next change, and only their absence fails.
+    result distance/dff [expr {[llength $registers] > 0 && [llength $free_flops] > 0}] \
+        "farthest of [llength $registers] registers $flop_register at [format %.1f $flop_distance] um from\
+        $flop_nearest, nearest of [llength $free_flops] unused spare flops"
+    lassign [farthest $free_clusters] cluster_distance cluster_register cluster_nearest
+    result distance/cluster [expr {[llength $registers] > 0 && [llength $untouched] > 0}] \
+        "farthest of [llength $registers] registers $cluster_register at [format %.1f $cluster_distance] um from\
+        $cluster_nearest, in [llength $untouched] clusters with no spare used"
+}
 
 # clusters in the north strip, within reach of the north edge of the ring_node registers' box
 set ring_box {}
@@ -326,12 +443,30 @@ if {$routed_layout} {
 puts $report "spare cells in [file tail $layout]"
 puts $report "clusters [dict size $clusters], cells $cells, area [format %.1f $area] um2, [format %.2f $share]% of $placed placed cells"
 puts $report "farthest register $farthest_name, [format %.1f $farthest] um from $nearest_name (centres, Manhattan)"
+if {$used_given} {
+    puts $report "spares used [dict size $listed], as listed in [file tail $patch_report], clusters with none used [llength $untouched]"
+    puts $report "farthest register from an unused spare flop $flop_register, [format %.1f $flop_distance] um from $flop_nearest"
+    puts $report "farthest register from an unused cluster $cluster_register, [format %.1f $cluster_distance] um from $cluster_nearest"
+}
 puts $report ""
 puts $report [format "%-8s %9s %9s %6s  %s" cluster x_um y_um cells "tie net layers"]
 foreach index [lsort [dict keys $clusters]] {
     set members [dict get $clusters $index]
     set layers [expr {[dict exists $tie_layers $index] ? [dict get $tie_layers $index] : "-"}]
     puts $report [format "%-8s %9.1f %9.1f %6d  %s" $index {*}[cluster_centre $members] [llength $members] $layers]
+}
+if {$used_given} {
+    puts $report ""
+    puts $report [format "%-8s %6s  %s" cluster left "spares used"]
+    foreach index [lsort [dict keys $clusters]] {
+        set members [dict get $clusters $index]
+        set spent [expr {[dict exists $taken $index] ? [dict get $taken $index] : {}}]
+        set names [lmap inst $spent {
+            regexp {^spare_\d\d_(\w+)$} [$inst getName] -> kind
+            string cat [$inst getName] " (" $kind ")"
+        }]
+        puts $report [format "%-8s %6d  %s" $index [expr {[llength $members] - [llength $spent]}] [expr {[llength $names] ? [join $names {, }] : "-"}]]
+    }
 }
 puts $report ""
 foreach line $results {
