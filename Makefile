@@ -351,7 +351,7 @@ ci-flow: timing check-floorplan
 
 # hand-off views of each revision: the routed database, GDS, abstract, netlist, SPEF for each
 # corner, and the constraints of each mode and its timing model for each corner
-HANDOFF_REVISIONS = trencher_vr trencher_vr_eco trencher_vr_90 trencher_vr_f1 trencher_vr_eco_f1
+HANDOFF_REVISIONS = trencher_vr trencher_vr_eco trencher_vr_90 trencher_vr_f1 trencher_vr_eco_f1 trencher_vr_m1 trencher_vr_eco_m1
 HANDOFF = build/$*/handoff
 HANDOFF_MODES = func shift
 HANDOFF_CONSTRAINTS_trencher_vr = constraints/
@@ -359,6 +359,8 @@ HANDOFF_CONSTRAINTS_trencher_vr_eco = constraints/eco_
 HANDOFF_CONSTRAINTS_trencher_vr_90 = trencher_vr_90/
 HANDOFF_CONSTRAINTS_trencher_vr_f1 = constraints/
 HANDOFF_CONSTRAINTS_trencher_vr_eco_f1 = constraints/eco_
+HANDOFF_CONSTRAINTS_trencher_vr_m1 = constraints/
+HANDOFF_CONSTRAINTS_trencher_vr_eco_m1 = constraints/eco_
 # each corner with the kit's extraction rules that sign-off takes there
 HANDOFF_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 HANDOFF_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -376,6 +378,8 @@ handoff-trencher_vr_eco: build/trencher_vr_eco/final/trencher_vr_eco.def build/t
 handoff-trencher_vr_90: grade
 handoff-trencher_vr_f1: f1-trencher_vr_f1
 handoff-trencher_vr_eco_f1: f1-trencher_vr_eco_f1
+handoff-trencher_vr_m1: m1-trencher_vr_m1
+handoff-trencher_vr_eco_m1: m1-trencher_vr_eco_m1
 
 # Each model is written in a session of its own for its corner and mode, from the mode's
 # constraints without the driving cell, which would otherwise be counted into every arc of
