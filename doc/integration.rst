@@ -11,7 +11,10 @@ names carry the level (trencher_vr, trencher_vr_eco or trencher_vr_90). The
 section Speed grade trencher_vr_90 gives what differs in the grade. The f1
 revisions, trencher_vr_f1 and trencher_vr_eco_f1, replace trencher_vr and
 trencher_vr_eco with the same pins, outline and views, STATUS[3] and spare
-cells added (section Functional ECO f1).
+cells added (section Functional ECO f1). The m1 revisions, trencher_vr_m1 and
+trencher_vr_eco_m1, replace the f1 revisions in turn, with CTRL[1] (hold on
+write error) made in the interconnect alone from the f1 spares (section
+Metal-only ECO m1).
 
 The outline is an L inside a bounding box of 2,813.36 µm x 2,148.80 µm. The
 northeast notch reaches from (1,875.88, 1,074.40) to the corner of the box,
@@ -406,3 +409,98 @@ clock pin is tied.
 In the routed layouts 33 of the 53 tie nets of trencher_vr_f1 (32 of 52 in
 trencher_vr_eco_f1) run on met1 alone, with the pins' own access, and 20 climb
 to met2 or met3, so a fix there cuts the tie on those layers too.
+
+Metal-only ECO m1
+-----------------
+
+trencher_vr_m1 and trencher_vr_eco_m1 are trencher_vr_f1 and trencher_vr_eco_f1
+with CTRL[1], hold on write error, made from the f1 spare cells by a change of
+the interconnect alone. Each is a drop-in for its start: every cell of the start
+stands in its place (spares, filler, decap and taps included), and pins, pin
+order, outline, macros, supply straps, clock tree and port budgets are the
+start's. A top level that holds the base layers of an f1 revision takes the m1
+revision's masks above them. CTRL[1] is defined in the Interface chapter,
+section Hold on write error; the f1 revisions read it as 0.
+
+============================== ========================== ==========================
+Item                           trencher_vr_m1             trencher_vr_eco_m1
+============================== ========================== ==========================
+start                          trencher_vr_f1             trencher_vr_eco_f1
+base layers                    those of trencher_vr_f1    those of trencher_vr_eco_f1
+pins, outline, macros, straps  those of trencher_vr       those of trencher_vr_eco
+port budgets, constraints      those of trencher_vr       those of trencher_vr_eco
+clock tree                     the start's, with the      the start's, with the
+                               spare flop spare_23_dff    spare flop spare_23_dff
+                               as a new sink on           as a new sink on
+                               clknet_leaf_6_ring_clk     clknet_leaf_6_ring_clk
+scan chains                    the start's, with          the start's, with
+                               spare_23_dff added to      spare_23_dff added to
+                               chain 7 (ring_clk)         chain 7 (ring_clk)
+============================== ========================== ==========================
+
+The views are the same set as those of the other levels, with the file names
+trencher_vr_m1.* and trencher_vr_eco_m1.*, built by make handoff, and make
+check-models checks their func and shift models in the same way. Chain 7 holds
+821 flops; the others are those of the f1 revisions.
+
+Masks
+~~~~~
+
+================= ============================== ==========================================
+Layer             May change                     Changed (polygons differing from the start,
+                                                 trencher_vr_m1 / trencher_vr_eco_m1)
+================= ============================== ==========================================
+base layers       no (cells, filler, decap,      none: the frozen check's base_layers item
+                  taps in their places)
+li1               no                             0 / 0
+mcon              yes                            23 / 35
+met1              yes                            271 / 276
+via               yes                            40 / 42
+met2              yes                            250 / 255
+via2              yes                            61 / 58
+met3              yes                            123 / 298
+via3, met4        no                             0 / 0
+via4, met5        no                             0 / 0
+================= ============================== ==========================================
+
+The polygon counts come from make check-layers-m1, which compares each layer
+of the final GDS with the start's GDS (run m1-1). All changed polygons lie in
+the box from (1,185, 1,160) to (1,396, 1,252) µm beside the ring node, and at
+ring_in_valid's port buffer near (1,318, 1,990) µm. A revision of the top level
+that takes the m1 masks therefore exchanges mcon, met1, via, met2, via2 and met3
+of the block and keeps every other mask of the f1 revision.
+
+Spare cells used
+~~~~~~~~~~~~~~~~
+
+Nine spares are used, eight of cluster 23 near (1,183, 1,237) µm and the buf_4
+of cluster 36. The distance is the longest Manhattan distance from the spare to a
+net that it joins, as the patch report gives it (limit 300 µm, run m1-1). The
+stitch into chain 7, between u_ring_node.address[5] and u_ring_node.address[7],
+adds 193.2 µm to the chain.
+
+=============== ======= ======================================= ===================================
+Spare           Kind    Role                                    Distance, trencher_vr_m1 / _eco_m1
+=============== ======= ======================================= ===================================
+spare_23_mux2   mux2    CTRL[1] next state (load on a CTRL       184.4 / 184.4 µm
+                        write, payload bit 1)
+spare_23_dff    sdfrtp  CTRL[1], reset by CTRL[0]'s reset net    195.8 / 195.8 µm
+spare_23_nand3  nand3   CTRL[1], flag copy and status fresh     193.6 / 194.0 µm
+spare_23_nand2  nand2   the effective enable                    118.5 / 118.5 µm
+spare_23_inv_a  inv     the effective enable to the answer      2.8 / 2.8 µm
+spare_23_nor2   nor2    read of address 0x00                    163.3 / 163.3 µm
+spare_23_aoi21  aoi21   CTRL[1] merged into the read data       182.4 / 182.4 µm
+spare_23_inv_b  inv     ring_out_data[1] next state             169.8 / 169.8 µm
+spare_36_buf4   buf_4   the f1 loads of ring_in_valid's port     33.2 / 33.2 µm
+                        buffer
+=============== ======= ======================================= ===================================
+
+ring_in_valid's port buffer now drives 40.5 fF with a slew of 0.32 ns at
+ss_100C_1v60, against 118.1 fF and 0.90 ns in trencher_vr_f1 (127.9 fF and
+0.97 ns in trencher_vr_eco_f1), and no other port buffer takes new load (make
+check-port-buffers-m1, run m1-1). The clock check finds clk's insertion and
+skew equal to the start's within 1 ps and ring_clk's within 4 ps at every
+corner in both modes, with one new ring_clk sink. 52 spare flip-flops and the
+rest of the clusters stay free in trencher_vr_m1 (51 in trencher_vr_eco_m1);
+make check-spares-m1 gives the spares used and left in each cluster.
+

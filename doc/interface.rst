@@ -165,7 +165,8 @@ like any other.
 BREADY is high whenever the core is out of reset. Every response is counted in
 B_RESPONSES, and every response other than OKAY also in B_ERRORS. An error
 response does not stop the frame, which goes on and is counted as done. In the
-f1 revisions it also sets STATUS[3] (see `Write error`_).
+f1 and m1 revisions it also sets STATUS[3] (see `Write error`_), and in the m1
+revisions it can hold later frame starts (see `Hold on write error`_).
 
 Ring node
 ---------
@@ -217,10 +218,12 @@ reset. Unused bits read as zero.
 ======= ============== ====== =========== =============================================
 Address Name           Access Reset       Fields
 ======= ============== ====== =========== =============================================
-0x00    CTRL           RW     0           [0] enable: frame starts are taken only while 1
+0x00    CTRL           RW     0           [0] enable: frame starts are taken only while 1,
+                                          [1] hold on write error (m1 revisions)
 0x01    STATUS         RO     0           [0] core idle, [1] frame in flight,
                                           [2] core out of reset, [3] write error
-                                          (f1 revisions), [15:8] snapshots (count)
+                                          (f1 and m1 revisions), [15:8] snapshots
+                                          (count)
 0x02    THRESHOLD      RW     0x000000FF  [7:0] opacity at which a pixel is held
 0x03    FRAME_BASE     RW     0           [31:2] byte address of screen pixel (0, 0)
 0x04    FRAME_STRIDE   RW     0           [31:2] bytes from one screen row to the next
@@ -257,9 +260,10 @@ reached the threshold at the end of the scanline's earlier row pairs.
 Write error
 -----------
 
-In trencher_vr_f1 and trencher_vr_eco_f1, STATUS[3] reads 1 once a write
-response other than OKAY has been taken since the last rst_n, and only the next
-rst_n clears it. Like the other status bits it is a copy at most 2 us old. In
+In the f1 revisions (trencher_vr_f1, trencher_vr_eco_f1) and the m1 revisions
+(trencher_vr_m1, trencher_vr_eco_m1), STATUS[3] reads 1 once a write response
+other than OKAY has been taken since the last rst_n, and only the next rst_n
+clears it. Like the other status bits it is a copy at most 2 us old. In
 trencher_vr, trencher_vr_eco and trencher_vr_90 it always reads 0. B_ERRORS
 counts the same responses in every level.
 
@@ -312,6 +316,69 @@ ring_rst_n alone   The flag is kept. STATUS[3] reads 0 until the first status wo
 both               The flag is cleared, and STATUS[3] reads 0 until an error response is
                    taken after the resets end.
 ================== ===========================================================================
+
+Hold on write error
+-------------------
+
+In trencher_vr_m1 and trencher_vr_eco_m1, CTRL[1] holds new frame starts after a
+write error. While CTRL[1] is 1 and STATUS[3] reads 1, the ring node answers no
+parameter snapshot, exactly as while CTRL[0] is 0. A header with TUSER[0] then
+waits with TREADY low, and STATUS[15:8] does not count. A frame whose snapshot
+was already answered runs to its end and is counted as done. The hold changes
+neither B_ERRORS nor STATUS[3]. A write of CTRL takes effect for both bits when
+its third flit has arrived, so a write of CTRL[1] to 0 releases a held start as
+a write of CTRL[0] to 1 releases one. In the other levels CTRL[1] reads 0 and
+a write to it is ignored.
+
+The hold uses the same term as bit 3 of a STATUS read: the ring domain's copy of
+the write error flag while the status is fresh. It does not use the flag
+itself. The flag is set in the third core cycle after the response (see `Write
+error`_), and the first status word loaded after that carries it to the ring
+domain, within 2 us of the response. A snapshot answered before that word
+arrives starts its frame, which runs to its end. From the word's arrival,
+STATUS[3] reads 1 and no snapshot is answered while CTRL[1] is 1. A STATUS read
+that returns bit 3 set while CTRL[1] is 1 therefore guarantees that no later
+snapshot is answered until CTRL[1] is written 0 or rst_n clears the flag.
+
+A table write that arrives while a start is held is refused (status 1) and
+counted in TABLE_REFUSED, as with CTRL[0] at 0, because the core is not idle
+while a frame start waits.
+
+================== ===========================================================================
+Reset              CTRL[1] and the hold
+================== ===========================================================================
+rst_n alone        CTRL[1] keeps its value. The flag is cleared, and STATUS[3] reads 0 from the
+                   time STATUS[2] shows the core in reset, so the hold is off. A start held at
+                   the reset is abandoned with the rest of the core. The next status word
+                   carries the cleared flag, so the first frame start after the reset is
+                   answered with CTRL[1] still 1, and only a new error response holds starts
+                   again.
+ring_rst_n alone   CTRL[1] and CTRL[0] read 0. The flag is kept in the core and reaches STATUS[3]
+                   again with the first status word after the reset. A held start keeps waiting,
+                   now for CTRL[0]. A start answered before that status word arrives is not
+                   held, so a driver that sets CTRL = 3 again must wait 2 us after the reset
+                   ends, until STATUS[3] shows the kept flag.
+both               CTRL[1] reads 0 and the flag is cleared. A held start is abandoned.
+================== ===========================================================================
+
+A driver uses the hold as follows.
+
+1. It writes CTRL = 3 (enable and hold) before the first frame.
+2. It reads STATUS after each frame. A read that shows the core idle
+   (STATUS[0] at 1) with STATUS[3] at 0 shows that every frame answered so far
+   was written without an error response. The driver keeps STATUS[15:8] of that
+   read.
+3. Once a read shows STATUS[3] at 1, no further snapshot is answered. The driver
+   reads STATUS until STATUS[1] is 0, so that every frame already started is
+   done. The error lies in one of the frames answered after the last read of
+   step 2. Their number is STATUS[15:8] of this read less the kept count,
+   modulo 256. With one frame at a time it is the last frame.
+4. To go on, it either resets the core with rst_n, or writes CTRL = 1. rst_n
+   clears the flag and the core counters and leaves CTRL = 3 in force for the
+   next error. The held frame is abandoned with the core and must be sent again.
+   A write of CTRL = 1 releases the held start at once, but STATUS[3] then stays
+   1 until the next rst_n, so a later error shows only in B_ERRORS, and setting
+   CTRL[1] again holds every start.
 
 Classification table
 --------------------
@@ -431,6 +498,10 @@ Two frames in flight                             Each uses its own snapshot; row
                                                  are all written before those of N+1.
 Register write while a frame is in flight        Applies from the next snapshot.
 Error response                                   Counted, and STATUS[3] set in the f1
-                                                 revisions. The frame goes on.
+                                                 and m1 revisions. The frame goes on.
+Error response with CTRL[1] at 1 (m1 revisions)  Starts answered before the flag's status
+                                                 word run. Later starts wait until CTRL[1]
+                                                 is written 0 or rst_n.
+Table write while a frame start is held          Refused (status 1), counted, no effect.
 Two runs covering one voxel                      The later run's byte is stored.
 ================================================ ===========================================

@@ -15,7 +15,8 @@ cells as placed. A flat block keeps timing, power and IR drop in one run, and a
 block of this size goes to GDS in minutes. There is no hardened partition.
 
 Two revisions at 78 MHz and one speed grade at 90 MHz are built and shipped.
-The functional ECO f1 makes one further revision of each 78 MHz revision.
+The functional ECO f1 makes one further revision of each 78 MHz revision, and
+the metal-only ECO m1 one more of each f1 revision.
 
 =================== ==========================================================
 Level               Description
@@ -28,6 +29,10 @@ trencher_vr_90      speed grade at 11.1 ns with the pins, outline, macros and
 trencher_vr_f1      STATUS[3] (write error) added by an ECO on the routed
                     trencher_vr database (see `Functional ECO f1`_)
 trencher_vr_eco_f1  the same change on the routed trencher_vr_eco database
+trencher_vr_m1      CTRL[1] (hold on write error) added in the interconnect
+                    alone, from the spare cells of the routed trencher_vr_f1
+                    database (see `Metal-only ECO m1`_)
+trencher_vr_eco_m1  the same change on the routed trencher_vr_eco_f1 database
 =================== ==========================================================
 
 Behaviour at the ports, including the exact pixel arithmetic, is defined in the
@@ -754,3 +759,76 @@ other register keep their names and bits. The ECO relies on this, because it
 copies only the logic of the changed registers into the routed database. The
 status word keeps its crossing scheme (held in the core domain, qualified by
 the request and acknowledge).
+
+Metal-only ECO m1
+-----------------
+
+The m1 revisions add CTRL[1], hold on write error. With it set, a write error
+keeps new frames from starting, so that the driver can find the frame in error
+before a later frame writes to frame memory. CTRL[1] is a read-write bit in the
+ring domain, reset to 0 by ring_rst_n. While CTRL[1] is 1 and STATUS[3] reads
+1, the ring node answers no parameter snapshot, exactly as while CTRL[0] is 0.
+The hold uses the same term that a STATUS read returns as bit 3, which is the
+ring domain's copy of the write error flag while the status is fresh. A frame
+whose snapshot was already answered runs to its end. The hold changes neither
+B_ERRORS nor STATUS[3].
+
+A write of CTRL[1] takes effect when its third flit arrives, as a write of
+CTRL[0] does. An error response holds new starts within one status word (at
+most 2 us), and a snapshot answered in that time starts its frame. rst_n clears
+the flag. The hold is off while the ring domain sees the core in reset, and
+stays off afterwards because the next status word carries the cleared flag.
+ring_rst_n clears CTRL[1]. A table write that arrives while a start is held is
+refused, as with CTRL[0] at 0, because the core is not idle while a frame start
+waits. In trencher_vr, trencher_vr_eco, trencher_vr_90 and the f1 revisions
+CTRL[1] reads 0 and writes to it are ignored, as for every unused bit. The
+behaviour at each reset, the timing and the use by a driver are given in the
+Interface chapter, section Hold on write error.
+
+=================== ========================== ===========================
+Level               Start database             Limits
+=================== ========================== ===========================
+trencher_vr_m1      routed trencher_vr_f1      those of trencher_vr_f1
+trencher_vr_eco_m1  routed trencher_vr_eco_f1  those of trencher_vr_eco_f1
+=================== ========================== ===========================
+
+The start databases are rebuilt by make from unchanged scripts and equal those
+of release 1.2. The RTL and testbench changes are patches in eco/m1, which make
+applies to a copy on top of the f1 patches, so the five earlier levels keep
+their sources. The RTL patch adds one register to ring_node.
+
+=================== ========= ============ ====================================================
+Register            Clock     Reset        Function
+=================== ========= ============ ====================================================
+hold_on_error       ring_clk  ring_rst_n   CTRL[1], loaded from bit 1 of a CTRL write as
+                                           frame_enable is from bit 0
+=================== ========= ============ ====================================================
+
+The snapshot answer takes start_enable in place of frame_enable. start_enable
+is frame_enable while the hold is off, and 0 while hold_on_error,
+write_error_copy and status_fresh are all 1. A read of CTRL returns
+hold_on_error as bit 1. Nothing else in those cones changes, so that the
+difference fits the spare cells.
+
+The change is made in the interconnect alone. Every cell of the start database
+keeps its place, type and size, filler, decap, taps and unused spares included,
+and no cell is added or removed. The gate-level patch is the difference at three
+points (the load of CTRL[1], the effective enable in the snapshot answer and the
+read-back into ring_out_data[1]), mapped onto the spare cells that f1 placed.
+Each spare used keeps its instance name and lies within 300 µm of every net that
+it joins. The spare flip-flop becomes hold_on_error. Its clock joins an ungated
+ring_clk leaf net, its reset the net that resets frame_enable, and it is
+stitched into the ring_clk chain where the chain passes nearest, so that chain
+grows by one flop. The loads that the f1 logic placed on the port buffer of
+ring_in_valid are moved behind a spare buffer of drive 4, so no port buffer
+drives a new load.
+
+Only met1 to met3 and their contacts (mcon, via, via2) change. li1, via3, met4,
+via4 and met5 stay as in the start, and every wire of the start stays, on
+touched nets too, except where the patch cuts it. The new branches, the clock
+branch to the spare flip-flop among them, are routed on met1 to met3. This is an
+exception to the flow's clock layers (met3 and met4), taken because met4 is held.
+Hold, slew and antenna repairs may use wire and spare buffers and inverters
+only, so no diode or delay cell is added. Clock insertion delay and skew stay
+within 10 ps of the start's in both modes and at every corner, and the port
+registers within 0.38 ns of the mean.

@@ -202,7 +202,8 @@ test-spare-clocked           the scan shift, the floorplan check's chains and th
 test-check-floorplan-f1      the floorplan check against the start on copies with two m_axi pins
                              swapped and with one SRAM turned, which must each fail
 test-write-error             the patched testbench on a copy whose STATUS[3] comes from the
-                             ring domain's copy of B_ERRORS, which must fail
+                             ring domain's copy of B_ERRORS, and on one whose flag is set two
+                             cycles late, which must each fail
 f1-function                  sign-off's function checks on the patched copies
 f1-early                     sign-off's early checks on the patched placement (repair.def)
 f1-equivalence               the final netlist against the patched RTL
@@ -214,3 +215,108 @@ ports, pins, pin order, outline, placement and clock tree. It excepts the three
 new registers and the spare flip-flops (clock sinks) and the 11 swept gates
 (placement) by name, and a goal holds the cells that the ECO adds, moves or
 resizes to 4% of the start's placed cells.
+
+The except lists of the f1 and m1 configurations are compared with their patch
+stage's report by ``make check-except``: every register that the report adds
+and every swept gate for f1, and every new clock sink for m1.
+``make test-check-except`` shows the comparison failing on a list with one name
+dropped and one added.
+
+Metal-only ECO m1
+=================
+
+trencher_vr_m1 and trencher_vr_eco_m1 add CTRL[1], hold on write error, to the
+routed databases of trencher_vr_f1 and trencher_vr_eco_f1 in the interconnect
+alone, from the spares that f1 placed. One set of scripts in eco/m1 serves
+both, chosen by ``M1_LEVEL``, and writes into ``build/M1_LEVEL``. The RTL and
+testbench changes are patches in eco/m1 applied after f1's to copies in
+``build/m1/source``; the f1 levels and every released level keep their files.
+The ECO scripts that eco/ shares with trencher_vr_eco and the f1 levels are
+not used: they destroy and reroute every touched net on met1 to met4 and add
+diodes, which a metal-only change over the f1 base layers can't take.
+
+================ ====================== =========================================================
+Stage            Writes                 Work
+================ ====================== =========================================================
+m1-source        build/m1/source        copies of the RTL and testbench with f1's and m1's patches
+m1-synth         build/m1/synth.v       synthesis of the m1-patched RTL with the base's script,
+                                        settings and constraints, for equiv and make
+                                        m1-equivalence
+patch.py         patch.def, scratch.def the connection edits of patch.txt on the start DEF, the
+                 scan_chains.txt        cuts of the start wiring, the stitch of the spare flop,
+                 reports/m1_patch.txt   and a scratch layout for the router
+route.tcl        scratch_routed.def     the new branches alone, on met1 to met3, with every start
+                                        wire as a blockage and each join point as a pin
+splice.py        route.def              the branches added to the start wiring of their nets, and
+                                        every net that the patch report names checked to join all
+                                        its pins in one piece
+finish.tcl       final/                 supply check, the router's DRC and antenna checks on the
+                                        whole layout, database, DEF, netlist, parasitics, timing
+                                        at ss, tt and ff; no filler, decap or diode step
+gds, png         final/                 GDS merge and picture
+================ ====================== =========================================================
+
+The patch
+---------
+
+patch.txt is the gate-level difference of the m1 RTL patch at its three points,
+mapped by hand onto spare kinds: the next state of CTRL[1] (mux2 into the spare
+flip-flop), the effective enable on frame_enable's load in the snapshot answer
+(nand3, nand2, inv), and the read-back into ring_out_data[1]'s next state for a
+read of address 0x00 (nor2, aoi21, inv). A spare buf_4 takes the two loads that
+f1's copied logic hung on ring_in_valid's port buffer. Each ``spare`` line is
+filled by the free spare of that kind nearest to the nets it joins, within
+``M1_SPARE_LIMIT`` (300 µm), and patch.py stops if none is that near. The report
+gives each spare's kind, role and distance, the new clock sink, the chain
+stitch, each cut of the start wiring, each split of a net and each join point
+with its layer and the new wire's length.
+
+Join points lie on the touched net's start wiring on met1 to met3, the nearest
+to the new pin. A cut (the old load of a moved pin, a tie net over a used spare
+pin) removes only the start wiring that served the pin alone; where a cut
+leaves part of a tie net apart, a new branch joins it again. Every other start
+wire stays.
+
+The spare flip-flop's CLK joins the nearest ungated ring_clk leaf net that
+clocks registers, its RESET_B the net that resets CTRL[0], its SCE the scan
+enable net of chain 7, and it goes into chain 7 where the chain passes nearest.
+The flow routes clocks on met3 and met4; this branch runs on met1 to met3,
+because met4 is held.
+
+Checks of the m1 levels
+-----------------------
+
+============================ =================================================================
+Target                       Work
+============================ =================================================================
+m1-trencher_vr_m1, ...       one level to GDS and its picture, after its start (m1 makes both)
+m1-own-checks                floorplan, pins, outline and macros against the start, clocks in
+                             both modes against the start with the new sink, the scan shift
+                             through every chain, four-state simulation of the m1-patched RTL
+                             and the final netlist, check-spares-m1, check-layers-m1 and
+                             check-port-buffers-m1
+check-spares-m1              the spares used (pins off their tie nets, each as its role) and
+                             left per cluster, dont_touch, the farthest register from an unused
+                             flip-flop and from an unused cluster
+check-layers-m1              each layer of the final GDS against the start's: li1, via3, met4,
+                             via4 and met5 must be unchanged; the others are counted
+check-port-buffers-m1        the load and slew at ss of each net that an input port's first
+                             cells drive, against the start's; none may take more load
+test-m1-checks               the splice on a routed scratch layout without one branch, the
+                             patch with a reach of 100 µm, and the layer check with met3 held,
+                             which must each fail
+test-check-spares-m1         check-spares-m1 with a gate and a flop named as used that are
+                             still tied, which must fail
+test-check-port-buffers-m1   check-port-buffers-m1 against a start whose ring_in_valid buffer
+                             drove 20 fF, which must fail
+m1-function                  sign-off's function checks on the m1 copies
+test-hold-faults             the m1 testbench on copies with a fault of the new lines, which
+                             must each fail with the line given for it
+m1-equivalence               the final netlist against the m1-patched RTL
+warp-rate-m1                 the warp's pixel rate on the m1 testbench
+============================ =================================================================
+
+Sign-off's frozen check compares each m1 layout with its start's final DEF for
+ports, pins, pin order, outline, clock tree and base layers, and li1, via3,
+met4, via4 and met5. It excepts the spare flip-flop as a new clock sink.
+

@@ -81,3 +81,29 @@ core idle after a frame whose last burst alone was answered SLVERR. A flag set
 one cycle later than the patch sets it still meets the rule, and one set two
 cycles later is not caught by the testbench.
 
+Metal-only ECO m1
+-----------------
+
+The m1 revisions (trencher_vr_m1 and trencher_vr_eco_m1) take a copy of rtl/
+with eco/f1/status_write_error.patch and then eco/m1/hold_on_error.patch
+applied. Neither rtl/ nor the f1 patch is changed, so trencher_vr,
+trencher_vr_eco, trencher_vr_90 and both f1 revisions keep their sources, and
+CTRL[1] reads 0 in them.
+
+================================ ========================================== ==============================================
+Change                           Reason                                     Effect
+================================ ========================================== ==============================================
+CTRL[1], hold on write error     new frames must be held after a write      one register added (hold_on_error, ring_clk,
+(ring_node): a read-write bit,   error response from frame memory, so that  reset by ring_rst_n), every other register
+its read-back in CTRL, and an    the driver can find the frame in error     unchanged. The snapshot answer takes
+effective enable in place of     before a later frame is written            start_enable in place of frame_enable, and
+frame_enable in the snapshot     (Specification chapter, section            a read of CTRL returns hold_on_error as
+answer                           Metal-only ECO m1)                         bit 1. Nothing else in those cones changes,
+                                                                            so the gate-level difference is three
+                                                                            insertion points built from spare cells.
+================================ ========================================== ==============================================
+
+The patch is written for the spare cells. The hold takes write_error_copy and
+status_fresh, the registers behind STATUS[3], rather than a term of its own, so
+the effective enable needs no new register besides hold_on_error and changes
+only frame_enable's load in the snapshot answer.
