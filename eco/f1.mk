@@ -139,29 +139,39 @@ $(F1_FINAL).png: $(F1_FINAL).gds scripts/layout_picture.py
 $(addprefix f1-,$(F1_LEVELS)): f1-%:
 	@$(MAKE) --no-print-directory F1_LEVEL=$* f1-level
 
-# The patched bench must fail +test=error_response on a copy whose STATUS[3] is taken from the
-# ring domain's copy of B_ERRORS, at the first STATUS that shows the core idle after a frame
-# whose last burst alone was answered SLVERR.
+# The patched bench must fail +test=error_response on each fault copy, with the error line given
+# for it: STATUS[3] taken from the ring domain's copy of B_ERRORS, seen at the first STATUS that
+# shows the core idle after a frame whose last burst alone was answered SLVERR, and the flag set two
+# cycles late, seen in the sweep of that last response over one status word.
 F1_BENCH_TEST = $(F1_SOURCE)/tests/write_error
 F1_BENCH_RUN = python3 -c 'import json, pathlib, sys; sys.path.insert(0, "scripts"); from simulation import kit_models, simulate; \
 	design = json.load(open(sys.argv[1])); folder = pathlib.Path(sys.argv[2]); folder.mkdir(parents=True); \
 	simulate(folder, kit_models(folder) + design["files"] + design["bench"]["files"], design["bench"]["top"], sys.argv[3:])'
 
-.PHONY: test-write-error
+F1_FAULTS = late_flag flag_two_cycles_late
+F1_FAULT_late_flag = STATUS[3] taken from the copy of B_ERRORS
+F1_FAULT_LINE_late_flag = as the core turns idle after the last response
+F1_FAULT_flag_two_cycles_late = the write-error flag set two cycles late
+F1_FAULT_LINE_flag_two_cycles_late = given at sweep offset [0-9]*, and misses the write error
+
+.PHONY: test-write-error $(addprefix test-write-error-,$(F1_FAULTS))
 
 test-write-error:
-	@rm -rf $(F1_BENCH_TEST)
-	@mkdir -p $(F1_BENCH_TEST)/source
-	cp --parents $(BASE_SOURCE_FILES) $(BASE_BENCH_FILES) $(F1_BENCH_TEST)/source
-	@for patch in $(F1_RTL_PATCHES) $(F1_BENCH_PATCHES) tests/f1/late_flag.patch; do \
-		patch -s -p1 -d $(F1_BENCH_TEST)/source < $$patch || exit 1; done
-	sed 's#$(F1_SOURCE)/source/#$(F1_BENCH_TEST)/source/#' $(F1_JSON) > $(F1_BENCH_TEST)/design.json
-	$(F1_BENCH_RUN) $(F1_BENCH_TEST)/design.json $(F1_BENCH_TEST)/late +test=error_response +period_ns=12.8
-	@grep -E '^ERROR|^BENCH' $(F1_BENCH_TEST)/late/simulation.log | head -n 5
-	@grep -q '^BENCH FAIL' $(F1_BENCH_TEST)/late/simulation.log || { echo "the bench passed STATUS[3] taken from the copy of B_ERRORS"; exit 1; }
-	@grep -q '^ERROR .* as the core turns idle after the last response' $(F1_BENCH_TEST)/late/simulation.log \
-		|| { echo "no failure of the first idle STATUS"; exit 1; }
-	@echo "the bench fails on STATUS[3] taken from the copy of B_ERRORS, as it must"
+	@for fault in $(F1_FAULTS); do $(MAKE) --no-print-directory test-write-error-$$fault || exit 1; done
+
+$(addprefix test-write-error-,$(F1_FAULTS)): test-write-error-%:
+	@rm -rf $(F1_BENCH_TEST)/$*
+	@mkdir -p $(F1_BENCH_TEST)/$*/source
+	cp --parents $(BASE_SOURCE_FILES) $(BASE_BENCH_FILES) $(F1_BENCH_TEST)/$*/source
+	@for patch in $(F1_RTL_PATCHES) $(F1_BENCH_PATCHES) tests/f1/$*.patch; do \
+		patch -s -p1 -d $(F1_BENCH_TEST)/$*/source < $$patch || exit 1; done
+	sed 's#$(F1_SOURCE)/source/#$(F1_BENCH_TEST)/$*/source/#' $(F1_JSON) > $(F1_BENCH_TEST)/$*/design.json
+	$(F1_BENCH_RUN) $(F1_BENCH_TEST)/$*/design.json $(F1_BENCH_TEST)/$*/run +test=error_response +period_ns=12.8
+	@grep -E '^ERROR|^BENCH' $(F1_BENCH_TEST)/$*/run/simulation.log | head -n 5
+	@grep -q '^BENCH FAIL' $(F1_BENCH_TEST)/$*/run/simulation.log || { echo "the bench passed $(F1_FAULT_$*)"; exit 1; }
+	@grep -q '^ERROR .* $(F1_FAULT_LINE_$*)' $(F1_BENCH_TEST)/$*/run/simulation.log \
+		|| { echo "the bench failed on $(F1_FAULT_$*), but not with the expected error"; exit 1; }
+	@echo "the bench fails on $(F1_FAULT_$*), as it must"
 
 # sign-off's function checks on the patched copies
 .PHONY: f1-function f1-early f1-equivalence f1-xcheck f1-checks warp-rate-f1

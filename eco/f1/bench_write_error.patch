@@ -122,7 +122,7 @@
      wait_frames_done(target);
      waited = 0;
      while ((!u_source.done() || u_memory.outstanding() != 0) && waited < 100000) begin
-@@ -1141,6 +1185,73 @@
+@@ -1141,6 +1185,181 @@
      first_written = 1'b0;
    endtask
  
@@ -193,15 +193,125 @@
 +      fail($sformatf("STATUS %h after a core reset, expected idle, out of reset and no write error", value));
 +  endtask
 +
++  // Both clocks come back to one phase every clock_pattern ring cycles. A core reset released at that
++  // phase starts the status words at the same cycles in every pass.
++  localparam real RING_PERIOD_NS = 50.0;
++
++  int clock_pattern;
++  realtime pattern_origin;
++
++  initial pattern_origin = -1.0;
++
++  task automatic release_core_aligned(output longint release_cycle);
++    real ratio;
++
++    if (pattern_origin < 0) begin
++      for (clock_pattern = 1; clock_pattern < 10000; clock_pattern++) begin
++        ratio = clock_pattern * RING_PERIOD_NS / period_ns;
++        if (ratio - $floor(ratio + 0.5) < 1.0e-6 && $floor(ratio + 0.5) - ratio < 1.0e-6)
++          break;
++      end
++      @(posedge ring_clk);
++      pattern_origin = $realtime;
++    end
++    do
++      @(posedge ring_clk);
++    while (longint'($floor(($realtime - pattern_origin) / RING_PERIOD_NS + 0.5)) % clock_pattern != 0);
++    @(negedge clk);
++    #1;
++    rst_n = 1'b1;
++    release_cycle = cycle;
++  endtask
++
++  // The write error is set one cycle ahead of the idle term, and only a status word loaded in the
++  // cycle between them shows a flag that comes later. The last response is therefore given at each
++  // cycle of one status word in turn, counted from an aligned core reset, and back-to-back STATUS
++  // reads see every status word that reaches the ring domain.
++  localparam int SWEEP_MARGIN = 500;
++  localparam int SWEEP_LEAD = 40;
++  localparam int SWEEP_READS = 30;
++
++  task automatic run_flag_sweep();
++    longint release_cycle;
++    longint due;
++    logic [31:0] value;
++    int offsets;
++    bit idle_seen;
++
++    u_memory.error_period = 0;
++    u_memory.error_last = 1'b1;
++    configure(0, 100, 100, 0, 0);
++    offsets = int'($ceil(3.0 * RING_PERIOD_NS / period_ns)) + 1;
++    due = 0;
++    for (int offset = 0; offset < offsets; offset++) begin
++      between_edges();
++      rst_n = 1'b0;
++      #(RESET_NS / 2.0);
++      load_case(suffix);
++      u_memory.clear_memory();
++      #(RESET_NS / 2.0);
++      release_core_aligned(release_cycle);
++      expect_core_counters_cleared();
++
++      read_snapshots(snapshot_base);
++      first_written = 1'b0;
++      u_memory.hold_last = 1'b1;
++      run_frames();
++      while (!u_memory.holding() && cycle - release_cycle < 400000)
++        @(posedge clk);
++      if (!u_memory.holding()) begin
++        fail($sformatf("sweep pass %0d never reaches its last response", offset));
++        return;
++      end
++      if (due == 0)
++        due = cycle - release_cycle + SWEEP_MARGIN;
++      else if (cycle - release_cycle > due - SWEEP_LEAD)
++        fail($sformatf("sweep pass %0d reaches its last response %0d cycles after the core reset, later than the first pass allows",
++                       offset, cycle - release_cycle));
++
++      // reads from before the response until well after the core turns idle
++      while (cycle < release_cycle + due + offset - SWEEP_LEAD)
++        @(posedge clk);
++      u_ring.discard_responses();
++      for (int read = 0; read < SWEEP_READS; read++)
++        u_ring.push_packet(3'd0, STATUS, 32'h0);
++      u_ring.push_gap(1);
++      while (cycle < release_cycle + due + offset)
++        @(posedge clk);
++      #1;
++      u_memory.hold_last = 1'b0;
++      u_ring.wait_idle();
++
++      idle_seen = 1'b0;
++      if (u_ring.responses.size() != SWEEP_READS)
++        fail($sformatf("%0d responses to %0d back-to-back STATUS reads", u_ring.responses.size(), SWEEP_READS));
++      foreach (u_ring.responses[index]) begin
++        value = u_ring.responses[index].data;
++        if (!idle_seen && value[0] === 1'b1) begin
++          idle_seen = 1'b1;
++          if (value[3] !== 1'b1)
++            fail($sformatf("STATUS %h is the first to show the core idle after the last response, given at sweep offset %0d, and misses the write error",
++                           value, offset));
++        end
++      end
++      if (!idle_seen)
++        fail($sformatf("none of %0d back-to-back STATUS reads shows the core idle after the last response", SWEEP_READS));
++      u_ring.discard_responses();
++      wait_core_done(int'(expected_counters[0]));
++    end
++  endtask
++
    task automatic configure(input int gap, input int awready, input int wready, input int delay, input int other);
      u_source.gap_percent = gap;
      u_memory.awready_percent = awready;
-@@ -1245,6 +1356,8 @@
+@@ -1245,6 +1464,10 @@
        run_empty_frames();
      if (test == "scanline_boundary")
        run_spaced_part();
-+    if (test == "error_response")
++    if (test == "error_response") begin
 +      run_last_error_part();
++      run_flag_sweep();
++    end
      if (test == "workload")
        report_throughput();
      finish_run();
