@@ -491,7 +491,7 @@ function:
 # log, after the patched copies of the f1 levels are made once for both.
 CI_LOGS = build/ci
 
-ci: f1-source
+ci: f1-source m1-source
 	@mkdir -p $(CI_LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
@@ -501,10 +501,11 @@ ci: f1-source
 	if [ $$status -ne 0 ]; then echo "ci: a check failed"; exit 1; fi
 	@echo "ci: every check passed"
 
-ci-function: model-check function f1-function test-write-error test-xcheck
+ci-function: model-check function f1-function test-write-error m1-function test-hold-faults test-xcheck
 
 ci-layout: ci-flow equivalence early early-eco test-check-floorplan test-equivalence \
-	scan-shift test-scan-shift xcheck ci-grade check-released test-check-released ci-f1
+	scan-shift test-scan-shift xcheck ci-grade ci-eco-chains check-released test-check-released \
+	check-except test-check-except
 
 # each f1 level to GDS, sign-off's early checks on its patched placement, equivalence of its
 # final netlist with the patched RTL, and the failing inputs of the spare, scan, clock and
@@ -515,7 +516,27 @@ ci-f1:
 			test-check-floorplan-f1 || exit 1; \
 	done
 
-.PHONY: ci-function ci-layout ci-f1
+# The two chains of ECO levels side by side, trencher_vr_f1 then trencher_vr_m1 beside
+# trencher_vr_eco_f1 then trencher_vr_eco_m1, once the starts and the patched syntheses that
+# both share are built. Each m1 level: GDS, equivalence of its final netlist with the
+# m1-patched RTL, the own checks of its layout and their failing inputs.
+ci-eco-chains: finish eco f1-synth m1-synth
+	@status=0; \
+	for level in $(M1_LEVELS); do \
+		$(MAKE) --no-print-directory ci-chain-$$level > $(CI_LOGS)/chain_$$level.log 2>&1 & eval pid_$${level}=$$!; \
+	done; \
+	for level in $(M1_LEVELS); do \
+		eval wait \$$pid_$$level || { status=1; echo "ci: chain of $$level failed"; }; \
+		cat $(CI_LOGS)/chain_$$level.log; \
+	done; exit $$status
+
+$(addprefix ci-chain-,$(M1_LEVELS)): ci-chain-%:
+	@$(MAKE) --no-print-directory F1_LEVEL=$(M1_START_$*) f1-early f1-equivalence test-check-spares test-spare-clocked \
+		test-check-floorplan-f1
+	@$(MAKE) --no-print-directory M1_LEVEL=$* m1-level m1-equivalence m1-own-checks test-m1-checks \
+		test-check-spares-m1 test-check-port-buffers-m1
+
+.PHONY: ci-function ci-layout ci-f1 ci-eco-chains $(addprefix ci-chain-,$(M1_LEVELS))
 
 # the 90 MHz grade through placement, its floorplan against the base's, sign-off's early checks,
 # and its placed netlist against its own RTL
@@ -577,10 +598,10 @@ grade:
 # under a file lock, so recording runs may go side by side too. SIGNOFF_PARALLEL levels run at
 # once, since each takes up to 9 GB in its rule deck run.
 SIGNOFF_PARALLEL ?= 3
-SIGNOFF_LEVELS = $(DESIGN_NAME) $(ECO_NAME) $(GRADE) $(F1_LEVELS)
+SIGNOFF_LEVELS = $(DESIGN_NAME) $(ECO_NAME) $(GRADE) $(F1_LEVELS) $(M1_LEVELS)
 UTILIZATION = grep -h '^PASS utilization\|^FAIL utilization'
 
-signoff: finish gds picture eco grade f1
+signoff: finish gds picture eco grade f1 m1 m1-synth
 	@mkdir -p $(SIGNOFF_LOGS)
 	@for level in $(SIGNOFF_LEVELS); do echo "$(SIGNOFF_RUN) signoff/$$level.toml"; done
 	@status=0; \
@@ -609,10 +630,16 @@ signoff: finish gds picture eco grade f1
 		echo "own checks: $$level"; \
 		$(MAKE) --no-print-directory F1_LEVEL=$$level f1-own-checks || status=1; \
 	done; \
+	for level in $(M1_LEVELS); do \
+		echo "own checks: $$level"; \
+		$(MAKE) --no-print-directory M1_LEVEL=$$level m1-own-checks || status=1; \
+	done; \
+	$(MAKE) --no-print-directory check-except || status=1; \
 	$(MAKE) --no-print-directory check-released || status=1; \
 	$(MAKE) --no-print-directory warp-rate || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) warp-rate || status=1; \
 	$(MAKE) --no-print-directory warp-rate-f1 || status=1; \
+	$(MAKE) --no-print-directory warp-rate-m1 || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check-models || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; \
@@ -627,5 +654,6 @@ clean:
 include eco/eco.mk
 include eco/f1.mk
 include eco/m1.mk
+include eco/m1_function.mk
 include eco/m1_checks.mk
 include eco/except.mk
