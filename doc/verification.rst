@@ -90,11 +90,21 @@ STATUS[3]. The case is run three times because the status words reach the ring
 domain at a phase that the testbench does not set. A ring reset alone and a
 last core reset close the run.
 
-make test-write-error applies tests/f1/late_flag.patch over the patched copy.
-That copy takes STATUS[3] from the ring copy of B_ERRORS, and
-+test=error_response must fail on it at the first STATUS that shows the core
-idle. Over 24 seeds it failed there in every seed, in the first pass in 17, the
-second in 5 and the third in 2.
+make test-write-error applies each patch in tests/f1/ over the patched copy
+and runs +test=error_response on it, which must fail with the error line given
+in the table.
+
+=========================== ================================================ ==============================================================
+Copy (tests/f1/)            Change                                           Error line
+=========================== ================================================ ==============================================================
+late_flag                   STATUS[3] taken from the ring copy of B_ERRORS   STATUS ... as the core turns idle after the last response,
+                                                                             expected write error 1
+flag_two_cycles_late        the write error flag set two cycles late         STATUS ... is the first to show the core idle after the last
+                                                                             response, given at sweep offset N, and misses the write error
+=========================== ================================================ ==============================================================
+
+Over 24 seeds the late_flag copy failed at the first idle STATUS in every
+seed, in the first pass in 17, the second in 5 and the third in 2.
 
 Sign-off's mutant draw on the f1 copy catches 29 of 30 mutants and 19 of 20 in
 control logic, with the two survivors listed under Mutants and known
@@ -117,14 +127,157 @@ write_error_copy without its reset              passes. STATUS[3] reads the copy
                                                 loaded it, so the change cannot be seen.
 STATUS[3] from the ring copy of B_ERRORS        error_response fails at the first idle STATUS
 flag set one cycle later (from b_errors)        passes, and meets the rule
-flag set two cycles later                       passes on 24 of 24 seeds
+flag set two cycles later                       error_response fails in the sweep, at offset 3 on 22 of 24
+                                                seeds and offset 2 on 2
 =============================================== ===============================================================
 
 The flag is set one cycle before the idle term changes, so a flag one cycle
 late still meets the rule. A flag two cycles late breaks it only when a status
-word is loaded in that very cycle, about one cycle in 15, and the testbench
-cannot arrange that from the ports. The checks therefore catch a flag that lags
-the idle flag by a status word or more, and not one that lags by two cycles.
+word is loaded in that very cycle. A status word is loaded every 150 ns (three
+ring_clk cycles, about 12 core cycles), at a phase that the testbench does not
+set, so the passes above meet that cycle only by chance. The run therefore
+ends with a sweep of 13 passes. Each pass resets the core and releases it at a
+rising edge of ring_clk a whole number of 32-cycle periods after a fixed
+origin, where both clocks have the same phase (32 ring_clk cycles are 125 core
+cycles), so the status words are loaded in the same cycles in every pass. The
+last response of the case is held and then given a fixed number of cycles
+after the release plus the pass number, so the 13 passes cover every cycle of
+one status word. Thirty back-to-back STATUS reads, sent from 40 cycles before the
+response, see every status word that reaches the ring domain, and the first of
+them that shows the core idle must show STATUS[3].
+
+The unchanged f1 copy passes the sweep on seeds 1 to 24 in the simulator and
+1 to 6 in Verilator. The sweep takes +test=error_response from about 0.2 s to
+0.6 s in Verilator.
+
+Hold on write error in the m1 revisions
+---------------------------------------
+
+The m1 revisions (trencher_vr_m1 and trencher_vr_eco_m1) run the testbench
+with the bench patch of eco/f1 and the bench patch of eco/m1 on top of it,
+against the RTL with both RTL patches (make m1-source, into build/m1/source).
+The checks follow the Interface chapter, section Hold on write error. Both
+levels use the same copy, and each runs the same twelve runs with their names
+and plusargs, so the run count per level stays at twelve.
+
+The ring model takes CTRL[1] as a used bit of CTRL. Every CTRL read in every
+run is therefore compared with both bits of the last write, and with 0 after a
+ring reset. The register probe at the start of each run writes CTRL =
+0xFFFFFFFF and must read 3 back.
+
+Every run that starts its frames through the common frame loop writes CTRL = 3
+at its first frame, so that CTRL[1] is 1 with no error response given. These
+are all runs except error_response, table_writes and ring_reset. Their frames
+must then pass every check that they pass with CTRL = 1. The f1 parts of
++test=error_response keep CTRL = 1, so the f1 behaviour is checked with
+CTRL[1] at 0, unchanged.
+
++test=error_response then runs the hold part, with no stream gaps, in the
+order below.
+
+================= ============================================================ ===================================================
+Step              Sequence                                                     Passes when
+================= ============================================================ ===================================================
+read-back         CTRL = 2 written and read                                    CTRL reads 2
+no error          core reset, CTRL = 3 and the registers of frame 0 written,   a snapshot is answered within 5 us, and the case
+                  a second core reset with the header of frame 0 waiting,      passes every check of its run (image, bursts,
+                  released at a fixed phase of both clocks, then the case      counters, STATUS)
+                  with OKAY responses only
+write of 0        core reset, every response SLVERR or DECERR, CTRL = 3,       no snapshot for 6 us, at most three beats of
+                  frame 0 run to an idle STATUS with bit 3 set, then frame 1   frame 1 taken, TREADY low, B_ERRORS unchanged, a
+                  released, and CTRL = 1 written                               table write refused, then after CTRL = 1 a
+                                                                               snapshot within 5 us and every check of the case
+rst_n alone       CTRL = 3 again with STATUS[3] at 1 and the case reloaded,    CTRL reads 3 after the reset, a snapshot within
+                  frame 0 held as above, then a core reset alone released at   5 us, the stream goes on past the skid queue in
+                  the same phase as in the no-error step, with OKAY responses  the same cycle after the reset as in the no-error
+                  only                                                         step, and every check of the case
+ring_rst_n alone  as in the write-of-0 step up to the held frame 1, then a     CTRL reads 0, frame 1 stays held for 6 us, and
+                  ring reset alone at its minimum length                       after its registers and CTRL = 1 are written a
+                                                                               snapshot within 5 us and every check of the case
+================= ============================================================ ===================================================
+
+While a start waits, the loader has already taken the header and the next two
+beats into its skid queue, so a held frame may show up to three beats taken
+and no more. A core reset used for timing is released at a rising edge of
+ring_clk that lies a whole number of 32-cycle periods after a fixed origin,
+because 32 ring_clk cycles are exactly 125 core cycles. Both clocks then have
+the same phase at each such release.
+
+Faults of the new lines
+~~~~~~~~~~~~~~~~~~~~~~~
+
+make test-hold-faults applies each patch in tests/m1/ over the m1 copy and
+runs +test=error_response on it. Each copy must fail with the error line
+given in the table.
+
+======================== ============================================= ================ ===================================================
+Copy (tests/m1/)         Change                                        Failing step     Error line
+======================== ============================================= ================ ===================================================
+hold_ctrl_alone          starts held on CTRL[1] alone                  no error         CTRL[1] at 1 with no write error: no snapshot
+                                                                                        answered within 5000 ns
+hold_flag_alone          starts held on the write error alone,         write of 0       CTRL[1] written 0 with a start held: no snapshot
+                         whatever CTRL[1]                                               answered within 5000 ns
+no_read_back             CTRL[1] missing from the CTRL read            register probe   ring: read of 0x00 gave 00000001, expected
+                                                                                        00000003
+hold_kept_in_ring_reset  CTRL[1] without the reset of ring_rst_n       ring_rst_n alone ring: read of 0x00 gave 00000002, expected
+                                                                                        00000000
+hold_stale_flag          the hold taken from the ring copy of the      rst_n alone      rst_n alone with a start held and CTRL[1] at 1:
+                         flag without the status-fresh term                             stream resumed 32 cycles after the reset, against
+                                                                                        28 with no write error before it
+======================== ============================================= ================ ===================================================
+
+Every copy failed with its line on each of seeds 1 to 7 in the simulator. The
+unchanged m1 copy passed +test=error_response on seeds 1 to 24 in the
+simulator and 1 to 6 in Verilator, and all twelve runs on seeds 1 to 4 in the
+simulator and 1 to 6 in Verilator.
+
+The stale-flag copy differs from the design only after a core reset. The ring
+copy of the flag keeps its value through rst_n until the first status word
+after the reset, while status_fresh is 0 from the time the ring domain sees
+the core in reset. The first status word and the first snapshot request after
+the reset both wait for core_link, so with a frame header already waiting they
+leave the core in the same cycle and reach the ring domain in the same
+ring_clk cycle. The design answers the snapshot in that cycle, since
+status_fresh is still 0. The copy sees the old flag and answers one ring_clk
+cycle later, once the status word has loaded the cleared flag. Which frames run
+and what they write are the same, so the only trace at the ports is the cycle
+of the start. The rst_n step therefore compares it with the no-error step,
+whose reset had no write error before it. The stream went on past the skid
+queue 28 core cycles after the reset in both steps on every seed tried, and 31
+or 32 cycles after it on the stale-flag copy (32 on 22 of 24 seeds in the
+simulator, and on 6 of 6 in Verilator).
+
+Sign-off's mutant draw on the m1 copy catches 29 of 30 mutants over all
+modules and 19 of 20 in control logic, with the two survivors of the f1 copy
+(see Mutants and known weaknesses). One mutant falls in the new lines, the
+hold term of start_enable stuck at 1, and error_response catches it.
+
+Run times
+~~~~~~~~~
+
+The times below were taken on the build machine, with the simulator on one or
+two threads for each copy and sign-off on three cores.
+
+========================================================== ============
+Run                                                        Wall time
+========================================================== ============
++test=error_response in Verilator, release bench           0.2 s
++test=error_response in Verilator, f1 bench patch          0.6 s
++test=error_response in Verilator, f1 and m1 bench patches 0.8 to 1.1 s
+all twelve runs in Verilator, m1 copy, as sign-off gives   2.3 to 2.9 s
+make test-hold-faults (five copies)                        11 s
+sign-off up to mutants, trencher_vr_m1                     252 s
+sign-off up to the bench, trencher_vr_eco_m1               25 s
+========================================================== ============
+
+make m1-function runs the two sign-off commands of the last rows (lock,
+design, bench, coverage and mutants on trencher_vr_m1, and lock, design and
+bench on trencher_vr_eco_m1). make
+warp-rate-m1 measures the warp rate of +test=workload on the m1 copy, which
+was 1.0 pixels per ready cycle in every band. make m1-early runs sign-off's
+early checks on the connection edits of the level named by M1_LEVEL, before
+the new branches are routed. It is not part of make signoff or CI; the frozen and
+equiv checks of the full sign-off judge the routed layout.
 
 Opaque skipping
 ---------------
@@ -369,6 +522,15 @@ that several table writes are still queued when the snapshot is answered. At
 arrive over the ring, and the drain ahead of the first pixel would otherwise
 never be exercised. The frames run also sends 130 frames of one header-only
 row pair to take the snapshot counter past bit 6.
+
+In the m1 revisions the hold follows STATUS[3] as the ring domain reads it, so
+after ring_rst_n alone it is off until the first status word after the reset
+brings the kept flag back (up to 2 us). A driver that sets CTRL = 3 again at
+once can have one start answered in that window, as the Interface chapter,
+section Hold on write error, says. The bench's ring_rst_n step holds its start
+through CTRL[0] and does not try that window. The stale-flag fault of the new
+lines is killed only by the cycle of the first start after rst_n alone, since
+what runs and what is written are the same.
 
 Opaque skipping is counted exactly only in the spaced part of
 +test=scanline_boundary. A pair skipped or issued wrongly only while row pairs
