@@ -132,7 +132,7 @@ M1_FLOORPLAN_CHECK = env FLOORPLAN_DEF=$(BUILD)/scan.def PIN_REVISION=$(subst tr
 	$(LAYOUT) scripts/check_floorplan.tcl
 M1_HELD_LAYERS = li1 via3 met4 via4 met5
 M1_CHANGED_LAYERS = mcon met1 via met2 via2 met3
-M1_LAYER_CHECK = $(PYTHON_EXE) scripts/check_layers.py --top $(DESIGN_NAME)
+M1_LAYER_CHECK = python3 scripts/check_layers.py --top $(DESIGN_NAME)
 
 .PHONY: m1-own-checks check-layers-m1
 
