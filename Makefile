@@ -530,13 +530,13 @@ ci-eco-chains: finish eco f1-synth m1-synth
 		cat $(CI_LOGS)/chain_$$level.log; \
 	done; exit $$status
 
-$(addprefix ci-chain-,$(M1_LEVELS)): ci-chain-%:
+ci-chain-trencher_vr_m1 ci-chain-trencher_vr_eco_m1: ci-chain-%:
 	@$(MAKE) --no-print-directory F1_LEVEL=$(M1_START_$*) f1-early f1-equivalence test-check-spares test-spare-clocked \
 		test-check-floorplan-f1
 	@$(MAKE) --no-print-directory M1_LEVEL=$* m1-level m1-equivalence m1-own-checks test-m1-checks \
 		test-check-spares-m1 test-check-port-buffers-m1
 
-.PHONY: ci-function ci-layout ci-f1 ci-eco-chains $(addprefix ci-chain-,$(M1_LEVELS))
+.PHONY: ci-function ci-layout ci-f1 ci-eco-chains ci-chain-trencher_vr_m1 ci-chain-trencher_vr_eco_m1
 
 # the 90 MHz grade through placement, its floorplan against the base's, sign-off's early checks,
 # and its placed netlist against its own RTL
