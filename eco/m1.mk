@@ -139,7 +139,17 @@ M1_LAYER_CHECK = python3 scripts/check_layers.py --top $(DESIGN_NAME)
 check-layers-m1: $(M1_FINAL).gds
 	@mkdir -p $(M1_BUILD)/reports
 	$(M1_LAYER_CHECK) --start build/$(M1_START)/final/$(M1_START).gds --final $(M1_FINAL).gds \
-		--held $(M1_HELD_LAYERS) --changed $(M1_CHANGED_LAYERS) --report $(M1_BUILD)/reports/check_layers.txt
+		--held $(M1_HELD_LAYERS) --changed $(M1_CHANGED_LAYERS) --report $(M1_BUILD)/reports/check_layers.txt \
+		--differences $(M1_BUILD)/reports/layer_changes.gds
+
+# the shapes that differ from the start beside cluster 23, where the patch's logic lies
+M1_CHANGES_BOX = 1175 1150 1405 1260
+
+.PHONY: m1-changes-picture
+
+m1-changes-picture: check-layers-m1
+	python3 scripts/layout_picture.py --gds $(M1_BUILD)/reports/layer_changes.gds --layers $(KLAYOUT_LAYERS) \
+		--box $(M1_CHANGES_BOX) --vias --width 1000 --out $(M1_FINAL)_changes.png
 
 m1-own-checks: $(M1_FINAL).gds
 	@mkdir -p $(M1_BUILD)/reports $(M1_BUILD)/logs
@@ -163,7 +173,7 @@ m1-own-checks: $(M1_FINAL).gds
 	python3 scripts/scan_shift.py $(M1_FINAL).v $(M1_BUILD)/scan_chains.txt $(M1_BUILD)/checks/scan_shift || status=1; \
 	$(MAKE) --no-print-directory M1_LEVEL=$(M1_LEVEL) m1-xcheck || status=1; \
 	$(MAKE) --no-print-directory M1_LEVEL=$(M1_LEVEL) check-spares-m1 || status=1; \
-	$(MAKE) --no-print-directory M1_LEVEL=$(M1_LEVEL) check-layers-m1 || status=1; \
+	$(MAKE) --no-print-directory M1_LEVEL=$(M1_LEVEL) m1-changes-picture || status=1; \
 	$(MAKE) --no-print-directory M1_LEVEL=$(M1_LEVEL) check-port-buffers-m1 || status=1; \
 	exit $$status
 

@@ -29,6 +29,7 @@ def main():
     parser.add_argument("--held", nargs="+", required=True)
     parser.add_argument("--changed", nargs="*", default=[])
     parser.add_argument("--report", required=True)
+    parser.add_argument("--differences", help="GDS of the shapes that differ, on their own layers")
     args = parser.parse_args()
 
     layouts = []
@@ -42,6 +43,9 @@ def main():
 
     lines = []
     failures = 0
+    changes = db.Layout()
+    changes.dbu = layouts[1][0].dbu
+    changes_top = changes.create_cell(f"{args.top}_changes")
     for layer in args.held + args.changed:
         before = region(*layouts[0], layer)
         after = region(*layouts[1], layer)
@@ -51,6 +55,7 @@ def main():
             continue
         difference = (before ^ after).flatten()
         area = difference.area() / 1e6
+        changes_top.shapes(changes.layer(*LAYERS[layer])).insert(difference)
         count = difference.count()
         if layer in args.held:
             ok = difference.is_empty()
@@ -62,6 +67,8 @@ def main():
             lines.append(f"{'PASS' if ok else 'FAIL'} held/{layer}: {count} polygons and {area:.4f} um2 differ{where}")
         else:
             lines.append(f"NOTE changed/{layer}: {count} polygons and {area:.4f} um2 differ")
+    if args.differences:
+        changes.write(args.differences)
     with open(args.report, "w") as handle:
         handle.write("\n".join(lines) + "\n")
     print("\n".join(lines))
