@@ -138,6 +138,7 @@ M1_LAYER_CHECK = python3 scripts/check_layers.py --top $(DESIGN_NAME)
 
 check-layers-m1: $(M1_FINAL).gds
 	@mkdir -p $(M1_BUILD)/reports
+	@test -s build/$(M1_START)/final/$(M1_START).gds || $(MAKE) --no-print-directory F1_LEVEL=$(M1_START) f1-level
 	$(M1_LAYER_CHECK) --start build/$(M1_START)/final/$(M1_START).gds --final $(M1_FINAL).gds \
 		--held $(M1_HELD_LAYERS) --changed $(M1_CHANGED_LAYERS) --report $(M1_BUILD)/reports/check_layers.txt \
 		--differences $(M1_BUILD)/reports/layer_changes.gds
