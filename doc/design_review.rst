@@ -12,7 +12,7 @@ from the review of the plan's section on the speed grade trencher_vr_90, before
 the grade was built, and their fixes are in the Specification chapter, section
 Speed grade trencher_vr_90. Rows SP-1 to SP-6 come from the review of the
 plan's section on the functional ECO f1 and its spare cells, before the ECO was
-built.
+built. The review of the metal-only ECO m1 has its own table below.
 
 .. list-table::
    :header-rows: 1
@@ -322,3 +322,126 @@ built.
        strip beside ring_node, and the spread target is 250 um.
      - make check-spares (count, area, farthest register) on both f1 levels;
        make test-check-spares shows it failing without one cluster
+
+Metal-only ECO m1
+-----------------
+
+The plan's section on the metal-only ECO m1 was reviewed in one round, by
+reading, before the ECO was built. The review read the requirements, the plan,
+and the documents, RTL, patches and ECO scripts of the f1 revisions. Every fix
+below is part of the Specification chapter, section Metal-only ECO m1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M-1
+     - CTRL[1] reaches ring_out_data[1] through the read multiplexer, and
+       snapshot_acknowledge, frames_in_flight and the snapshot count through
+       the snapshot answer. Copying the fan-in of every reached register from a
+       resynthesis, the method of f1 (75 gates for four registers there),
+       brings in the read multiplexer, an 8-bit incrementer and the
+       frames-in-flight adder, in cell kinds (a22oi, ha, mux2i) that no spare
+       cluster holds. The two clusters in the north strip hold 30 gates and one
+       MUX2 each, so the patch cannot be built from spares.
+     - serious
+     - The RTL patch replaces frame_enable in the snapshot answer by an
+       effective enable and adds the register and its read-back, and changes
+       nothing else. The gate-level patch is that difference at three points,
+       mapped by hand onto about ten spares and proved against the resynthesis.
+     - the patch report build/<level>/reports/m1_patch.txt (each spare used
+       with its kind, role and distance, and the three insertion points); make
+       m1-equivalence, the final netlist against the synthesis of the
+       m1-patched RTL; sign-off equiv of each m1 level
+   * - M-2
+     - A driver sets CTRL = 3 at start-up and never sees a response other than
+       OKAY. An RTL that holds starts on CTRL[1] alone passes every bench check
+       that the plan listed, and equivalence then ties the netlist to that RTL.
+       No check resets one domain alone while a start is held, although the
+       requirements ask for each reset alone in mid-traffic.
+     - serious
+     - The m1 bench adds CTRL[1] at 1 with no error, where frames run; rst_n
+       alone with a start held and CTRL[1] still 1, where the start after the
+       reset is taken; and ring_rst_n alone with a start held, where CTRL[1]
+       reads 0 and the start waits for CTRL[0].
+     - the m1 bench cases (CTRL[1] read-back, hold after an error and release
+       by a write of 0, CTRL[1] at 1 with no error, rst_n alone, ring_rst_n
+       alone, f1 behaviour with CTRL[1] at 0); make test-hold-faults, which
+       shows each hand-made fault of the new lines failing the bench (faults
+       listed in the Verification chapter)
+   * - M-3
+     - The clock pin of the spare flip-flop joins a ring_clk leaf net. The
+       common ECO route and finish scripts remove the whole wiring of each
+       touched net, route it again on met1 to met4 (clocks on met3 and met4)
+       and insert diodes. The leaf net then comes back with new via3 and met4
+       and new arrival times at every sink, and base_layers and the held layers
+       fail. A switch for m1 in those scripts is no remedy, because the
+       released ECO levels use them and must rebuild byte for byte.
+     - serious
+     - m1 has its own route stage, which keeps every start wire of a touched
+       net and adds only the new branches on met1 to met3, with no diode or
+       filler step. The clock branch is on met1 to met3 as well, an exception
+       to the flow's clock layers taken because met4 is held. Join points lie
+       where the start wiring is on met1 to met3, and the patch report lists
+       them.
+     - the m1 route stage in eco/m1; sign-off frozen of each m1 level
+       (base_layers, the held layers, clock_tree); make check-layers-m1, a GDS
+       XOR of li1, via3, met4, via4 and met5 against the start; the clock
+       check's insertion delay and skew against the start, in make
+       m1-own-checks
+   * - M-4
+     - Spares taken by cluster name from the north strip before the insertion
+       points are known. In f1 the read logic of the ring node sat about 900 um
+       from the ring pins, and a copied net failed slew at 2.071 ns against
+       1.5 ns. A metal-only change cannot resize a driver, and each cluster
+       holds one buf_4.
+     - minor
+     - Each spare is chosen by its distance to the nets that it joins, within a
+       stated limit of 300 um that the patch stage checks.
+     - the patch report's distances, checked against the 300 um limit; make
+       test-m1-checks, in which the patch stage fails with a reach of 100 um;
+       sign-off electrical
+   * - M-5
+     - The proof named only base_layers and the held layers, while m1 rewires
+       the port net of ring_in_valid and adds a clock sink, so a change to the
+       ports, pins or clock tree would pass.
+     - minor
+     - The [frozen] table keeps the items of f1 (ports, pins, pin_order,
+       outline, clock_tree) as well, and excepts only the used spare
+       flip-flop, as a new clock sink.
+     - sign-off frozen of each m1 level with ports, pins, pin_order, outline,
+       clock_tree, base_layers and the held layers; make check-except, which
+       compares the except list (the used spare flip-flop) with the patch
+       report
+   * - M-6
+     - CI took 17 min 26 s at release 1.2 with the two f1 levels built one
+       after the other. m1 adds a synthesis, two routes to GDS, two proofs and
+       a second patched bench.
+     - minor
+     - The f1 and m1 levels run side by side in CI, and the CI time is measured
+       against the 20-minute aim.
+     - CI time on a clean clone: 15 min 44 s with both chains side by side
+       (run record ci-1.3)
+   * - M-7
+     - check-released read the checksums of releases 1.0 and 1.1 only, and
+       release 1.2 had no checksum file, so the claim that the f1 levels equal
+       release 1.2 could not be checked.
+     - minor
+     - The checksums of the f1 levels are written from a build of the commit of
+       release 1.2, as they were for release 1.1.
+     - make check-released with runs/release-1.2.sha256, written from a build
+       of e00a1c2
+   * - M-8
+     - The function worked through against the RTL. rst_n releases the hold,
+       because the status-fresh term drops with the core reset and the next
+       status word carries the cleared flag. ring_rst_n resets CTRL[1]. A
+       table write that meets a held start is refused, as with CTRL[0] at 0.
+       The limit of 4% of instances is not touched.
+     - not a fault
+     - None.
+     - the m1 bench cases for rst_n alone and ring_rst_n alone

@@ -34,6 +34,9 @@ f1-1      working copy (f1)        sign-off     0          0        +0.107 ns   
 f1-2      c93fee0, working copy    sign-off     0          0        +0.106 ns    ECO route        0        503,462 µm²       both f1 levels: all but the record pass
 signoff-7 676aa73                  sign-off     0          0        +0.106 ns    as signoff-6     0        503,462 µm²       SIGNOFF PASS on all five levels
 rel-1.2   e00a1c2, release bars    sign-off     0          0        +0.106 ns    as signoff-7     0        503,462 µm²       --release passes on both f1 levels
+m1-1      1a1f9d2, m1 layouts      m1 GDS       0          0        +0.085 ns    branches only    0        n/a               both m1 levels, own checks pass
+m1-2      c4da18b, f1 bench        sign-off     0          0        +0.106 ns    branches only    0        503,462 µm²       layout checks pass; li1 contacts, bench fail
+ci-1.3    b3625a7, clean clone     CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 15 min 44 s, chains in parallel
 ========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of
