@@ -37,6 +37,7 @@ rel-1.2   e00a1c2, release bars    sign-off     0          0        +0.106 ns   
 m1-1      1a1f9d2, m1 layouts      m1 GDS       0          0        +0.085 ns    branches only    0        n/a               both m1 levels, own checks pass
 m1-2      c4da18b, f1 bench        sign-off     0          0        +0.106 ns    branches only    0        503,462 µm²       layout checks pass; li1 contacts, bench fail
 ci-1.3    b3625a7, clean clone     CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 15 min 44 s, chains in parallel
+signoff-8 54c25af, clean clone     sign-off     0          0        +0.106 ns    as signoff-7     0        503,462 µm²       PASS on five levels, OPEN on both m1 (li1)
 ========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of

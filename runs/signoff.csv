@@ -69,6 +69,23 @@ trencher_vr_eco_f1,setup_slack_ns,0.461874
 trencher_vr_eco_f1,synth_cells,37029
 trencher_vr_eco_f1,timed_endpoints,44658
 trencher_vr_eco_f1,wire_length_um,2.87874e+06
+trencher_vr_eco_m1,bench_cycles,16837
+trencher_vr_eco_m1,bench_live_samples_per_cycle,1.99199
+trencher_vr_eco_m1,bench_samples_per_cycle,1.99974
+trencher_vr_eco_m1,bench_sustained_samples_per_cycle,2
+trencher_vr_eco_m1,cell_area_um2,504724
+trencher_vr_eco_m1,core_area_um2,5.94108e+06
+trencher_vr_eco_m1,die_area_um2,6.04535e+06
+trencher_vr_eco_m1,excepted_endpoints,9604
+trencher_vr_eco_m1,exceptions,16
+trencher_vr_eco_m1,hold_slack_ns,0.106148
+trencher_vr_eco_m1,max_delays_ns,52.8
+trencher_vr_eco_m1,period_ns,12.8
+trencher_vr_eco_m1,power_mw,123.595
+trencher_vr_eco_m1,setup_slack_ns,0.461677
+trencher_vr_eco_m1,synth_cells,36860
+trencher_vr_eco_m1,timed_endpoints,44664
+trencher_vr_eco_m1,wire_length_um,2.88088e+06
 trencher_vr_f1,bench_cycles,16837
 trencher_vr_f1,bench_live_samples_per_cycle,1.99199
 trencher_vr_f1,bench_samples_per_cycle,1.99974
@@ -87,3 +104,20 @@ trencher_vr_f1,setup_slack_ns,0.906712
 trencher_vr_f1,synth_cells,37029
 trencher_vr_f1,timed_endpoints,44658
 trencher_vr_f1,wire_length_um,2.73138e+06
+trencher_vr_m1,bench_cycles,16837
+trencher_vr_m1,bench_live_samples_per_cycle,1.99199
+trencher_vr_m1,bench_samples_per_cycle,1.99974
+trencher_vr_m1,bench_sustained_samples_per_cycle,2
+trencher_vr_m1,cell_area_um2,503462
+trencher_vr_m1,core_area_um2,5.94108e+06
+trencher_vr_m1,die_area_um2,6.04535e+06
+trencher_vr_m1,excepted_endpoints,9604
+trencher_vr_m1,exceptions,16
+trencher_vr_m1,hold_slack_ns,0.106744
+trencher_vr_m1,max_delays_ns,52.8
+trencher_vr_m1,period_ns,12.8
+trencher_vr_m1,power_mw,123.513
+trencher_vr_m1,setup_slack_ns,0.905674
+trencher_vr_m1,synth_cells,36860
+trencher_vr_m1,timed_endpoints,44664
+trencher_vr_m1,wire_length_um,2.73351e+06
