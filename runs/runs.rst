@@ -38,6 +38,7 @@ m1-1      1a1f9d2, m1 layouts      m1 GDS       0          0        +0.085 ns   
 m1-2      c4da18b, f1 bench        sign-off     0          0        +0.106 ns    branches only    0        503,462 µm²       layout checks pass; li1 contacts, bench fail
 ci-1.3    b3625a7, clean clone     CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 15 min 44 s, chains in parallel
 signoff-8 54c25af, clean clone     sign-off     0          0        +0.106 ns    as signoff-7     0        503,462 µm²       PASS on five levels, OPEN on both m1 (li1)
+rel-1.3   db3d0a3, release bars    sign-off     0          0        +0.106 ns    as signoff-8     0        503,462 µm²       FAIL on both m1 levels: li1 open, rest pass
 ========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of

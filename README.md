@@ -11,10 +11,10 @@ at 78 MHz (12.8 ns) with nine 256x32 SRAMs on an L-shaped outline.
 
 ![routed layout of trencher_vr](runs/layout-2.png)
 
-Five levels ship. trencher_vr is the base block. trencher_vr_eco is the pin
-and budget ECO made from the routed trencher_vr database: the frame-memory
-pins move to the east edge of the lower leg, and the voxel-stream and
-frame-memory budgets become 6.4 ns and 6.7 ns
+Seven levels ship, in three families. trencher_vr is the base block.
+trencher_vr_eco is the pin and budget ECO made from the routed trencher_vr
+database: the frame-memory pins move to the east edge of the lower leg, and the
+voxel-stream and frame-memory budgets become 6.4 ns and 6.7 ns
 ([picture](runs/eco-2.png)). trencher_vr_90 is the speed grade at 90 MHz
 (11.1 ns), with the base's pins, outline, macro placement and grid and the
 same port budgets in ns, which renders 180 Msamples/s
@@ -24,92 +24,181 @@ patches of its folder `trencher_vr_90/`, of which there are none: it met
 trencher_vr_f1 and trencher_vr_eco_f1 are the functional ECO f1 on the routed
 databases of trencher_vr and trencher_vr_eco: STATUS[3] (write error) and
 spare cells for a later fix in the interconnect alone
-([picture](runs/signoff-7-f1.png)). Their RTL and testbench are copies with the
-patches of `eco/f1/`, while `rtl/` and `tb/` stay those of the released levels.
+([picture](runs/signoff-7-f1.png)). trencher_vr_m1 and trencher_vr_eco_m1 are
+the metal-only ECO m1 on the routed databases of the f1 levels: CTRL[1] (hold
+on write error) made from nine of those spares, with every cell of the f1 base
+layers in its place and only mcon, met1, via, met2, via2 and met3 changed
+([picture](runs/signoff-8-m1.png), [changed shapes](runs/signoff-8-m1-changes.png)). The RTL and testbench of the f1 and m1
+levels are copies with the patches of `eco/f1/` and `eco/m1/`, while `rtl/`
+and `tb/` stay those of the released levels.
 
-All five are signed off: `make signoff` on a clean checkout of commit
-676aa73 ended SIGNOFF PASS for trencher_vr, trencher_vr_eco, trencher_vr_90,
-trencher_vr_f1 and trencher_vr_eco_f1, with the project's own checks passing
-on each layout (run signoff-7). Release 1.2 is commit e00a1c2, where
-`signoff run --release` passed on trencher_vr_f1 and trencher_vr_eco_f1 (run
-release-1.2). Release 1.1 is commit f799b2f and release 1.0 commit 3d8c986.
+Five levels are signed off and two are open. `make signoff` on a clean
+checkout of commit 54c25af ended SIGNOFF PASS for trencher_vr, trencher_vr_eco,
+trencher_vr_90, trencher_vr_f1 and trencher_vr_eco_f1, and SIGNOFF OPEN for
+trencher_vr_m1 and trencher_vr_eco_m1, with the project's own checks passing on
+each of the seven layouts (run signoff-8). The m1 levels' one open item is
+frozen's layer/li1. Sign-off counts each li1-to-met1 contact of a patched net
+as a change of li1, so no new connection to a cell pin on li1 can pass it,
+while the plan holds the li1 mask and lets the contacts (mcon) change. The row
+stands in `signoff/pending` with a reason that starts with `tool:`, and
+`make check-layers-m1`, which compares the li1 mask of each m1 GDS with its
+start's and finds no polygon changed, stands in for it. Every other check of
+the m1 levels passes, equiv against the synthesis of the m1-patched RTL, rtl,
+DRC, LVS and the other eleven frozen items among them.
+
+Release 1.3 is commit db3d0a3. There `signoff run --release` passed every
+check of the m1 levels but frozen, whose open layer/li1 item the release bars
+do not allow, so both release runs ended SIGNOFF FAIL on that item alone (run
+release-1.3). The five levels of release 1.2 stand as released. Release 1.2 is
+commit e00a1c2, release 1.1 commit f799b2f and release 1.0 commit 3d8c986.
 trencher_vr and trencher_vr_eco rebuild to the synthesized netlist, final
-netlist and final DEF of release 1.0, and trencher_vr_90 to those of release
-1.1, which `make check-released` holds by checksum. Nothing is pending in
-`signoff/pending`. One item of the plan is met only in part: of the spare
-clusters' tie nets, 33 of 53 (32 of 52 in trencher_vr_eco_f1) run on met1
-alone and the rest climb to met2 or met3 (runs f1-2 and signoff-7).
+netlist and final DEF of release 1.0, trencher_vr_90 to those of release 1.1
+and the f1 levels to those of release 1.2, which `make check-released` holds by
+checksum. Of the f1 plan, one item is met only in part: of the spare clusters'
+tie nets, 33 of 53 (32 of 52 in trencher_vr_eco_f1) run on met1 alone and the
+rest climb to met2 or met3 (runs f1-2 and signoff-8).
 
 The RTL is frozen at commit 26de0be. Later RTL changes and their reasons are
 listed in `runs/rtl-changes.rst`.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, recorded in `runs/`.
-signoff-7 is the whole sign-off of all five levels from a clean checkout of
-commit 676aa73, with the project's own checks on the same layouts. The
-released layouts of signoff-7 are those of releases 1.0 and 1.1, byte for
-byte, so their sign-off figures are those of signoff-6. eco-2 records the ECO's
-channels, grade-1 to grade-4 the closure of the grade, skew-1.1 the sinks that
-set the grade's skew, and f1-1 and f1-2 the functional ECO.
+Figures come from the runs named in the last column of each table, recorded in
+`runs/`. signoff-8 is the whole sign-off of all seven levels from a clean
+checkout of commit 54c25af, with the project's own checks on the same
+layouts. The released layouts of signoff-8 are those of releases 1.0, 1.1 and
+1.2, byte for byte. eco-2 records the ECO's channels, grade-1 to grade-4 the
+closure of the grade, skew-1.1 the sinks that set the grade's skew, f1-1 and
+f1-2 the functional ECO, and m1-1 and m1-2 the metal-only ECO's layouts, own
+checks and first sign-off.
 
-| Target | Specification | trencher_vr | trencher_vr_eco | trencher_vr_90 | trencher_vr_f1 | trencher_vr_eco_f1 | Run |
-|---|---|---|---|---|---|---|---|
-| core clock, setup | 12.8 ns (grade 11.1 ns) at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +0.907 ns (func), +4.385 ns (shift) | +0.465 ns (func), +4.385 ns (shift) | +0.706 ns (func), +3.643 ns (shift) | +0.907 ns (func), +3.323 ns (shift) | +0.462 ns (func), +3.215 ns (shift) | signoff-7 |
-| setup at tt, ff (func) | | +4.712 ns, +5.395 ns | +2.919 ns, +3.930 ns | +3.019 ns, +3.969 ns | +4.711 ns, +5.395 ns | +2.917 ns, +3.929 ns | signoff-7 |
-| hold | ss, tt and ff, 0.05 ns uncertainty | +0.325, +0.163, +0.107 ns | +0.326, +0.163, +0.106 ns | +0.402, +0.191, +0.106 ns | +0.325, +0.163, +0.107 ns | +0.326, +0.163, +0.106 ns | signoff-7 |
-| ring clock | 50 ns, asynchronous | met in both modes, crossings bounded by 12.8 ns | met in both modes | met in both modes, crossings bounded by 11.1 ns | met in both modes | met in both modes | signoff-7 |
-| modes | func, and shift at 40 ns | both timed at ss, tt and ff | both timed at ss, tt and ff | both timed at ss, tt and ff | both timed at ss, tt and ff | both timed at ss, tt and ff | signoff-7 |
-| voxel stream delays | 5.1 ns (ECO 6.4 ns) from the mean clock arrival | met | met | met | met | met (6.4 ns) | signoff-7 |
-| frame-memory write channels | 5.1 ns in and out (ECO 6.7 ns, east edge) | met | met, worst +0.465 ns (m_axi_awready) | met | met | met (6.7 ns) | signoff-7, eco-2 |
-| ring ports | 22 ns | met | met | met | met | met | signoff-7 |
-| blend loop | one cycle, about 9.9 ns of logic at 11.1 ns | one cycle | same netlist | one cycle, 9.436 ns, +0.888 ns | same as trencher_vr | same as trencher_vr_eco | grade-4, signoff-7 |
-| clock skew | at most 0.6 ns | 0.518 ns (sign-off), 0.455 ns at ss (own check) | 0.518 ns (sign-off), 0.455 ns at ss (own check, equal to the base) | 0.589 ns (sign-off), 0.551 ns at ss (own check) | 0.518 ns (sign-off), 0.455 ns at ss (own check, the start's within 10 ps) | 0.518 ns (sign-off), 0.454 ns at ss (own check, the start's within 10 ps) | signoff-7 |
-| insertion delay | at most 3.5 ns | 2.793 ns mean (sign-off), 2.888 ns max at ss (own check) | 2.794 ns mean (sign-off), 2.888 ns max at ss (own check) | 2.778 ns mean (sign-off), 2.883 ns max at ss (own check) | 2.793 ns mean (sign-off), 2.888 ns max at ss (own check) | 2.794 ns mean (sign-off), 2.888 ns max at ss (own check) | signoff-7 |
-| port registers | within 3% of the period of the mean (0.38 ns, grade 0.33 ns) at every corner | 0.171 ns (sign-off), 0.129 ns at ss (own check) | 0.172 ns (sign-off), 0.131 ns at ss (own check) | 0.164 ns (sign-off), 0.152 ns at ss (own check) | 0.172 ns (sign-off), 0.129 ns at ss (own check) | 0.174 ns (sign-off), 0.131 ns at ss (own check) | signoff-7 |
-| throughput while fed | 2 samples per cycle, steady state | 2.000000 over 10,836 fed cycles (whole run 1.999742) | same RTL | 2.000000 (whole run 1.999742), 180 Msamples/s | 2.000000 on the patched bench (whole run 1.999742) | same RTL and bench | signoff-7 |
-| warp rate | 1 pixel per ready cycle in every band | 1.0000 | same RTL | 1.0000 | 1.0000 on the patched bench | same RTL and bench | signoff-7 (`make warp-rate`, `warp-rate-f1`) |
-| STATUS[3], write error | set no later than the response can make the core idle; 0 in the released levels | 0 | 0 | 0 | checked in all twelve runs of the patched bench | same RTL and bench | signoff-7, f1-2 |
-| starting utilization | 45% | 45.02% over the L at the floorplan, 45.47% placed, 45.91% routed | 45.94% routed | 45.09% at the floorplan, 45.57% placed, 46.10% routed | 46.05% placed, 46.05% routed | 46.07% placed, 46.08% routed | signoff-7 (without filler and decap) |
-| outline | die area at most 6,050,000 µm² | 6,045,348 µm² (2,813.36 x 2,148.80 µm) | unchanged (frozen) | 6,045,348 µm², outline, pins and macros as the base | the start's (frozen) | the start's (frozen) | signoff-7 |
-| static IR drop | 3% per rail, SRAMs at 5 mW | 0.063% (estimate) | 0.063% (estimate) | 0.077% (estimate) | 0.063% (estimate) | 0.063% (estimate) | signoff-7 |
-| layers | signals on met1 to met4 | no signal above met4 | no signal above met4 | no signal above met4 | no signal above met4 | no signal above met4 | signoff-7 |
-| cells | about 37,000 | 36,233 synthesized, 41,809 placed | 278 changed (0.66%, limit 4%) | 37,155 synthesized, 43,954 placed | 930 added (848 spares), 11 removed, 0 moved or resized (2.22%, limit 4%); 42,730 placed | 914 added (832 spares), 11 removed, 0 moved or resized (2.18%, limit 4%); 42,864 placed | signoff-7, eco-2 |
-| spare cells | every register within 250 µm, about 1 to 2% of cells | n/a | n/a | n/a | 53 clusters, 848 cells, 6,300 µm², farthest register 223.3 µm | 52 clusters, 832 cells, 6,181 µm², farthest register 223.3 µm | signoff-7 (`make check-spares`) |
-| ECO frozen items | tree, macros, other pins, outline | n/a | frozen check passes | n/a | frozen check passes, new sinks and swept gates listed | frozen check passes, new sinks and swept gates listed | signoff-7 |
-| released revisions | unchanged | netlists and DEF equal release 1.0's | netlist and DEF equal release 1.0's | netlists and DEF equal release 1.1's | n/a | n/a | signoff-7 (`make check-released`) |
-| DRC, LVS, antennas | clean | clean | clean | clean | clean | clean | signoff-7 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | same RTL and bench | 99.7% lines, 99.4% branches | 99.7% lines, 99.4% branches | same RTL and bench | signoff-7 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same RTL and bench | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | same RTL and bench | signoff-7 |
-| scan | full scan | 9,039 flops in 8 chains, shift passes | shift passes on the ECO netlist | 9,039 flops in 8 chains, shift passes | 9,042 flops in 8 chains, shift passes, 53 tied spares passed over | 9,042 flops in 8 chains, shift passes, 52 tied spares passed over | signoff-7 |
-| hand-off views | routed database, GDS, abstract, func and shift timing models | built, models within tolerance of the layout | built, models within tolerance | built, models within tolerance | built, models within tolerance | built, models within tolerance | signoff-7 (`make check-models`) |
+### trencher_vr, trencher_vr_eco and trencher_vr_90
+
+| Target | Specification | trencher_vr | trencher_vr_eco | trencher_vr_90 | Run |
+|---|---|---|---|---|---|
+| core clock, setup | 12.8 ns (grade 11.1 ns) at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +0.907 ns (func), +4.385 ns (shift) | +0.465 ns (func), +4.385 ns (shift) | +0.706 ns (func), +3.643 ns (shift) | signoff-8 |
+| setup at tt, ff (func) |  | +4.712 ns, +5.395 ns | +2.919 ns, +3.930 ns | +3.019 ns, +3.969 ns | signoff-8 |
+| hold | ss, tt and ff, 0.05 ns uncertainty | +0.325, +0.163, +0.107 ns | +0.326, +0.163, +0.106 ns | +0.402, +0.191, +0.106 ns | signoff-8 |
+| ring clock | 50 ns, asynchronous | met in both modes, crossings bounded by 12.8 ns | met in both modes | met in both modes, crossings bounded by 11.1 ns | signoff-8 |
+| modes | func, and shift at 40 ns | both timed at ss, tt and ff | both timed at ss, tt and ff | both timed at ss, tt and ff | signoff-8 |
+| voxel stream delays | 5.1 ns (ECO 6.4 ns) from the mean clock arrival | met | met | met | signoff-8 |
+| frame-memory write channels | 5.1 ns in and out (ECO 6.7 ns, east edge) | met | met, worst +0.465 ns (m_axi_awready) | met | signoff-8, eco-2 |
+| ring ports | 22 ns | met | met | met | signoff-8 |
+| blend loop | one cycle, about 9.9 ns of logic at 11.1 ns | one cycle | same netlist | one cycle, 9.436 ns, +0.888 ns | grade-4, signoff-8 |
+| clock skew | at most 0.6 ns | 0.518 ns (sign-off), 0.455 ns at ss (own check) | 0.518 ns (sign-off), 0.455 ns at ss (own check, equal to the base) | 0.589 ns (sign-off), 0.551 ns at ss (own check) | signoff-8 |
+| insertion delay | at most 3.5 ns | 2.793 ns mean (sign-off), 2.888 ns max at ss (own check) | 2.794 ns mean (sign-off), 2.888 ns max at ss (own check) | 2.778 ns mean (sign-off), 2.883 ns max at ss (own check) | signoff-8 |
+| port registers | within 3% of the period of the mean (0.38 ns, grade 0.33 ns) at every corner | 0.171 ns (sign-off), 0.129 ns at ss (own check) | 0.172 ns (sign-off), 0.131 ns at ss (own check) | 0.164 ns (sign-off), 0.152 ns at ss (own check) | signoff-8 |
+| throughput while fed | 2 samples per cycle, steady state | 2.000000 over 10,836 fed cycles (whole run 1.999742) | same RTL | 2.000000 (whole run 1.999742), 180 Msamples/s | signoff-8 |
+| warp rate | 1 pixel per ready cycle in every band | 1.0000 | same RTL | 1.0000 | signoff-8 (`make warp-rate`, `warp-rate-f1`) |
+| STATUS[3], write error | set no later than the response can make the core idle; 0 in the released levels | 0 | 0 | 0 | signoff-8, f1-2 |
+| starting utilization | 45% | 45.02% over the L at the floorplan, 45.47% placed, 45.91% routed | 45.94% routed | 45.09% at the floorplan, 45.57% placed, 46.10% routed | signoff-8 (without filler and decap) |
+| outline | die area at most 6,050,000 µm² | 6,045,348 µm² (2,813.36 x 2,148.80 µm) | unchanged (frozen) | 6,045,348 µm², outline, pins and macros as the base | signoff-8 |
+| static IR drop | 3% per rail, SRAMs at 5 mW | 0.063% (estimate) | 0.063% (estimate) | 0.077% (estimate) | signoff-8 |
+| layers | signals on met1 to met4 | no signal above met4 | no signal above met4 | no signal above met4 | signoff-8 |
+| cells | about 37,000 | 36,233 synthesized, 41,809 placed | 278 changed (0.66%, limit 4%) | 37,155 synthesized, 43,954 placed | signoff-8, eco-2 |
+| ECO frozen items | tree, macros, other pins, outline | n/a | frozen check passes | n/a | signoff-8 |
+| released revisions | unchanged | netlists and DEF equal release 1.0's | netlist and DEF equal release 1.0's | netlists and DEF equal release 1.1's | signoff-8 (`make check-released`) |
+| DRC, LVS, antennas | clean | clean | clean | clean | signoff-8 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | same RTL and bench | 99.7% lines, 99.4% branches | signoff-8 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same RTL and bench | 29 of 30, 19 of 20 | signoff-8 |
+| scan | full scan | 9,039 flops in 8 chains, shift passes | shift passes on the ECO netlist | 9,039 flops in 8 chains, shift passes | signoff-8 |
+| hand-off views | routed database, GDS, abstract, func and shift timing models | built, models within tolerance of the layout | built, models within tolerance | built, models within tolerance | signoff-8 (`make check-models`) |
+
+### f1 levels
+
+| Target | Specification | trencher_vr_f1 | trencher_vr_eco_f1 | Run |
+|---|---|---|---|---|
+| core clock, setup | 12.8 ns (grade 11.1 ns) at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +0.907 ns (func), +3.323 ns (shift) | +0.462 ns (func), +3.215 ns (shift) | signoff-8 |
+| setup at tt, ff (func) |  | +4.711 ns, +5.395 ns | +2.917 ns, +3.929 ns | signoff-8 |
+| hold | ss, tt and ff, 0.05 ns uncertainty | +0.325, +0.163, +0.107 ns | +0.326, +0.163, +0.106 ns | signoff-8 |
+| ring clock | 50 ns, asynchronous | met in both modes | met in both modes | signoff-8 |
+| modes | func, and shift at 40 ns | both timed at ss, tt and ff | both timed at ss, tt and ff | signoff-8 |
+| voxel stream delays | 5.1 ns (ECO 6.4 ns) from the mean clock arrival | met | met (6.4 ns) | signoff-8 |
+| frame-memory write channels | 5.1 ns in and out (ECO 6.7 ns, east edge) | met | met (6.7 ns) | signoff-8, eco-2 |
+| ring ports | 22 ns | met | met | signoff-8 |
+| blend loop | one cycle, about 9.9 ns of logic at 11.1 ns | same as trencher_vr | same as trencher_vr_eco | grade-4, signoff-8 |
+| clock skew | at most 0.6 ns | 0.518 ns (sign-off), 0.455 ns at ss (own check, the start's within 10 ps) | 0.518 ns (sign-off), 0.454 ns at ss (own check, the start's within 10 ps) | signoff-8 |
+| insertion delay | at most 3.5 ns | 2.793 ns mean (sign-off), 2.888 ns max at ss (own check) | 2.794 ns mean (sign-off), 2.888 ns max at ss (own check) | signoff-8 |
+| port registers | within 3% of the period of the mean (0.38 ns, grade 0.33 ns) at every corner | 0.172 ns (sign-off), 0.129 ns at ss (own check) | 0.174 ns (sign-off), 0.131 ns at ss (own check) | signoff-8 |
+| throughput while fed | 2 samples per cycle, steady state | 2.000000 on the patched bench (whole run 1.999742) | same RTL and bench | signoff-8 |
+| warp rate | 1 pixel per ready cycle in every band | 1.0000 on the patched bench | same RTL and bench | signoff-8 (`make warp-rate`, `warp-rate-f1`) |
+| STATUS[3], write error | set no later than the response can make the core idle; 0 in the released levels | checked in all twelve runs of the patched bench, the flag's timing swept over one status word | same RTL and bench | signoff-8, f1-2 |
+| starting utilization | 45% | 46.05% placed, 46.05% routed | 46.07% placed, 46.08% routed | signoff-8 (without filler and decap) |
+| outline | die area at most 6,050,000 µm² | the start's (frozen) | the start's (frozen) | signoff-8 |
+| static IR drop | 3% per rail, SRAMs at 5 mW | 0.063% (estimate) | 0.063% (estimate) | signoff-8 |
+| layers | signals on met1 to met4 | no signal above met4 | no signal above met4 | signoff-8 |
+| cells | about 37,000 | 930 added (848 spares), 11 removed, 0 moved or resized (2.22%, limit 4%); 42,730 placed | 914 added (832 spares), 11 removed, 0 moved or resized (2.18%, limit 4%); 42,864 placed | signoff-8, eco-2 |
+| spare cells | every register within 250 µm, about 1 to 2% of cells | 53 clusters, 848 cells, 6,300 µm², farthest register 223.3 µm | 52 clusters, 832 cells, 6,181 µm², farthest register 223.3 µm | signoff-8 (`make check-spares`) |
+| ECO frozen items | tree, macros, other pins, outline | frozen check passes, new sinks and swept gates listed | frozen check passes, new sinks and swept gates listed | signoff-8 |
+| released revisions | unchanged | synthesized netlist of the patched RTL, final netlist and DEF equal release 1.2's | same, against release 1.2 | signoff-8 (`make check-released`) |
+| DRC, LVS, antennas | clean | clean | clean | signoff-8 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | same RTL and bench | signoff-8 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same RTL and bench | signoff-8 |
+| scan | full scan | 9,042 flops in 8 chains, shift passes, 53 tied spares passed over | 9,042 flops in 8 chains, shift passes, 52 tied spares passed over | signoff-8 |
+| hand-off views | routed database, GDS, abstract, func and shift timing models | built, models within tolerance | built, models within tolerance | signoff-8 (`make check-models`) |
+
+### m1 levels
+
+The m1 levels are held to the limits of their start revisions.
+
+| Target | Specification | trencher_vr_m1 | trencher_vr_eco_m1 | Run |
+|---|---|---|---|---|
+| core clock, setup | the start's limits: 12.8 ns at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +0.906 ns (func), +4.081 ns (shift; f1 +3.323 ns) | +0.462 ns (func), +4.082 ns (shift; f1 +3.215 ns) | signoff-8 |
+| setup at tt, ff (func) | | +4.711 ns, +5.395 ns | +2.917 ns, +3.929 ns | signoff-8 |
+| hold | ss, tt and ff, 0.05 ns uncertainty | +0.325, +0.163, +0.107 ns | +0.325, +0.163, +0.106 ns | signoff-8 |
+| ring clock, modes | 50 ns asynchronous; func, and shift at 40 ns | met in both modes, timed at ss, tt and ff | met in both modes, timed at ss, tt and ff | signoff-8 |
+| equivalence | equiv against the synthesis of the m1-patched RTL, rtl against that RTL | both pass (9,043 registers); `make m1-equivalence` proves the final netlist equal too | both pass; `make m1-equivalence` too | signoff-8, ci-1.3 |
+| port budgets | those of the start | met (5.1 ns, ring 22 ns) | met (6.4 ns, 6.7 ns, ring 22 ns) | signoff-8 |
+| clock skew | at most 0.6 ns, the start's within 10 ps | 0.518 ns (sign-off); 0.454 ns at ss, start 0.455 ns (own check) | 0.517 ns (sign-off); 0.454 ns at ss, start 0.454 ns (own check) | signoff-8 |
+| insertion delay | at most 3.5 ns, the start's within 10 ps | clk 2.888 ns, ring_clk 2.266 ns max at ss; start 2.888 and 2.265 ns (own check) | clk 2.888 ns, ring_clk 2.266 ns max at ss; start 2.888 and 2.265 ns (own check) | signoff-8 |
+| port registers | within 0.38 ns of the mean at every corner | 0.173 ns (sign-off), 0.130 ns at ss (own check) | 0.174 ns (sign-off), 0.131 ns at ss (own check) | signoff-8 |
+| throughput while fed | 2 samples per cycle, steady state | 2.000000 over the fed cycles on the m1 bench (whole run 1.999742) | same RTL and bench | signoff-8 |
+| warp rate | 1 pixel per ready cycle in every band | 1.0000 on the m1 bench | same RTL and bench | signoff-8 (`make warp-rate-m1`) |
+| CTRL[1], hold on write error | no snapshot answered while CTRL[1] and STATUS[3] read 1; 0 in the other levels | the m1 bench's hold cases pass in all twelve runs; five faults of the new lines each fail it | same RTL and bench | signoff-8, ci-1.3 (`make test-hold-faults`) |
+| cells | no cell added, removed, moved or resized | 0 of each; 9 spares used (8 of cluster 23, spare_36_buf4) | 0 of each; 9 spares used | signoff-8 |
+| masks | met1 to met3 and mcon, via, via2 may change; li1, via3, met4, via4, met5 held | li1, via3, met4, via4, met5: 0 polygons changed; 23 mcon, 271 met1, 40 via, 250 met2, 61 via2, 123 met3 | held layers: 0 changed; 35, 276, 42, 255, 58 and 298 | signoff-8 (`make check-layers-m1`) |
+| frozen items | ports, pins, pin order, outline, clock tree (spare_23_dff a new sink), base layers, held layers | every item passes but layer/li1, which is pending as a tool row | as trencher_vr_m1 | signoff-8 |
+| port buffers | no new load; ring_in_valid's f1 loads behind a spare buf_4 | ring_in_valid: 40.5 fF, 0.32 ns at ss (f1 118.1 fF, 0.90 ns); no other port buffer loaded more | 40.5 fF, 0.32 ns (f1 127.9 fF, 0.97 ns) | signoff-8 (`make check-port-buffers-m1`) |
+| spares left | used and left per cluster; farthest register from an unused flop and an unused cluster | 52 spare flops left; 337.8 µm to an unused flop, 316.2 µm to an unused cluster | 51 left; 337.8 µm, 316.2 µm | signoff-8 (`make check-spares-m1`) |
+| DRC, LVS, antennas | clean | clean | clean | signoff-8 |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7% lines, 99.4% branches; 29 of 30, 19 of 20 | same RTL and bench | signoff-8 |
+| scan | full scan | 9,043 flops in 8 chains (chain 7 with spare_23_dff), shift passes, 52 tied spares passed over | 9,043 flops, shift passes, 51 tied spares passed over | signoff-8 |
+| hand-off views | routed database, GDS, abstract, func and shift timing models | built, models within tolerance | built, models within tolerance | signoff-8 (`make check-models`) |
+
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
-Power (123.5 mW on the workload at 78 MHz, 136.0 mW for the grade, signoff-7)
+Power (123.5 mW on the workload at 78 MHz, 136.0 mW for the grade, signoff-8)
 and IR drop rest on a typical-only SRAM view and are estimates, and timing
 through the SRAMs carries a 10% derate for the same reason. The grade's clock
-skew leaves 0.049 ns to the 0.6 ns limit in the project's check (signoff-7),
+skew leaves 0.049 ns to the 0.6 ns limit in the project's check (signoff-8),
 and its first global route overflows in 65 places against the base's 9, in the
 channel between the second and third columns of line SRAMs, which the router
 then clears (grade-2). The f1 levels' shift setup at ss is about 1.1 ns below
 their starts' because the copied read logic loads ring_in_valid's port buffer
-(f1-2). Of the spare clusters' tie nets, 33 of 53 (32 of 52) run on met1
-alone, and the rest climb to met2 or met3 (signoff-7).
+(f1-2); the m1 levels move that load behind a spare buf_4 and win 0.76 ns and
+0.87 ns of it back (m1-2). Of the f1 spare clusters' tie nets, 33 of 53 (32 of
+52) run on met1 alone, and the rest climb to met2 or met3 (signoff-8). In the
+m1 levels sign-off's frozen check counts each new li1-to-met1 contact of a
+patched net as a change of li1; the plan holds the li1 mask and lets the
+contacts change, and make check-layers-m1 finds the li1 mask unchanged. That
+item stays in `signoff/pending` as a tool row (m1-2, signoff-8).
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, sign-off's function checks (lock, design, bench, coverage, mutants) on the RTL and on the patched f1 copies, the failing input of the write-error check, the base flow through global placement with the floorplan check, equivalence of the placed netlist with the RTL, early sign-off of every level, the grade's flow through global placement with its floorplan check against the base and its equivalence with its own RTL, the released levels against their checksums, both f1 levels to GDS with equivalence against the patched RTL, and the scan, four-state, spare, clock and floorplan checks with their failing inputs |
+| `make ci` | the test command: model checks, sign-off's function checks (lock, design, bench, coverage, mutants) on the RTL and on the patched f1 and m1 copies, the failing inputs of the write-error and hold checks, the base flow through global placement with the floorplan check, equivalence of the placed netlist with the RTL, early sign-off of every level, the grade's flow through global placement with its floorplan check against the base and its equivalence with its own RTL, the f1 and m1 levels to GDS in two chains side by side (each f1 level, then its m1 level) with equivalence against the patched RTL, the m1 levels' own checks, the released levels against their checksums, the except lists against the patch reports, and the scan, four-state, spare, clock, floorplan, layer and port buffer checks with their failing inputs |
 | `make finish gds picture` | the base flow from the RTL to the routed database, DEF and GDS in `build/trencher_vr/` |
 | `make eco` | the ECO stages on the routed base database, to GDS and picture in `build/trencher_vr_eco/` |
 | `make grade` | the speed grade to GDS and picture in `build/trencher_vr_90/`; any other target runs for the grade as `make LEVEL=trencher_vr_90 <target>` |
 | `make f1` | both functional ECO levels on the routed databases of trencher_vr and trencher_vr_eco, to GDS and picture in `build/trencher_vr_f1/` and `build/trencher_vr_eco_f1/`; one level with `make f1-trencher_vr_f1`, and its checks with `make F1_LEVEL=<level> f1-own-checks` |
+| `make m1` | both metal-only ECO levels on the routed databases of the f1 levels, to GDS and picture in `build/trencher_vr_m1/` and `build/trencher_vr_eco_m1/`; one level with `make m1-trencher_vr_m1`, and its checks with `make M1_LEVEL=<level> m1-own-checks` |
 | `make handoff` | the hand-off views of every level in `build/<level>/handoff/`: database, GDS, abstract, func and shift timing models and SPEF per corner, netlist, one SDC per mode |
-| `make signoff` | rebuilds all five levels to GDS, runs `signoff run` on each (three at a time), then the project's own checks on each layout, `check-released`, the warp rate of each RTL, the views and `make check-models`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds all seven levels to GDS, runs `signoff run` on each (three at a time), then the project's own checks on each layout, `check-except`, `check-released`, the warp rate of each RTL, the views and `make check-models`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make warp-rate`, `make LEVEL=trencher_vr_90 warp-rate` | the warp's pixels per ready cycle in each band of +test=workload |
-| `make check-released` | the synthesized netlist, final netlist and final DEF of the 78 MHz revisions against the checksums of release 1.0, and of the grade against those of release 1.1 |
-| `make test-check-models`, `test-check-clocks-eco`, `test-check-floorplan-eco`, `test-opaque-count`, `test-handoff-sdc`, `test-warp-rate`, `test-check-released`, `test-write-error`, `LEVEL=trencher_vr_90 test-check-floorplan-grade`, `F1_LEVEL=<level> test-check-spares`, `test-spare-clocked`, `test-check-floorplan-f1` | show each project check failing on a damaged input |
+| `make check-released` | the synthesized netlist, final netlist and final DEF of the 78 MHz revisions against the checksums of release 1.0, of the grade against those of release 1.1, and of the f1 levels against those of release 1.2 |
+| `make check-except` | the [frozen] except lists of the f1 and m1 configurations against their patch stage's report |
+| `make test-check-models`, `test-check-clocks-eco`, `test-check-floorplan-eco`, `test-opaque-count`, `test-handoff-sdc`, `test-warp-rate`, `test-check-released`, `test-write-error`, `LEVEL=trencher_vr_90 test-check-floorplan-grade`, `F1_LEVEL=<level> test-check-spares`, `test-spare-clocked`, `test-check-floorplan-f1`, `test-hold-faults`, `test-check-except`, `M1_LEVEL=<level> test-m1-checks`, `test-check-spares-m1`, `test-check-port-buffers-m1` | show each project check failing on a damaged input |
 | `python3 model/generate_cases.py` | rewrites the bench cases in `tests/cases/` from the reference model |
 
 Every stage keeps its database in `build/<level>/` and reruns only when the
@@ -137,7 +226,7 @@ runs the reference model and its self-checks. The kit is sky130A in
 | `constraints/` | `func.sdc` and `shift.sdc` of the base, `eco_func.sdc` and `eco_shift.sdc` of the ECO |
 | `trencher_vr_90/` | the speed grade's design file, constraints by mode, flow settings and RTL patches (none) |
 | `flow/` | one script per stage of the base flow, the hand-off views and `settings.mk` |
-| `eco/` | one script per stage of the ECO and its make rules; `eco/f1/` the functional ECO's patches of the RTL and testbench, its design file and stage scripts |
+| `eco/` | one script per stage of the ECO and its make rules; `eco/f1/` the functional ECO's patches of the RTL and testbench, its design file and stage scripts; `eco/m1/` the same for the metal-only ECO, with its connection edits (`patch.txt`) |
 | `scripts/` | the project's own checks, GDS merge and pictures |
 | `signoff/` | the sign-off configuration of each level, the specification's limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
