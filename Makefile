@@ -518,17 +518,20 @@ ci-f1:
 
 # The two chains of ECO levels side by side, trencher_vr_f1 then trencher_vr_m1 beside
 # trencher_vr_eco_f1 then trencher_vr_eco_m1, once the starts and the patched syntheses that
-# both share are built. Each m1 level: GDS, equivalence of its final netlist with the
+# both share are built, with the grade's layout beside them for check-released. Each m1 level: GDS, equivalence of its final netlist with the
 # m1-patched RTL, the own checks of its layout and their failing inputs.
 ci-eco-chains: finish eco f1-synth m1-synth
 	@status=0; \
+	$(MAKE) --no-print-directory grade > $(CI_LOGS)/grade.log 2>&1 & grade=$$!; \
 	for level in $(M1_LEVELS); do \
 		$(MAKE) --no-print-directory ci-chain-$$level > $(CI_LOGS)/chain_$$level.log 2>&1 & eval pid_$${level}=$$!; \
 	done; \
 	for level in $(M1_LEVELS); do \
 		eval wait \$$pid_$$level || { status=1; echo "ci: chain of $$level failed"; }; \
 		cat $(CI_LOGS)/chain_$$level.log; \
-	done; exit $$status
+	done; \
+	wait $$grade || { status=1; echo "ci: the grade's layout failed"; }; \
+	cat $(CI_LOGS)/grade.log; exit $$status
 
 ci-chain-trencher_vr_m1 ci-chain-trencher_vr_eco_m1: ci-chain-%:
 	@$(MAKE) --no-print-directory F1_LEVEL=$(M1_START_$*) f1-early f1-equivalence test-check-spares test-spare-clocked \
