@@ -425,8 +425,9 @@ below is part of the Specification chapter, section Metal-only ECO m1.
      - minor
      - The f1 and m1 levels run side by side in CI, and the CI time is measured
        against the 20-minute aim.
-     - CI time on a clean clone: 15 min 44 s with both chains side by side
-       (run record ci-1.3)
+     - CI time on a clean clone: 17 min 37 s on the last commit, with both
+       chains and the grade's layout side by side, and 15 min 44 s to
+       22 min 36 s on earlier commits (run record ci-1.3)
    * - M-7
      - check-released read the checksums of releases 1.0 and 1.1 only, and
        release 1.2 had no checksum file, so the claim that the f1 levels equal

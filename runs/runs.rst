@@ -36,7 +36,7 @@ signoff-7 676aa73                  sign-off     0          0        +0.106 ns   
 rel-1.2   e00a1c2, release bars    sign-off     0          0        +0.106 ns    as signoff-7     0        503,462 µm²       --release passes on both f1 levels
 m1-1      1a1f9d2, m1 layouts      m1 GDS       0          0        +0.085 ns    branches only    0        n/a               both m1 levels, own checks pass
 m1-2      c4da18b, f1 bench        sign-off     0          0        +0.106 ns    branches only    0        503,462 µm²       layout checks pass; li1 contacts, bench fail
-ci-1.3    b3625a7, clean clone     CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 15 min 44 s, chains in parallel
+ci-1.3    fc0eddc, clean clone     CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 17 min 37 s, chains in parallel
 signoff-8 54c25af, clean clone     sign-off     0          0        +0.106 ns    as signoff-7     0        503,462 µm²       PASS on five levels, OPEN on both m1 (li1)
 rel-1.3   db3d0a3, release bars    sign-off     0          0        +0.106 ns    as signoff-8     0        503,462 µm²       FAIL on both m1 levels: li1 open, rest pass
 ========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
