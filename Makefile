@@ -518,8 +518,9 @@ ci-f1:
 
 # The two chains of ECO levels side by side, trencher_vr_f1 then trencher_vr_m1 beside
 # trencher_vr_eco_f1 then trencher_vr_eco_m1, once the starts and the patched syntheses that
-# both share are built, with the grade's layout beside them for check-released. Each m1 level: GDS, equivalence of its final netlist with the
-# m1-patched RTL, the own checks of its layout and their failing inputs.
+# both share are built, with the grade's layout beside them for check-released. Each m1 level:
+# GDS, sign-off's early checks on its connection edits, equivalence of its final netlist with
+# the m1-patched RTL, the own checks of its layout and their failing inputs.
 ci-eco-chains: finish eco f1-synth m1-synth
 	@status=0; \
 	$(MAKE) --no-print-directory grade > $(CI_LOGS)/grade.log 2>&1 & grade=$$!; \
@@ -536,7 +537,7 @@ ci-eco-chains: finish eco f1-synth m1-synth
 ci-chain-trencher_vr_m1 ci-chain-trencher_vr_eco_m1: ci-chain-%:
 	@$(MAKE) --no-print-directory F1_LEVEL=$(M1_START_$*) f1-early f1-equivalence test-check-spares test-spare-clocked \
 		test-check-floorplan-f1
-	@$(MAKE) --no-print-directory M1_LEVEL=$* m1-level m1-equivalence m1-own-checks test-m1-checks \
+	@$(MAKE) --no-print-directory M1_LEVEL=$* m1-level m1-early m1-equivalence m1-own-checks test-m1-checks \
 		test-check-spares-m1 test-check-port-buffers-m1
 
 .PHONY: ci-function ci-layout ci-f1 ci-eco-chains ci-chain-trencher_vr_m1 ci-chain-trencher_vr_eco_m1
@@ -551,18 +552,20 @@ ci-grade:
 # Each level must rebuild to the synthesized netlist, final netlist and final DEF it was released
 # with. The checksums were written by sha256sum, those of the 78 MHz revisions in
 # runs/release-1.0.sha256 from a build of commit 3d8c986 (release 1.0), those of the 90 MHz
-# grade in runs/release-1.1.sha256 from a build of commit f799b2f (release 1.1), and those of
-# the f1 levels in runs/release-1.2.sha256 from a build of commit e00a1c2 (release 1.2).
-RELEASED = runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256
+# grade in runs/release-1.1.sha256 from a build of commit f799b2f (release 1.1), those of
+# the f1 levels in runs/release-1.2.sha256 from a build of commit e00a1c2 (release 1.2), and
+# those of the m1 levels in runs/release-1.3.sha256 from the clean build of commit 54c25af in
+# run signoff-8, whose scripts release 1.3 (db3d0a3) holds unchanged.
+RELEASED = runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256
 
-check-released: finish eco grade f1
+check-released: finish eco grade f1 m1 m1-synth
 	sha256sum --strict -c $(RELEASED)
 
 # The comparison must fail on copies of the checksum files with one digit changed in the second
 # line of each, on those files alone.
 RELEASED_TESTS = $(addprefix build/tests/,$(notdir $(RELEASED)))
 
-test-check-released: finish eco grade f1
+test-check-released: finish eco grade f1 m1 m1-synth
 	@mkdir -p build/tests
 	@for file in $(RELEASED); do \
 		echo "build/tests/$$(basename $$file): second checksum changed"; \

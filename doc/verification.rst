@@ -276,8 +276,8 @@ bench on trencher_vr_eco_m1). make
 warp-rate-m1 measures the warp rate of +test=workload on the m1 copy, which
 was 1.0 pixels per ready cycle in every band. make m1-early runs sign-off's
 early checks on the connection edits of the level named by M1_LEVEL, before
-the new branches are routed. It is not part of make signoff or CI; the frozen and
-equiv checks of the full sign-off judge the routed layout.
+the new branches are routed. CI runs it on both m1 levels in their chains; make
+signoff leaves it out, since the full sign-off judges the routed layout.
 
 Opaque skipping
 ---------------

@@ -53,8 +53,8 @@ release-1.3). The five levels of release 1.2 stand as released. Release 1.2 is
 commit e00a1c2, release 1.1 commit f799b2f and release 1.0 commit 3d8c986.
 trencher_vr and trencher_vr_eco rebuild to the synthesized netlist, final
 netlist and final DEF of release 1.0, trencher_vr_90 to those of release 1.1
-and the f1 levels to those of release 1.2, which `make check-released` holds by
-checksum. Of the f1 plan, one item is met only in part: of the spare clusters'
+the f1 levels to those of release 1.2 and the m1 levels to those of release
+1.3, which `make check-released` holds by checksum. Of the f1 plan, one item is met only in part: of the spare clusters'
 tie nets, 33 of 53 (32 of 52 in trencher_vr_eco_f1) run on met1 alone and the
 rest climb to met2 or met3 (runs f1-2 and signoff-8).
 
@@ -196,7 +196,7 @@ item stays in `signoff/pending` as a tool row (m1-2, signoff-8).
 | `make handoff` | the hand-off views of every level in `build/<level>/handoff/`: database, GDS, abstract, func and shift timing models and SPEF per corner, netlist, one SDC per mode |
 | `make signoff` | rebuilds all seven levels to GDS, runs `signoff run` on each (three at a time), then the project's own checks on each layout, `check-except`, `check-released`, the warp rate of each RTL, the views and `make check-models`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make warp-rate`, `make LEVEL=trencher_vr_90 warp-rate` | the warp's pixels per ready cycle in each band of +test=workload |
-| `make check-released` | the synthesized netlist, final netlist and final DEF of the 78 MHz revisions against the checksums of release 1.0, of the grade against those of release 1.1, and of the f1 levels against those of release 1.2 |
+| `make check-released` | the synthesized netlist, final netlist and final DEF of the 78 MHz revisions against the checksums of release 1.0, of the grade against those of release 1.1, of the f1 levels against those of release 1.2, and of the m1 levels against those of release 1.3 |
 | `make check-except` | the [frozen] except lists of the f1 and m1 configurations against their patch stage's report |
 | `make test-check-models`, `test-check-clocks-eco`, `test-check-floorplan-eco`, `test-opaque-count`, `test-handoff-sdc`, `test-warp-rate`, `test-check-released`, `test-write-error`, `LEVEL=trencher_vr_90 test-check-floorplan-grade`, `F1_LEVEL=<level> test-check-spares`, `test-spare-clocked`, `test-check-floorplan-f1`, `test-hold-faults`, `test-check-except`, `M1_LEVEL=<level> test-m1-checks`, `test-check-spares-m1`, `test-check-port-buffers-m1` | show each project check failing on a damaged input |
 | `python3 model/generate_cases.py` | rewrites the bench cases in `tests/cases/` from the reference model |
