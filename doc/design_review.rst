@@ -425,8 +425,9 @@ below is part of the Specification chapter, section Metal-only ECO m1.
      - minor
      - The f1 and m1 levels run side by side in CI, and the CI time is measured
        against the 20-minute aim.
-     - CI time on a clean clone: 17 min 37 s on the last commit, with both
-       chains and the grade's layout side by side, and 15 min 44 s to
+     - CI time on a clean clone: 16 min 56 s on 45fd6e5, with the m1 levels'
+       early checks and checksums added (run record ci-1.4); 17 min 37 s with
+       both chains and the grade's layout side by side, and 15 min 44 s to
        22 min 36 s on earlier commits (run record ci-1.3)
    * - M-7
      - check-released read the checksums of releases 1.0 and 1.1 only, and
@@ -436,7 +437,8 @@ below is part of the Specification chapter, section Metal-only ECO m1.
      - The checksums of the f1 levels are written from a build of the commit of
        release 1.2, as they were for release 1.1.
      - make check-released with runs/release-1.2.sha256, written from a build
-       of e00a1c2
+       of e00a1c2; since 9472c52 it holds the m1 levels to runs/release-1.3.sha256
+       as well (run record ci-1.4)
    * - M-8
      - The function worked through against the RTL. rst_n releases the hold,
        because the status-fresh term drops with the core reset and the next

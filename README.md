@@ -42,7 +42,10 @@ as a change of li1, so no new connection to a cell pin on li1 can pass it,
 while the plan holds the li1 mask and lets the contacts (mcon) change. The row
 stands in `signoff/pending` with a reason that starts with `tool:`, and
 `make check-layers-m1`, which compares the li1 mask of each m1 GDS with its
-start's and finds no polygon changed, stands in for it. Every other check of
+start's and finds no polygon changed, stands in for it. Each of the nine spare
+outputs that the patch uses had no wiring at the start and has its pin on li1,
+so any patch from the spares adds such contacts. Tried again with sign-off
+1.6d, the item failed as before (run m1-3). Every other check of
 the m1 levels passes, equiv against the synthesis of the m1-patched RTL, rtl,
 DRC, LVS and the other eleven frozen items among them.
 
@@ -157,6 +160,7 @@ The m1 levels are held to the limits of their start revisions.
 | CTRL[1], hold on write error | no snapshot answered while CTRL[1] and STATUS[3] read 1; 0 in the other levels | the m1 bench's hold cases pass in all twelve runs; five faults of the new lines each fail it | same RTL and bench | signoff-8, ci-1.3 (`make test-hold-faults`) |
 | cells | no cell added, removed, moved or resized | 0 of each; 9 spares used (8 of cluster 23, spare_36_buf4) | 0 of each; 9 spares used | signoff-8 |
 | masks | met1 to met3 and mcon, via, via2 may change; li1, via3, met4, via4, met5 held | li1, via3, met4, via4, met5: 0 polygons changed; 23 mcon, 271 met1, 40 via, 250 met2, 61 via2, 123 met3 | held layers: 0 changed; 35, 276, 42, 255, 58 and 298 | signoff-8 (`make check-layers-m1`) |
+| released revisions | unchanged after release 1.3 | synthesized netlist of the m1-patched RTL, final netlist and DEF equal release 1.3's | same, against release 1.3 | ci-1.4 (`make check-released`) |
 | frozen items | ports, pins, pin order, outline, clock tree (spare_23_dff a new sink), base layers, held layers | every item passes but layer/li1, which is pending as a tool row | as trencher_vr_m1 | signoff-8 |
 | port buffers | no new load; ring_in_valid's f1 loads behind a spare buf_4 | ring_in_valid: 40.5 fF, 0.32 ns at ss (f1 118.1 fF, 0.90 ns); no other port buffer loaded more | 40.5 fF, 0.32 ns (f1 127.9 fF, 0.97 ns) | signoff-8 (`make check-port-buffers-m1`) |
 | spares left | used and left per cluster; farthest register from an unused flop and an unused cluster | 52 spare flops left; 337.8 µm to an unused flop, 316.2 µm to an unused cluster | 51 left; 337.8 µm, 316.2 µm | signoff-8 (`make check-spares-m1`) |
@@ -181,7 +185,7 @@ their starts' because the copied read logic loads ring_in_valid's port buffer
 m1 levels sign-off's frozen check counts each new li1-to-met1 contact of a
 patched net as a change of li1; the plan holds the li1 mask and lets the
 contacts change, and make check-layers-m1 finds the li1 mask unchanged. That
-item stays in `signoff/pending` as a tool row (m1-2, signoff-8).
+item stays in `signoff/pending` as a tool row (m1-2, signoff-8, m1-3).
 
 ## Use
 
