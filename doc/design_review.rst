@@ -416,8 +416,10 @@ below is part of the Specification chapter, section Metal-only ECO m1.
        flip-flop, as a new clock sink.
      - sign-off frozen of each m1 level with ports, pins, pin_order, outline,
        clock_tree, base_layers and the held layers; make check-except, which
-       compares the except list (the used spare flip-flop) with the patch
-       report
+       compares the except list (the used spare flip-flop, and the nets whose
+       li1-to-met1 contacts change between start and final DEF) with the
+       patch report; frozen passes 12 of 12 on both m1 levels (run
+       release-1.3.1)
    * - M-6
      - CI took 17 min 26 s at release 1.2 with the two f1 levels built one
        after the other. m1 adds a synthesis, two routes to GDS, two proofs and

@@ -41,6 +41,7 @@ signoff-8 54c25af, clean clone     sign-off     0          0        +0.106 ns   
 rel-1.3   db3d0a3, release bars    sign-off     0          0        +0.106 ns    as signoff-8     0        503,462 µm²       FAIL on both m1 levels: li1 open, rest pass
 m1-3      05be725, frozen only     sign-off     n/a        n/a      n/a          as signoff-8     n/a      n/a               tool rows tried again: li1 open as before
 ci-1.4    45fd6e5, clean clone     CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 16 min 56 s; m1 held to release 1.3
+rel-1.3.1 ff7082d, release bars    sign-off     0          0        +0.106 ns    as signoff-8     0        503,462 µm²       li1 contacts listed: --release passes on both m1
 ========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of

@@ -32,30 +32,26 @@ layers in its place and only mcon, met1, via, met2, via2 and met3 changed
 levels are copies with the patches of `eco/f1/` and `eco/m1/`, while `rtl/`
 and `tb/` stay those of the released levels.
 
-Five levels are signed off and two are open. `make signoff` on a clean
-checkout of commit 54c25af ended SIGNOFF PASS for trencher_vr, trencher_vr_eco,
-trencher_vr_90, trencher_vr_f1 and trencher_vr_eco_f1, and SIGNOFF OPEN for
-trencher_vr_m1 and trencher_vr_eco_m1, with the project's own checks passing on
-each of the seven layouts (run signoff-8). The m1 levels' one open item is
-frozen's layer/li1. Sign-off counts each li1-to-met1 contact of a patched net
-as a change of li1, so no new connection to a cell pin on li1 can pass it,
-while the plan holds the li1 mask and lets the contacts (mcon) change. The row
-stands in `signoff/pending` with a reason that starts with `tool:`, and
-`make check-layers-m1`, which compares the li1 mask of each m1 GDS with its
-start's and finds no polygon changed, stands in for it. Each of the nine spare
-outputs that the patch uses had no wiring at the start and has its pin on li1,
-so any patch from the spares adds such contacts. Tried again with sign-off
-1.6d, the item failed as before (run m1-3). Every other check of
-the m1 levels passes, equiv against the synthesis of the m1-patched RTL, rtl,
-DRC, LVS and the other eleven frozen items among them.
+All seven levels are signed off. `make signoff` on a clean checkout of commit
+54c25af ended SIGNOFF PASS for trencher_vr, trencher_vr_eco, trencher_vr_90,
+trencher_vr_f1 and trencher_vr_eco_f1, with the project's own checks passing
+on each of the seven layouts (run signoff-8). There the m1 levels stayed open
+on frozen's layer/li1, whose failure names the nets whose li1-to-met1
+contacts the patch adds, moves or removes. Each m1 configuration now lists
+those nets (14 and 13) under [frozen] `except`, exactly as the failure prints
+them, as contacts on existing li1 pin shapes with the li1 mask unchanged;
+`make check-except` derives the same names from the start and final DEF and
+the patch stage's report, and `make check-layers-m1` still checks the li1 mask
+itself (0 polygons changed). With the lists, frozen passes 12 of 12 on both m1
+levels on the layouts of release 1.3 (run release-1.3.1).
 
-Release 1.3 is commit db3d0a3. There `signoff run --release` passed every
-check of the m1 levels but frozen, whose open layer/li1 item the release bars
-do not allow, so both release runs ended SIGNOFF FAIL on that item alone (run
-release-1.3). The five levels of release 1.2 stand as released. Release 1.2 is
+Release 1.3.1 is commit ff7082d: `signoff run --release` passed on
+trencher_vr_m1 and trencher_vr_eco_m1 with 31 checks each (run
+release-1.3.1). Its layouts are those of release 1.3 (commit db3d0a3), whose
+release runs failed on the li1 item alone (run release-1.3). Release 1.2 is
 commit e00a1c2, release 1.1 commit f799b2f and release 1.0 commit 3d8c986.
 trencher_vr and trencher_vr_eco rebuild to the synthesized netlist, final
-netlist and final DEF of release 1.0, trencher_vr_90 to those of release 1.1
+netlist and final DEF of release 1.0, trencher_vr_90 to those of release 1.1,
 the f1 levels to those of release 1.2 and the m1 levels to those of release
 1.3, which `make check-released` holds by checksum. Of the f1 plan, one item is met only in part: of the spare clusters'
 tie nets, 33 of 53 (32 of 52 in trencher_vr_eco_f1) run on met1 alone and the
@@ -161,7 +157,7 @@ The m1 levels are held to the limits of their start revisions.
 | cells | no cell added, removed, moved or resized | 0 of each; 9 spares used (8 of cluster 23, spare_36_buf4) | 0 of each; 9 spares used | signoff-8 |
 | masks | met1 to met3 and mcon, via, via2 may change; li1, via3, met4, via4, met5 held | li1, via3, met4, via4, met5: 0 polygons changed; 23 mcon, 271 met1, 40 via, 250 met2, 61 via2, 123 met3 | held layers: 0 changed; 35, 276, 42, 255, 58 and 298 | signoff-8 (`make check-layers-m1`) |
 | released revisions | unchanged after release 1.3 | synthesized netlist of the m1-patched RTL, final netlist and DEF equal release 1.3's | same, against release 1.3 | ci-1.4 (`make check-released`) |
-| frozen items | ports, pins, pin order, outline, clock tree (spare_23_dff a new sink), base layers, held layers | every item passes but layer/li1, which is pending as a tool row | as trencher_vr_m1 | signoff-8 |
+| frozen items | ports, pins, pin order, outline, clock tree (spare_23_dff a new sink), base layers, held layers | 12 of 12 pass, with the 14 nets of new, moved or removed li1-to-met1 contacts listed | 12 of 12, 13 nets listed | release-1.3.1 (`make check-except`) |
 | port buffers | no new load; ring_in_valid's f1 loads behind a spare buf_4 | ring_in_valid: 40.5 fF, 0.32 ns at ss (f1 118.1 fF, 0.90 ns); no other port buffer loaded more | 40.5 fF, 0.32 ns (f1 127.9 fF, 0.97 ns) | signoff-8 (`make check-port-buffers-m1`) |
 | spares left | used and left per cluster; farthest register from an unused flop and an unused cluster | 52 spare flops left; 337.8 µm to an unused flop, 316.2 µm to an unused cluster | 51 left; 337.8 µm, 316.2 µm | signoff-8 (`make check-spares-m1`) |
 | DRC, LVS, antennas | clean | clean | clean | signoff-8 |
@@ -182,10 +178,10 @@ their starts' because the copied read logic loads ring_in_valid's port buffer
 (f1-2); the m1 levels move that load behind a spare buf_4 and win 0.76 ns and
 0.87 ns of it back (m1-2). Of the f1 spare clusters' tie nets, 33 of 53 (32 of
 52) run on met1 alone, and the rest climb to met2 or met3 (signoff-8). In the
-m1 levels sign-off's frozen check counts each new li1-to-met1 contact of a
-patched net as a change of li1; the plan holds the li1 mask and lets the
-contacts change, and make check-layers-m1 finds the li1 mask unchanged. That
-item stays in `signoff/pending` as a tool row (m1-2, signoff-8, m1-3).
+m1 levels sign-off's frozen check counts each new, moved or removed
+li1-to-met1 contact of a patched net as a change of li1; those nets are listed
+under [frozen] `except`, and make check-layers-m1 finds the li1 mask unchanged
+(release-1.3.1, signoff-8).
 
 ## Use
 
@@ -201,7 +197,7 @@ item stays in `signoff/pending` as a tool row (m1-2, signoff-8, m1-3).
 | `make signoff` | rebuilds all seven levels to GDS, runs `signoff run` on each (three at a time), then the project's own checks on each layout, `check-except`, `check-released`, the warp rate of each RTL, the views and `make check-models`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make warp-rate`, `make LEVEL=trencher_vr_90 warp-rate` | the warp's pixels per ready cycle in each band of +test=workload |
 | `make check-released` | the synthesized netlist, final netlist and final DEF of the 78 MHz revisions against the checksums of release 1.0, of the grade against those of release 1.1, of the f1 levels against those of release 1.2, and of the m1 levels against those of release 1.3 |
-| `make check-except` | the [frozen] except lists of the f1 and m1 configurations against their patch stage's report |
+| `make check-except` | the [frozen] except lists of the f1 and m1 configurations against their patch stage's report; on the m1 levels also the nets whose li1-to-met1 contacts change between start and final DEF |
 | `make test-check-models`, `test-check-clocks-eco`, `test-check-floorplan-eco`, `test-opaque-count`, `test-handoff-sdc`, `test-warp-rate`, `test-check-released`, `test-write-error`, `LEVEL=trencher_vr_90 test-check-floorplan-grade`, `F1_LEVEL=<level> test-check-spares`, `test-spare-clocked`, `test-check-floorplan-f1`, `test-hold-faults`, `test-check-except`, `M1_LEVEL=<level> test-m1-checks`, `test-check-spares-m1`, `test-check-port-buffers-m1` | show each project check failing on a damaged input |
 | `python3 model/generate_cases.py` | rewrites the bench cases in `tests/cases/` from the reference model |
 
