@@ -95,11 +95,14 @@ $(BUILD)/synth.v: $(STAMPS)/synth
 # floorplan
 floorplan: $(BUILD)/floorplan.odb
 
+# A level with an outline of its own names its own floorplan script.
+FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+
 $(STAMPS)/floorplan: $(BUILD)/synth.v $(OUTLINE_DEF) FORCE
-	$(call stamp,$< flow/floorplan.tcl flow/scan_cells.tcl $(LAYOUT_INPUTS) $(SDC_FILE) $(OUTLINE_DEF),$(FLOORPLAN_SETTINGS))
+	$(call stamp,$< $(FLOORPLAN_SCRIPT) flow/scan_cells.tcl $(LAYOUT_INPUTS) $(SDC_FILE) $(OUTLINE_DEF),$(FLOORPLAN_SETTINGS))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
-	$(call run,floorplan,$(LAYOUT) flow/floorplan.tcl)
+	$(call run,floorplan,$(LAYOUT) $(FLOORPLAN_SCRIPT))
 
 # scan flops and clock gates
 scan: $(BUILD)/scan.odb
@@ -125,8 +128,12 @@ place: $(BUILD)/place.odb
 $(STAMPS)/place: $(BUILD)/pdn.odb FORCE
 	$(call stamp,$< flow/place.tcl flow/sram_registers.tcl flow/scan_chains.tcl $(LAYOUT_INPUTS) $(SDC_FILE) $(SET_RC_TCL),$(PLACE_SETTINGS))
 
+# A level with a stage of its own between placement and the clock tree places in another
+# folder, and its own rule writes this database.
+ifndef OWN_PLACE_RULE
 $(BUILD)/place.odb: $(STAMPS)/place
 	$(call run,place,$(LAYOUT) flow/place.tcl)
+endif
 
 # timing after placement, in both modes
 timing: $(REPORTS_DIR)/place_timing_func.rpt $(REPORTS_DIR)/place_timing_shift.rpt
@@ -663,3 +670,6 @@ include eco/m1.mk
 include eco/m1_function.mk
 include eco/m1_checks.mk
 include eco/except.mk
+
+# the area derivative
+include trencher_vr_a1/a1.mk

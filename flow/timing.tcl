@@ -66,6 +66,17 @@ set file [open $checks]
 set problems [string trim [read $file]]
 close $file
 
+# Spare flip-flops have their clock pins tied low until an ECO takes them, so they alone may be
+# unclocked.
+set lines [split $problems \n]
+if {[regexp {^Warning: There are (\d+) unclocked register/latch pins\.$} [lindex $lines 0] -> count]} {
+    set listed [lrange $lines 1 $count]
+    if {[llength [lsearch -all -regexp $listed {^\s*spare_\d+_dff/CLK$}]] == $count} {
+        set problems [string trim [join [lrange $lines [expr {$count + 1}] end] \n]]
+        puts "timing: $count spare flip-flops unclocked, their clock pins tied"
+    }
+}
+
 if {[llength $unmatched]} {
     error "timing: [llength $unmatched] queries in $sdc match nothing: [join $unmatched {; }]"
 }
