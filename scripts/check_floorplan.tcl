@@ -24,6 +24,15 @@ set pin_sides {
 # The ECO revision has the m_axi pins on the east edge of the lower leg, in the order that
 # they had along the south edge, and every other pin as the base revision has it.
 set revision [expr {[info exists ::env(PIN_REVISION)] ? $::env(PIN_REVISION) : "base"}]
+# The area derivative has an outline of its own at 65%, with the notch of the base revision in
+# microns, channels of at least 52 um, and the pins on the base's edges in the base's order.
+if {$revision eq "a1"} {
+    set target_utilization 65.0
+    set least_channel 52.0
+    set notch_width_um 937.48
+    set notch_height_um 1074.40
+    set die_area_limit 4500000.0
+}
 # The f1 and m1 revisions keep every pin, the outline and the macros of their start layout,
 # which trencher_vr_eco_f1 and trencher_vr_eco_m1 take from the ECO revision.
 if {$revision in {eco eco_f1 eco_m1}} {
@@ -62,8 +71,13 @@ result settings/utilization [expr {$::env(CORE_UTILIZATION) == $target_utilizati
 result settings/channel [expr {$::env(MACRO_CHANNEL) >= $least_channel}] "MACRO_CHANNEL $::env(MACRO_CHANNEL)"
 result settings/routing_layers [expr {$::env(MIN_ROUTING_LAYER) eq "met1" && $::env(MAX_ROUTING_LAYER) eq "met4"}] \
     "$::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER)"
-result settings/notch [expr {abs($::env(NOTCH_WIDTH_SHARE) - $notch_width_share) < 0.001 && $::env(NOTCH_HEIGHT_SHARE) == $notch_height_share}] \
-    "$::env(NOTCH_WIDTH_SHARE) of the width by $::env(NOTCH_HEIGHT_SHARE) of the height"
+if {$revision eq "a1"} {
+    result settings/notch [expr {abs($::env(A1_NOTCH_WIDTH) - $notch_width_um) < 0.005 && abs($::env(A1_NOTCH_HEIGHT) - $notch_height_um) < 0.005}] \
+        "$::env(A1_NOTCH_WIDTH) x $::env(A1_NOTCH_HEIGHT) um"
+} else {
+    result settings/notch [expr {abs($::env(NOTCH_WIDTH_SHARE) - $notch_width_share) < 0.001 && $::env(NOTCH_HEIGHT_SHARE) == $notch_height_share}] \
+        "$::env(NOTCH_WIDTH_SHARE) of the width by $::env(NOTCH_HEIGHT_SHARE) of the height"
+}
 
 # outline and notch
 lassign [box_of [$block getDieArea]] die_x0 die_y0 die_x1 die_y1
@@ -71,8 +85,13 @@ lassign [box_of [$block getCoreArea]] core_x0 core_y0 core_x1 core_y1
 set die_width [expr {$die_x1 - $die_x0}]
 set die_height [expr {$die_y1 - $die_y0}]
 set margin [expr {$core_x0 - $die_x0}]
-set expected_x [expr {$die_x1 - $notch_width_share * $die_width}]
-set expected_y [expr {$die_y1 - $notch_height_share * $die_height}]
+if {$revision eq "a1"} {
+    set expected_x [expr {$die_x1 - $notch_width_um}]
+    set expected_y [expr {$die_y1 - $notch_height_um}]
+} else {
+    set expected_x [expr {$die_x1 - $notch_width_share * $die_width}]
+    set expected_y [expr {$die_y1 - $notch_height_share * $die_height}]
+}
 set notch {}
 set covered {}
 foreach obstruction [$block getObstructions] {
@@ -96,6 +115,27 @@ if {$notch eq ""} {
     set notch [list $expected_x $expected_y $die_x1 $die_y1]
 }
 lassign $notch notch_x notch_y
+if {$revision eq "a1"} {
+    # the base revision's notch, from the obstructions over its northeast corner
+    set def [open $::env(BASE_DEF)]
+    set base_text [read $def]
+    close $def
+    set base_notch ""
+    if {[regexp {UNITS DISTANCE MICRONS (\d+) ;} $base_text -> base_dbu]
+        && [regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $base_text -> base_w base_h]} {
+        foreach {match x0 y0 x1 y1} [regexp -all -inline {LAYER met5 [^;]*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $base_text] {
+            if {$x1 == $base_w && $y1 == $base_h} {
+                set base_notch [list [expr {($base_w - $x0) / double($base_dbu)}] [expr {($base_h - $y0) / double($base_dbu)}]]
+            }
+        }
+    }
+    set size [list [expr {$die_x1 - $notch_x}] [expr {$die_y1 - $notch_y}]]
+    result notch/base [expr {$base_notch ne "" && abs([lindex $size 0] - [lindex $base_notch 0]) < 0.005 \
+        && abs([lindex $size 1] - [lindex $base_notch 1]) < 0.005}] \
+        "[format {%.2f x %.2f} {*}$size] um from the northeast corner, base [expr {$base_notch eq "" ? "none" : [format {%.2f x %.2f} {*}$base_notch]}]"
+    set die_area [expr {$die_width * $die_height}]
+    result outline/area [expr {$die_area <= $die_area_limit}] "[format %.2f $die_width] x [format %.2f $die_height] um, [format %.0f $die_area] um2, limit [format %.0f $die_area_limit]"
+}
 set keep_out [list [expr {$notch_x - $margin}] [expr {$notch_y - $margin}] $die_x1 $die_y1]
 
 set rows 0
@@ -303,8 +343,8 @@ foreach {side patterns} $pin_sides {
                 set layer [[$box getTechLayer] getName]
                 switch $side {
                     north_left_leg {set ok [expr {$y1 >= $die_y1 - 0.01 && $x1 <= $notch_x}]}
-                    west_upper {set ok [expr {$x0 <= $die_x0 + 0.01 && $y0 >= $die_y0 + $die_height / 2}]}
-                    south_east_third {set ok [expr {$y0 <= $die_y0 + 0.01 && $x0 >= $die_x0 + $die_width * 2 / 3}]}
+                    west_upper {set ok [expr {$x0 <= $die_x0 + 0.01 && $y0 >= ($revision eq "a1" ? $notch_y : $die_y0 + $die_height / 2)}]}
+                    south_east_third {set ok [expr {$y0 <= $die_y0 + 0.01 && $x0 >= ($revision eq "a1" ? $notch_x : $die_x0 + $die_width * 2 / 3)}]}
                     east_lower_leg {set ok [expr {$x1 >= $die_x1 - 0.01 && $y0 >= $die_y0 + $least_channel \
                         && $y1 <= $notch_y - $least_channel && $layer eq $::env(IO_PLACER_H)}]}
                 }
@@ -315,6 +355,63 @@ foreach {side patterns} $pin_sides {
         }
     }
     result pins/$side [expr {$count > 0 && ![llength $wrong]}] "$count ports, [llength $wrong] misplaced [lrange $wrong 0 3]"
+}
+
+# The area derivative's pins lie on the base revision's edges in the base's order along each
+# edge, on the same layers and with the same shapes.
+if {$revision eq "a1"} {
+    set def [open $::env(BASE_DEF)]
+    set base_text [read $def]
+    close $def
+    regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;} $base_text -> base_w base_h
+    set base_sides {north {} west {} south {}}
+    set base_shapes {}
+    foreach {match name layer x0 y0 x1 y1 x y} [regexp -all -inline \
+        {\n\s*- (\S+) \+ NET \S+ \+ DIRECTION [^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;} \
+        $base_text] {
+        dict set base_shapes $name [list $layer [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+        if {$y + $y1 >= $base_h} {
+            dict lappend base_sides north [list $x $name]
+        } elseif {$x + $x0 <= 0} {
+            dict lappend base_sides west [list $y $name]
+        } elseif {$y + $y0 <= 0} {
+            dict lappend base_sides south [list $x $name]
+        }
+    }
+    set sides {north {} west {} south {}}
+    set differ {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        lassign [box_of $box] x0 y0 x1 y1
+        set shape [list [[$box getTechLayer] getName] [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}]]
+        if {![dict exists $base_shapes $name] || [dict get $base_shapes $name] ne $shape} {
+            lappend differ $name
+        }
+        if {$y1 >= $die_y1 - 0.01} {
+            dict lappend sides north [list [$box xMin] $name]
+        } elseif {$x0 <= $die_x0 + 0.01} {
+            dict lappend sides west [list [$box yMin] $name]
+        } elseif {$y0 <= $die_y0 + 0.01} {
+            dict lappend sides south [list [$box xMin] $name]
+        }
+    }
+    result pins/shapes [expr {[dict size $base_shapes] > 0 && ![llength $differ]}] \
+        "[llength $differ] pins not on the base's layer or shape [lrange $differ 0 3]"
+    foreach side {north west south} {
+        set base_order [lmap item [lsort -integer -index 0 [dict get $base_sides $side]] {lindex $item 1}]
+        set order [lmap item [lsort -integer -index 0 [dict get $sides $side]] {lindex $item 1}]
+        set first ""
+        foreach a $base_order b $order {
+            if {$a ne $b} {
+                set first "$b where $a was expected"
+                break
+            }
+        }
+        result pins/order_$side [expr {[llength $base_order] > 0 && $first eq ""}] \
+            "[llength $order] pins, base [llength $base_order] $first"
+    }
 }
 
 # pins of the ECO revision and of a speed grade against the base revision's DEF
