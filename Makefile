@@ -358,7 +358,8 @@ ci-flow: timing check-floorplan
 
 # hand-off views of each revision: the routed database, GDS, abstract, netlist, SPEF for each
 # corner, and the constraints of each mode and its timing model for each corner
-HANDOFF_REVISIONS = trencher_vr trencher_vr_eco trencher_vr_90 trencher_vr_f1 trencher_vr_eco_f1 trencher_vr_m1 trencher_vr_eco_m1
+HANDOFF_REVISIONS = trencher_vr trencher_vr_eco trencher_vr_90 trencher_vr_f1 trencher_vr_eco_f1 trencher_vr_m1 trencher_vr_eco_m1 \
+	trencher_vr_a1
 HANDOFF = build/$*/handoff
 HANDOFF_MODES = func shift
 HANDOFF_CONSTRAINTS_trencher_vr = constraints/
@@ -368,6 +369,7 @@ HANDOFF_CONSTRAINTS_trencher_vr_f1 = constraints/
 HANDOFF_CONSTRAINTS_trencher_vr_eco_f1 = constraints/eco_
 HANDOFF_CONSTRAINTS_trencher_vr_m1 = constraints/
 HANDOFF_CONSTRAINTS_trencher_vr_eco_m1 = constraints/eco_
+HANDOFF_CONSTRAINTS_trencher_vr_a1 = constraints/
 # each corner with the kit's extraction rules that sign-off takes there
 HANDOFF_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 HANDOFF_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -387,6 +389,7 @@ handoff-trencher_vr_f1: f1-trencher_vr_f1
 handoff-trencher_vr_eco_f1: f1-trencher_vr_eco_f1
 handoff-trencher_vr_m1: m1-trencher_vr_m1
 handoff-trencher_vr_eco_m1: m1-trencher_vr_eco_m1
+handoff-trencher_vr_a1: a1
 
 # Each model is written in a session of its own for its corner and mode, from the mode's
 # constraints without the driving cell, which would otherwise be counted into every arc of
@@ -525,12 +528,14 @@ ci-f1:
 
 # The two chains of ECO levels side by side, trencher_vr_f1 then trencher_vr_m1 beside
 # trencher_vr_eco_f1 then trencher_vr_eco_m1, once the starts and the patched syntheses that
-# both share are built, with the grade's layout beside them for check-released. Each m1 level:
-# GDS, sign-off's early checks on its connection edits, equivalence of its final netlist with
-# the m1-patched RTL, the own checks of its layout and their failing inputs.
+# both share are built, with the grade's layout beside them for check-released and the area
+# derivative through its spare stage. Each m1 level: GDS, sign-off's early checks on its
+# connection edits, equivalence of its final netlist with the m1-patched RTL, the own checks of
+# its layout and their failing inputs.
 ci-eco-chains: finish eco f1-synth m1-synth
 	@status=0; \
 	$(MAKE) --no-print-directory grade > $(CI_LOGS)/grade.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory ci-a1 > $(CI_LOGS)/a1.log 2>&1 & a1=$$!; \
 	for level in $(M1_LEVELS); do \
 		$(MAKE) --no-print-directory ci-chain-$$level > $(CI_LOGS)/chain_$$level.log 2>&1 & eval pid_$${level}=$$!; \
 	done; \
@@ -539,7 +544,9 @@ ci-eco-chains: finish eco f1-synth m1-synth
 		cat $(CI_LOGS)/chain_$$level.log; \
 	done; \
 	wait $$grade || { status=1; echo "ci: the grade's layout failed"; }; \
-	cat $(CI_LOGS)/grade.log; exit $$status
+	cat $(CI_LOGS)/grade.log; \
+	wait $$a1 || { status=1; echo "ci: the area derivative's checks failed"; }; \
+	cat $(CI_LOGS)/a1.log; exit $$status
 
 ci-chain-trencher_vr_m1 ci-chain-trencher_vr_eco_m1: ci-chain-%:
 	@$(MAKE) --no-print-directory F1_LEVEL=$(M1_START_$*) f1-early f1-equivalence test-check-spares test-spare-clocked \
@@ -611,10 +618,10 @@ grade:
 # under a file lock, so recording runs may go side by side too. SIGNOFF_PARALLEL levels run at
 # once, since each takes up to 9 GB in its rule deck run.
 SIGNOFF_PARALLEL ?= 3
-SIGNOFF_LEVELS = $(DESIGN_NAME) $(ECO_NAME) $(GRADE) $(F1_LEVELS) $(M1_LEVELS)
+SIGNOFF_LEVELS = $(DESIGN_NAME) $(ECO_NAME) $(GRADE) $(F1_LEVELS) $(M1_LEVELS) trencher_vr_a1
 UTILIZATION = grep -h '^PASS utilization\|^FAIL utilization'
 
-signoff: finish gds picture eco grade f1 m1 m1-synth
+signoff: finish gds picture eco grade f1 m1 m1-synth a1
 	@mkdir -p $(SIGNOFF_LOGS)
 	@for level in $(SIGNOFF_LEVELS); do echo "$(SIGNOFF_RUN) signoff/$$level.toml"; done
 	@status=0; \
@@ -647,6 +654,8 @@ signoff: finish gds picture eco grade f1 m1 m1-synth
 		echo "own checks: $$level"; \
 		$(MAKE) --no-print-directory M1_LEVEL=$$level m1-own-checks || status=1; \
 	done; \
+	echo "own checks: trencher_vr_a1"; \
+	$(MAKE) --no-print-directory a1-own-checks || status=1; \
 	$(MAKE) --no-print-directory check-except || status=1; \
 	$(MAKE) --no-print-directory check-released || status=1; \
 	$(MAKE) --no-print-directory warp-rate || status=1; \

@@ -98,7 +98,10 @@ foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
     set shape [box_of $box]
     lassign $shape x0 y0 x1 y1
-    if {abs($x0 - $expected_x) < 5 && abs($y0 - $expected_y) < 5 && $x1 >= $die_x1 && $y1 >= $die_y1} {
+    # The derivative's notch is whatever obstruction holds the northeast corner; its size is
+    # then held to the base's.
+    set at_corner [expr {$revision eq "a1" || (abs($x0 - $expected_x) < 5 && abs($y0 - $expected_y) < 5)}]
+    if {$at_corner && $x1 >= $die_x1 && $y1 >= $die_y1} {
         lappend covered [[$box getTechLayer] getName]
         set notch $shape
     }
@@ -111,6 +114,7 @@ foreach layer {met1 met2 met3 met4 met5} {
 }
 result notch/obstructions [expr {$notch ne "" && ![llength $missing]}] \
     [expr {[llength $missing] ? "no obstruction over the notch on $missing" : "met1 to met5 over [format {%.1f %.1f %.1f %.1f} {*}$notch]"}]
+set notch_found [expr {$notch ne ""}]
 if {$notch eq ""} {
     set notch [list $expected_x $expected_y $die_x1 $die_y1]
 }
@@ -130,7 +134,7 @@ if {$revision eq "a1"} {
         }
     }
     set size [list [expr {$die_x1 - $notch_x}] [expr {$die_y1 - $notch_y}]]
-    result notch/base [expr {$base_notch ne "" && abs([lindex $size 0] - [lindex $base_notch 0]) < 0.005 \
+    result notch/base [expr {$notch_found && $base_notch ne "" && abs([lindex $size 0] - [lindex $base_notch 0]) < 0.005 \
         && abs([lindex $size 1] - [lindex $base_notch 1]) < 0.005}] \
         "[format {%.2f x %.2f} {*}$size] um from the northeast corner, base [expr {$base_notch eq "" ? "none" : [format {%.2f x %.2f} {*}$base_notch]}]"
     set die_area [expr {$die_width * $die_height}]

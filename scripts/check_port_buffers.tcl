@@ -75,6 +75,26 @@ if {[info exists ::env(PORT_BASE_REPORT)]} {
     }
 }
 
+# With PORT_LIMIT_REPORT, a level without a start is held to the largest capacitance that any
+# port buffer drives in that report: no port buffer may be loaded more than the worst of the
+# base revision's.
+set limit ""
+if {[info exists ::env(PORT_LIMIT_REPORT)]} {
+    set handle [open $::env(PORT_LIMIT_REPORT)]
+    foreach line [split [read $handle] \n] {
+        if {[lindex $line 0] eq "port"} {
+            set value [lindex $line 10]
+            if {$limit eq "" || $value > $limit} {
+                set limit $value
+            }
+        }
+    }
+    close $handle
+    if {$limit eq ""} {
+        error "check_port_buffers: no port line in $::env(PORT_LIMIT_REPORT)"
+    }
+}
+
 set report [open $::env(CHECK_REPORT) w]
 set failures 0
 foreach row $rows {
@@ -95,9 +115,19 @@ foreach row $rows {
         if {abs($cap - $start_cap) > $tolerance || $loads != $start_loads} {
             puts $report "$state $line, start $start_loads loads $start_cap fF $start_slew ns"
         }
+    } elseif {$limit ne ""} {
+        if {$cap > $limit + $tolerance} {
+            incr failures
+            puts $report "FAIL $line, over the limit of $limit fF"
+        } else {
+            puts $report $line
+        }
     } else {
         puts $report $line
     }
+}
+if {$limit ne ""} {
+    puts $report "[expr {$failures ? "FAIL" : "PASS"}] port buffers [llength $rows] nets, $failures with more than $limit fF (the worst in $::env(PORT_LIMIT_REPORT))"
 }
 if {[dict size $base]} {
     puts $report "[expr {$failures ? "FAIL" : "PASS"}] port buffers [llength $rows] nets, $failures with more than $tolerance fF over the start"
