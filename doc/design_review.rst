@@ -12,7 +12,8 @@ from the review of the plan's section on the speed grade trencher_vr_90, before
 the grade was built, and their fixes are in the Specification chapter, section
 Speed grade trencher_vr_90. Rows SP-1 to SP-6 come from the review of the
 plan's section on the functional ECO f1 and its spare cells, before the ECO was
-built. The review of the metal-only ECO m1 has its own table below.
+built. The reviews of the metal-only ECO m1 and of the area derivative
+trencher_vr_a1 have their own tables below.
 
 .. list-table::
    :header-rows: 1
@@ -450,3 +451,86 @@ below is part of the Specification chapter, section Metal-only ECO m1.
      - not a fault
      - None.
      - the m1 bench cases for rst_n alone and ring_rst_n alone
+
+Area derivative trencher_vr_a1
+------------------------------
+
+The plan's section on the area derivative was reviewed in one round, by
+reading, before the derivative was built. The review read the requirements, the
+plan, the locked limits and the built design's documents, floorplan script and
+runs. Every fix below is part of the Specification chapter, section Area
+derivative trencher_vr_a1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A-1
+     - A notch kept as a share of the width and height shrinks with the die,
+       to about 0.69 mm² on the smaller outline, and the unchanged scan
+       converter no longer fits; 65% with the base's notch needs about
+       4.47 mm², over a first goal of 4.2 mm².
+     - serious
+     - The notch keeps trencher_vr's size in µm (937.48 x 1,074.40 µm), and the
+       die area goal is 4,500,000 µm².
+     - the floorplan check, revision a1: notch/base (size against
+       trencher_vr's final DEF), notch/obstructions and outline/area; sign-off
+       goal die_area_um2 (4,470,879 µm², run a1-2); make
+       test-check-floorplan-a1 fails on a notch 10 µm narrower
+   * - A-2
+     - Moving SRAMs under the notch at the base's aspect gives eight places for
+       nine SRAMs.
+     - serious
+     - An outline close to square, 2,110.02 x 2,118.88 µm: two columns of SRAMs
+       west of the notch and a third line column under it, ten places for nine.
+     - the floorplan check: macros/count, the nine wrappers, orientation and
+       channels of each SRAM (run a1-1)
+   * - A-3
+     - Channels sized from pins alone can shrink to about 24 µm, and met4
+       straps at 40 µm pitch then miss one rail of every row there.
+     - serious
+     - No channel is narrower than 52 µm (MACRO_CHANNEL of the derivative);
+       the narrowest are the odd line row's channel to the south core edge
+       (54.7 µm) and the gaps between the line columns (55.2 µm).
+     - the floorplan check's settings/channel and channels items; sign-off
+       grid and ir (0.061% on each rail, run a1-2)
+   * - A-4
+     - With two line rows on a square die the read channel between them shrinks
+       from trencher_vr's 120 µm to about 84 µm; the plan gave the base's SRAM
+       stack as 2.15 mm where it is about 2.03 mm.
+     - minor
+     - The read channel is 85.5 µm as built, stated in the Integration chapter
+       and judged at global route and placed timing, with the other channels.
+     - run a1-1 (global route of each floorplan tried, with overflow, the
+       congestion map and slack at ss); the floorplan report
+       read_channel_um
+   * - A-5
+     - With a planned size of 74,000 cells and the default size ratio, a
+       100,000-cell synthesis would pass a ceiling meant as 74,000.
+     - minor
+     - The derivative's locked limits set size_ratio = 1.0.
+     - sign-off size (36,534 cells, at most 74,000, run a1-2)
+   * - A-6
+     - The released place stage runs placement, stitching, port buffers, repair
+       and legalisation in one script, and a tied spare flip-flop before
+       stitching stops the chain script; spares added after it need their own
+       legalisation and are missing from CI's placed netlist.
+     - minor
+     - Synthesis to placement build in their own folder, and a spare stage of
+       the derivative's own reads that placement, adds f1's cluster kinds, ties
+       and protection on f1's lattice and legalises; the clock tree reads its
+       database.
+     - trencher_vr_a1/spares.tcl; make ci-a1 runs the floorplan check, its
+       failing inputs, sign-off's early checks and the equivalence on the
+       spare stage's DEF and netlist; make check-spares on the final layout
+       (49 clusters, 1.81%, farthest register 223.8 µm, run a1-2)
+   * - A-7
+     - The CI row left out sign-off's early checks.
+     - minor
+     - CI runs signoff run --early on the spare stage's DEF.
+     - make ci-a1 in CI, beside the ECO chains (run ci-1.5)

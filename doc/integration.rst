@@ -14,7 +14,9 @@ trencher_vr_eco with the same pins, outline and views, STATUS[3] and spare
 cells added (section Functional ECO f1). The m1 revisions, trencher_vr_m1 and
 trencher_vr_eco_m1, replace the f1 revisions in turn, with CTRL[1] (hold on
 write error) made in the interconnect alone from the f1 spares (section
-Metal-only ECO m1).
+Metal-only ECO m1). The area derivative trencher_vr_a1 has the function of the
+m1 revisions on a smaller L of its own, with the same notch, pin edges, pin
+order, budgets and supply grid (section Area derivative trencher_vr_a1).
 
 The outline is an L inside a bounding box of 2,813.36 µm x 2,148.80 µm. The
 northeast notch reaches from (1,875.88, 1,074.40) to the corner of the box,
@@ -503,4 +505,85 @@ skew equal to the start's within 1 ps and ring_clk's within 4 ps at every
 corner in both modes, with one new ring_clk sink. 52 spare flip-flops and the
 rest of the clusters stay free in trencher_vr_m1 (51 in trencher_vr_eco_m1);
 make check-spares-m1 gives the spares used and left in each cluster.
+
+Area derivative trencher_vr_a1
+------------------------------
+
+trencher_vr_a1 is the function of trencher_vr_m1 (STATUS[3] and CTRL[1])
+hardened on its own on a smaller L, for a die beside the same scan converter.
+It is not a drop-in for trencher_vr: the outline, macro placement, pin
+positions, clock tree and netlist are its own. The cell is trencher_vr in every
+view, and the files are named trencher_vr_a1.*.
+
+============================== ========================== ==========================
+Item                           trencher_vr                trencher_vr_a1
+============================== ========================== ==========================
+bounding box                   2,813.36 x 2,148.80 µm     2,110.02 x 2,118.88 µm
+die area (bounding box)        6,045,348 µm²              4,470,879 µm²
+notch, from the northeast      937.48 x 1,074.40 µm       937.48 x 1,074.40 µm
+corner
+notch corner                   (1,875.88, 1,074.40)       (1,172.54, 1,044.48)
+utilization over the L at the  45.02%                     65.03%
+floorplan
+function                       released levels            that of trencher_vr_m1
+port budgets, constraints      5.1 ns, ring 22 ns         those of trencher_vr
+supply straps                  met5, 60 µm pitch per net  the same pitch and offset
+============================== ========================== ==========================
+
+The notch keeps trencher_vr's size in µm, because the scan converter beside it
+is unchanged. The height of 2,118.88 µm holds, under the notch, two line SRAMs
+stacked with their read channel between them and channels of at least 52 µm to
+the core edge and to the notch. The width of 2,110.02 µm then follows from 65%
+over the L-shaped core. It holds two SRAM columns with channels of at least
+52 µm west of the notch, and a third line column with a 465 µm strip for the
+warp and the frame writer under the notch's corner. By the count in trencher-vr
+architecture, section Area derivative trencher_vr_a1, a wider and lower die of
+the same area holds seven SRAM places, so the die stays close to square.
+
+Pins
+~~~~
+
+The pins lie on trencher_vr's edges, in its order along each edge, on the same
+layers and with the same shapes. The exact position of every pin is in the
+abstract, trencher_vr_a1.lef.
+
+===================== ======================================= ===== ===== ===============================
+Edge                  Pins                                    Count Layer trencher_vr_a1
+===================== ======================================= ===== ===== ===============================
+north, left leg       clk, rst_n, ring_clk, ring_rst_n,       56    met2  x from 62.33 to 1,120.33
+                      ring_in_*, ring_out_*, scan_en,
+                      test_mode, scan_in[7:0], scan_out[7:0]
+west, upper leg       s_axis_*                                77    met3  y from 1,711.22 to 1,954.66
+south, lower leg      m_axi_*                                 126   met2  x from 1,274.43 to 1,390.35
+===================== ======================================= ===== ===== ===============================
+
+The north pins keep trencher_vr's order and are spread over the shorter top
+edge of the left leg in the same proportion, at least two met2 tracks apart;
+clk is at x = 659.41 and ring_clk at x = 836.97. The s_axis pins keep their
+distance from the north edge. The m_axi pins keep their spacing and order as
+one group, centred on the strip under the notch between the second and third
+columns of line SRAMs, east of the notch's west edge.
+
+Supply
+~~~~~~
+
+The met5 straps of VPWR and VGND are the block's supply pins, 3.2 µm wide at a
+pitch of 60 µm for each net, at trencher_vr's offset from the die's southwest
+corner: the lowest VGND strap spans y = 24.28 to 27.48 and the lowest VPWR
+strap y = 54.28 to 57.48. Every strap starts at x = 10.12. In the lower leg the
+straps run to x = 2,099.90, and above the notch's south edge they stop at
+x = 1,170.94, short of the notch. There are 35 VGND and 35 VPWR straps. The top
+level continues them at the same pitch and offset. The static drop is 0.061%
+on each rail (sign-off, with each SRAM at 5 mW).
+
+Clocks and timing
+~~~~~~~~~~~~~~~~~
+
+The port budgets, drivers, loads, resets and scan chains are those of
+trencher_vr, with CTRL[1]'s register on chain 7 (ring_clk, 821 flops). The
+mean arrivals of clk at the port registers are 2.66, 1.51 and 1.02 ns at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and those of ring_clk 2.76, 1.54
+and 1.03 ns (sign-off's clocks check). The views are the set of the other
+levels, built by make handoff, and make check-models checks their func and
+shift models in the same way.
 

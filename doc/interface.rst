@@ -260,8 +260,9 @@ reached the threshold at the end of the scanline's earlier row pairs.
 Write error
 -----------
 
-In the f1 revisions (trencher_vr_f1, trencher_vr_eco_f1) and the m1 revisions
-(trencher_vr_m1, trencher_vr_eco_m1), STATUS[3] reads 1 once a write response
+In the f1 revisions (trencher_vr_f1, trencher_vr_eco_f1), the m1 revisions
+(trencher_vr_m1, trencher_vr_eco_m1) and the area derivative trencher_vr_a1,
+which has the m1 function, STATUS[3] reads 1 once a write response
 other than OKAY has been taken since the last rst_n, and only the next rst_n
 clears it. Like the other status bits it is a copy at most 2 us old. In
 trencher_vr, trencher_vr_eco and trencher_vr_90 it always reads 0. B_ERRORS
@@ -320,8 +321,8 @@ both               The flag is cleared, and STATUS[3] reads 0 until an error res
 Hold on write error
 -------------------
 
-In trencher_vr_m1 and trencher_vr_eco_m1, CTRL[1] holds new frame starts after a
-write error. While CTRL[1] is 1 and STATUS[3] reads 1, the ring node answers no
+In trencher_vr_m1, trencher_vr_eco_m1 and trencher_vr_a1, CTRL[1] holds new
+frame starts after a write error. While CTRL[1] is 1 and STATUS[3] reads 1, the ring node answers no
 parameter snapshot, exactly as while CTRL[0] is 0. A header with TUSER[0] then
 waits with TREADY low, and STATUS[15:8] does not count. A frame whose snapshot
 was already answered runs to its end and is counted as done. The hold changes

@@ -33,6 +33,8 @@ trencher_vr_m1      CTRL[1] (hold on write error) added in the interconnect
                     alone, from the spare cells of the routed trencher_vr_f1
                     database (see `Metal-only ECO m1`_)
 trencher_vr_eco_m1  the same change on the routed trencher_vr_eco_f1 database
+trencher_vr_a1      the function of trencher_vr_m1 hardened on its own on a
+                    smaller L (see `Area derivative trencher_vr_a1`_)
 =================== ==========================================================
 
 Behaviour at the ports, including the exact pixel arithmetic, is defined in the
@@ -832,3 +834,45 @@ Hold, slew and antenna repairs may use wire and spare buffers and inverters
 only, so no diode or delay cell is added. Clock insertion delay and skew stay
 within 10 ps of the start's in both modes and at every corner, and the port
 registers within 0.38 ns of the mean.
+
+Area derivative trencher_vr_a1
+------------------------------
+
+trencher_vr_a1 has the function of trencher_vr_m1: STATUS[3] (write error) and
+CTRL[1] (hold on write error), as the Interface chapter defines them for the
+m1 revisions. Its RTL is the copy of rtl/ with the f1 and m1 patches that make
+builds for trencher_vr_m1, synthesised with the base's script, settings and
+constraints; it has no RTL change of its own. Its bench is the locked bench
+with the same two patches. It is hardened on its own, with its own floorplan,
+placement, spare cells, clock tree and routing, and is signed off against the
+limits of trencher_vr with a die area of at most 4,500,000 µm² and a size ratio
+of 1.0 (74,000 cells as a hard ceiling).
+
+============================== ========================================================
+Item                           trencher_vr_a1
+============================== ========================================================
+outline                        an L whose northeast notch keeps trencher_vr's size,
+                               937.48 µm wide and 1,074.40 µm high; the bounding box
+                               at most 4,500,000 µm², about 65% over the L-shaped core
+                               at the floorplan (cells, taps and macros)
+macros                         the nine SRAMs in R0, MX, MY or R180, none flush with the
+                               core edge, no channel narrower than 52 µm
+pins                           on trencher_vr's edges, in its order along each edge
+budgets                        5.1 ns outside, ring 22 ns, as trencher_vr
+supply                         met1 rails, met4 straps, met5 straps at the top level's
+                               pitch and offset from the die's southwest corner, short
+                               of the notch; static drop at most 3% on each rail
+clocks                         12.8 ns at ss with 5% OCV and 0.4 ns uncertainty; skew at
+                               most 0.6 ns, insertion at most 3.5 ns, port registers
+                               within 0.38 ns of the mean, every corner, both modes
+spares                         f1's cluster kinds, ties and protection, placed after
+                               placement and scan stitching and before the clock tree,
+                               every register within 250 µm of a cluster, about 1 to 2%
+                               of the placed cells
+scan                           the chains of trencher_vr, CTRL[1]'s register on the
+                               ring_clk chain, lengths within one flop in each domain
+============================== ========================================================
+
+The Integration chapter, section Area derivative trencher_vr_a1, gives the
+outline, pin coordinates and straps as built.
+

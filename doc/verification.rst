@@ -492,6 +492,50 @@ test-spare-clocked also requires the three checks to pass on the unchanged
 final layout, the floorplan check in its chain items only, and times the start
 layout with the level's own func constraints for the comparison.
 
+Area derivative trencher_vr_a1
+------------------------------
+
+trencher_vr_a1 runs sign-off's function checks on the m1-patched copy of the
+RTL and bench, as trencher_vr_m1 does: the twelve bench runs, coverage,
+mutants, gate simulation, equiv against the synthesis of that copy and rtl
+against it. Its own checks hold the layout to the plan of the derivative.
+
+=================================== =====================================================================
+Check                               Covers
+=================================== =====================================================================
+floorplan check, revision a1        65% over the L at the floorplan (within one point), die area at most
+                                    4,500,000 µm², the notch's size against trencher_vr's final DEF, no
+                                    row, cell or supply shape in it, channels of at least 52 µm, soft
+                                    blockages at the mouths, pins on the base's edges, in the base's
+                                    order along each edge and with the base's layers and shapes, SRAM
+                                    orientations, routing layers, scan flops and chains; on the spare
+                                    stage's DEF (make ci-a1) and on the routed DEF (make a1-own-checks)
+clocks, scan shift, four-state      as for the base, on the final DEF and netlist, with the chain list
+                                    of the placement
+spares                              scripts/check_spares.tcl on the final database: f1's kinds, ties
+                                    and protection, every register within 250 µm of a cluster, share
+                                    of the placed cells
+port buffers                        no input port's buffer drives more capacitance at ss than the worst
+                                    port buffer of trencher_vr's final layout
+equivalence of the placed netlist   the spare stage's netlist against the m1-patched RTL (make ci-a1)
+=================================== =====================================================================
+
+=============================== =============================================================== ==============================
+Target                          Damaged copy                                                    Expected failure
+=============================== =============================================================== ==============================
+test-check-floorplan-a1         two north pins swapped (ring_in_data[11] and [12])              FAIL pins/order_north
+test-check-floorplan-a1         the notch's obstructions 10 µm narrower                         FAIL notch/base
+test-own-checks-a1              the cluster whose loss leaves a register farthest out taken     FAIL distance
+                                away (tests/f1/drop_cluster.tcl)
+test-own-checks-a1              the port buffer limit lowered to 20 fF                          FAIL port ...
+=============================== =============================================================== ==============================
+
+On the routed layout of run a1-2 every own check passes but the port buffers:
+scan_in[5]'s buffer drives 272.4 fF against trencher_vr's worst of 255.9 fF.
+This is a listed miss. The scan stitching starts every chain in the south, far
+from the scan inputs on the north edge, and sign-off's shift setup has at least
+3.751 ns at ss on every path.
+
 Mutants and known weaknesses
 ----------------------------
 

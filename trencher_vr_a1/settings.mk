@@ -55,6 +55,6 @@ $(OUTLINE_DEF): FORCE
 
 # placement
 # Below the base's 0.55 the logic spreads into the narrow channels beside the SRAMs, whose
-# vertical tracks then overflow; above it, more of the logic stays in the open field west of
-# the classification table.
+# vertical tracks then overflow (9,038 tracks at 0.45, 558 at 0.55, 179 at 0.65, run a1-1);
+# at 0.65 more of it stays in the open field west of the classification table.
 export PLACE_DENSITY = 0.65

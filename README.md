@@ -30,7 +30,13 @@ on write error) made from nine of those spares, with every cell of the f1 base
 layers in its place and only mcon, met1, via, met2, via2 and met3 changed
 ([picture](runs/signoff-8-m1.png), [changed shapes](runs/signoff-8-m1-changes.png)). The RTL and testbench of the f1 and m1
 levels are copies with the patches of `eco/f1/` and `eco/m1/`, while `rtl/`
-and `tb/` stay those of the released levels.
+and `tb/` stay those of the released levels. trencher_vr_a1 is the area
+derivative: the function of trencher_vr_m1, from the same patched copy of the
+RTL, hardened on its own on an L of 2,110.02 x 2,118.88 µm (4,470,879 µm², 26%
+below trencher_vr) with trencher_vr's notch, pin edges and pin order, at 65.03%
+over the L at the floorplan ([picture](runs/a1-1.png),
+[congestion](runs/a1-1-congestion.png)). Its floorplan script, settings and
+spare stage live in `trencher_vr_a1/`.
 
 All seven levels are signed off. `make signoff` on a clean checkout of commit
 54c25af ended SIGNOFF PASS for trencher_vr, trencher_vr_eco, trencher_vr_90,
@@ -166,6 +172,36 @@ The m1 levels are held to the limits of their start revisions.
 | hand-off views | routed database, GDS, abstract, func and shift timing models | built, models within tolerance | built, models within tolerance | signoff-8 (`make check-models`) |
 
 
+### trencher_vr_a1
+
+trencher_vr_a1 is held to the limits of trencher_vr with a die area of at most
+4,500,000 µm² and a size ratio of 1.0.
+
+| Target | Specification | trencher_vr_a1 | Run |
+|---|---|---|---|
+| core clock, setup | 12.8 ns at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +1.043 ns (func), +3.751 ns (shift) | a1-2 |
+| setup at tt, ff | | +5.010, +5.432 ns (func); +10.723, +11.558 ns (shift) | a1-2 |
+| hold | ss, tt and ff, 0.05 ns uncertainty | +0.259, +0.123, +0.076 ns | a1-2 |
+| equivalence | equiv against the synthesis of the m1-patched RTL, rtl against that RTL | both pass (9,043 registers); the placed netlist proved equal too (`make ci-a1`) | a1-2 |
+| function | that of trencher_vr_m1 (STATUS[3], CTRL[1]) | the m1 bench's twelve runs pass; throughput 2.000000 while fed (whole run 1.999742) | a1-2 |
+| outline | die area at most 4,500,000 µm², about 65% over the L, notch 937.48 x 1,074.40 µm | 4,470,879 µm² (2,110.02 x 2,118.88 µm), notch as trencher_vr's | a1-1, a1-2 |
+| utilization | about 65% over the L at the floorplan | 65.03% at the floorplan, 66.17% placed, 66.55% routed (filler and decap left out) | a1-2 |
+| macros | R0, MX, MY or R180, none flush, channels from 52 µm | two banks MX, table R0, lines MX and R0; narrowest channel 54.7 µm, read channel 85.5 µm | a1-1 |
+| global route | no overflow before detailed routing | first floorplan 5,385 tracks over; final 1 track over the adjusted capacity on one edge, with free tracks; detailed route 0 violations | a1-1 |
+| pins | trencher_vr's edges and order | 56 north, 77 west, 126 south, each edge in the base's order | a1-2 |
+| clock skew | at most 0.6 ns | 0.401 ns (sign-off), 0.455 ns at ss (own check) | a1-2 |
+| insertion delay | at most 3.5 ns | 2.757 ns mean (sign-off), 2.730 ns max at ss (own check) | a1-2 |
+| port registers | within 0.38 ns of the mean at every corner | 0.179 ns (sign-off), 0.192 ns at ss (own check) | a1-2 |
+| static IR drop | 3% per rail, SRAMs at 5 mW | 0.061% on each rail (estimate) | a1-2 |
+| power | | 123.5 mW on the workload (trencher_vr_m1 123.5 mW) | a1-2, signoff-8 |
+| cells | about 37,000, at most 74,000 | 36,534 synthesized, 43,392 placed | a1-2 |
+| spare cells | every register within 250 µm, about 1 to 2% of cells | 49 clusters, 784 cells (1.81%), farthest register 223.8 µm | a1-2 |
+| scan | the chains of trencher_vr, CTRL[1] on the ring_clk chain | 7 clk chains of 1,174 and 1,175 flops, 821 on ring_clk, shift passes | a1-2 |
+| port buffers | none loaded over trencher_vr's worst (255.9 fF) | 109 of 110 within; scan_in[5] 272.4 fF (listed miss) | a1-2 |
+| DRC, LVS, antennas | clean | clean | a1-2 |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.4%; 29 of 30, 19 of 20 | a1-2 |
+| hand-off views | database, GDS, abstract, func and shift models, SPEF per corner | built, models within tolerance | a1-2 (`make check-models`) |
+
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 Power (123.5 mW on the workload at 78 MHz, 136.0 mW for the grade, signoff-8)
 and IR drop rest on a typical-only SRAM view and are estimates, and timing
@@ -187,18 +223,19 @@ under [frozen] `except`, and make check-layers-m1 finds the li1 mask unchanged
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, sign-off's function checks (lock, design, bench, coverage, mutants) on the RTL and on the patched f1 and m1 copies, the failing inputs of the write-error and hold checks, the base flow through global placement with the floorplan check, equivalence of the placed netlist with the RTL, early sign-off of every level, the grade's flow through global placement with its floorplan check against the base and its equivalence with its own RTL, the f1 and m1 levels to GDS in two chains side by side (each f1 level, then its m1 level) with equivalence against the patched RTL, the m1 levels' own checks, the released levels against their checksums, the except lists against the patch reports, and the scan, four-state, spare, clock, floorplan, layer and port buffer checks with their failing inputs |
+| `make ci` | the test command: model checks, sign-off's function checks (lock, design, bench, coverage, mutants) on the RTL and on the patched f1 and m1 copies, the failing inputs of the write-error and hold checks, the base flow through global placement with the floorplan check, equivalence of the placed netlist with the RTL, early sign-off of every level, the grade's flow through global placement with its floorplan check against the base and its equivalence with its own RTL, the f1 and m1 levels to GDS in two chains side by side (each f1 level, then its m1 level) with equivalence against the patched RTL, the m1 levels' own checks, the area derivative through its spare stage with its floorplan check, sign-off's early checks and the equivalence of its placed netlist, the released levels against their checksums, the except lists against the patch reports, and the scan, four-state, spare, clock, floorplan, layer and port buffer checks with their failing inputs |
 | `make finish gds picture` | the base flow from the RTL to the routed database, DEF and GDS in `build/trencher_vr/` |
 | `make eco` | the ECO stages on the routed base database, to GDS and picture in `build/trencher_vr_eco/` |
 | `make grade` | the speed grade to GDS and picture in `build/trencher_vr_90/`; any other target runs for the grade as `make LEVEL=trencher_vr_90 <target>` |
 | `make f1` | both functional ECO levels on the routed databases of trencher_vr and trencher_vr_eco, to GDS and picture in `build/trencher_vr_f1/` and `build/trencher_vr_eco_f1/`; one level with `make f1-trencher_vr_f1`, and its checks with `make F1_LEVEL=<level> f1-own-checks` |
 | `make m1` | both metal-only ECO levels on the routed databases of the f1 levels, to GDS and picture in `build/trencher_vr_m1/` and `build/trencher_vr_eco_m1/`; one level with `make m1-trencher_vr_m1`, and its checks with `make M1_LEVEL=<level> m1-own-checks` |
+| `make a1` | the area derivative to GDS and pictures in `build/trencher_vr_a1/` (synthesis to placement in `build/trencher_vr_a1/placed/`); any other target runs for it as `make LEVEL=trencher_vr_a1 <target>`, `make a1-global-route` judges a floorplan at global route, `make a1-own-checks` runs its own checks, `make ci-a1` its CI share |
 | `make handoff` | the hand-off views of every level in `build/<level>/handoff/`: database, GDS, abstract, func and shift timing models and SPEF per corner, netlist, one SDC per mode |
-| `make signoff` | rebuilds all seven levels to GDS, runs `signoff run` on each (three at a time), then the project's own checks on each layout, `check-except`, `check-released`, the warp rate of each RTL, the views and `make check-models`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds all eight levels to GDS, runs `signoff run` on each (three at a time), then the project's own checks on each layout, `check-except`, `check-released`, the warp rate of each RTL, the views and `make check-models`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make warp-rate`, `make LEVEL=trencher_vr_90 warp-rate` | the warp's pixels per ready cycle in each band of +test=workload |
 | `make check-released` | the synthesized netlist, final netlist and final DEF of the 78 MHz revisions against the checksums of release 1.0, of the grade against those of release 1.1, of the f1 levels against those of release 1.2, and of the m1 levels against those of release 1.3 |
 | `make check-except` | the [frozen] except lists of the f1 and m1 configurations against their patch stage's report; on the m1 levels also the nets whose li1-to-met1 contacts change between start and final DEF |
-| `make test-check-models`, `test-check-clocks-eco`, `test-check-floorplan-eco`, `test-opaque-count`, `test-handoff-sdc`, `test-warp-rate`, `test-check-released`, `test-write-error`, `LEVEL=trencher_vr_90 test-check-floorplan-grade`, `F1_LEVEL=<level> test-check-spares`, `test-spare-clocked`, `test-check-floorplan-f1`, `test-hold-faults`, `test-check-except`, `M1_LEVEL=<level> test-m1-checks`, `test-check-spares-m1`, `test-check-port-buffers-m1` | show each project check failing on a damaged input |
+| `make test-check-models`, `test-check-clocks-eco`, `test-check-floorplan-eco`, `test-opaque-count`, `test-handoff-sdc`, `test-warp-rate`, `test-check-released`, `test-write-error`, `LEVEL=trencher_vr_90 test-check-floorplan-grade`, `F1_LEVEL=<level> test-check-spares`, `test-spare-clocked`, `test-check-floorplan-f1`, `test-hold-faults`, `test-check-except`, `M1_LEVEL=<level> test-m1-checks`, `test-check-spares-m1`, `test-check-port-buffers-m1`, `LEVEL=trencher_vr_a1 test-check-floorplan-a1`, `LEVEL=trencher_vr_a1 test-own-checks-a1` | show each project check failing on a damaged input |
 | `python3 model/generate_cases.py` | rewrites the bench cases in `tests/cases/` from the reference model |
 
 Every stage keeps its database in `build/<level>/` and reruns only when the
@@ -225,6 +262,7 @@ runs the reference model and its self-checks. The kit is sky130A in
 | `tests/` | bench cases (generated), scan and four-state checks, flow check inputs, the warp rate monitor |
 | `constraints/` | `func.sdc` and `shift.sdc` of the base, `eco_func.sdc` and `eco_shift.sdc` of the ECO |
 | `trencher_vr_90/` | the speed grade's design file, constraints by mode, flow settings and RTL patches (none) |
+| `trencher_vr_a1/` | the area derivative's settings, floorplan script, spare stage, global-route judge and make rules |
 | `flow/` | one script per stage of the base flow, the hand-off views and `settings.mk` |
 | `eco/` | one script per stage of the ECO and its make rules; `eco/f1/` the functional ECO's patches of the RTL and testbench, its design file and stage scripts; `eco/m1/` the same for the metal-only ECO, with its connection edits (`patch.txt`) |
 | `scripts/` | the project's own checks, GDS merge and pictures |
