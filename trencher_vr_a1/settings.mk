@@ -46,6 +46,13 @@ FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_MARGIN) $(A1_NOTCH_WIDTH) $(A1_N
     $(A1_DIE_HEIGHT) $(A1_LINE_SOUTH) $(A1_READ_CHANNEL) $(A1_LINE_GAP) $(A1_LINE_WEST) $(A1_NORTH_STRIP) $(A1_BANK_MIDDLE) $(A1_CLASS_SOUTH_SHARE) $(MACRO_CHANNEL) \
     $(MACRO_ROW_HALO) $(PLACE_SITE) $(TAP_CELL_NAME) $(TAP_DISTANCE) $(IO_PLACER_H) $(IO_PLACER_V)
 
+# clock tree
+# The base's tree settings were read again for the smaller die and kept: leaves of at most 24
+# registers within 100 um, taps over 10 leaves within 400 um and branches over 8 taps within
+# 1,500 um still group the sinks. The southeast corner lies about 3.6 mm (Manhattan) from the
+# clk pin, against 3.9 mm in trencher_vr, and insertion stays within its limit (at most
+# 2.730 ns at ss, run a1-2).
+
 # checks of the layout
 export PIN_REVISION = a1
 export BASE_DEF = $(OUTLINE_DEF)
