@@ -42,6 +42,9 @@ rel-1.3   db3d0a3, release bars    sign-off     0          0        +0.106 ns   
 m1-3      05be725, frozen only     sign-off     n/a        n/a      n/a          as signoff-8     n/a      n/a               tool rows tried again: li1 open as before
 ci-1.4    45fd6e5, clean clone     CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 16 min 56 s; m1 held to release 1.3
 rel-1.3.1 ff7082d, release bars    sign-off     0          0        +0.106 ns    as signoff-8     0        503,462 µm²       li1 contacts listed: --release passes on both m1
+a1-1      working copy (a1)        global route 0 (placed) n/a      +0.311 ns    5,385 to 1 track 0        n/a               23 floorplans of the derivative; the last chosen
+a1-2      4864b67, a1 layout       sign-off     0          0        +0.076 ns    1 track          0        503,947 µm²       a1: all but the record pass; port buffer miss
+ci-1.5    60d452c, clean clone     CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 31 min 0 s, a1 beside the chains
 ========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of

@@ -1,0 +1,41 @@
+ci-1.5: CI with the area derivative beside the ECO chains
+=========================================================
+
+.ci/run on a clean clone of commit 60d452c, the last commit before the run that
+changes a script, with an empty HOME and a bare environment (``env -i
+PATH=/usr/local/bin:/usr/bin:/bin HOME=/nonexistent``). Only two short layout
+jobs of four threads (placed timing and a global route of trencher_vr_a1, in
+the cache) shared the machine, for about two minutes near the start. One try.
+
+========= ========= ============ ==============================================================
+Try       Commit    Wall time    Result
+========= ========= ============ ==============================================================
+1         60d452c   31 min 0 s   ci: every check passed
+========= ========= ============ ==============================================================
+
+What this commit adds to CI against ci-1.4:
+
+- make ci-a1, beside the two chains and the grade's layout: the derivative's
+  synthesis, floorplan, placement and spare stage, the floorplan check on the
+  spare stage's DEF, sign-off's early checks on it (constrained, exceptions, sdc
+  and placement pass; SIGNOFF PARTIAL, as an early run must), the equivalence
+  of the placed netlist with the m1-patched RTL, and the floorplan check's two
+  failing inputs (FAIL pins/order_north, FAIL notch/base). It ran from 10 min
+  13 s to 11 min 59 s after the start.
+- make check-except on the m1 levels with the contacts derived from the DEFs,
+  and make test-check-except on all four ECO levels with the unreported-contact
+  case.
+
+Where the time went, from the stage logs: the function half and the base's
+layout to its final DEF took the first 10 min 13 s (the base's clock tree stage
+alone 5 min 8 s), the two chains 16 min 12 s and 19 min 12 s after that, and
+check-released, check-except and their tests the last 1 min 35 s. In each chain
+the m1 level's own checks and their failing inputs took 7 to 8 minutes, after
+its equivalence proof (2 min 23 s in the trencher_vr_m1 chain). At
+ci-1.4 the whole run took 16 min 56 s with the same chains, so this pass was
+slower by more than the derivative's two minutes beside them.
+
+The 20-minute aim is not held on this pass. No check was moved to make signoff:
+the m1 levels' own checks and their failing inputs are the only regular run of
+the check scripts that this release changes (the floorplan and port buffer
+checks) on the released layouts.
