@@ -569,17 +569,19 @@ ci-grade:
 # grade in runs/release-1.1.sha256 from a build of commit f799b2f (release 1.1), those of
 # the f1 levels in runs/release-1.2.sha256 from a build of commit e00a1c2 (release 1.2), and
 # those of the m1 levels in runs/release-1.3.sha256 from the clean build of commit 54c25af in
-# run signoff-8, whose scripts release 1.3 (db3d0a3) holds unchanged.
-RELEASED = runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256
+# run signoff-8, whose scripts release 1.3 (db3d0a3) holds unchanged, and those of the area
+# derivative in runs/release-1.4.sha256 from the clean build of commit 4cdf95f in run signoff-9.
+RELEASED = runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256 \
+	runs/release-1.4.sha256
 
-check-released: finish eco grade f1 m1 m1-synth
+check-released: finish eco grade f1 m1 m1-synth a1-final
 	sha256sum --strict -c $(RELEASED)
 
 # The comparison must fail on copies of the checksum files with one digit changed in the second
 # line of each, on those files alone.
 RELEASED_TESTS = $(addprefix build/tests/,$(notdir $(RELEASED)))
 
-test-check-released: finish eco grade f1 m1 m1-synth
+test-check-released: finish eco grade f1 m1 m1-synth a1-final
 	@mkdir -p build/tests
 	@for file in $(RELEASED); do \
 		echo "build/tests/$$(basename $$file): second checksum changed"; \

@@ -19,10 +19,16 @@ a1-global-route:
 	@$(A1_MAKE) global-route-a1
 
 # CI: through the spare stage with its floorplan check and the check's failing inputs, sign-off's
-# early checks on that DEF and the equivalence of its placed netlist with the m1-patched RTL
+# early checks on that DEF and the equivalence of its placed netlist with the m1-patched RTL,
+# then on to the final DEF, which check-released reads
 .PHONY: ci-a1 a1-own-checks
 ci-a1:
-	@$(A1_MAKE) check-floorplan-a1 early equivalence-a1 test-check-floorplan-a1
+	@$(A1_MAKE) check-floorplan-a1 early equivalence-a1 test-check-floorplan-a1 finish
+
+# the final DEF and netlist, which check-released holds to release 1.4
+.PHONY: a1-final
+a1-final:
+	@$(A1_MAKE) finish
 
 # the project's own checks of the routed layout, with their failing inputs
 a1-own-checks:
