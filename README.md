@@ -11,7 +11,7 @@ at 78 MHz (12.8 ns) with nine 256x32 SRAMs on an L-shaped outline.
 
 ![routed layout of trencher_vr](runs/layout-2.png)
 
-Seven levels ship, in three families. trencher_vr is the base block.
+Eight levels ship, in four families. trencher_vr is the base block.
 trencher_vr_eco is the pin and budget ECO made from the routed trencher_vr
 database: the frame-memory pins move to the east edge of the lower leg, and the
 voxel-stream and frame-memory budgets become 6.4 ns and 6.7 ns
@@ -38,30 +38,40 @@ over the L at the floorplan ([picture](runs/a1-1.png),
 [congestion](runs/a1-1-congestion.png)). Its floorplan script, settings and
 spare stage live in `trencher_vr_a1/`.
 
-All seven levels are signed off. `make signoff` on a clean checkout of commit
-54c25af ended SIGNOFF PASS for trencher_vr, trencher_vr_eco, trencher_vr_90,
-trencher_vr_f1 and trencher_vr_eco_f1, with the project's own checks passing
-on each of the seven layouts (run signoff-8). There the m1 levels stayed open
-on frozen's layer/li1, whose failure names the nets whose li1-to-met1
-contacts the patch adds, moves or removes. Each m1 configuration now lists
-those nets (14 and 13) under [frozen] `except`, exactly as the failure prints
-them, as contacts on existing li1 pin shapes with the li1 mask unchanged;
-`make check-except` derives the same names from the start and final DEF and
-the patch stage's report, and `make check-layers-m1` still checks the li1 mask
-itself (0 polygons changed). With the lists, frozen passes 12 of 12 on both m1
-levels on the layouts of release 1.3 (run release-1.3.1).
+All eight levels are signed off. `make signoff` on a clean checkout of commit
+4cdf95f ended SIGNOFF PASS for trencher_vr, trencher_vr_eco, trencher_vr_90,
+trencher_vr_f1, trencher_vr_eco_f1, trencher_vr_m1, trencher_vr_eco_m1 and
+trencher_vr_a1, each run with `--record` (run signoff-9). The project's own
+checks passed on every layout but one: on trencher_vr_a1 the port buffer of
+scan_in[5] drives 272.4 fF, over the 255.9 fF of trencher_vr's worst port
+buffer, so that run ended with a failed check (runs a1-2 and signoff-9). That
+miss stays open and listed; every scan input path has at least the worst shift
+setup of +3.751 ns at ss.
 
-Release 1.3.1 is commit ff7082d: `signoff run --release` passed on
-trencher_vr_m1 and trencher_vr_eco_m1 with 31 checks each (run
-release-1.3.1). Its layouts are those of release 1.3 (commit db3d0a3), whose
-release runs failed on the li1 item alone (run release-1.3). Release 1.2 is
+Release 1.4 is commit 6a650b1: `signoff run --release` passed on
+trencher_vr_a1 with 30 checks, the record check among them (run release-1.4).
+It holds the seven levels of release 1.3.1 unchanged.
+
+Release 1.3.1 is commit ff7082d. There the m1 levels' frozen check, open on
+layer/li1 in release 1.3, passes 12 of 12: each m1 configuration lists under
+[frozen] `except` the nets whose li1-to-met1 contacts the patch adds, moves or
+removes (14 and 13), exactly as the failure prints them, as contacts on
+existing li1 pin shapes with the li1 mask unchanged. `make check-except`
+derives the same names from the start and final DEF and the patch stage's
+report, and `make check-layers-m1` still checks the li1 mask itself (0 polygons
+changed). `signoff run --release` passed on both m1 levels with 31 checks each
+(run release-1.3.1), on the layouts of release 1.3 (commit db3d0a3), whose
+release runs had failed on the li1 item alone (run release-1.3). Release 1.2 is
 commit e00a1c2, release 1.1 commit f799b2f and release 1.0 commit 3d8c986.
 trencher_vr and trencher_vr_eco rebuild to the synthesized netlist, final
 netlist and final DEF of release 1.0, trencher_vr_90 to those of release 1.1,
-the f1 levels to those of release 1.2 and the m1 levels to those of release
-1.3, which `make check-released` holds by checksum. Of the f1 plan, one item is met only in part: of the spare clusters'
-tie nets, 33 of 53 (32 of 52 in trencher_vr_eco_f1) run on met1 alone and the
-rest climb to met2 or met3 (runs f1-2 and signoff-8).
+the f1 levels to those of release 1.2, the m1 levels to those of release 1.3
+and trencher_vr_a1 to those of release 1.4, which `make check-released` holds
+by checksum. Of the f1 plan, one item is met only in part: of the spare
+clusters' tie nets, 33 of 53 (32 of 52 in trencher_vr_eco_f1) run on met1
+alone and the rest climb to met2 or met3 (runs f1-2 and signoff-8). CI took
+31 min 0 s on a clean clone with the derivative beside the ECO chains, over the
+20-minute aim; no check was moved to make signoff (run ci-1.5).
 
 The RTL is frozen at commit 26de0be. Later RTL changes and their reasons are
 listed in `runs/rtl-changes.rst`.
@@ -72,7 +82,9 @@ Figures come from the runs named in the last column of each table, recorded in
 `runs/`. signoff-8 is the whole sign-off of all seven levels from a clean
 checkout of commit 54c25af, with the project's own checks on the same
 layouts. The released layouts of signoff-8 are those of releases 1.0, 1.1 and
-1.2, byte for byte. eco-2 records the ECO's channels, grade-1 to grade-4 the
+1.2, byte for byte. signoff-9 rebuilt all eight levels from a clean checkout of
+commit 4cdf95f: the seven released layouts byte for byte, with the same
+sign-off figures, and trencher_vr_a1 byte for byte as in a1-2. eco-2 records the ECO's channels, grade-1 to grade-4 the
 closure of the grade, skew-1.1 the sinks that set the grade's skew, f1-1 and
 f1-2 the functional ECO, and m1-1 and m1-2 the metal-only ECO's layouts, own
 checks and first sign-off.
@@ -162,7 +174,7 @@ The m1 levels are held to the limits of their start revisions.
 | CTRL[1], hold on write error | no snapshot answered while CTRL[1] and STATUS[3] read 1; 0 in the other levels | the m1 bench's hold cases pass in all twelve runs; five faults of the new lines each fail it | same RTL and bench | signoff-8, ci-1.3 (`make test-hold-faults`) |
 | cells | no cell added, removed, moved or resized | 0 of each; 9 spares used (8 of cluster 23, spare_36_buf4) | 0 of each; 9 spares used | signoff-8 |
 | masks | met1 to met3 and mcon, via, via2 may change; li1, via3, met4, via4, met5 held | li1, via3, met4, via4, met5: 0 polygons changed; 23 mcon, 271 met1, 40 via, 250 met2, 61 via2, 123 met3 | held layers: 0 changed; 35, 276, 42, 255, 58 and 298 | signoff-8 (`make check-layers-m1`) |
-| released revisions | unchanged after release 1.3 | synthesized netlist of the m1-patched RTL, final netlist and DEF equal release 1.3's | same, against release 1.3 | ci-1.4 (`make check-released`) |
+| released revisions | unchanged after release 1.3 | synthesized netlist of the m1-patched RTL, final netlist and DEF equal release 1.3's | same, against release 1.3 | ci-1.5, signoff-9 (`make check-released`) |
 | frozen items | ports, pins, pin order, outline, clock tree (spare_23_dff a new sink), base layers, held layers | 12 of 12 pass, with the 14 nets of new, moved or removed li1-to-met1 contacts listed | 12 of 12, 13 nets listed | release-1.3.1 (`make check-except`) |
 | port buffers | no new load; ring_in_valid's f1 loads behind a spare buf_4 | ring_in_valid: 40.5 fF, 0.32 ns at ss (f1 118.1 fF, 0.90 ns); no other port buffer loaded more | 40.5 fF, 0.32 ns (f1 127.9 fF, 0.97 ns) | signoff-8 (`make check-port-buffers-m1`) |
 | spares left | used and left per cluster; farthest register from an unused flop and an unused cluster | 52 spare flops left; 337.8 µm to an unused flop, 316.2 µm to an unused cluster | 51 left; 337.8 µm, 316.2 µm | signoff-8 (`make check-spares-m1`) |
@@ -200,7 +212,9 @@ trencher_vr_a1 is held to the limits of trencher_vr with a die area of at most
 | port buffers | none loaded over trencher_vr's worst (255.9 fF) | 109 of 110 within; scan_in[5] 272.4 fF (listed miss) | a1-2 |
 | DRC, LVS, antennas | clean | clean | a1-2 |
 | coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.4%; 29 of 30, 19 of 20 | a1-2 |
-| hand-off views | database, GDS, abstract, func and shift models, SPEF per corner | built, models within tolerance | a1-2 (`make check-models`) |
+| warp rate | 1 pixel per ready cycle in every band | 1.0000 on the m1 bench (same RTL and bench) | signoff-9 (`make warp-rate-m1`) |
+| released revisions | unchanged after release 1.4 | synthesized netlist, final netlist and DEF equal release 1.4's | signoff-9 (`make check-released`) |
+| hand-off views | database, GDS, abstract, func and shift models, SPEF per corner | built, models within tolerance | a1-2, signoff-9 (`make check-models`) |
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 Power (123.5 mW on the workload at 78 MHz, 136.0 mW for the grade, signoff-8)
@@ -233,7 +247,7 @@ under [frozen] `except`, and make check-layers-m1 finds the li1 mask unchanged
 | `make handoff` | the hand-off views of every level in `build/<level>/handoff/`: database, GDS, abstract, func and shift timing models and SPEF per corner, netlist, one SDC per mode |
 | `make signoff` | rebuilds all eight levels to GDS, runs `signoff run` on each (three at a time), then the project's own checks on each layout, `check-except`, `check-released`, the warp rate of each RTL, the views and `make check-models`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make warp-rate`, `make LEVEL=trencher_vr_90 warp-rate` | the warp's pixels per ready cycle in each band of +test=workload |
-| `make check-released` | the synthesized netlist, final netlist and final DEF of the 78 MHz revisions against the checksums of release 1.0, of the grade against those of release 1.1, of the f1 levels against those of release 1.2, and of the m1 levels against those of release 1.3 |
+| `make check-released` | the synthesized netlist, final netlist and final DEF of the 78 MHz revisions against the checksums of release 1.0, of the grade against those of release 1.1, of the f1 levels against those of release 1.2, of the m1 levels against those of release 1.3, and of trencher_vr_a1 against those of release 1.4 |
 | `make check-except` | the [frozen] except lists of the f1 and m1 configurations against their patch stage's report; on the m1 levels also the nets whose li1-to-met1 contacts change between start and final DEF |
 | `make test-check-models`, `test-check-clocks-eco`, `test-check-floorplan-eco`, `test-opaque-count`, `test-handoff-sdc`, `test-warp-rate`, `test-check-released`, `test-write-error`, `LEVEL=trencher_vr_90 test-check-floorplan-grade`, `F1_LEVEL=<level> test-check-spares`, `test-spare-clocked`, `test-check-floorplan-f1`, `test-hold-faults`, `test-check-except`, `M1_LEVEL=<level> test-m1-checks`, `test-check-spares-m1`, `test-check-port-buffers-m1`, `LEVEL=trencher_vr_a1 test-check-floorplan-a1`, `LEVEL=trencher_vr_a1 test-own-checks-a1` | show each project check failing on a damaged input |
 | `python3 model/generate_cases.py` | rewrites the bench cases in `tests/cases/` from the reference model |
