@@ -533,6 +533,6 @@ derivative trencher_vr_a1.
      - The CI row left out sign-off's early checks.
      - minor
      - CI runs signoff run --early on the spare stage's DEF.
-     - make ci-a1 in CI, beside the ECO chains; CI took 31 min 0 s on a clean
-       clone of 60d452c, over the 20-minute aim, with no check moved (run
-       record ci-1.5)
+     - make ci-a1 in CI, beside the ECO chains; CI took 18 min 35 s on a
+       clean clone of the release commit 6a650b1, and 31 min 0 s on an earlier
+       pass of nearly the same work, with no check moved (run record ci-1.5)

@@ -44,7 +44,7 @@ ci-1.4    45fd6e5, clean clone     CI           n/a        n/a      n/a         
 rel-1.3.1 ff7082d, release bars    sign-off     0          0        +0.106 ns    as signoff-8     0        503,462 µm²       li1 contacts listed: --release passes on both m1
 a1-1      working copy (a1)        global route 0 (placed) n/a      +0.311 ns    5,385 to 1 track 0        n/a               23 floorplans of the derivative; the last chosen
 a1-2      4864b67, a1 layout       sign-off     0          0        +0.076 ns    1 track          0        503,947 µm²       a1: all but the record pass; port buffer miss
-ci-1.5    60d452c, clean clone     CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 31 min 0 s, a1 beside the chains
+ci-1.5    60d452c, 6a650b1         CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 31 min 0 s, then 18 min 35 s
 signoff-9 4cdf95f, clean clone     sign-off     0          0        +0.076 ns    as a1-1          0        503,947 µm²       SIGNOFF PASS on all eight levels (a1 row)
 rel-1.4   6a650b1, release bars    sign-off     0          0        +0.076 ns    as a1-1          0        503,947 µm²       --release passes on trencher_vr_a1
 ========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
