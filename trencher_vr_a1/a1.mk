@@ -43,7 +43,7 @@ $(A1_PLACED)/place.odb: FORCE
 # f1's spare cluster kinds, ties and protection on f1's lattice, after placement and scan
 # stitching, legalised there, ahead of the clock tree
 $(STAMPS)/spares: $(A1_PLACED)/place.odb $(ADDITIONAL_LIBS) FORCE
-	$(call stamp,$< trencher_vr_a1/spares.tcl $(LAYOUT_INPUTS),$(SPARE_PITCH) $(SPARE_REACH) $(SPARE_LIMIT) $(MACRO_ROW_HALO))
+	$(call stamp,$< trencher_vr_a1/spares.tcl $(LAYOUT_INPUTS),$(SPARE_PITCH) $(SPARE_REACH) $(SPARE_LIMIT) $(MACRO_ROW_HALO) $(A1_REPEATER_SPAN) $(PORT_BUFFER_CELL))
 
 $(BUILD)/place.odb: $(STAMPS)/spares
 	$(call run,spares,env A1_PLACED_DB=$(A1_PLACED)/place.odb $(LAYOUT) trencher_vr_a1/spares.tcl)

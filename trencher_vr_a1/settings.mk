@@ -46,6 +46,13 @@ FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_MARGIN) $(A1_NOTCH_WIDTH) $(A1_N
     $(A1_DIE_HEIGHT) $(A1_LINE_SOUTH) $(A1_READ_CHANNEL) $(A1_LINE_GAP) $(A1_LINE_WEST) $(A1_NORTH_STRIP) $(A1_BANK_MIDDLE) $(A1_CLASS_SOUTH_SHARE) $(MACRO_CHANNEL) \
     $(MACRO_ROW_HALO) $(PLACE_SITE) $(TAP_CELL_NAME) $(TAP_DISTANCE) $(IO_PLACER_H) $(IO_PLACER_V)
 
+# spare stage
+# A port buffer's net longer than this gets a repeater half way. Routed wire here takes about
+# 0.19 fF/um (scan_in[5]: 272.4 fF on 1,405 um to its first load, run a1-2), so a port buffer
+# keeps under the 255.9 fF that trencher_vr's worst port buffer drives; the scan inputs of the
+# chains that start in the south, about 1.3 mm from their pins, get one.
+export A1_REPEATER_SPAN = 1000
+
 # clock tree
 # The base's tree settings were read again for the smaller die and kept: leaves of at most 24
 # registers within 100 um, taps over 10 leaves within 400 um and branches over 8 taps within

@@ -86,6 +86,58 @@ proc clear {x0 y0 x1 y1} {
     return 1
 }
 
+# Repeaters: a port buffer whose farthest load lies more than A1_REPEATER_SPAN from it gets a
+# repeater, which then drives all its loads. It stands half way between the buffer and that load,
+# or at the nearest fraction of the way that covers no macro. The legalisation below places it.
+foreach lib [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+}
+proc middle {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set span [expr {$::env(A1_REPEATER_SPAN) * $dbu}]
+set repeaters {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk ring_clk}} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set buffer [$iterm getInst]
+        foreach output [$buffer getITerms] {
+            if {![$output isOutputSignal] || [set driven [$output getNet]] eq "NULL"} continue
+            lassign [middle $buffer] bx by
+            set far 0
+            foreach load [$driven getITerms] {
+                if {[$load isOutputSignal]} continue
+                lassign [middle [$load getInst]] lx ly
+                if {abs($lx - $bx) + abs($ly - $by) > $far} {
+                    set far [expr {abs($lx - $bx) + abs($ly - $by)}]
+                    set end [list $lx $ly]
+                }
+            }
+            if {$far <= $span} continue
+            set place {}
+            foreach share {0.5 0.45 0.55 0.4 0.6 0.35 0.65 0.3 0.7 0.25 0.75} {
+                set x [expr {round($bx + $share * ([lindex $end 0] - $bx))}]
+                set y [expr {round($by + $share * ([lindex $end 1] - $by))}]
+                if {[clear $x $y [expr {$x + 1}] [expr {$y + 1}]]} {
+                    set place [list $x $y]
+                    break
+                }
+            }
+            if {$place eq {}} {
+                error "spares: no place clear of macros for the repeater of [$bterm getName]"
+            }
+            set name [$driven getName]
+            set repeater [insert_buffer -buffer_cell $::env(PORT_BUFFER_CELL) -net $name \
+                -location [lmap value $place {expr {$value / $um}}] -buffer_name ${name}_repeater -net_name ${name}_repeated]
+            lappend repeaters [list [$bterm getName] $name [get_full_name $repeater] [expr {$far / $um}] {*}[lmap value $place {expr {$value / $um}}]]
+        }
+    }
+}
+
 # A cluster stands in one row as a run of its cells, one free site on each side of the tie
 # cell, at the row place nearest to its point that covers no macro. The placed logic stays where
 # it is; the legalisation below makes room.
@@ -236,6 +288,9 @@ puts $report "cells $count"
 puts $report [format "share_pct %.2f" [expr {100.0 * $count / $placed}]]
 puts $report [format "area_um2 %.1f" $area]
 puts $report [format "farthest_register_um %.1f" [expr {$worst / $um}]]
+foreach repeater $repeaters {
+    puts $report [format "repeater %s net %s cell %s span_um %.1f at %.1f %.1f" {*}$repeater]
+}
 foreach cluster $clusters {
     lassign $cluster index point cells
     lassign [centre $cells] x y
