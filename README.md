@@ -255,6 +255,9 @@ under [frozen] `except`, and make check-layers-m1 finds the li1 mask unchanged
 
 Every stage keeps its database in `build/<level>/` and reruns only when the
 content of its inputs changes. `build/` may be a link to a cache folder.
+CI (`.ci/run`) stops at the start, with a message, when fewer than 16 GB are
+free for `build/` (`CI_FREE_GB` sets the figure): its build takes about 13 GB,
+and a disk that fills part way stops the checks with no clear cause.
 
 ## Tools
 
