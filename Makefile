@@ -570,9 +570,11 @@ ci-grade:
 # the f1 levels in runs/release-1.2.sha256 from a build of commit e00a1c2 (release 1.2), and
 # those of the m1 levels in runs/release-1.3.sha256 from the clean build of commit 54c25af in
 # run signoff-8, whose scripts release 1.3 (db3d0a3) holds unchanged, and those of the area
-# derivative in runs/release-1.4.sha256 from the clean build of commit 4cdf95f in run signoff-9.
+# derivative in runs/release-1.4.1.sha256 from the clean build of commit a339934 in run
+# signoff-10; runs/release-1.4.sha256 keeps release 1.4's, which the repeaters of the
+# derivative's spare stage replace.
 RELEASED = runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256 \
-	runs/release-1.4.sha256
+	runs/release-1.4.1.sha256
 
 check-released: finish eco grade f1 m1 m1-synth a1-final
 	sha256sum --strict -c $(RELEASED)
