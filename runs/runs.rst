@@ -6,48 +6,50 @@ for the functional mode at ss_100C_1v60 (setup) and the worst corner (hold).
 Overflow is that of the first global route, and the router's count is the
 violations left after detailed routing.
 
-========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
-Run       Commit or RTL state      Stage        WNS        TNS      Worst hold   Overflow         Router   Cell area         Note
-========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
-synth-1   RTL fc38503784d7         placement    0          0        +0.456 ns    not routed       n/a      341,201 µm²       die and slew limit set; ideal clocks
-route-1   86e0795, units in work   route        -0.120 ns  n/a      +0.030 ns    308 to 1 track   2 to 0   n/a               layer adjustments; clk pin off the die
-cts-1     B, C and D (see record)  route        0          0        +0.092 ns    3 tracks         0        n/a               insertion 3.48 to 5.14 ns by setting
-layout-1  3d11ee8, 12920228125a    GDS          0          0        +0.113 ns    18 tracks        0        506,744 µm²       insertion 3.987 ns against 3.5
-cts-2     12920228125a, 993660f    GDS          0          0        +0.083 ns    13 tracks        0        498,771 µm²       own clk tree, insertion 2.893 ns
-signoff-1 3d11ee8                  sign-off     0          0        +0.113 ns    18 tracks        0        506,740 µm²       25 pass; structure, antenna, npc.2 fail
-synth-2   f4e8d3e                  placement    0          0        +0.490 ns    not routed       n/a      395,886 µm²       36,233 cells; LANES 2
-signoff-2 ab70968                  sign-off     0          0        +0.083 ns    13 tracks        0        498,771 µm²       27 pass; antenna fails on kit LEF
-signoff-3 2202265                  sign-off     0          0        +0.107 ns    9 places         0        496,730 µm²       28 pass; only the throughput goal open
-signoff-4 bbf6227, clean clone      sign-off     0          0        +0.107 ns    9 places         0        496,730 µm²       SIGNOFF PASS, 29 pass
-eco-1     signoff-3 layout, ECO    ECO GDS      0          0        +0.106 ns    incremental      0        n/a               131 cells moved, frozen placement fails
-eco-2     signoff-3 layout, ECO    ECO GDS      0          0        +0.106 ns    incremental      0        498,110 µm²       278 cells changed (0.66%), frozen passes
-signoff-5 1decbd6, clean clone      sign-off     0          0        +0.106 ns    9 places         0        498,110 µm²       SIGNOFF PASS on both revisions
-rel-1.0   3d8c986, release bars    sign-off     0          0        +0.106 ns    9 places         0        498,110 µm²       --release passes on both revisions
-grade-1   79b4363, grade netlist   placement    -0.736 ns  -13.491  n/a          not routed       n/a      2,115,776 µm²     synthesis at 11.1 ns; base netlist -1.620 ns
-grade-2   d9a66a4, grade layouts   route        0          0        -0.016 ns    65 places        0        n/a               pins as in the base's routed layout
-grade-3   d9a66a4, grade layouts   route        0          0        +0.123 ns    65 places        0        n/a               repair margins 0.2 and 0.15 ns, +0.792 ns
-grade-4   grade layouts, working   sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       29 pass, record open without --record
-signoff-6 489aedb, clean clone      sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       SIGNOFF PASS on all three levels (grade row)
-rel-1.1   f799b2f, release bars    sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       --release passes on all three levels (grade row)
-skew-1.1  f799b2f, release layout  sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       grade-skew: clk skew 0.589 ns against 0.518
-f1-1      working copy (f1)        sign-off     0          0        +0.107 ns    ECO route        0        502,860 µm²       trencher_vr_f1: electrical, frozen fail
-f1-2      c93fee0, working copy    sign-off     0          0        +0.106 ns    ECO route        0        503,462 µm²       both f1 levels: all but the record pass
-signoff-7 676aa73                  sign-off     0          0        +0.106 ns    as signoff-6     0        503,462 µm²       SIGNOFF PASS on all five levels
-rel-1.2   e00a1c2, release bars    sign-off     0          0        +0.106 ns    as signoff-7     0        503,462 µm²       --release passes on both f1 levels
-m1-1      1a1f9d2, m1 layouts      m1 GDS       0          0        +0.085 ns    branches only    0        n/a               both m1 levels, own checks pass
-m1-2      c4da18b, f1 bench        sign-off     0          0        +0.106 ns    branches only    0        503,462 µm²       layout checks pass; li1 contacts, bench fail
-ci-1.3    fc0eddc, clean clone     CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 17 min 37 s, chains in parallel
-signoff-8 54c25af, clean clone     sign-off     0          0        +0.106 ns    as signoff-7     0        503,462 µm²       PASS on five levels, OPEN on both m1 (li1)
-rel-1.3   db3d0a3, release bars    sign-off     0          0        +0.106 ns    as signoff-8     0        503,462 µm²       FAIL on both m1 levels: li1 open, rest pass
-m1-3      05be725, frozen only     sign-off     n/a        n/a      n/a          as signoff-8     n/a      n/a               tool rows tried again: li1 open as before
-ci-1.4    45fd6e5, clean clone     CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 16 min 56 s; m1 held to release 1.3
-rel-1.3.1 ff7082d, release bars    sign-off     0          0        +0.106 ns    as signoff-8     0        503,462 µm²       li1 contacts listed: --release passes on both m1
-a1-1      working copy (a1)        global route 0 (placed) n/a      +0.311 ns    5,385 to 1 track 0        n/a               23 floorplans of the derivative; the last chosen
-a1-2      4864b67, a1 layout       sign-off     0          0        +0.076 ns    1 track          0        503,947 µm²       a1: all but the record pass; port buffer miss
-ci-1.5    60d452c, 6a650b1         CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 31 min 0 s, then 18 min 35 s
-signoff-9 4cdf95f, clean clone     sign-off     0          0        +0.076 ns    as a1-1          0        503,947 µm²       SIGNOFF PASS on all eight levels (a1 row)
-rel-1.4   6a650b1, release bars    sign-off     0          0        +0.076 ns    as a1-1          0        503,947 µm²       --release passes on trencher_vr_a1
-========= ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
+========== ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
+Run        Commit or RTL state      Stage        WNS        TNS      Worst hold   Overflow         Router   Cell area         Note
+========== ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
+synth-1    RTL fc38503784d7         placement    0          0        +0.456 ns    not routed       n/a      341,201 µm²       die and slew limit set; ideal clocks
+route-1    86e0795, units in work   route        -0.120 ns  n/a      +0.030 ns    308 to 1 track   2 to 0   n/a               layer adjustments; clk pin off the die
+cts-1      B, C and D (see record)  route        0          0        +0.092 ns    3 tracks         0        n/a               insertion 3.48 to 5.14 ns by setting
+layout-1   3d11ee8, 12920228125a    GDS          0          0        +0.113 ns    18 tracks        0        506,744 µm²       insertion 3.987 ns against 3.5
+cts-2      12920228125a, 993660f    GDS          0          0        +0.083 ns    13 tracks        0        498,771 µm²       own clk tree, insertion 2.893 ns
+signoff-1  3d11ee8                  sign-off     0          0        +0.113 ns    18 tracks        0        506,740 µm²       25 pass; structure, antenna, npc.2 fail
+synth-2    f4e8d3e                  placement    0          0        +0.490 ns    not routed       n/a      395,886 µm²       36,233 cells; LANES 2
+signoff-2  ab70968                  sign-off     0          0        +0.083 ns    13 tracks        0        498,771 µm²       27 pass; antenna fails on kit LEF
+signoff-3  2202265                  sign-off     0          0        +0.107 ns    9 places         0        496,730 µm²       28 pass; only the throughput goal open
+signoff-4  bbf6227, clean clone      sign-off     0          0        +0.107 ns    9 places         0        496,730 µm²       SIGNOFF PASS, 29 pass
+eco-1      signoff-3 layout, ECO    ECO GDS      0          0        +0.106 ns    incremental      0        n/a               131 cells moved, frozen placement fails
+eco-2      signoff-3 layout, ECO    ECO GDS      0          0        +0.106 ns    incremental      0        498,110 µm²       278 cells changed (0.66%), frozen passes
+signoff-5  1decbd6, clean clone      sign-off     0          0        +0.106 ns    9 places         0        498,110 µm²       SIGNOFF PASS on both revisions
+rel-1.0    3d8c986, release bars    sign-off     0          0        +0.106 ns    9 places         0        498,110 µm²       --release passes on both revisions
+grade-1    79b4363, grade netlist   placement    -0.736 ns  -13.491  n/a          not routed       n/a      2,115,776 µm²     synthesis at 11.1 ns; base netlist -1.620 ns
+grade-2    d9a66a4, grade layouts   route        0          0        -0.016 ns    65 places        0        n/a               pins as in the base's routed layout
+grade-3    d9a66a4, grade layouts   route        0          0        +0.123 ns    65 places        0        n/a               repair margins 0.2 and 0.15 ns, +0.792 ns
+grade-4    grade layouts, working   sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       29 pass, record open without --record
+signoff-6  489aedb, clean clone      sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       SIGNOFF PASS on all three levels (grade row)
+rel-1.1    f799b2f, release bars    sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       --release passes on all three levels (grade row)
+skew-1.1   f799b2f, release layout  sign-off     0          0        +0.106 ns    65 places        0        505,982 µm²       grade-skew: clk skew 0.589 ns against 0.518
+f1-1       working copy (f1)        sign-off     0          0        +0.107 ns    ECO route        0        502,860 µm²       trencher_vr_f1: electrical, frozen fail
+f1-2       c93fee0, working copy    sign-off     0          0        +0.106 ns    ECO route        0        503,462 µm²       both f1 levels: all but the record pass
+signoff-7  676aa73                  sign-off     0          0        +0.106 ns    as signoff-6     0        503,462 µm²       SIGNOFF PASS on all five levels
+rel-1.2    e00a1c2, release bars    sign-off     0          0        +0.106 ns    as signoff-7     0        503,462 µm²       --release passes on both f1 levels
+m1-1       1a1f9d2, m1 layouts      m1 GDS       0          0        +0.085 ns    branches only    0        n/a               both m1 levels, own checks pass
+m1-2       c4da18b, f1 bench        sign-off     0          0        +0.106 ns    branches only    0        503,462 µm²       layout checks pass; li1 contacts, bench fail
+ci-1.3     fc0eddc, clean clone     CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 17 min 37 s, chains in parallel
+signoff-8  54c25af, clean clone     sign-off     0          0        +0.106 ns    as signoff-7     0        503,462 µm²       PASS on five levels, OPEN on both m1 (li1)
+rel-1.3    db3d0a3, release bars    sign-off     0          0        +0.106 ns    as signoff-8     0        503,462 µm²       FAIL on both m1 levels: li1 open, rest pass
+m1-3       05be725, frozen only     sign-off     n/a        n/a      n/a          as signoff-8     n/a      n/a               tool rows tried again: li1 open as before
+ci-1.4     45fd6e5, clean clone     CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 16 min 56 s; m1 held to release 1.3
+rel-1.3.1  ff7082d, release bars    sign-off     0          0        +0.106 ns    as signoff-8     0        503,462 µm²       li1 contacts listed: --release passes on both m1
+a1-1       working copy (a1)        global route 0 (placed) n/a      +0.311 ns    5,385 to 1 track 0        n/a               23 floorplans of the derivative; the last chosen
+a1-2       4864b67, a1 layout       sign-off     0          0        +0.076 ns    1 track          0        503,947 µm²       a1: all but the record pass; port buffer miss
+ci-1.5     60d452c, 6a650b1         CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 31 min 0 s, then 18 min 35 s
+signoff-9  4cdf95f, clean clone     sign-off     0          0        +0.076 ns    as a1-1          0        503,947 µm²       SIGNOFF PASS on all eight levels (a1 row)
+rel-1.4    6a650b1, release bars    sign-off     0          0        +0.076 ns    as a1-1          0        503,947 µm²       --release passes on trencher_vr_a1
+a1-3       a339934, a1 repeaters    GDS          0          0        +0.072 ns    6 tracks         0        n/a               a1: repeaters on three scan inputs; own checks pass
+signoff-10 a339934, clean clone     sign-off     0          0        +0.079 ns    as a1-3          0        504,344 µm²       SIGNOFF PASS on all eight levels; a1 checksums renewed
+========== ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of
 cts-1 are from its one tree that met the insertion delay (netlist B, 40 sinks
