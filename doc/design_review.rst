@@ -523,12 +523,13 @@ derivative trencher_vr_a1.
      - minor
      - Synthesis to placement build in their own folder, and a spare stage of
        the derivative's own reads that placement, adds f1's cluster kinds, ties
-       and protection on f1's lattice and legalises; the clock tree reads its
-       database.
+       and protection on f1's lattice and a repeater half way on each port
+       buffer net longer than 1,000 µm, and legalises; the clock tree reads
+       its database.
      - trencher_vr_a1/spares.tcl; make ci-a1 runs the floorplan check, its
        failing inputs, sign-off's early checks and the equivalence on the
        spare stage's DEF and netlist; make check-spares on the final layout
-       (49 clusters, 1.81%, farthest register 223.8 µm, run a1-2)
+       (49 clusters, 1.82%, farthest register 223.8 µm, run signoff-10)
    * - A-7
      - The CI row left out sign-off's early checks.
      - minor

@@ -581,9 +581,12 @@ Clocks and timing
 
 The port budgets, drivers, loads, resets and scan chains are those of
 trencher_vr, with CTRL[1]'s register on chain 7 (ring_clk, 821 flops). The
-mean arrivals of clk at the port registers are 2.66, 1.51 and 1.02 ns at
+chains start in the south, and scan_in[2], scan_in[5] and scan_in[6] each pass
+a buf_4 repeater on the west side, about half way from the port buffer to the
+chain; no input port's buffer drives more than 163.5 fF at ss. The mean
+arrivals of clk at the port registers are 2.68, 1.52 and 1.02 ns at
 ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and those of ring_clk 2.76, 1.54
-and 1.03 ns (sign-off's clocks check). The views are the set of the other
+and 1.03 ns (sign-off's clocks check, run signoff-10). The views are the set of the other
 levels, built by make handoff, and make check-models checks their func and
 shift models in the same way.
 

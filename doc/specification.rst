@@ -871,6 +871,10 @@ spares                         f1's cluster kinds, ties and protection, placed a
                                of the placed cells
 scan                           the chains of trencher_vr, CTRL[1]'s register on the
                                ring_clk chain, lengths within one flop in each domain
+port buffers                   no input port's first cell loaded more than the worst
+                               port buffer of trencher_vr (255.9 fF at ss); a port
+                               buffer net longer than 1,000 µm gets a repeater half
+                               way, in the spare stage
 ============================== ========================================================
 
 The Integration chapter, section Area derivative trencher_vr_a1, gives the

@@ -530,11 +530,13 @@ test-own-checks-a1              the cluster whose loss leaves a register farthes
 test-own-checks-a1              the port buffer limit lowered to 20 fF                          FAIL port ...
 =============================== =============================================================== ==============================
 
-On the routed layout of run a1-2 every own check passes but the port buffers:
-scan_in[5]'s buffer drives 272.4 fF against trencher_vr's worst of 255.9 fF.
-This is a listed miss. The scan stitching starts every chain in the south, far
-from the scan inputs on the north edge, and sign-off's shift setup has at least
-3.751 ns at ss on every path.
+On the routed layout of run signoff-10 every own check passes; the worst port
+buffer, scan_in[1]'s, drives 163.5 fF. On the layout of release 1.4 (runs a1-2
+and signoff-9) the port buffer check failed on scan_in[5], whose buffer drove
+272.4 fF against trencher_vr's worst of 255.9 fF: the scan stitching starts
+every chain in the south, and the nets of scan_in[2], [5] and [6] ran about
+1.3 mm down the west edge. The derivative's spare stage now gives each port
+buffer net longer than 1,000 µm a repeater half way (run a1-3).
 
 Mutants and known weaknesses
 ----------------------------
