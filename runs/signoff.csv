@@ -37,19 +37,19 @@ trencher_vr_a1,bench_cycles,16837
 trencher_vr_a1,bench_live_samples_per_cycle,1.99199
 trencher_vr_a1,bench_samples_per_cycle,1.99974
 trencher_vr_a1,bench_sustained_samples_per_cycle,2
-trencher_vr_a1,cell_area_um2,503947
+trencher_vr_a1,cell_area_um2,504344
 trencher_vr_a1,core_area_um2,4.38252e+06
 trencher_vr_a1,die_area_um2,4.47088e+06
 trencher_vr_a1,excepted_endpoints,9604
 trencher_vr_a1,exceptions,16
-trencher_vr_a1,hold_slack_ns,0.075604
+trencher_vr_a1,hold_slack_ns,0.078616
 trencher_vr_a1,max_delays_ns,52.8
 trencher_vr_a1,period_ns,12.8
-trencher_vr_a1,power_mw,123.544
-trencher_vr_a1,setup_slack_ns,1.04318
+trencher_vr_a1,power_mw,123.599
+trencher_vr_a1,setup_slack_ns,0.939624
 trencher_vr_a1,synth_cells,36860
 trencher_vr_a1,timed_endpoints,44664
-trencher_vr_a1,wire_length_um,2.5628e+06
+trencher_vr_a1,wire_length_um,2.56017e+06
 trencher_vr_eco,bench_cycles,16837
 trencher_vr_eco,bench_live_samples_per_cycle,1.99199
 trencher_vr_eco,bench_samples_per_cycle,1.99974
