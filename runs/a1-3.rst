@@ -73,9 +73,14 @@ check reports 65.78% on that stage's DEF, here and in a CI build of 420b1eb
 (release 1.4's layout); where the 66.17% came from was not found, and the
 documents now give 65.78%.
 
-Clock skew at ss grew from 0.455 ns to 0.501 ns: the legalisation around the
-three repeaters shifts cells, and the tree's clusters with them. It stays
-under the 0.6 ns limit.
+Run a1-2 also gave a skew of 0.401 ns as sign-off's. Sign-off's clocks check
+of signoff-10 gives no skew figure (it gives the port register spread, the mean
+arrivals and the clock slew), and the README now gives the own check's skew.
+
+Clock skew at ss (own check) grew from 0.455 ns to 0.501 ns. The likely cause,
+not traced further, is the legalisation around the three repeaters, which
+shifts cells and with them the tree's clusters. It stays under the 0.6 ns
+limit.
 
 Decided: the layout goes to make signoff with --record (run signoff-10), and
 on to a release run.

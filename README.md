@@ -34,23 +34,27 @@ and `tb/` stay those of the released levels. trencher_vr_a1 is the area
 derivative: the function of trencher_vr_m1, from the same patched copy of the
 RTL, hardened on its own on an L of 2,110.02 x 2,118.88 µm (4,470,879 µm², 26%
 below trencher_vr) with trencher_vr's notch, pin edges and pin order, at 65.03%
-over the L at the floorplan ([picture](runs/a1-1.png),
-[congestion](runs/a1-1-congestion.png)). Its floorplan script, settings and
+over the L at the floorplan ([picture](runs/a1-3.png),
+[congestion](runs/a1-3-congestion.png), both from run signoff-10). Its floorplan script, settings and
 spare stage live in `trencher_vr_a1/`.
 
-All eight levels are signed off. `make signoff` on a clean checkout of commit
-4cdf95f ended SIGNOFF PASS for trencher_vr, trencher_vr_eco, trencher_vr_90,
-trencher_vr_f1, trencher_vr_eco_f1, trencher_vr_m1, trencher_vr_eco_m1 and
-trencher_vr_a1, each run with `--record` (run signoff-9). The project's own
-checks passed on every layout but one: on trencher_vr_a1 the port buffer of
-scan_in[5] drives 272.4 fF, over the 255.9 fF of trencher_vr's worst port
-buffer, so that run ended with a failed check (runs a1-2 and signoff-9). That
-miss stays open and listed; every scan input path has at least the worst shift
-setup of +3.751 ns at ss.
+All eight levels are signed off, and every own check passes on every layout.
+`make signoff` on a clean checkout of commit a339934 ended SIGNOFF PASS for
+trencher_vr, trencher_vr_eco, trencher_vr_90, trencher_vr_f1,
+trencher_vr_eco_f1, trencher_vr_m1, trencher_vr_eco_m1 and trencher_vr_a1,
+each run with `--record` (run signoff-10). In release 1.4 the derivative's port
+buffer check missed on scan_in[5], whose buffer drove 272.4 fF over the
+255.9 fF of trencher_vr's worst port buffer (runs a1-2 and signoff-9). The
+derivative's spare stage now gives each port buffer net longer than 1,000 µm a
+repeater half way (scan_in[2], [5] and [6], whose nets run about 1.3 mm down
+the west edge to the chains), and its worst port buffer drives 163.5 fF
+(scan_in[1], run a1-3).
 
-Release 1.4 is commit 6a650b1: `signoff run --release` passed on
-trencher_vr_a1 with 30 checks, the record check among them (run release-1.4).
-It holds the seven levels of release 1.3.1 unchanged.
+Release 1.4.1 is commit ca5a362: `signoff run --release` passed on
+trencher_vr_a1 with 30 checks, the record check among them (run
+release-1.4.1). It holds the seven levels of release 1.3.1 unchanged. Release
+1.4 is commit 6a650b1 (run release-1.4); its derivative layout is replaced by
+that of release 1.4.1.
 
 Release 1.3.1 is commit ff7082d. There the m1 levels' frozen check, open on
 layer/li1 in release 1.3, passes 12 of 12: each m1 configuration lists under
@@ -66,13 +70,15 @@ commit e00a1c2, release 1.1 commit f799b2f and release 1.0 commit 3d8c986.
 trencher_vr and trencher_vr_eco rebuild to the synthesized netlist, final
 netlist and final DEF of release 1.0, trencher_vr_90 to those of release 1.1,
 the f1 levels to those of release 1.2, the m1 levels to those of release 1.3
-and trencher_vr_a1 to those of release 1.4, which `make check-released` holds
-by checksum. Of the f1 plan, one item is met only in part: of the spare
+and trencher_vr_a1 to those of release 1.4.1, which `make check-released`
+holds by checksum. Of the f1 plan, one item is met only in part: of the spare
 clusters' tie nets, 33 of 53 (32 of 52 in trencher_vr_eco_f1) run on met1
 alone and the rest climb to met2 or met3 (runs f1-2 and signoff-8). CI took
-18 min 35 s on a clean clone of the release commit, with the derivative beside
-the ECO chains, and 31 min 0 s on an earlier, slower pass of nearly the same
-work; no check was moved to make signoff (run ci-1.5).
+20 min 4 s on a clean clone of the release commit ca5a362, beside the release
+run, and 16 min 55 s on an idle machine on 420b1eb, with the derivative beside
+the ECO chains; no check was moved to make signoff (runs ci-1.5 and ci-1.6).
+One CI pass of 420b1eb failed after 632 s with about 6 GB free on the build's
+disk, most likely a disk that filled part way (ci-1.6).
 
 The RTL is frozen at commit 26de0be. Later RTL changes and their reasons are
 listed in `runs/rtl-changes.rst`.
@@ -192,30 +198,30 @@ trencher_vr_a1 is held to the limits of trencher_vr with a die area of at most
 
 | Target | Specification | trencher_vr_a1 | Run |
 |---|---|---|---|
-| core clock, setup | 12.8 ns at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +1.043 ns (func), +3.751 ns (shift) | a1-2 |
-| setup at tt, ff | | +5.010, +5.432 ns (func); +10.723, +11.558 ns (shift) | a1-2 |
-| hold | ss, tt and ff, 0.05 ns uncertainty | +0.259, +0.123, +0.076 ns | a1-2 |
-| equivalence | equiv against the synthesis of the m1-patched RTL, rtl against that RTL | both pass (9,043 registers); the placed netlist proved equal too (`make ci-a1`) | a1-2 |
-| function | that of trencher_vr_m1 (STATUS[3], CTRL[1]) | the m1 bench's twelve runs pass; throughput 2.000000 while fed (whole run 1.999742) | a1-2 |
+| core clock, setup | 12.8 ns at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +0.940 ns (func), +3.756 ns (shift) | signoff-10 |
+| setup at tt, ff | | +4.998, +5.429 ns (func); +10.723, +11.558 ns (shift) | signoff-10 |
+| hold | ss, tt and ff, 0.05 ns uncertainty | +0.263, +0.125, +0.079 ns | signoff-10 |
+| equivalence | equiv against the synthesis of the m1-patched RTL, rtl against that RTL | both pass (9,043 registers); the placed netlist proved equal too (`make ci-a1`) | signoff-10 |
+| function | that of trencher_vr_m1 (STATUS[3], CTRL[1]) | the m1 bench's twelve runs pass; throughput 2.000000 while fed (whole run 1.999742) | signoff-10 |
 | outline | die area at most 4,500,000 µm², about 65% over the L, notch 937.48 x 1,074.40 µm | 4,470,879 µm² (2,110.02 x 2,118.88 µm), notch as trencher_vr's | a1-1, a1-2 |
-| utilization | about 65% over the L at the floorplan | 65.03% at the floorplan, 66.17% placed, 66.55% routed (filler and decap left out) | a1-2 |
+| utilization | about 65% over the L at the floorplan | 65.03% at the floorplan, 65.78% at the spare stage, 66.56% routed (filler and decap left out) | a1-3, signoff-10 |
 | macros | R0, MX, MY or R180, none flush, channels from 52 µm | two banks MX, table R0, lines MX and R0; narrowest channel 54.7 µm, read channel 85.5 µm | a1-1 |
-| global route | no overflow before detailed routing | first floorplan 5,385 tracks over; final 1 track over the adjusted capacity on one edge, with free tracks; detailed route 0 violations | a1-1 |
+| global route | no overflow before detailed routing | first floorplan 5,385 tracks over; with the repeaters 6 tracks over the adjusted capacity on 6 edges, each with free tracks (1 before them); detailed route 0 violations | a1-1, a1-3 |
 | pins | trencher_vr's edges and order | 56 north, 77 west, 126 south, each edge in the base's order | a1-2 |
-| clock skew | at most 0.6 ns | 0.401 ns (sign-off), 0.455 ns at ss (own check) | a1-2 |
-| insertion delay | at most 3.5 ns | 2.757 ns mean (sign-off), 2.730 ns max at ss (own check) | a1-2 |
-| port registers | within 0.38 ns of the mean at every corner | 0.179 ns (sign-off), 0.192 ns at ss (own check) | a1-2 |
-| static IR drop | 3% per rail, SRAMs at 5 mW | 0.061% on each rail (estimate) | a1-2 |
-| power | | 123.5 mW on the workload (trencher_vr_m1 123.5 mW) | a1-2, signoff-8 |
-| cells | about 37,000, at most 74,000 | 36,534 synthesized, 43,392 placed | a1-2 |
-| spare cells | every register within 250 µm, about 1 to 2% of cells | 49 clusters, 784 cells (1.81%), farthest register 223.8 µm | a1-2 |
-| scan | the chains of trencher_vr, CTRL[1] on the ring_clk chain | 7 clk chains of 1,174 and 1,175 flops, 821 on ring_clk, shift passes | a1-2 |
-| port buffers | none loaded over trencher_vr's worst (255.9 fF) | 109 of 110 within; scan_in[5] 272.4 fF (listed miss) | a1-2 |
-| DRC, LVS, antennas | clean | clean | a1-2 |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.4%; 29 of 30, 19 of 20 | a1-2 |
-| warp rate | 1 pixel per ready cycle in every band | 1.0000 on the m1 bench (same RTL and bench) | signoff-9 (`make warp-rate-m1`) |
-| released revisions | unchanged after release 1.4 | synthesized netlist, final netlist and DEF equal release 1.4's | signoff-9 (`make check-released`) |
-| hand-off views | database, GDS, abstract, func and shift models, SPEF per corner | built, models within tolerance | a1-2, signoff-9 (`make check-models`) |
+| clock skew | at most 0.6 ns | 0.501 ns at ss (own check) | a1-3, signoff-10 |
+| insertion delay | at most 3.5 ns | 2.761 ns mean (sign-off), 2.746 ns max at ss (own check) | signoff-10 |
+| port registers | within 0.38 ns of the mean at every corner | 0.186 ns (sign-off), 0.225 ns at ss (own check) | signoff-10 |
+| static IR drop | 3% per rail, SRAMs at 5 mW | 0.061% on each rail (estimate) | signoff-10 |
+| power | | 123.6 mW on the workload (trencher_vr_m1 123.5 mW) | signoff-10, signoff-8 |
+| cells | about 37,000, at most 74,000 | 36,534 synthesized, 43,029 placed with the spares (filler, decap and taps left out) | signoff-10 |
+| spare cells | every register within 250 µm, about 1 to 2% of cells | 49 clusters, 784 cells (1.82%), farthest register 223.8 µm | signoff-10 |
+| scan | the chains of trencher_vr, CTRL[1] on the ring_clk chain | 7 clk chains of 1,174 and 1,175 flops, 821 on ring_clk, shift passes | signoff-10 |
+| port buffers | none loaded over trencher_vr's worst (255.9 fF) | 110 of 110 within; worst scan_in[1] 163.5 fF; repeaters on scan_in[2], [5], [6] (release 1.4: scan_in[5] 272.4 fF) | a1-3, signoff-10 |
+| DRC, LVS, antennas | clean | clean | signoff-10 |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.4%; 29 of 30, 19 of 20 | signoff-10 |
+| warp rate | 1 pixel per ready cycle in every band | 1.0000 on the m1 bench (same RTL and bench) | signoff-10 (`make warp-rate-m1`) |
+| released revisions | unchanged after release 1.4.1 | the seven levels of release 1.3.1 equal their releases' files (signoff-10); the derivative's final netlist and DEF are release 1.4.1's | signoff-10 (`make check-released`) |
+| hand-off views | database, GDS, abstract, func and shift models, SPEF per corner | built, models within tolerance | signoff-10 (`make check-models`) |
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 Power (123.5 mW on the workload at 78 MHz, 136.0 mW for the grade, signoff-8)
@@ -248,7 +254,7 @@ under [frozen] `except`, and make check-layers-m1 finds the li1 mask unchanged
 | `make handoff` | the hand-off views of every level in `build/<level>/handoff/`: database, GDS, abstract, func and shift timing models and SPEF per corner, netlist, one SDC per mode |
 | `make signoff` | rebuilds all eight levels to GDS, runs `signoff run` on each (three at a time), then the project's own checks on each layout, `check-except`, `check-released`, the warp rate of each RTL, the views and `make check-models`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make warp-rate`, `make LEVEL=trencher_vr_90 warp-rate` | the warp's pixels per ready cycle in each band of +test=workload |
-| `make check-released` | the synthesized netlist, final netlist and final DEF of the 78 MHz revisions against the checksums of release 1.0, of the grade against those of release 1.1, of the f1 levels against those of release 1.2, of the m1 levels against those of release 1.3, and of trencher_vr_a1 against those of release 1.4 |
+| `make check-released` | the synthesized netlist, final netlist and final DEF of the 78 MHz revisions against the checksums of release 1.0, of the grade against those of release 1.1, of the f1 levels against those of release 1.2, of the m1 levels against those of release 1.3, and of trencher_vr_a1 against those of release 1.4.1 |
 | `make check-except` | the [frozen] except lists of the f1 and m1 configurations against their patch stage's report; on the m1 levels also the nets whose li1-to-met1 contacts change between start and final DEF |
 | `make test-check-models`, `test-check-clocks-eco`, `test-check-floorplan-eco`, `test-opaque-count`, `test-handoff-sdc`, `test-warp-rate`, `test-check-released`, `test-write-error`, `LEVEL=trencher_vr_90 test-check-floorplan-grade`, `F1_LEVEL=<level> test-check-spares`, `test-spare-clocked`, `test-check-floorplan-f1`, `test-hold-faults`, `test-check-except`, `M1_LEVEL=<level> test-m1-checks`, `test-check-spares-m1`, `test-check-port-buffers-m1`, `LEVEL=trencher_vr_a1 test-check-floorplan-a1`, `LEVEL=trencher_vr_a1 test-own-checks-a1` | show each project check failing on a damaged input |
 | `python3 model/generate_cases.py` | rewrites the bench cases in `tests/cases/` from the reference model |
