@@ -11,7 +11,14 @@ Try       Commit    Wall time    Result
 2         ca5a362   20 min 4 s   ci: every check passed; check-released on 21 checksums, the
                                  derivative's from release 1.4.1; beside the release run of
                                  sign-off on trencher_vr_a1 (six cores)
+3         97e51e0   20 min 22 s  ci: every check passed (idle machine); the commit adds only the
+                                 README and run records to ca5a362
 ========= ========= ============ ==============================================================
+
+Try 3 is 22 s over the 20-minute aim, on an idle machine. Passes of nearly the
+same work took from 16 min 55 s to 20 min 22 s here (18 min 35 s to 31 min 0 s
+in ci-1.5). No check was moved to make signoff: the overrun lies within that
+spread, and far inside the 180-minute limit.
 
 A CI pass of 420b1eb outside these tries failed after 632 s in
 ci-eco-chains, with the derivative's log complete and the failing job's lines

@@ -49,7 +49,7 @@ signoff-9  4cdf95f, clean clone     sign-off     0          0        +0.076 ns  
 rel-1.4    6a650b1, release bars    sign-off     0          0        +0.076 ns    as a1-1          0        503,947 µm²       --release passes on trencher_vr_a1
 a1-3       a339934, a1 repeaters    GDS          0          0        +0.072 ns    6 tracks         0        n/a               a1: repeaters on three scan inputs; own checks pass
 signoff-10 a339934, clean clone     sign-off     0          0        +0.079 ns    as a1-3          0        504,344 µm²       SIGNOFF PASS on all eight levels; a1 checksums renewed
-ci-1.6     420b1eb, ca5a362         CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 16 min 55 s, then 20 min 4 s
+ci-1.6     420b1eb, ca5a362         CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 16 min 55 s, 20 min 4 s, 20 min 22 s
 rel-1.4.1  ca5a362, release bars    sign-off     0          0        +0.079 ns    as a1-3          0        504,344 µm²       --release passes on trencher_vr_a1
 ========== ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 

@@ -74,9 +74,11 @@ and trencher_vr_a1 to those of release 1.4.1, which `make check-released`
 holds by checksum. Of the f1 plan, one item is met only in part: of the spare
 clusters' tie nets, 33 of 53 (32 of 52 in trencher_vr_eco_f1) run on met1
 alone and the rest climb to met2 or met3 (runs f1-2 and signoff-8). CI took
-20 min 4 s on a clean clone of the release commit ca5a362, beside the release
-run, and 16 min 55 s on an idle machine on 420b1eb, with the derivative beside
-the ECO chains; no check was moved to make signoff (runs ci-1.5 and ci-1.6).
+20 min 22 s on an idle machine on a clean clone of 97e51e0 (release 1.4.1 with
+its records), 22 s over the 20-minute aim, 20 min 4 s on ca5a362 beside the
+release run and 16 min 55 s on 420b1eb, with the derivative beside the ECO
+chains. No check was moved to make signoff: passes of the same work vary by
+that much and more (runs ci-1.5 and ci-1.6).
 One CI pass of 420b1eb failed after 632 s with about 6 GB free on the build's
 disk, most likely a disk that filled part way (ci-1.6).
 
