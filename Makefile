@@ -148,11 +148,14 @@ $(REPORTS_DIR)/place_timing_%.rpt: $(STAMPS)/timing_%
 # clock trees, then setup and hold repair at both corners
 cts: $(BUILD)/cts.odb
 
+# A level with clock gates of its own may build its tree with a script of its own.
+CTS_SCRIPT ?= flow/cts.tcl
+
 $(STAMPS)/cts: $(BUILD)/place.odb FORCE
-	$(call stamp,$< flow/cts.tcl flow/corners.tcl $(LAYOUT_INPUTS) $(CORNER_FILES) $(SDC_FILE) $(SET_RC_TCL),$(CTS_SETTINGS) $(IO_PLACER_V))
+	$(call stamp,$< $(CTS_SCRIPT) flow/corners.tcl $(LAYOUT_INPUTS) $(CORNER_FILES) $(SDC_FILE) $(SET_RC_TCL),$(CTS_SETTINGS) $(IO_PLACER_V))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts
-	$(call run,cts,$(LAYOUT) flow/cts.tcl)
+	$(call run,cts,$(LAYOUT) $(CTS_SCRIPT))
 	@head -n 2 $(REPORTS_DIR)/cts_timing.rpt
 
 # global route, repair, antennas and detailed route
@@ -686,3 +689,6 @@ include eco/except.mk
 
 # the area derivative
 include trencher_vr_a1/a1.mk
+
+# the power revision
+include trencher_vr_p1/p1.mk

@@ -265,6 +265,54 @@ foreach inst $unclocked {
     lappend failures "unclocked/$inst no sink of any clock and no tied clock pin"
 }
 
+# Every clock gate of clk hangs on the net of a hub of the tree, so that no gate sits behind a
+# leaf or another gate.
+proc clock_source {net} {
+    for {set step 0} {$step < 64} {incr step} {
+        if {[llength [$net getBTerms]]} {
+            return [[lindex [$net getBTerms] 0] getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        set inputs {}
+        foreach iterm [$driver getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set net [lindex $inputs 0]
+    }
+    return ""
+}
+set hub_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clock_hub* [$inst getName]]} {
+        dict set hub_nets [[[$inst getFirstOutput] getNet] getName] 1
+    }
+}
+set gate_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match *dlclkp* [[$inst getMaster] getName]]} continue
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL" || [set net [$pin getNet]] eq "NULL" || [clock_source $net] ne "clk"} continue
+    incr gate_count
+    if {![dict exists $hub_nets [$net getName]]} {
+        lappend failures "gates/[$inst getName] clock pin on [$net getName], not on a hub's net"
+    }
+}
+puts $report ""
+puts $report "clock gates of clk: $gate_count, on the nets of [dict size $hub_nets] hubs"
+
 # every pin of the tree, where the constraints limit clock-path slew
 puts $report ""
 if {$slew_limit eq ""} {
