@@ -95,11 +95,12 @@ $(BUILD)/synth.v: $(STAMPS)/synth
 # floorplan
 floorplan: $(BUILD)/floorplan.odb
 
-# A level with an outline of its own names its own floorplan script.
+# A level with an outline of its own names its own floorplan script, and the files that the
+# script reads besides its netlist and the outline.
 FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
 
-$(STAMPS)/floorplan: $(BUILD)/synth.v $(OUTLINE_DEF) FORCE
-	$(call stamp,$< $(FLOORPLAN_SCRIPT) flow/scan_cells.tcl $(LAYOUT_INPUTS) $(SDC_FILE) $(OUTLINE_DEF),$(FLOORPLAN_SETTINGS))
+$(STAMPS)/floorplan: $(BUILD)/synth.v $(OUTLINE_DEF) $(FLOORPLAN_INPUTS) FORCE
+	$(call stamp,$< $(FLOORPLAN_SCRIPT) flow/scan_cells.tcl $(LAYOUT_INPUTS) $(SDC_FILE) $(OUTLINE_DEF) $(FLOORPLAN_INPUTS),$(FLOORPLAN_SETTINGS))
 
 $(BUILD)/floorplan.odb: $(STAMPS)/floorplan
 	$(call run,floorplan,$(LAYOUT) $(FLOORPLAN_SCRIPT))

@@ -132,7 +132,9 @@ foreach gate $gates {
     set output [get_pins -of_objects $gate -filter "direction == output"]
     set gate_leaves [drive [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] \
         $::env(CTS_CLUSTER_SIZE) $::env(CTS_CLUSTER_DIAMETER) $leaf_buffer clock_leaf]
-    lappend gate_buffers {*}[drive [inputs $gate_leaves] [llength $gate_leaves] 1e6 $::env(CTS_TREE_BUFFER) clock_gate_buffer [location $output]]
+    # A gate buffer drives at most as many leaves as a tap, so a gate with many registers gets
+    # several, all beside the gate.
+    lappend gate_buffers {*}[drive [inputs $gate_leaves] $::env(CTS_TAP_SIZE) 1e6 $::env(CTS_TREE_BUFFER) clock_gate_buffer [location $output]]
     lappend leaves {*}$gate_leaves
 }
 
@@ -189,9 +191,10 @@ set latest [tcl::mathfunc::max {*}[lmap leaf $leaves {latest $leaf $tree}]]
 
 # delay in front of early branches and taps
 # A branch, tap or gate buffer whose registers all arrive over CTS_PAD_DELAY before the latest
-# one gets a small buffer in front, and taps can get two.
+# one gets a small buffer in front, and taps can get two. A gate buffer can get three, since
+# that of a single SRAM pin behind its own gate is still early after two.
 set pads {}
-foreach level [list $branches [concat $taps $gate_buffers] [concat $taps $gate_buffers]] {
+foreach level [list $branches [concat $taps $gate_buffers] [concat $taps $gate_buffers] $gate_buffers] {
     set early {}
     foreach cell $level {
         if {$latest - [latest $cell $tree] > $::env(CTS_PAD_DELAY)} {

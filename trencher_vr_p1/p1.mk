@@ -5,7 +5,7 @@ P1_MAKE = $(MAKE) --no-print-directory LEVEL=$(P1)
 # the revision's copy of the m1-patched RTL, with its clock gates
 P1_SOURCE = build/p1
 P1_JSON = trencher_vr_p1/design.json
-P1_PATCHES = trencher_vr_p1/sram_gates.patch
+P1_PATCHES = trencher_vr_p1/sram_gates.patch trencher_vr_p1/register_gates.patch
 P1_RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(P1_JSON) 2>/dev/null)
 
 .PHONY: p1 p1-source p1-spares p1-timing

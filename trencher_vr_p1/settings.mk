@@ -10,3 +10,12 @@ DESIGN_JSON = trencher_vr_p1/design.json
 CTS_SCRIPT = trencher_vr_p1/cts.tcl
 export CTS_GATE_HUB_SIZE = 4
 CTS_SETTINGS += $(CTS_GATE_HUB_SIZE)
+
+# floorplan
+# The revision keeps trencher_vr_a1's die, which its own floorplan gives.
+FLOORPLAN_SCRIPT = trencher_vr_p1/floorplan.tcl
+export P1_OUTLINE_DEF = build/trencher_vr_a1/placed/floorplan.def
+FLOORPLAN_INPUTS = trencher_vr_a1/floorplan.tcl $(P1_OUTLINE_DEF)
+
+$(P1_OUTLINE_DEF): FORCE
+	@$(MAKE) --no-print-directory LEVEL=trencher_vr_a1 A1_PART=placed $(@:.def=.odb)
