@@ -149,24 +149,27 @@ $(REPORTS_DIR)/place_timing_%.rpt: $(STAMPS)/timing_%
 # clock trees, then setup and hold repair at both corners
 cts: $(BUILD)/cts.odb
 
-# A level with clock gates of its own may build its tree with a script of its own.
+# A level with clock gates of its own may build its tree with a script of its own, and name the
+# files that the script reads.
 CTS_SCRIPT ?= flow/cts.tcl
 
 $(STAMPS)/cts: $(BUILD)/place.odb FORCE
-	$(call stamp,$< $(CTS_SCRIPT) flow/corners.tcl $(LAYOUT_INPUTS) $(CORNER_FILES) $(SDC_FILE) $(SET_RC_TCL),$(CTS_SETTINGS) $(IO_PLACER_V))
+	$(call stamp,$< $(CTS_SCRIPT) $(CTS_INPUTS) flow/corners.tcl $(LAYOUT_INPUTS) $(CORNER_FILES) $(SDC_FILE) $(SET_RC_TCL),$(CTS_SETTINGS) $(IO_PLACER_V))
 
 $(BUILD)/cts.odb: $(STAMPS)/cts
 	$(call run,cts,$(LAYOUT) $(CTS_SCRIPT))
 	@head -n 2 $(REPORTS_DIR)/cts_timing.rpt
 
-# global route, repair, antennas and detailed route
+# global route, repair, antennas and detailed route, with a level's own script where it has one
 route: $(BUILD)/route.odb
 
+ROUTE_SCRIPT ?= flow/route.tcl
+
 $(STAMPS)/route: $(BUILD)/cts.odb FORCE
-	$(call stamp,$< flow/route.tcl flow/corners.tcl $(LAYOUT_INPUTS) $(CORNER_FILES) $(SDC_FILE) $(SET_RC_TCL),$(ROUTE_SETTINGS))
+	$(call stamp,$< $(ROUTE_SCRIPT) $(ROUTE_INPUTS) flow/corners.tcl $(LAYOUT_INPUTS) $(CORNER_FILES) $(SDC_FILE) $(SET_RC_TCL),$(ROUTE_SETTINGS))
 
 $(BUILD)/route.odb: $(STAMPS)/route
-	$(call run,route,$(LAYOUT) flow/route.tcl)
+	$(call run,route,$(LAYOUT) $(ROUTE_SCRIPT))
 
 # filler, decap, the final database, DEF, netlist and parasitics
 FINAL = $(BUILD)/final/$(LEVEL)
@@ -693,3 +696,5 @@ include trencher_vr_a1/a1.mk
 
 # the power revision
 include trencher_vr_p1/p1.mk
+include trencher_vr_p1/power.mk
+include trencher_vr_p1/duty.mk
