@@ -1,3 +1,5 @@
+# hold is repaired at every corner
+set corner_names {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 source [file join flow corners.tcl]
 
 read_db $::env(RESULTS_DIR)/place.odb
@@ -259,9 +261,11 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# setup at the slow corner, hold at both
+# setup at the slow corner, power recovery, then hold at every corner
 # The tree stays as built, so that the port registers keep their place in it.
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
+source [file join trencher_vr_p1 recovery.tcl]
+recover_power $::env(RECOVERY_NETLIST) $::env(RECOVERY_SETUP_MARGIN) $::env(REPORTS_DIR)/recovery_cts.txt
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # legal placement

@@ -19,3 +19,25 @@ FLOORPLAN_INPUTS = trencher_vr_a1/floorplan.tcl $(P1_OUTLINE_DEF)
 
 $(P1_OUTLINE_DEF): FORCE
 	@$(MAKE) --no-print-directory LEVEL=trencher_vr_a1 A1_PART=placed $(@:.def=.odb)
+
+# power recovery, after the tree and on the global routes
+# Cells that the repair inserted or sized up are sized down where paths keep the worst slack at
+# the slow corner as it stands, and no less than this. The tree stage's estimate reads about
+# 0.4 ns over the routed slack (1.380 against 0.987 ns, runs p1-4 and p1-5), so 1.5 ns there
+# keeps trencher_vr_a1's 0.940 ns at ss (run signoff-10).
+export RECOVERY_NETLIST = $(A1_PLACED)/synth.v
+export RECOVERY_SETUP_MARGIN = 1.5
+CTS_SETTINGS += $(RECOVERY_SETUP_MARGIN)
+
+# routing
+# A global route over the adjusted capacity pads the cells of its congested gcells, for at most
+# this many rounds before detailed routing.
+ROUTE_SCRIPT = trencher_vr_p1/route.tcl
+export ROUTE_RELIEF_ROUNDS = 6
+ROUTE_SETTINGS += $(RECOVERY_SETUP_MARGIN) $(ROUTE_RELIEF_ROUNDS)
+CTS_INPUTS = trencher_vr_p1/recovery.tcl $(RECOVERY_NETLIST)
+ROUTE_INPUTS = trencher_vr_p1/recovery.tcl $(RECOVERY_NETLIST)
+
+# repair
+# Setup repair aims at trencher_vr_a1's slack at ss, 0.940 ns in func (run signoff-10), rounded up.
+export SETUP_SLACK_MARGIN = 1.0
