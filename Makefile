@@ -366,7 +366,7 @@ ci-flow: timing check-floorplan
 # hand-off views of each revision: the routed database, GDS, abstract, netlist, SPEF for each
 # corner, and the constraints of each mode and its timing model for each corner
 HANDOFF_REVISIONS = trencher_vr trencher_vr_eco trencher_vr_90 trencher_vr_f1 trencher_vr_eco_f1 trencher_vr_m1 trencher_vr_eco_m1 \
-	trencher_vr_a1
+	trencher_vr_a1 trencher_vr_p1
 HANDOFF = build/$*/handoff
 HANDOFF_MODES = func shift
 HANDOFF_CONSTRAINTS_trencher_vr = constraints/
@@ -377,6 +377,7 @@ HANDOFF_CONSTRAINTS_trencher_vr_eco_f1 = constraints/eco_
 HANDOFF_CONSTRAINTS_trencher_vr_m1 = constraints/
 HANDOFF_CONSTRAINTS_trencher_vr_eco_m1 = constraints/eco_
 HANDOFF_CONSTRAINTS_trencher_vr_a1 = constraints/
+HANDOFF_CONSTRAINTS_trencher_vr_p1 = constraints/
 # each corner with the kit's extraction rules that sign-off takes there
 HANDOFF_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
 HANDOFF_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
@@ -397,6 +398,7 @@ handoff-trencher_vr_eco_f1: f1-trencher_vr_eco_f1
 handoff-trencher_vr_m1: m1-trencher_vr_m1
 handoff-trencher_vr_eco_m1: m1-trencher_vr_eco_m1
 handoff-trencher_vr_a1: a1
+handoff-trencher_vr_p1: p1
 
 # Each model is written in a session of its own for its corner and mode, from the mode's
 # constraints without the driving cell, which would otherwise be counted into every arc of
@@ -629,10 +631,10 @@ grade:
 # under a file lock, so recording runs may go side by side too. SIGNOFF_PARALLEL levels run at
 # once, since each takes up to 9 GB in its rule deck run.
 SIGNOFF_PARALLEL ?= 3
-SIGNOFF_LEVELS = $(DESIGN_NAME) $(ECO_NAME) $(GRADE) $(F1_LEVELS) $(M1_LEVELS) trencher_vr_a1
+SIGNOFF_LEVELS = $(DESIGN_NAME) $(ECO_NAME) $(GRADE) $(F1_LEVELS) $(M1_LEVELS) trencher_vr_a1 trencher_vr_p1
 UTILIZATION = grep -h '^PASS utilization\|^FAIL utilization'
 
-signoff: finish gds picture eco grade f1 m1 m1-synth a1
+signoff: finish gds picture eco grade f1 m1 m1-synth a1 p1
 	@mkdir -p $(SIGNOFF_LOGS)
 	@for level in $(SIGNOFF_LEVELS); do echo "$(SIGNOFF_RUN) signoff/$$level.toml"; done
 	@status=0; \
@@ -667,6 +669,9 @@ signoff: finish gds picture eco grade f1 m1 m1-synth a1
 	done; \
 	echo "own checks: trencher_vr_a1"; \
 	$(MAKE) --no-print-directory a1-own-checks || status=1; \
+	echo "own checks: trencher_vr_p1"; \
+	$(MAKE) --no-print-directory p1-own-checks || status=1; \
+	$(MAKE) --no-print-directory p1-test-check-clocks || status=1; \
 	$(MAKE) --no-print-directory check-except || status=1; \
 	$(MAKE) --no-print-directory check-released || status=1; \
 	$(MAKE) --no-print-directory warp-rate || status=1; \

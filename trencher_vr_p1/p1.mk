@@ -114,3 +114,10 @@ test-check-clocks-p1: $(FINAL).def
 	@echo "check_clocks fails on a clock gate behind a leaf, as it must"
 endif
 endif
+
+# the project's own checks of the routed layout, and the clock check's failing input
+.PHONY: p1-own-checks p1-test-check-clocks
+p1-own-checks:
+	@$(P1_MAKE) own-checks-p1
+p1-test-check-clocks:
+	@$(P1_MAKE) test-check-clocks-p1

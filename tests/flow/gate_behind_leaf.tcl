@@ -18,13 +18,27 @@ if {$gate eq ""} {
 }
 set leaf ""
 foreach inst [$block getInsts] {
-    if {[string match clock_leaf* [$inst getName]]} {
-        set leaf $inst
-        break
+    if {![string match clock_leaf* [$inst getName]]} continue
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match clock_tap* [[$iterm getInst] getName]]} {
+            set leaf $inst
+        }
     }
+    if {$leaf ne ""} break
+}
+if {$leaf eq ""} {
+    error "gate_behind_leaf: no leaf under a tap"
 }
 set pin [$gate findITerm CLK]
+$gate setDoNotTouch 0
 $pin disconnect
 $pin connect [[$leaf getFirstOutput] getNet]
 puts "gate_behind_leaf: [$gate getName] moved behind [$leaf getName]"
+
+# The wires no longer match the connections, so the check estimates them from the placement.
+foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
 write_def $::env(GATE_DEF)
