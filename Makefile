@@ -219,6 +219,15 @@ check-clocks: $(FINAL).def
 		cat $(REPORTS_DIR)/check_clocks_$$mode.txt 2>/dev/null || tail -n 30 $(LOGS)/check_clocks_$$mode.log; \
 	done; exit $$status
 
+# the earliest and latest sinks of clk at ss with their paths through the tree, on the wires
+# that check-clocks extracted
+.PHONY: clock-extremes
+clock-extremes: $(FINAL).def
+	env CHECK_DEF=$(FINAL).def EXTREMES_CORNER=ss_100C_1v60 EXTREMES_SDC=$(CONSTRAINTS)func.sdc \
+		EXTREMES_SPEF=$(REPORTS_DIR)/check_clocks_func.spef EXTREMES_COUNT=5 EXTREMES_REPORT=$(REPORTS_DIR)/clock_extremes.txt \
+		$(LAYOUT) scripts/clock_extremes.tcl > $(LOGS)/clock_extremes.log 2>&1 || { tail -n 20 $(LOGS)/clock_extremes.log; exit 1; }
+	@cat $(REPORTS_DIR)/clock_extremes.txt
+
 # The check must fail on the same layout held to a skew limit it cannot meet.
 test-check-clocks: $(FINAL).def
 	@mkdir -p $(BUILD)/tests
@@ -520,7 +529,7 @@ ci: f1-source m1-source
 	if [ $$status -ne 0 ]; then echo "ci: a check failed"; exit 1; fi
 	@echo "ci: every check passed"
 
-ci-function: model-check function f1-function test-write-error m1-function test-hold-faults test-xcheck
+ci-function: model-check function f1-function test-write-error m1-function test-hold-faults test-xcheck p1-function
 
 ci-layout: ci-flow equivalence early early-eco test-check-floorplan test-equivalence \
 	scan-shift test-scan-shift xcheck ci-grade ci-eco-chains check-released test-check-released \
@@ -537,14 +546,16 @@ ci-f1:
 
 # The two chains of ECO levels side by side, trencher_vr_f1 then trencher_vr_m1 beside
 # trencher_vr_eco_f1 then trencher_vr_eco_m1, once the starts and the patched syntheses that
-# both share are built, with the grade's layout beside them for check-released and the area
-# derivative through its spare stage. Each m1 level: GDS, sign-off's early checks on its
+# both share are built, with the grade's layout beside them for check-released, the area
+# derivative through its spare stage, and the power revision through its own once the derivative's
+# floorplan, whose die it keeps, is built. Each m1 level: GDS, sign-off's early checks on its
 # connection edits, equivalence of its final netlist with the m1-patched RTL, the own checks of
 # its layout and their failing inputs.
-ci-eco-chains: finish eco f1-synth m1-synth
+ci-eco-chains: finish eco f1-synth m1-synth p1-outline
 	@status=0; \
 	$(MAKE) --no-print-directory grade > $(CI_LOGS)/grade.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory ci-a1 > $(CI_LOGS)/a1.log 2>&1 & a1=$$!; \
+	$(MAKE) --no-print-directory ci-p1 > $(CI_LOGS)/p1.log 2>&1 & p1=$$!; \
 	for level in $(M1_LEVELS); do \
 		$(MAKE) --no-print-directory ci-chain-$$level > $(CI_LOGS)/chain_$$level.log 2>&1 & eval pid_$${level}=$$!; \
 	done; \
@@ -555,7 +566,9 @@ ci-eco-chains: finish eco f1-synth m1-synth
 	wait $$grade || { status=1; echo "ci: the grade's layout failed"; }; \
 	cat $(CI_LOGS)/grade.log; \
 	wait $$a1 || { status=1; echo "ci: the area derivative's checks failed"; }; \
-	cat $(CI_LOGS)/a1.log; exit $$status
+	cat $(CI_LOGS)/a1.log; \
+	wait $$p1 || { status=1; echo "ci: the power revision's checks failed"; }; \
+	cat $(CI_LOGS)/p1.log; exit $$status
 
 ci-chain-trencher_vr_m1 ci-chain-trencher_vr_eco_m1: ci-chain-%:
 	@$(MAKE) --no-print-directory F1_LEVEL=$(M1_START_$*) f1-early f1-equivalence test-check-spares test-spare-clocked \

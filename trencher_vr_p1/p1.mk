@@ -121,3 +121,17 @@ p1-own-checks:
 	@$(P1_MAKE) own-checks-p1
 p1-test-check-clocks:
 	@$(P1_MAKE) test-check-clocks-p1
+
+# CI: through the spare stage with its floorplan check, sign-off's early checks on that DEF and
+# the equivalence of its placed netlist with the revision's RTL; and sign-off's function checks
+.PHONY: ci-p1 p1-function
+ci-p1:
+	@$(P1_MAKE) check-floorplan-p1 early equivalence-p1
+
+p1-function: p1-source
+	signoff run signoff/trencher_vr_p1.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_p1
+
+# the derivative's floorplan, whose die the revision keeps
+.PHONY: p1-outline
+p1-outline:
+	@$(MAKE) --no-print-directory LEVEL=trencher_vr_a1 A1_PART=placed build/trencher_vr_a1/placed/floorplan.odb

@@ -1,7 +1,8 @@
 # power recovery
 # Only cells that the repair inserted (rebuffer, split and clone cells) or sized up from the
 # synthesized netlist may be sized down. Every other cell is held for the call: the clock tree,
-# the scan_en and test_mode trees, spares, repeaters, port buffers and hold buffers among them.
+# the scan_en and test_mode trees, every cell on a port's net, spares, repeaters and hold buffers
+# among them.
 
 proc plain_name {name} {
     string map {\\ ""} $name
@@ -51,9 +52,21 @@ proc test_trees {} {
     return $trees
 }
 
+# cells on a net of a port, whatever made them: they buffer the port
+proc port_cells {} {
+    set cells {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {[set net [$bterm getNet]] eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        foreach iterm [$net getITerms] {
+            dict set cells [[$iterm getInst] getName] 1
+        }
+    }
+    return $cells
+}
+
 proc recover_power {netlist margin report_name} {
     set synthesized [synthesized_masters $netlist]
-    set trees [test_trees]
+    set trees [dict merge [test_trees] [port_cells]]
     set held {}
     set inserted 0
     set sized_up 0
@@ -67,7 +80,7 @@ proc recover_power {netlist margin report_name} {
         if {[regexp {^(rebuffer|split|clone)} $name] && ![dict exists $trees $name]} {
             set free 1
             incr inserted
-        } elseif {[dict exists $synthesized [plain_name $name]]} {
+        } elseif {[dict exists $synthesized [plain_name $name]] && ![dict exists $trees $name]} {
             set old [dict get $synthesized [plain_name $name]]
             if {[regexp {^(.*)_(\d+)$} $master -> family drive] && [regexp {^(.*)_(\d+)$} $old -> old_family old_drive]
                 && $family eq $old_family && $drive > $old_drive} {
@@ -98,4 +111,16 @@ proc recover_power {netlist margin report_name} {
     puts $report "recovery inserted $inserted sized_up $sized_up held [llength $held] resized $changed"
     puts $report "recovery setup_ns before [format %.3f $slack_before] after [format %.3f [worst_slack -max]] kept [format %.3f $keep] margin $margin"
     close $report
+}
+
+# The cells on the ports' nets are kept through the repair too, which would otherwise take out a
+# port's buffer to gain setup slack.
+proc keep_port_cells {} {
+    set block [ord::get_db_block]
+    foreach name [dict keys [port_cells]] {
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] getType] eq "CORE"} {
+            $inst setDoNotTouch 1
+        }
+    }
 }

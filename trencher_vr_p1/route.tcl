@@ -38,9 +38,10 @@ write_global_route_segments $::env(RESULTS_DIR)/global_route.segments
 # repair on the global routes and power recovery
 estimate_parasitics -global_routing
 global_route -start_incremental
+source [file join trencher_vr_p1 recovery.tcl]
+keep_port_cells
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
-source [file join trencher_vr_p1 recovery.tcl]
 recover_power $::env(RECOVERY_NETLIST) $::env(RECOVERY_SETUP_MARGIN) $::env(REPORTS_DIR)/recovery_route.txt
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
