@@ -228,6 +228,14 @@ clock-extremes: $(FINAL).def
 		$(LAYOUT) scripts/clock_extremes.tcl > $(LOGS)/clock_extremes.log 2>&1 || { tail -n 20 $(LOGS)/clock_extremes.log; exit 1; }
 	@cat $(REPORTS_DIR)/clock_extremes.txt
 
+# the setup slack of every clock gate's enable at ss, on the same wires
+.PHONY: gate-enables
+gate-enables: $(FINAL).def
+	env CHECK_DEF=$(FINAL).def ENABLES_SDC=$(CONSTRAINTS)func.sdc ENABLES_SPEF=$(REPORTS_DIR)/check_clocks_func.spef \
+		ENABLES_REPORT=$(REPORTS_DIR)/gate_enables.txt $(LAYOUT) scripts/gate_enables.tcl > $(LOGS)/gate_enables.log 2>&1 \
+		|| { tail -n 20 $(LOGS)/gate_enables.log; exit 1; }
+	@head -n 12 $(REPORTS_DIR)/gate_enables.txt
+
 # The check must fail on the same layout held to a skew limit it cannot meet.
 test-check-clocks: $(FINAL).def
 	@mkdir -p $(BUILD)/tests
@@ -685,6 +693,13 @@ signoff: finish gds picture eco grade f1 m1 m1-synth a1 p1
 	echo "own checks: trencher_vr_p1"; \
 	$(MAKE) --no-print-directory p1-own-checks || status=1; \
 	$(MAKE) --no-print-directory p1-test-check-clocks || status=1; \
+	echo "power records: trencher_vr_a1 and trencher_vr_p1"; \
+	$(MAKE) --no-print-directory power-breakdown-a1 test-power-breakdown duty-a1 test-duty || status=1; \
+	$(MAKE) --no-print-directory gating-record-p1 test-gating-record || status=1; \
+	$(MAKE) --no-print-directory LEVEL=trencher_vr_a1 clock-extremes || status=1; \
+	$(MAKE) --no-print-directory LEVEL=trencher_vr_p1 clock-extremes gate-enables || status=1; \
+	echo "equivalence of trencher_vr_p1 with m1 around the SRAM clock gates"; \
+	$(MAKE) --no-print-directory equivalence-p1-m1 equivalence-p1-wrapper dout-p1 test-equivalence-p1 || status=1; \
 	$(MAKE) --no-print-directory check-except || status=1; \
 	$(MAKE) --no-print-directory check-released || status=1; \
 	$(MAKE) --no-print-directory warp-rate || status=1; \
@@ -716,3 +731,4 @@ include trencher_vr_a1/a1.mk
 include trencher_vr_p1/p1.mk
 include trencher_vr_p1/power.mk
 include trencher_vr_p1/duty.mk
+include trencher_vr_p1/equivalence.mk

@@ -537,3 +537,103 @@ derivative trencher_vr_a1.
      - make ci-a1 in CI, beside the ECO chains; CI took 18 min 35 s on a
        clean clone of the release commit 6a650b1, and 31 min 0 s on an earlier
        pass of nearly the same work, with no check moved (run record ci-1.5)
+
+Power revision trencher_vr_p1
+-----------------------------
+
+The plan's section on the power revision and its review rows P-1 to P-9 were
+read before the revision's RTL was written. Every fix below is part of the
+Specification chapter, section Power revision trencher_vr_p1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P-1
+     - Synthesis clock gating puts a gate on every enable of 8 bits or more.
+       A group that loads in most cycles, such as the resampler's port-1
+       addresses, then costs more behind a gate, its gate buffer and a leaf
+       than its clock pins save.
+     - serious
+     - Gates are coded in the RTL, only for groups that load in less than
+       about half of the workload's cycles, chosen from the measured duty.
+       Synthesis infers none.
+     - run record power-1 (duty of every group and SRAM port); the gating
+       record of run p1-2, with the groups left ungated and their shares
+   * - P-2
+     - A gate enabled by its load condition alone never opens in reset, so
+       in a simulator that starts with the synchronised reset already low
+       the registers behind it keep a random value through reset.
+     - serious
+     - Every new gate is ORed open with the inverted synchronised reset of
+       its domain. The m1 gates on data words without a reset (status word,
+       snapshot, table queue) stay as they are: the status and snapshot
+       words cross to the other domain while they are held.
+     - sign-off gatesim (every run on the synthesis and the final netlist
+       from three random starts and from all ones) and the bench's
+       both_resets run from random values; the four-state run (make xcheck)
+   * - P-3
+     - The equivalence tool compares macros at their pins, and a gated SRAM
+       clock differs from clk in every unselected cycle. The kit's model
+       sets dout unknown after every rising edge and keeps it when the clock
+       is stopped.
+     - serious
+     - The comparison with the m1 synthesis cuts the SRAM clock pins, the
+       wrapper is compared alone with an SRAM that ignores an unselected
+       edge, and the dout difference is recorded in the Verification
+       chapter.
+     - see the Verification chapter, section Power revision trencher_vr_p1
+   * - P-4
+     - Recovery that takes out any buffer with setup margin also takes the
+       scan_en tree and the repeaters, and scan_in[5] then drives 272.4 fF
+       again.
+     - serious
+     - Recovery sizes down only cells that the repair inserted or sized up,
+       and holds every cell on a port's net, the scan_en and test_mode
+       trees, spares, repeaters and the clock tree. The setup repair also
+       keeps the cells on the ports' nets, after a run in which it had taken
+       out the buffers of rst_n and ring_rst_n.
+     - the own port buffer check (114 nets, none over 255.9 fF); sign-off
+       electrical (run p1-2)
+   * - P-5
+     - A gate behind another gate is taken for an ordinary sink under a leaf
+       and drives its registers with no buffer, about 0.3 ns after every
+       other sink.
+     - serious
+     - No gate sits behind another gate: where synthesis would gate a
+       narrower enable inside a gated group, the multiplexer stays. The own
+       clock check fails on any clk gate whose clock pin is not on a hub's
+       net.
+     - make p1-own-checks (82 gates of clk on the nets of 24 hubs) and its
+       failing input, make p1-test-check-clocks; sign-off clocks
+   * - P-6
+     - An enable loses the time between its gate's clock pin and the
+       registers' clock, 1.1 to 1.6 ns, plus the gate's setup.
+     - minor
+     - Enables come from flip-flops through a few gates and never from a
+       port, and the gated branches are balanced against the ungated ones.
+     - make LEVEL=trencher_vr_p1 gate-enables (least slack 1.245 ns at ss);
+       the own clock check
+   * - P-7
+     - The first estimate counted the ring_clk flip-flops at 78 MHz and took
+       0.040 pJ for every kind.
+     - minor
+     - Each domain is counted at its own rate, and both energies are named.
+     - run record power-1
+   * - P-8
+     - The revision adds a fourth RTL's function checks, a synthesis, a
+       placement and a proof to CI.
+     - minor
+     - The revision's share runs beside the chains and is measured.
+     - CI time on a clean clone (run record ci-1.7)
+   * - P-9
+     - The chip selects are reset flip-flops at the pins, known in reset,
+       and every reader of dout uses it only after its own read.
+     - not a fault
+     - None.
+     -

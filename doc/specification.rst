@@ -880,3 +880,118 @@ port buffers                   no input port's first cell loaded more than the w
 The Integration chapter, section Area derivative trencher_vr_a1, gives the
 outline, pin coordinates and straps as built.
 
+
+Power revision trencher_vr_p1
+-----------------------------
+
+trencher_vr_p1 has the function of trencher_vr_a1, which is that of
+trencher_vr_m1, on trencher_vr_a1's outline, notch, pins, macro placement,
+grid and spare stage. Its RTL is the m1-patched copy with two patches of its
+own, trencher_vr_p1/sram_gates.patch and trencher_vr_p1/register_gates.patch,
+which add clock gates and nothing else: each gate stands in place of a
+feedback multiplexer or beside an SRAM chip select. Its bench is the m1 bench,
+unchanged, and its power is taken on the same workload. It is signed off
+against the limits of trencher_vr_a1 and a power of at most 110.0 mW.
+
+============================== ========================================================
+Item                           trencher_vr_p1
+============================== ========================================================
+power                          at most 110.0 mW on +test=workload, func mode at 12.8 ns,
+                               tt_025C_1v80, SRAMs at 5 mW each
+outline                        trencher_vr_a1's die, 2,110.02 x 2,118.88 µm, from its
+                               floorplan; the revision's smaller netlist is not allowed
+                               to narrow it
+SRAM ports                     a clock gate on each port, enabled by the port's chip
+                               select, so that a port is clocked only in a cycle that
+                               reads or writes it
+register gates                 a gate on each register group of at least 8 flip-flops
+                               that loads in less than about half of the workload's
+                               cycles, its enable from flip-flops or a few gates after
+                               them, never from a port
+reset                          every new gate open while its domain's synchronised
+                               reset is asserted
+scan                           every gate's test enable on scan_en, so that every
+                               flip-flop shifts
+clock tree                     each gate beside its registers, its clock pin on a hub's
+                               net, no gate behind another gate; skew, insertion and
+                               port registers as trencher_vr_a1
+recovery                       after the tree and on the global routes, cells that the
+                               repair inserted or sized up may be sized down where the
+                               slow corner keeps its worst slack; every cell on a port's
+                               net, the scan_en and test_mode trees, spares, repeaters
+                               and the clock tree are kept
+============================== ========================================================
+
+Clock gates
+~~~~~~~~~~~
+
+Every gate is a clock_gate (sdlclkp, sized to sdlclkp_4 by the tree) on clk.
+Its enable is the load condition of its registers, or the port's chip select
+for an SRAM, ORed with the inverted synchronised reset. Shares are the enabled
+clk cycles of the workload, from the revision's duty run (``make duty-p1``).
+
+======================================== ====== ======= ===================================================== ===========
+Gate                                     Gates  Flops   Enable besides reset                                  Share
+======================================== ====== ======= ===================================================== ===========
+u_<SRAM>.u_gate0, u_gate1 (wrapper)      18     9 SRAMs !csb0, !csb1                                          28 to 72%
+u_frame_writer.beat_gate[k]              14     938     pixel_take && beat_write == k                         0.82%
+u_frame_writer.u_skid_gate               1      67      beat_pop                                              3.96%
+u_frame_writer.u_burst_gate              1      33      pixel_take                                            7.63%
+u_warp.queue_gate[k]                     8      264     across_valid && queue_write[2:0] == k                 1.21%
+u_warp.u_row_gate                        1      54      state == STATE_SETUP                                  0.41%
+u_warp.u_pixel_gate                      1      34      state == STATE_SETUP || issue                         7.75%
+u_warp.u_word_gate                       1      30      state == STATE_SETUP || pixel_take                    7.75%
+u_warp.u_request_gate                    1      24      issue                                                 7.63%
+u_warp.u_data_gate                       1      32      queue_pop                                             7.63%
+u_skip_engine.u_live_gate                1      512     load                                                  0.85%
+u_skip_engine.u_staged_gate              1      512     fill                                                  0.85%
+u_skip_engine.u_ahead_gate               1      58      load || (advance && work_single)                      5.25%
+u_slice_loader.queue_gate[k]             3      225     input_valid && queue_write == k                       9.55%
+u_slice_loader.u_run_gate                1      12      descriptor_take                                       1.40%
+u_slice_loader.rowpair_gate[k]           4      84      header_accept && load_slot == k                       0.44%
+u_slice_loader.occupancy_slot[s]         16     2,048   occupancy_clear[s] || (occupancy_select[s][r]         1.92 to
+.occupancy_row[r].occupancy_half[h]                     && write_group[5] == h)                               4.84%
+u_line_buffer.clear_gate[k]              3      24      clearing[k]                                           13.21%
+u_classifier.u_table_gate                1      32      table_write_valid                                     1.51%
+u_ring_node.u_entry_gate                 1      40      table_pop                                             1.51%
+u_ring_node.bank[k] (m1)                 2      328     snapshot_taken && frame_start_parity != k             0.31%
+u_ring_node.u_status_gate (m1)           1      39      status_send, not opened in reset                      8.50%
+======================================== ====== ======= ===================================================== ===========
+
+The SRAM shares are those of the duty table in the Verification chapter. The
+occupancy bits have no load enable in the RTL: a bit is set by a write of its
+slot, row and group and cleared with its slot, so a half of a slot's row can
+change only in a cycle that clears the slot or writes that half, and that
+condition is the gate's enable. The status gate is m1's and stays as it is:
+status_hold has no reset, and opening its gate in reset would change the word
+while the ring domain may be reading it. The ring_clk gates are m1's.
+
+An enable is timed to its gate's clock pin, which sits on a hub's net at about
+1.6 to 1.9 ns at ss, against 2.7 to 3.2 ns at the flip-flops, so an enable has
+1 to 1.5 ns less than its registers' data and must also meet the gate's setup.
+Every enable comes from flip-flops through a few gates. The m_axi ready inputs
+drive the load enables of the m_axi registers directly, so those registers
+keep their multiplexers. The least enable slack at ss is 1.245 ns
+(``make LEVEL=trencher_vr_p1 gate-enables``).
+
+Groups left ungated
+~~~~~~~~~~~~~~~~~~~
+
+============== ======================================================= ====== ======== ================================
+Unit           Registers                                               Bits   Share    Reason
+============== ======================================================= ====== ======== ================================
+u_frame_writer m_axi_wdata, wlast, wstrb, wvalid                       74     95.4%    busy; enable from m_axi_wready
+u_frame_writer aw_start, aw_length, m_axi_awvalid                      34     95.5%    busy; enable from m_axi_awready
+u_frame_writer aw_skid_start, aw_skid_length                           33     0.00%    enable from m_axi_awready
+u_classifier   class_addr0, class_addr1                                8 + 8  72.2%    busy
+u_resampler    bank_even_addr1, bank_odd_addr1                         16     71.0%    busy
+u_skip_engine  work_lane0, work_lane1, work_single                     33     71.0%    busy
+u_slice_loader bank addresses, masks and bytes                         56     51.7%    busy
+u_ring_node    lane_pairs, fed_cycles                                  31, 32 71.0%    busy; counters
+u_ring_node    b_errors, frames_done, b_responses                      32 x3  0 to 0.2% counters without a load enable
+u_skip_engine  opaque                                                  512    -        set and cleared bit by bit
+============== ======================================================= ====== ======== ================================
+
+Inside a gated group, synthesis could gate a narrower enable again (the
+lower halves of the frame writer's beats, burst_start). Those stay
+multiplexers, because a gate behind another gate is not allowed.

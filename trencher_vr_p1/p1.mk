@@ -135,3 +135,47 @@ p1-function: p1-source
 .PHONY: p1-outline
 p1-outline:
 	@$(MAKE) --no-print-directory LEVEL=trencher_vr_a1 A1_PART=placed build/trencher_vr_a1/placed/floorplan.odb
+
+# the gating record: each clock gate with its flip-flops and share of enabled cycles, the groups
+# left ungated with theirs, and the clock cells and their power, from the revision's duty run,
+# final netlist and the power table of its sign-off run
+P1_POWER_RUN ?= build/signoff/trencher_vr_p1
+P1_BREAKDOWN = build/trencher_vr_p1/reports/power_breakdown
+P1_GATING_RECORD = build/trencher_vr_p1/reports/gating_record.txt
+GATING_RECORD = python3 scripts/gating_record.py
+
+.PHONY: power-breakdown-p1 gating-record-p1 test-gating-record
+
+power-breakdown-p1:
+	@mkdir -p $(dir $(P1_BREAKDOWN))
+	$(POWER_BREAKDOWN) $(P1_POWER_RUN) --netlist build/trencher_vr_p1/final/trencher_vr_p1.v --clk-period 12.8 --ring-clk-period 50 \
+		--csv $(P1_BREAKDOWN).csv > $(P1_BREAKDOWN).txt || { cat $(P1_BREAKDOWN).txt; rm -f $(P1_BREAKDOWN).*; exit 1; }
+	@sed -n '/^By kind/,/^the table/p' $(P1_BREAKDOWN).txt
+
+gating-record-p1: duty-p1 power-breakdown-p1
+	$(GATING_RECORD) --duty build/duty_p1/duty.csv --netlist build/trencher_vr_p1/final/trencher_vr_p1.v \
+		--breakdown $(P1_BREAKDOWN).csv > $(P1_GATING_RECORD) || { cat $(P1_GATING_RECORD); exit 1; }
+	@cat $(P1_GATING_RECORD)
+
+# The record must fail on a duty table without its share column, and on a netlist in which one
+# gate's output also drives a logic pin.
+P1_GATING_TESTS = build/tests/gating_record
+
+test-gating-record: gating-record-p1
+	@mkdir -p $(P1_GATING_TESTS)
+	python3 -c 'import csv, sys; rows = list(csv.DictReader(open(sys.argv[1]))); \
+		fields = [name for name in rows[0] if name != "share"]; writer = csv.DictWriter(open(sys.argv[2], "w"), fields, extrasaction="ignore"); \
+		writer.writeheader(); writer.writerows(rows)' build/duty_p1/duty.csv $(P1_GATING_TESTS)/no_share.csv
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+		gate = re.search(r"sky130_fd_sc_hd__sdlclkp_4 u_warp\.u_row_gate\.u_gate \(.*?\.GCLK\(([^)]*)\)", text, re.S); \
+		assert gate, "no row gate"; \
+		text, count = re.subn(r"(sky130_fd_sc_hd__nand2_1 \S+\s+\(\s*\.A\()[^)]*\)", lambda m: m.group(1) + gate.group(1) + ")", text, count=1); \
+		assert count == 1; open(sys.argv[2], "w").write(text)' build/trencher_vr_p1/final/trencher_vr_p1.v $(P1_GATING_TESTS)/gate_to_logic.v
+	@for case in "no_share|has no column share" "gate_to_logic|neither a clock buffer nor a clock pin"; do \
+		name=$${case%%|*}; message=$${case#*|}; duty=build/duty_p1/duty.csv; netlist=build/trencher_vr_p1/final/trencher_vr_p1.v; \
+		[ $$name = no_share ] && duty=$(P1_GATING_TESTS)/no_share.csv; [ $$name = gate_to_logic ] && netlist=$(P1_GATING_TESTS)/gate_to_logic.v; \
+		if $(GATING_RECORD) --duty $$duty --netlist $$netlist --breakdown $(P1_BREAKDOWN).csv > $(P1_GATING_TESTS)/$$name.log 2>&1; then \
+			echo "gating_record passed $$name"; exit 1; fi; \
+		grep "$$message" $(P1_GATING_TESTS)/$$name.log || { cat $(P1_GATING_TESTS)/$$name.log; echo "$$name: no failure on $$message"; exit 1; }; \
+	done
+	@echo "gating_record fails on both, as it must"

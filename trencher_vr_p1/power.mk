@@ -1,5 +1,5 @@
 POWER_BREAKDOWN = python3 scripts/power_breakdown.py
-POWER_A1_RUN = build/signoff/power_a1
+POWER_A1_RUN ?= build/signoff/trencher_vr_a1
 POWER_A1_NETLIST = build/trencher_vr_a1/final/trencher_vr_a1.v
 POWER_A1_BREAKDOWN = build/trencher_vr_a1/reports/power_breakdown
 POWER_BREAKDOWN_TESTS = build/tests/power_breakdown
