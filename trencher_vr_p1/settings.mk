@@ -23,7 +23,7 @@ $(P1_OUTLINE_DEF): FORCE
 # power recovery, after the tree and on the global routes
 # Cells that the repair inserted or sized up are sized down where paths keep the worst slack at
 # the slow corner as it stands, and no less than this. The tree stage's estimate reads about
-# 0.4 ns over the routed slack (1.380 against 0.987 ns, runs p1-4 and p1-5), so 1.5 ns there
+# 0.4 ns over the routed slack (1.380 against 0.987 ns, run p1-2), so 1.5 ns there
 # keeps trencher_vr_a1's 0.940 ns at ss (run signoff-10).
 export RECOVERY_NETLIST = $(A1_PLACED)/synth.v
 export RECOVERY_SETUP_MARGIN = 1.5
