@@ -695,7 +695,7 @@ signoff: finish gds picture eco grade f1 m1 m1-synth a1 p1
 	$(MAKE) --no-print-directory p1-test-check-clocks || status=1; \
 	echo "power records: trencher_vr_a1 and trencher_vr_p1"; \
 	$(MAKE) --no-print-directory power-breakdown-a1 test-power-breakdown duty-a1 test-duty || status=1; \
-	$(MAKE) --no-print-directory gating-record-p1 test-gating-record || status=1; \
+	$(MAKE) --no-print-directory gating-record-p1 test-gating-record power-compare-p1 || status=1; \
 	$(MAKE) --no-print-directory LEVEL=trencher_vr_a1 clock-extremes || status=1; \
 	$(MAKE) --no-print-directory LEVEL=trencher_vr_p1 clock-extremes gate-enables || status=1; \
 	echo "equivalence of trencher_vr_p1 with m1 around the SRAM clock gates"; \
@@ -706,6 +706,7 @@ signoff: finish gds picture eco grade f1 m1 m1-synth a1 p1
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) warp-rate || status=1; \
 	$(MAKE) --no-print-directory warp-rate-f1 || status=1; \
 	$(MAKE) --no-print-directory warp-rate-m1 || status=1; \
+	$(MAKE) --no-print-directory LEVEL=trencher_vr_p1 warp-rate || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check-models || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; \

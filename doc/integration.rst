@@ -590,3 +590,32 @@ and 1.03 ns (sign-off's clocks check, run signoff-10). The views are the set of 
 levels, built by make handoff, and make check-models checks their func and
 shift models in the same way.
 
+
+Power revision trencher_vr_p1
+-----------------------------
+
+trencher_vr_p1 is trencher_vr_a1 with its clocks stopped where the workload
+leaves registers and SRAM ports idle. It has the same function, die, notch,
+pins, macro placement and supply straps, and its DEF's die area and PINS
+section are those of trencher_vr_a1, so it takes trencher_vr_a1's place at the
+top level with its own netlist, parasitics and timing views. The cell is
+trencher_vr in every view, and the files are named trencher_vr_p1.*.
+
+============================== ========================== ==========================
+Item                           trencher_vr_a1             trencher_vr_p1
+============================== ========================== ==========================
+power on the workload          123.6 mW                   85.5 mW
+clock gates on clk             3                          82
+clk at the port registers, ss  2.68 ns                    3.27 ns
+synthesized cells              36,860                     34,011
+static drop on each rail       0.061%                     0.084%
+============================== ========================== ==========================
+
+The figures are sign-off's, from runs signoff-10 and signoff-11. The clock
+arrives about 0.6 ns later than in trencher_vr_a1, because every gated branch
+passes a gate and a gate buffer, and the ungated branches are balanced to
+them. The port budgets are unchanged and met in both modes. The scan chains
+are stitched by location on the revision's own placement: their number,
+lengths and clock domains are those of trencher_vr_a1, and their order is in
+the revision's chain list (placed/scan_chains.txt in its build folder). Every
+clock gate's test enable is on scan_en, so every flip-flop shifts.

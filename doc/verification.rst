@@ -538,16 +538,138 @@ every chain in the south, and the nets of scan_in[2], [5] and [6] ran about
 1.3 mm down the west edge. The derivative's spare stage now gives each port
 buffer net longer than 1,000 µm a repeater half way (run a1-3).
 
+Power revision trencher_vr_p1
+-----------------------------
+
+trencher_vr_p1 runs sign-off's function checks on its own copy of the RTL,
+the m1-patched copy with its clock gates, and on the m1 bench, unchanged: the
+twelve bench runs, coverage, mutants, gate simulation, equiv and rtl. The
+workload run takes 16,837 cycles, as on trencher_vr_a1, with 2.0 samples per
+cycle while the lanes are fed. The warp rate is measured on the revision's RTL
+as on the other levels (``make LEVEL=trencher_vr_p1 warp-rate``).
+
+Duty
+~~~~
+
+The revision's duty run (``make duty-p1``) counts, on the unchanged bench's
+workload test, the enable of each of the RTL's own gates at every rising edge
+of its clock, and each SRAM's chip selects at every rising edge of clk. Its
+shares are those of the Specification chapter's gate table. The SRAM ports,
+of 21,817 clk cycles:
+
+============ ======== ======== ======== ========
+SRAM         csb0     Share    csb1     Share
+============ ======== ======== ======== ========
+u_bank_even  11,225   51.45%   15,480   70.95%
+u_bank_odd   11,229   51.47%   15,480   70.95%
+u_class      15,745   72.17%   15,480   70.95%
+u_line0_*    7,956    36.47%   6,120    28.05%
+u_line1_*    7,956    36.47%   6,440    29.52%
+u_line2_*    7,956    36.47%   6,120    28.05%
+============ ======== ======== ======== ========
+
+SRAM read data
+~~~~~~~~~~~~~~
+
+With the port clock gated, the kit's SRAM model no longer sees the edges
+whose chip select is high. On such an edge the model sets dout unknown one
+time unit after the rise and loads it again only after the falling edge of a
+selected cycle, so with the free clock of the m1 revisions dout is unknown in
+every cycle after an unselected edge, and with the gated clock it keeps the
+word of the last read instead. The revision's function is unchanged only if no
+reader uses dout in a cycle after an unselected edge. Three runs cover this.
+
+========================== ====================================================================== ==========
+Run                        Compares or runs                                                       Result
+========================== ====================================================================== ==========
+make equivalence-p1-m1     the revision's synthesis against m1's, with clk0 and clk1 of the nine  equivalent
+                           SRAMs cut in copies of both, so that every other SRAM pin is compared;
+                           scan_en at 0, test_mode at 1, rst_n and ring_rst_n held at 1
+make equivalence-p1-wrapper the revision's SRAM wrapper against m1's, each with an SRAM model whose equivalent
+                           registers and dout change only on a rising edge with its chip select
+                           low, the revision's gate taken from the kit's Liberty
+make dout-p1               the twelve bench runs in the four-state simulator on the revision's    12 of 12
+                           RTL with m1's wrapper put back, so that the kit's model sets dout      pass
+                           unknown after every unselected edge
+========================== ====================================================================== ==========
+
+The first proof holds both resets inactive. The gates are open in reset and
+load registers that the m1 design holds through it, so with the resets free
+the two designs differ in reset (at m_axi_awaddr[7]), and the tool then finds
+no way to compare them after it. Behaviour in and after a reset is therefore
+not proved against m1; the bench's reset runs and sign-off's gate simulation
+cover it. The proof also cannot see an inverted SRAM gate enable, because the
+clock pins are cut; sign-off's equiv and rtl checks of the revision against
+its own RTL do.
+
+Each run was seen failing on a damaged input (``make test-equivalence-p1``).
+
+=============================== ================================================================ ===========================
+Run                             Damaged input                                                    Result
+=============================== ================================================================ ===========================
+equivalence-p1-m1               u_bank_even's din0[1:0] swapped in the revision's netlist        not equivalent at
+                                                                                                 u_bank_even.u_sram.din0
+equivalence-p1-wrapper          the port-1 gate enabled by csb0                                  not equivalent at dout1
+dout-p1                         a classifier that skips a lane-1 read repeating the address of   BENCH FAIL: W payload
+                                the read before and takes the word dout1 held                    unknown; passes with the
+                                                                                                 revision's gated wrapper
+=============================== ================================================================ ===========================
+
+A fault on a chip select or on a register gate's enable ends undecided in the
+first proof, because with the resets held the state machines behind those
+signals never reach a known state.
+
+Reset and random starts
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new gate is open while its domain's synchronised reset is asserted, so
+the registers behind it take their reset value even in a simulator that starts
+with the reset already low. Sign-off's gate simulation runs every bench run on
+the synthesis and on the final netlist from three random starts and from all
+ones, and the both_resets run starts the RTL from random values. All pass. A
+run of the bench in the project's simulator with the DUT's state drawn at
+random did not reproduce the hazard: it passed a damaged copy whose frame
+writer's write channel was gated without the reset term, because the bench's
+reset still comes as an edge there. That run is not used as a check.
+
+Own checks
+~~~~~~~~~~
+
+The revision runs trencher_vr_a1's own checks on its routed layout (``make
+p1-own-checks``): floorplan against trencher_vr's pins and notch, clocks in
+both modes, the shift through every chain, the four-state run on the RTL and
+the final netlist, spares and port buffers. The clock check also fails on
+every clk gate whose clock pin is not on a hub's net.
+
+=========================== ============================================================= ===================================
+Target                      Damaged copy                                                  Expected failure
+=========================== ============================================================= ===================================
+p1-test-check-clocks        the first clk gate's clock pin moved to a leaf under a tap    FAIL gates/...
+test-gating-record          the duty table without its share column, and a netlist in     missing column; neither a clock
+                            which a gate's output also drives a NAND input                buffer nor a clock pin
+test-power-breakdown        the power table without switching_w, and one line cut short   missing column; 5 fields
+test-duty                   probe lines cut short, dropped or missing, the pass line      the matching duty FAIL line
+                            turned to a failure, no log
+=========================== ============================================================= ===================================
+
 Mutants and known weaknesses
 ----------------------------
 
 Sign-off's mutant draw catches 29 of 30 mutants over all modules and 19 of 20
 in control logic, the same figures as before the write-back assertions were
-added. Two survivors are left, and neither can be shown at the ports.
+added. Two survivors are left, and neither can be shown at the ports. On
+trencher_vr_p1 the draw, taken from the revision's own RTL, catches 28 of 30
+and 19 of 20, with the two survivors above and a third on a clock gate.
 
 =================================== =====================================================================
 Survivor                            Reason it survives
 =================================== =====================================================================
+SRAM port gate's test enable stuck On the revision, the drawn mutant holds the test enable of
+at 1 (trencher_vr_p1)               u_line0_even's port-1 gate at 1, so that port is clocked in every
+                                    cycle, as in the m1 revisions. No reader uses dout after an
+                                    unselected edge (make dout-p1), so only power changes. The bench
+                                    cannot see it, and the duty run, which would count that gate's
+                                    enable in every cycle, is not part of sign-off's draw.
 resampler capture_valid without     The internal core reset lasts at least two clock edges after rst_n
 reset                               rises, and capture_valid loads the held-low read_valid at those
                                     edges, so it is known before any of its loads leave reset. Only a

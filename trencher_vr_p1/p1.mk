@@ -167,7 +167,7 @@ test-gating-record: gating-record-p1
 		fields = [name for name in rows[0] if name != "share"]; writer = csv.DictWriter(open(sys.argv[2], "w"), fields, extrasaction="ignore"); \
 		writer.writeheader(); writer.writerows(rows)' build/duty_p1/duty.csv $(P1_GATING_TESTS)/no_share.csv
 	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
-		gate = re.search(r"sky130_fd_sc_hd__sdlclkp_4 u_warp\.u_row_gate\.u_gate \(.*?\.GCLK\(([^)]*)\)", text, re.S); \
+		gate = re.search(r"sky130_fd_sc_hd__sdlclkp_4 \\?u_warp\.u_row_gate\.u_gate\s+\(.*?\.GCLK\(([^)]*)\)", text, re.S); \
 		assert gate, "no row gate"; \
 		text, count = re.subn(r"(sky130_fd_sc_hd__nand2_1 \S+\s+\(\s*\.A\()[^)]*\)", lambda m: m.group(1) + gate.group(1) + ")", text, count=1); \
 		assert count == 1; open(sys.argv[2], "w").write(text)' build/trencher_vr_p1/final/trencher_vr_p1.v $(P1_GATING_TESTS)/gate_to_logic.v
@@ -179,3 +179,9 @@ test-gating-record: gating-record-p1
 		grep "$$message" $(P1_GATING_TESTS)/$$name.log || { cat $(P1_GATING_TESTS)/$$name.log; echo "$$name: no failure on $$message"; exit 1; }; \
 	done
 	@echo "gating_record fails on both, as it must"
+
+# power before and after by kind and by unit, trencher_vr_a1 against the revision
+.PHONY: power-compare-p1
+power-compare-p1: power-breakdown-a1 power-breakdown-p1
+	python3 scripts/power_compare.py $(POWER_A1_BREAKDOWN).csv $(P1_BREAKDOWN).csv > build/trencher_vr_p1/reports/power_compare.txt
+	@cat build/trencher_vr_p1/reports/power_compare.txt
