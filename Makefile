@@ -557,8 +557,8 @@ ci-f1:
 # both share are built, with the grade's layout beside them for check-released, the area
 # derivative through its spare stage, and the power revision through its own once the derivative's
 # floorplan, whose die it keeps, is built. Each m1 level: GDS, sign-off's early checks on its
-# connection edits, equivalence of its final netlist with the m1-patched RTL, the own checks of
-# its layout and their failing inputs.
+# connection edits and equivalence of its final netlist with the m1-patched RTL; the own checks
+# of its layout and their failing inputs run in make signoff.
 ci-eco-chains: finish eco f1-synth m1-synth p1-outline
 	@status=0; \
 	$(MAKE) --no-print-directory grade > $(CI_LOGS)/grade.log 2>&1 & grade=$$!; \
@@ -581,8 +581,7 @@ ci-eco-chains: finish eco f1-synth m1-synth p1-outline
 ci-chain-trencher_vr_m1 ci-chain-trencher_vr_eco_m1: ci-chain-%:
 	@$(MAKE) --no-print-directory F1_LEVEL=$(M1_START_$*) f1-early f1-equivalence test-check-spares test-spare-clocked \
 		test-check-floorplan-f1
-	@$(MAKE) --no-print-directory M1_LEVEL=$* m1-level m1-early m1-equivalence m1-own-checks test-m1-checks \
-		test-check-spares-m1 test-check-port-buffers-m1
+	@$(MAKE) --no-print-directory M1_LEVEL=$* m1-level m1-early m1-equivalence
 
 .PHONY: ci-function ci-layout ci-f1 ci-eco-chains ci-chain-trencher_vr_m1 ci-chain-trencher_vr_eco_m1
 
@@ -686,7 +685,8 @@ signoff: finish gds picture eco grade f1 m1 m1-synth a1 p1
 	done; \
 	for level in $(M1_LEVELS); do \
 		echo "own checks: $$level"; \
-		$(MAKE) --no-print-directory M1_LEVEL=$$level m1-own-checks || status=1; \
+		$(MAKE) --no-print-directory M1_LEVEL=$$level m1-own-checks test-m1-checks test-check-spares-m1 \
+			test-check-port-buffers-m1 || status=1; \
 	done; \
 	echo "own checks: trencher_vr_a1"; \
 	$(MAKE) --no-print-directory a1-own-checks || status=1; \
