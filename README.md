@@ -11,7 +11,7 @@ at 78 MHz (12.8 ns) with nine 256x32 SRAMs on an L-shaped outline.
 
 ![routed layout of trencher_vr](runs/layout-2.png)
 
-Eight levels ship, in four families. trencher_vr is the base block.
+Nine levels ship, in five families. trencher_vr is the base block.
 trencher_vr_eco is the pin and budget ECO made from the routed trencher_vr
 database: the frame-memory pins move to the east edge of the lower leg, and the
 voxel-stream and frame-memory budgets become 6.4 ns and 6.7 ns
@@ -36,7 +36,14 @@ RTL, hardened on its own on an L of 2,110.02 x 2,118.88 µm (4,470,879 µm², 26
 below trencher_vr) with trencher_vr's notch, pin edges and pin order, at 65.03%
 over the L at the floorplan ([picture](runs/a1-3.png),
 [congestion](runs/a1-3-congestion.png), both from run signoff-10). Its floorplan script, settings and
-spare stage live in `trencher_vr_a1/`.
+spare stage live in `trencher_vr_a1/`. trencher_vr_p1 is the power revision:
+the function, die, pins, macro placement, grid and spare stage of
+trencher_vr_a1, with a clock gate on each of the 18 SRAM ports and on 61
+register groups that load in less than about half of the workload's cycles,
+at 85.5 mW on the workload against trencher_vr_a1's 123.6 mW
+([picture](runs/p1-2.png), [congestion](runs/p1-2-congestion.png), both from
+run signoff-11). Its RTL patches, tree, route and recovery scripts and settings
+live in `trencher_vr_p1/`.
 
 All eight levels are signed off, and every own check passes on every layout.
 `make signoff` on a clean checkout of commit a339934 ended SIGNOFF PASS for
@@ -74,13 +81,16 @@ and trencher_vr_a1 to those of release 1.4.1, which `make check-released`
 holds by checksum. Of the f1 plan, one item is met only in part: of the spare
 clusters' tie nets, 33 of 53 (32 of 52 in trencher_vr_eco_f1) run on met1
 alone and the rest climb to met2 or met3 (runs f1-2 and signoff-8). CI took
-20 min 22 s on an idle machine on a clean clone of 97e51e0 (release 1.4.1 with
-its records), 22 s over the 20-minute aim, 20 min 4 s on ca5a362 beside the
-release run and 16 min 55 s on 420b1eb, with the derivative beside the ECO
-chains. No check was moved to make signoff: passes of the same work vary by
-that much and more (runs ci-1.5 and ci-1.6).
-One CI pass of 420b1eb failed after 632 s with about 6 GB free on the build's
-disk, most likely a disk that filled part way (ci-1.6).
+17 min 42 s on an idle machine on a clean clone of efdca69, with the power
+revision's flow through its spare stage, its early checks, the equivalence of
+its placed netlist and its function checks beside the ECO chains (run ci-1.7).
+With the revision's share added, a pass of 1d4d0ec took 22 min 12 s, so the m1
+levels' own checks and their failing inputs, which the requirements do not
+place in CI, moved to make signoff. CI still builds the m1 levels to GDS and
+runs their early checks and equivalence. One CI pass of 420b1eb failed after
+632 s with about 6 GB free on the build's disk, most likely a disk that filled
+part way, and .ci/run now stops at the start with less than 16 GB free
+(ci-1.6).
 
 The RTL is frozen at commit 26de0be. Later RTL changes and their reasons are
 listed in `runs/rtl-changes.rst`.
@@ -215,7 +225,7 @@ trencher_vr_a1 is held to the limits of trencher_vr with a die area of at most
 | port registers | within 0.38 ns of the mean at every corner | 0.186 ns (sign-off), 0.225 ns at ss (own check) | signoff-10 |
 | static IR drop | 3% per rail, SRAMs at 5 mW | 0.061% on each rail (estimate) | signoff-10 |
 | power | | 123.6 mW on the workload (trencher_vr_m1 123.5 mW) | signoff-10, signoff-8 |
-| cells | about 37,000, at most 74,000 | 36,534 synthesized, 43,029 placed with the spares (filler, decap and taps left out) | signoff-10 |
+| cells | about 37,000, at most 74,000 | 36,860 synthesized (sign-off's synth_cells in runs/signoff.csv), 36,534 of them without buffers and ties (sign-off's size check); 43,029 placed with the spares (filler, decap and taps left out) | signoff-10 |
 | spare cells | every register within 250 µm, about 1 to 2% of cells | 49 clusters, 784 cells (1.82%), farthest register 223.8 µm | signoff-10 |
 | scan | the chains of trencher_vr, CTRL[1] on the ring_clk chain | 7 clk chains of 1,174 and 1,175 flops, 821 on ring_clk, shift passes | signoff-10 |
 | port buffers | none loaded over trencher_vr's worst (255.9 fF) | 110 of 110 within; worst scan_in[1] 163.5 fF; repeaters on scan_in[2], [5], [6] (release 1.4: scan_in[5] 272.4 fF) | a1-3, signoff-10 |
@@ -224,6 +234,68 @@ trencher_vr_a1 is held to the limits of trencher_vr with a die area of at most
 | warp rate | 1 pixel per ready cycle in every band | 1.0000 on the m1 bench (same RTL and bench) | signoff-10 (`make warp-rate-m1`) |
 | released revisions | unchanged after release 1.4.1 | the seven levels of release 1.3.1 equal their releases' files (signoff-10); the derivative's final netlist and DEF are release 1.4.1's | signoff-10 (`make check-released`) |
 | hand-off views | database, GDS, abstract, func and shift models, SPEF per corner | built, models within tolerance | signoff-10 (`make check-models`) |
+
+### trencher_vr_p1
+
+trencher_vr_p1 is held to the limits of trencher_vr_a1 and a power of at most
+110.0 mW on the workload.
+
+| Target | Specification | trencher_vr_p1 | Run |
+|---|---|---|---|
+| power | at most 110.0 mW on +test=workload, func at 12.8 ns, tt, SRAMs at 5 mW each | 85.5 mW (trencher_vr_a1 123.6 mW) | signoff-11, power-1 |
+| core clock, setup | 12.8 ns at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty; trencher_vr_a1's margin (+0.940 ns func, +3.756 ns shift) | +1.149 ns (func), +4.005 ns (shift) | signoff-11 |
+| setup at tt, ff | | +4.931, +5.288 ns (func); +10.742, +11.572 ns (shift) | signoff-11 |
+| hold | ss, tt and ff, 0.05 ns uncertainty | +0.232, +0.128, +0.063 ns | signoff-11 |
+| equivalence | equiv and rtl against the revision's RTL; against m1 with the SRAM clock pins cut; the wrapper alone | equiv and rtl pass (9,043 registers); the synthesis equals m1's with both resets held, the wrapper equals m1's, the m1 bench passes on the revision with m1's wrapper | signoff-11 (`make equivalence-p1-m1`, `equivalence-p1-wrapper`, `dout-p1`) |
+| function | that of trencher_vr_a1, on the m1 bench unchanged | the twelve runs pass; throughput 2.000000 while fed (whole run 1.999742), 16,837 cycles as trencher_vr_a1 | signoff-11 |
+| outline | trencher_vr_a1's | the same die and pins (4,470,879 µm², 2,110.02 x 2,118.88 µm) | p1-2 |
+| utilization | measured again with the gates in | 64.45% at the floorplan, 65.19% at the spare stage, 66.24% routed (filler and decap left out) | p1-2, ci-1.7 |
+| clock gates | SRAM ports on their chip selects; register groups under about half the cycles; none behind another | 82 on clk (18 SRAM ports, 61 register groups, 3 of m1), clocking 5,390 of 8,222 flip-flops | p1-2 (`make gating-record-p1`) |
+| global route | none over the adjusted capacity before detailed routing, or each edge named with its cause | 10 tracks on 10 edges over the adjusted capacity, 0 over the full capacity; six at the classification table's southeast corner, three in the west field (p1-2); detailed route 0 violations | p1-2 |
+| clock skew | at most 0.6 ns | 0.446 ns (sign-off), 0.492 ns at ss (own check) | signoff-11 |
+| insertion delay | at most 3.5 ns | 3.273 ns mean at ss (sign-off), 3.206 ns max at ss (own check) | signoff-11 |
+| port registers | within 0.38 ns of the mean at every corner | 0.181 ns (sign-off), 0.203 ns at ss (own check) | signoff-11 |
+| static IR drop | 3% per rail, SRAMs at 5 mW | 0.084% on each rail (estimate) | signoff-11 |
+| cells | about 37,000, at most 74,000 | 34,011 synthesized (sign-off's synth_cells in runs/signoff.csv), 33,761 of them without buffers and ties (sign-off's logic_cells); 41,922 placed (filler, decap and taps left out) | signoff-11 |
+| spare cells | as trencher_vr_a1 | 50 clusters, 800 cells (1.90%), farthest register 221.6 µm | signoff-11 |
+| scan | the chains of trencher_vr_a1, every gate's test enable on scan_en | 7 clk chains of 1,174 and 1,175 flops, 821 on ring_clk, shift passes | signoff-11 |
+| port buffers | none loaded over trencher_vr's worst (255.9 fF) | 114 of 114 within | signoff-11 |
+| DRC, LVS, antennas | clean | clean | signoff-11 |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.4%; 28 of 30, 19 of 20 | signoff-11 |
+| warp rate | 1 pixel per ready cycle in every band | 1.0000 | signoff-11 (`make LEVEL=trencher_vr_p1 warp-rate`) |
+| hand-off views | as trencher_vr_a1 | built, models within tolerance | signoff-11 (`make check-models`) |
+
+Power before and after, from sign-off's per-instance tables of trencher_vr_a1
+and trencher_vr_p1 (`make power-compare-p1`), in mW:
+
+| Kind | trencher_vr_a1 | trencher_vr_p1 | Change |
+|---|---|---|---|
+| clock tree buffers, clk | 18.510 | 12.054 | -6.455 |
+| clock gates, clk | 0.007 | 0.226 | +0.219 |
+| flip-flops, clk | 27.382 | 11.070 | -16.312 |
+| SRAMs, Liberty | 27.128 | 11.897 | -15.231 |
+| SRAMs, 5 mW each by the specification | 45.000 | 45.000 | 0 |
+| units' logic | 2.633 | 2.510 | -0.123 |
+| repair, hold and port buffers | 2.569 | 2.395 | -0.174 |
+| ring_clk tree, gates and flip-flops | 0.370 | 0.370 | 0 |
+| total | 123.599 | 85.524 | -38.075 |
+
+| Unit | trencher_vr_a1 | trencher_vr_p1 | Change |
+|---|---|---|---|
+| u_slice_loader | 9.877 | 1.681 | -8.196 |
+| u_skip_engine | 5.532 | 2.138 | -3.394 |
+| u_frame_writer | 4.002 | 0.888 | -3.114 |
+| u_line_buffer | 3.687 | 3.472 | -0.215 |
+| u_warp | 2.382 | 1.090 | -1.291 |
+| u_compositor | 2.182 | 2.113 | -0.069 |
+| u_resampler | 1.955 | 1.975 | +0.020 |
+| u_classifier | 1.601 | 1.511 | -0.089 |
+| u_ring_node | 1.488 | 1.371 | -0.116 |
+| nine SRAMs, with the buffers at their pins | 27.171 | 12.006 | -15.165 |
+| clock tree | 18.713 | 12.265 | -6.448 |
+| other | 0.010 | 0.011 | +0.001 |
+| SRAMs, 5 mW each by the specification | 45.000 | 45.000 | 0 |
+| total | 123.599 | 85.524 | -38.075 |
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
 Power (123.5 mW on the workload at 78 MHz, 136.0 mW for the grade, signoff-8)
@@ -246,15 +318,16 @@ under [frozen] `except`, and make check-layers-m1 finds the li1 mask unchanged
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, sign-off's function checks (lock, design, bench, coverage, mutants) on the RTL and on the patched f1 and m1 copies, the failing inputs of the write-error and hold checks, the base flow through global placement with the floorplan check, equivalence of the placed netlist with the RTL, early sign-off of every level, the grade's flow through global placement with its floorplan check against the base and its equivalence with its own RTL, the f1 and m1 levels to GDS in two chains side by side (each f1 level, then its m1 level) with equivalence against the patched RTL, the m1 levels' own checks, the area derivative through its spare stage with its floorplan check, sign-off's early checks and the equivalence of its placed netlist, the released levels against their checksums, the except lists against the patch reports, and the scan, four-state, spare, clock, floorplan, layer and port buffer checks with their failing inputs |
+| `make ci` | the test command: model checks, sign-off's function checks (lock, design, bench, coverage, mutants) on the RTL and on the patched f1, m1 and power revision copies, the failing inputs of the write-error and hold checks, the base flow through global placement with the floorplan check, equivalence of the placed netlist with the RTL, early sign-off of every level, the grade's flow through global placement with its floorplan check against the base and its equivalence with its own RTL, the f1 and m1 levels to GDS in two chains side by side (each f1 level, then its m1 level) with equivalence against the patched RTL, the area derivative and the power revision through their spare stages with their floorplan checks, sign-off's early checks and the equivalence of their placed netlists, the released levels against their checksums, the except lists against the patch reports, and the scan, four-state, spare, clock, floorplan, layer and port buffer checks with their failing inputs |
 | `make finish gds picture` | the base flow from the RTL to the routed database, DEF and GDS in `build/trencher_vr/` |
 | `make eco` | the ECO stages on the routed base database, to GDS and picture in `build/trencher_vr_eco/` |
 | `make grade` | the speed grade to GDS and picture in `build/trencher_vr_90/`; any other target runs for the grade as `make LEVEL=trencher_vr_90 <target>` |
 | `make f1` | both functional ECO levels on the routed databases of trencher_vr and trencher_vr_eco, to GDS and picture in `build/trencher_vr_f1/` and `build/trencher_vr_eco_f1/`; one level with `make f1-trencher_vr_f1`, and its checks with `make F1_LEVEL=<level> f1-own-checks` |
 | `make m1` | both metal-only ECO levels on the routed databases of the f1 levels, to GDS and picture in `build/trencher_vr_m1/` and `build/trencher_vr_eco_m1/`; one level with `make m1-trencher_vr_m1`, and its checks with `make M1_LEVEL=<level> m1-own-checks` |
 | `make a1` | the area derivative to GDS and pictures in `build/trencher_vr_a1/` (synthesis to placement in `build/trencher_vr_a1/placed/`); any other target runs for it as `make LEVEL=trencher_vr_a1 <target>`, `make a1-global-route` judges a floorplan at global route, `make a1-own-checks` runs its own checks, `make ci-a1` its CI share |
+| `make p1` | the power revision to GDS and pictures in `build/trencher_vr_p1/` (synthesis to placement in `build/trencher_vr_p1/placed/`); any other target runs for it as `make LEVEL=trencher_vr_p1 <target>`, `make p1-own-checks` runs its own checks, `make ci-p1` its CI share, `make duty-p1` the duty of its gates, `make gating-record-p1` and `make power-compare-p1` its records, `make equivalence-p1-m1`, `equivalence-p1-wrapper` and `dout-p1` its proofs against m1 |
 | `make handoff` | the hand-off views of every level in `build/<level>/handoff/`: database, GDS, abstract, func and shift timing models and SPEF per corner, netlist, one SDC per mode |
-| `make signoff` | rebuilds all eight levels to GDS, runs `signoff run` on each (three at a time), then the project's own checks on each layout, `check-except`, `check-released`, the warp rate of each RTL, the views and `make check-models`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds all nine levels to GDS, runs `signoff run` on each (three at a time), then the project's own checks on each layout (the m1 levels' with their failing inputs), the power records, duty runs and gating record with their failing inputs, the revision's proofs against m1, `check-except`, `check-released`, the warp rate of each RTL, the views and `make check-models`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make warp-rate`, `make LEVEL=trencher_vr_90 warp-rate` | the warp's pixels per ready cycle in each band of +test=workload |
 | `make check-released` | the synthesized netlist, final netlist and final DEF of the 78 MHz revisions against the checksums of release 1.0, of the grade against those of release 1.1, of the f1 levels against those of release 1.2, of the m1 levels against those of release 1.3, and of trencher_vr_a1 against those of release 1.4.1 |
 | `make check-except` | the [frozen] except lists of the f1 and m1 configurations against their patch stage's report; on the m1 levels also the nets whose li1-to-met1 contacts change between start and final DEF |
@@ -285,13 +358,14 @@ runs the reference model and its self-checks. The kit is sky130A in
 | `rtl/` | the SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact reference model and the case generator |
-| `tests/` | bench cases (generated), scan and four-state checks, flow check inputs, the warp rate monitor |
+| `tests/` | bench cases (generated), scan and four-state checks, flow check inputs, the warp rate monitor, the duty probe |
 | `constraints/` | `func.sdc` and `shift.sdc` of the base, `eco_func.sdc` and `eco_shift.sdc` of the ECO |
 | `trencher_vr_90/` | the speed grade's design file, constraints by mode, flow settings and RTL patches (none) |
 | `trencher_vr_a1/` | the area derivative's settings, floorplan script, spare stage, global-route judge and make rules |
+| `trencher_vr_p1/` | the power revision's design file, RTL patches, settings, floorplan, tree, route and recovery scripts, make rules for its power, duty, gating and equivalence records |
 | `flow/` | one script per stage of the base flow, the hand-off views and `settings.mk` |
 | `eco/` | one script per stage of the ECO and its make rules; `eco/f1/` the functional ECO's patches of the RTL and testbench, its design file and stage scripts; `eco/m1/` the same for the metal-only ECO, with its connection edits (`patch.txt`) |
-| `scripts/` | the project's own checks, GDS merge and pictures |
+| `scripts/` | the project's own checks and reports (power breakdown, duty, gating record, clock extremes, gate enables), GDS merge and pictures |
 | `signoff/` | the sign-off configuration of each level, the specification's limits and the open items |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
