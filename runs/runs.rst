@@ -51,6 +51,10 @@ a1-3       a339934, a1 repeaters    GDS          0          0        +0.072 ns  
 signoff-10 a339934, clean clone     sign-off     0          0        +0.079 ns    as a1-3          0        504,344 µm²       SIGNOFF PASS on all eight levels; a1 checksums renewed
 ci-1.6     420b1eb, ca5a362         CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 16 min 55 s, 20 min 4 s, 20 min 22 s
 rel-1.4.1  ca5a362, release bars    sign-off     0          0        +0.079 ns    as a1-3          0        504,344 µm²       --release passes on trencher_vr_a1
+power-1    02eb2de, a1 of rel-1.4.1 power        n/a        n/a      n/a          n/a              n/a      n/a               a1: 123.6 mW by kind, unit and duty
+p1-1       cb95cfc, 18fcf1b         sign-off     0          0        +0.078 ns    8 tracks         0        494,205 µm²       p1: SRAM gates 109.1 mW, all gates 85.4 mW
+p1-2       df09deb, 39e1d42         sign-off     0          0        +0.063 ns    11 tracks        0        492,622 µm²       p1: 29 pass, record open; 10 edges named
+ci-1.7     1d4d0ec, efdca69         CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 22 min 12 s, then 17 min 42 s
 ========== ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of
