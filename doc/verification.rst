@@ -593,7 +593,12 @@ make dout-p1               the twelve bench runs in the four-state simulator on 
                            unknown after every unselected edge
 ========================== ====================================================================== ==========
 
-The first proof holds both resets inactive. The gates are open in reset and
+The first proof takes the clock gates of both netlists as the kit's cells and
+is given no hints. The synthesis stages that guide the flow's proofs of a
+netlist against its own RTL describe one synthesis, not a pair of netlists,
+and the tool leaves them out for this pair, so the gates' enables are not
+given as hints as the plan proposed; comparing the gates as cells is the
+stricter claim. The first proof holds both resets inactive. The gates are open in reset and
 load registers that the m1 design holds through it, so with the resets free
 the two designs differ in reset (at m_axi_awaddr[7]), and the tool then finds
 no way to compare them after it. Behaviour in and after a reset is therefore
