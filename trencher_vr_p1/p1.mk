@@ -123,10 +123,14 @@ p1-test-check-clocks:
 	@$(P1_MAKE) test-check-clocks-p1
 
 # CI: through the spare stage with its floorplan check, sign-off's early checks on that DEF and
-# the equivalence of its placed netlist with the revision's RTL; and sign-off's function checks
-.PHONY: ci-p1 p1-function
+# the equivalence of its placed netlist with the revision's RTL, then on to the final DEF, which
+# check-released reads; and sign-off's function checks
+.PHONY: ci-p1 p1-function p1-final
 ci-p1:
-	@$(P1_MAKE) check-floorplan-p1 early equivalence-p1
+	@$(P1_MAKE) check-floorplan-p1 early equivalence-p1 finish
+
+p1-final:
+	@$(P1_MAKE) finish
 
 p1-function: p1-source
 	signoff run signoff/trencher_vr_p1.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_p1
