@@ -600,19 +600,20 @@ ci-grade:
 # those of the m1 levels in runs/release-1.3.sha256 from the clean build of commit 54c25af in
 # run signoff-8, whose scripts release 1.3 (db3d0a3) holds unchanged, and those of the area
 # derivative in runs/release-1.4.1.sha256 from the clean build of commit a339934 in run
-# signoff-10; runs/release-1.4.sha256 keeps release 1.4's, which the repeaters of the
-# derivative's spare stage replace.
+# signoff-10, and those of the power revision in runs/release-1.5.sha256 from the clean build
+# of commit efdca69 in run signoff-11; runs/release-1.4.sha256 keeps release 1.4's, which the
+# repeaters of the derivative's spare stage replace.
 RELEASED = runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256 \
-	runs/release-1.4.1.sha256
+	runs/release-1.4.1.sha256 runs/release-1.5.sha256
 
-check-released: finish eco grade f1 m1 m1-synth a1-final
+check-released: finish eco grade f1 m1 m1-synth a1-final p1-final
 	sha256sum --strict -c $(RELEASED)
 
 # The comparison must fail on copies of the checksum files with one digit changed in the second
 # line of each, on those files alone.
 RELEASED_TESTS = $(addprefix build/tests/,$(notdir $(RELEASED)))
 
-test-check-released: finish eco grade f1 m1 m1-synth a1-final
+test-check-released: finish eco grade f1 m1 m1-synth a1-final p1-final
 	@mkdir -p build/tests
 	@for file in $(RELEASED); do \
 		echo "build/tests/$$(basename $$file): second checksum changed"; \

@@ -138,3 +138,20 @@ trencher_vr_m1,setup_slack_ns,0.905674
 trencher_vr_m1,synth_cells,36860
 trencher_vr_m1,timed_endpoints,44664
 trencher_vr_m1,wire_length_um,2.73351e+06
+trencher_vr_p1,bench_cycles,16837
+trencher_vr_p1,bench_live_samples_per_cycle,1.99199
+trencher_vr_p1,bench_samples_per_cycle,1.99974
+trencher_vr_p1,bench_sustained_samples_per_cycle,2
+trencher_vr_p1,cell_area_um2,492622
+trencher_vr_p1,core_area_um2,4.38252e+06
+trencher_vr_p1,die_area_um2,4.47088e+06
+trencher_vr_p1,excepted_endpoints,9770
+trencher_vr_p1,exceptions,16
+trencher_vr_p1,hold_slack_ns,0.063421
+trencher_vr_p1,max_delays_ns,52.8
+trencher_vr_p1,period_ns,12.8
+trencher_vr_p1,power_mw,85.5244
+trencher_vr_p1,setup_slack_ns,1.1492
+trencher_vr_p1,synth_cells,34011
+trencher_vr_p1,timed_endpoints,44824
+trencher_vr_p1,wire_length_um,2.58499e+06
