@@ -598,7 +598,7 @@ Specification chapter, section Power revision trencher_vr_p1.
        trees, spares, repeaters and the clock tree. The setup repair also
        keeps the cells on the ports' nets, after a run in which it had taken
        out the buffers of rst_n and ring_rst_n.
-     - the own port buffer check (114 nets, none over 255.9 fF); sign-off
+     - the own port buffer check (111 nets, none over 255.9 fF); sign-off
        electrical (run p1-2)
    * - P-5
      - A gate behind another gate is taken for an ordinary sink under a leaf

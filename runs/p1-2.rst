@@ -82,9 +82,9 @@ setup, shift, ss / tt / ff      +3.756 / +10.723 / +4.005 / +10.742 /
                                 +11.558 ns         +11.572 ns
 hold, ss / tt / ff              +0.263 / +0.125 /  +0.232 / +0.128 /
                                 +0.079 ns          +0.063 ns
-skew at ss (own check)          0.501 ns           0.492 ns
-insertion at ss (own check)     2.746 ns           3.206 ns
-port registers from the mean    0.225 ns           0.203 ns
+skew at ss (own check)          0.501 ns           0.467 ns
+insertion at ss (own check)     2.746 ns           3.266 ns
+port registers from the mean    0.225 ns           0.213 ns
 synthesized cells               36,860             34,011
 placed cells                    43,029             41,922
 utilisation over the L,         65.03% / 66.56%    64.45% / 66.24%

@@ -45,11 +45,20 @@ at 85.5 mW on the workload against trencher_vr_a1's 123.6 mW
 run signoff-11). Its RTL patches, tree, route and recovery scripts and settings
 live in `trencher_vr_p1/`.
 
-All eight levels are signed off, and every own check passes on every layout.
-`make signoff` on a clean checkout of commit a339934 ended SIGNOFF PASS for
-trencher_vr, trencher_vr_eco, trencher_vr_90, trencher_vr_f1,
-trencher_vr_eco_f1, trencher_vr_m1, trencher_vr_eco_m1 and trencher_vr_a1,
-each run with `--record` (run signoff-10). In release 1.4 the derivative's port
+`make signoff` on a clean checkout of commit efdca69 ended SIGNOFF PASS for all
+nine levels, trencher_vr, trencher_vr_eco, trencher_vr_90, trencher_vr_f1,
+trencher_vr_eco_f1, trencher_vr_m1, trencher_vr_eco_m1, trencher_vr_a1 and
+trencher_vr_p1, each run with `--record` (run signoff-11). The first eight are
+signed off, and every own check passes on their layouts. trencher_vr_p1 is not
+yet signed off in full: every own check of its layout passes, but the check of
+its timing models fails on 21 arcs at ss, whose late clock-to-output lies 0.1
+to 1.4 ps beyond the check's bound (3.0 to 4.2 ps above the layout, the model
+on the pessimistic side); the row stands in signoff/pending. Release 1.5 is
+commit 6d809a1: `signoff run --release` passed on trencher_vr_p1 with 30
+checks, the record check among them (run release-1.5), and `make
+check-released` now holds its synthesized netlist, final netlist and final DEF
+too. It holds the eight levels of release 1.4.1 unchanged, byte for byte
+(signoff-11). In release 1.4 the derivative's port
 buffer check missed on scan_in[5], whose buffer drove 272.4 fF over the
 255.9 fF of trencher_vr's worst port buffer (runs a1-2 and signoff-9). The
 derivative's spare stage now gives each port buffer net longer than 1,000 µm a
@@ -252,18 +261,18 @@ trencher_vr_p1 is held to the limits of trencher_vr_a1 and a power of at most
 | utilization | measured again with the gates in | 64.45% at the floorplan, 65.19% at the spare stage, 66.24% routed (filler and decap left out) | p1-2, ci-1.7 |
 | clock gates | SRAM ports on their chip selects; register groups under about half the cycles; none behind another | 82 on clk (18 SRAM ports, 61 register groups, 3 of m1), clocking 5,390 of 8,222 flip-flops | p1-2 (`make gating-record-p1`) |
 | global route | none over the adjusted capacity before detailed routing, or each edge named with its cause | 10 tracks on 10 edges over the adjusted capacity, 0 over the full capacity; six at the classification table's southeast corner, three in the west field (p1-2); detailed route 0 violations | p1-2 |
-| clock skew | at most 0.6 ns | 0.446 ns (sign-off), 0.492 ns at ss (own check) | signoff-11 |
-| insertion delay | at most 3.5 ns | 3.273 ns mean at ss (sign-off), 3.206 ns max at ss (own check) | signoff-11 |
-| port registers | within 0.38 ns of the mean at every corner | 0.181 ns (sign-off), 0.203 ns at ss (own check) | signoff-11 |
+| clock skew | at most 0.6 ns | 0.446 ns (sign-off), 0.467 ns at ss (own check) | signoff-11 |
+| insertion delay | at most 3.5 ns | 3.273 ns mean at ss (sign-off), 3.266 ns max at ss (own check) | signoff-11 |
+| port registers | within 0.38 ns of the mean at every corner | 0.181 ns (sign-off), 0.213 ns at ss (own check) | signoff-11 |
 | static IR drop | 3% per rail, SRAMs at 5 mW | 0.084% on each rail (estimate) | signoff-11 |
 | cells | about 37,000, at most 74,000 | 34,011 synthesized (sign-off's synth_cells in runs/signoff.csv), 33,761 of them without buffers and ties (sign-off's logic_cells); 41,922 placed (filler, decap and taps left out) | signoff-11 |
-| spare cells | as trencher_vr_a1 | 50 clusters, 800 cells (1.90%), farthest register 221.6 µm | signoff-11 |
+| spare cells | as trencher_vr_a1 | 50 clusters, 800 cells (1.91%), farthest register 221.5 µm | signoff-11 |
 | scan | the chains of trencher_vr_a1, every gate's test enable on scan_en | 7 clk chains of 1,174 and 1,175 flops, 821 on ring_clk, shift passes | signoff-11 |
-| port buffers | none loaded over trencher_vr's worst (255.9 fF) | 114 of 114 within | signoff-11 |
+| port buffers | none loaded over trencher_vr's worst (255.9 fF) | 111 of 111 within | signoff-11 |
 | DRC, LVS, antennas | clean | clean | signoff-11 |
 | coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.4%; 28 of 30, 19 of 20 | signoff-11 |
 | warp rate | 1 pixel per ready cycle in every band | 1.0000 | signoff-11 (`make LEVEL=trencher_vr_p1 warp-rate`) |
-| hand-off views | as trencher_vr_a1 | built, models within tolerance | signoff-11 (`make check-models`) |
+| hand-off views | as trencher_vr_a1 | built; **the model check fails**: at ss the late clock-to-output arcs of 8 func and 13 shift outputs lie 3.0 to 4.2 ps above the layout, 0.1 to 1.4 ps beyond the check's bound (listed in signoff/pending) | signoff-11 (`make check-models`) |
 
 Power before and after, from sign-off's per-instance tables of trencher_vr_a1
 and trencher_vr_p1 (`make power-compare-p1`), in mW:
