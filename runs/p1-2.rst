@@ -142,7 +142,9 @@ Gating record
 -------------
 
 ``make gating-record-p1`` lists every gate with the flip-flops behind it and
-its share of enabled cycles. 82 gates sit on clk: 18 on the SRAM ports, 61 new
+its share of enabled cycles (runs/p1-2-gating.txt, from signoff-11; the duty
+table of every group is runs/p1-2-duty.txt, and the power comparison by kind
+and unit runs/p1-2-power.txt). 82 gates sit on clk: 18 on the SRAM ports, 61 new
 ones on register groups and the ring node's three of m1. They clock 5,390 of
 the 8,222 flip-flops on clk; the 19 ring_clk gates of m1 clock 683 of 821. The
 clk tree has 2,049 buffers (928 in trencher_vr_a1) and draws 12.05 mW, and its

@@ -113,7 +113,8 @@ edges of its own clock (21,817 clk and 5,584 ring_clk cycles, the whole run).
 Each gate's enable count equals its count of output pulses, and the counts
 agree with the bench: 1,625 pixel address loads for 1,600 pixels and 25 band
 setups, 50 bursts, 5 frames. The tables below merge identical rows; the
-generated build/duty/duty.txt has every row.
+generated runs/power-1-duty.txt (from the build of signoff-11, the same as
+this run's) has every row.
 
 ============== ==================================================== ====== ========
 Unit           Registers                                            Bits   Share

@@ -275,7 +275,7 @@ trencher_vr_p1 is held to the limits of trencher_vr_a1 and a power of at most
 | hand-off views | as trencher_vr_a1 | built; **the model check fails**: at ss the late clock-to-output arcs of 8 func and 13 shift outputs lie 3.0 to 4.2 ps above the layout, 0.1 to 1.4 ps beyond the check's bound (listed in signoff/pending) | signoff-11 (`make check-models`) |
 
 Power before and after, from sign-off's per-instance tables of trencher_vr_a1
-and trencher_vr_p1 (`make power-compare-p1`), in mW:
+and trencher_vr_p1 (`make power-compare-p1`, runs/p1-2-power.txt), in mW:
 
 | Kind | trencher_vr_a1 | trencher_vr_p1 | Change |
 |---|---|---|---|
