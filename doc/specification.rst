@@ -977,20 +977,20 @@ keep their multiplexers. The least enable slack at ss is 1.245 ns
 Groups left ungated
 ~~~~~~~~~~~~~~~~~~~
 
-============== ======================================================= ====== ======== ================================
-Unit           Registers                                               Bits   Share    Reason
-============== ======================================================= ====== ======== ================================
-u_frame_writer m_axi_wdata, wlast, wstrb, wvalid                       74     95.4%    busy; enable from m_axi_wready
-u_frame_writer aw_start, aw_length, m_axi_awvalid                      34     95.5%    busy; enable from m_axi_awready
-u_frame_writer aw_skid_start, aw_skid_length                           33     0.00%    enable from m_axi_awready
-u_classifier   class_addr0, class_addr1                                8 + 8  72.2%    busy
-u_resampler    bank_even_addr1, bank_odd_addr1                         16     71.0%    busy
-u_skip_engine  work_lane0, work_lane1, work_single                     33     71.0%    busy
-u_slice_loader bank addresses, masks and bytes                         56     51.7%    busy
-u_ring_node    lane_pairs, fed_cycles                                  31, 32 71.0%    busy; counters
-u_ring_node    b_errors, frames_done, b_responses                      32 x3  0 to 0.2% counters without a load enable
-u_skip_engine  opaque                                                  512    -        set and cleared bit by bit
-============== ======================================================= ====== ======== ================================
+============== ======================================== ====== ========== ================================
+Unit           Registers                                Bits   Share      Reason
+============== ======================================== ====== ========== ================================
+u_frame_writer m_axi_wdata, wlast, wstrb, wvalid        74     95.4%      busy, enable from m_axi_wready
+u_frame_writer aw_start, aw_length, m_axi_awvalid       34     95.5%      busy, enable from m_axi_awready
+u_frame_writer aw_skid_start, aw_skid_length            33     0.00%      enable from m_axi_awready
+u_classifier   class_addr0, class_addr1                 8 + 8  72.2%      busy
+u_resampler    bank_even_addr1, bank_odd_addr1          16     71.0%      busy
+u_skip_engine  work_lane0, work_lane1, work_single      33     71.0%      busy
+u_slice_loader bank addresses, masks and bytes          56     51.7%      busy
+u_ring_node    lane_pairs, fed_cycles                   31, 32 71.0%      busy counters
+u_ring_node    b_errors, frames_done, b_responses       32 x3  0 to 0.2%  counters without a load enable
+u_skip_engine  opaque                                   512    -          set and cleared bit by bit
+============== ======================================== ====== ========== ================================
 
 Inside a gated group, synthesis could gate a narrower enable again (the
 lower halves of the frame writer's beats, burst_start). Those stay

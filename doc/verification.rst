@@ -579,19 +579,19 @@ every cycle after an unselected edge, and with the gated clock it keeps the
 word of the last read instead. The revision's function is unchanged only if no
 reader uses dout in a cycle after an unselected edge. Three runs cover this.
 
-========================== ====================================================================== ==========
-Run                        Compares or runs                                                       Result
-========================== ====================================================================== ==========
-make equivalence-p1-m1     the revision's synthesis against m1's, with clk0 and clk1 of the nine  equivalent
-                           SRAMs cut in copies of both, so that every other SRAM pin is compared;
-                           scan_en at 0, test_mode at 1, rst_n and ring_rst_n held at 1
-make equivalence-p1-wrapper the revision's SRAM wrapper against m1's, each with an SRAM model whose equivalent
-                           registers and dout change only on a rising edge with its chip select
-                           low, the revision's gate taken from the kit's Liberty
-make dout-p1               the twelve bench runs in the four-state simulator on the revision's    12 of 12
-                           RTL with m1's wrapper put back, so that the kit's model sets dout      pass
-                           unknown after every unselected edge
-========================== ====================================================================== ==========
+============================ ====================================================================== ==========
+Run                          Compares or runs                                                       Result
+============================ ====================================================================== ==========
+make equivalence-p1-m1       the revision's synthesis against m1's, with clk0 and clk1 of the nine  equivalent
+                             SRAMs cut in copies of both, so that every other SRAM pin is compared;
+                             scan_en at 0, test_mode at 1, rst_n and ring_rst_n held at 1
+make equivalence-p1-wrapper  the revision's SRAM wrapper against m1's, each with an SRAM model       equivalent
+                             whose registers and dout change only on a rising edge with its chip
+                             select low, the revision's gate taken from the kit's Liberty
+make dout-p1                 the twelve bench runs in the four-state simulator on the revision's    12 of 12
+                             RTL with m1's wrapper put back, so that the kit's model sets dout      pass
+                             unknown after every unselected edge
+============================ ====================================================================== ==========
 
 The first proof takes the clock gates of both netlists as the kit's cells and
 is given no hints. The synthesis stages that guide the flow's proofs of a
@@ -669,8 +669,8 @@ and 19 of 20, with the two survivors above and a third on a clock gate.
 =================================== =====================================================================
 Survivor                            Reason it survives
 =================================== =====================================================================
-SRAM port gate's test enable stuck On the revision, the drawn mutant holds the test enable of
-at 1 (trencher_vr_p1)               u_line0_even's port-1 gate at 1, so that port is clocked in every
+SRAM port gate's test enable at 1   On the revision, the drawn mutant holds the test enable of
+(trencher_vr_p1)                    u_line0_even's port-1 gate at 1, so that port is clocked in every
                                     cycle, as in the m1 revisions. No reader uses dout after an
                                     unselected edge (make dout-p1), so only power changes. The bench
                                     cannot see it, and the duty run, which would count that gate's

@@ -11,6 +11,9 @@ Try       Commit    Wall time    Result
                                  duty run and reports in the working build
 2         efdca69   17 min 42 s  ci: every check passed (idle machine); the m1 levels' own
                                  checks and their failing inputs moved to make signoff
+3         c2a345c   19 min 15 s  ci: every check passed (idle machine); check-released on 24
+                                 checksums, the revision's from release 1.5, with the
+                                 revision's job going on to its final DEF
 ========= ========= ============ ==============================================================
 
 The revision's share
@@ -39,3 +42,8 @@ which already ran the own checks (``make M1_LEVEL=<level> m1-own-checks
 test-m1-checks test-check-spares-m1 test-check-port-buffers-m1``). CI still
 builds the m1 levels to GDS and runs their early checks and equivalence, and
 check-released still holds every released level.
+
+Try 3 adds the revision to check-released, so its CI job goes on from the
+spare stage to the final DEF. That job ended at 10 min 27 s, still before the
+chains (14 min 3 s); the layout branch's checks after the chains took the rest.
+The commits after c2a345c add only run records and the README.

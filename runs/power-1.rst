@@ -116,39 +116,39 @@ setups, 50 bursts, 5 frames. The tables below merge identical rows; the
 generated runs/power-1-duty.txt (from the build of signoff-11, the same as
 this run's) has every row.
 
-============== ==================================================== ====== ========
-Unit           Registers                                            Bits   Share
-============== ==================================================== ====== ========
-u_classifier   class_din0                                           32     1.21%
-u_classifier   class_addr0, class_addr1                             8 + 8  72.2%, 71.0%
-u_frame_writer aw_skid_length, aw_skid_start                        33     0.00%
-u_frame_writer burst_start                                          29     0.23%
-u_frame_writer beats[0..13], two groups each                        33, 34 0.26 to 0.53%
-u_frame_writer beat_read, w_skid                                    71     3.67%
-u_frame_writer m_axi_wdata, wlast, wstrb, wvalid                    74     95.4%
-u_frame_writer aw_length, aw_start, m_axi_awvalid                   34     95.5%
-u_resampler    bank_even_addr1, bank_odd_addr1                      16     71.0%
-u_ring_node    b_errors                                             32     0.00%
-u_ring_node    frames_done                                          32     0.02%
-u_ring_node    bank[0], bank[1] (gated in the RTL)                  164 x2 0.31%
-u_ring_node    table_write_data, table_write_index                  40     1.21%
-u_ring_node    status_hold (gated in the RTL)                       39     8.50%
-u_ring_node    lane_pairs, fed_cycles                               31, 32 71.0%
-u_skip_engine  lane0_live, lane1_live, current_slot, scanline_open  515    0.55%
-u_skip_engine  staged_lane0, staged_lane1, next_slot, staged_slot   516    0.55%
-u_skip_engine  ahead group, groups_waiting, work_index              58     4.95%
-u_skip_engine  work_lane0, work_lane1, work_single                  33     71.0%
-u_slice_loader rowpair slot k, k = 0..3                             21 x4  0.14%
-u_slice_loader run_first_byte, run_last_byte, run_last_group, run_row 12   1.10%
-u_slice_loader queue[0..2]                                          75 x3  9.25%
-u_slice_loader bank addresses, masks and bytes                      56     51.7%
-u_warp         row_u, row_word                                      54     0.11%
-u_warp         queue[0..7]                                          33 x8  0.92%
-u_warp         pixel_data, pixel_row_last, queue_read               37     7.33%
-u_warp         read requests                                        24     7.33%
-u_warp         pixel_u, pixels_left                                 34     7.45%
-u_warp         pixel_word                                           30     7.45%
-============== ==================================================== ====== ========
+============== ========================================================== ======= ==============
+Unit           Registers                                                  Bits    Share
+============== ========================================================== ======= ==============
+u_classifier   class_din0                                                 32      1.21%
+u_classifier   class_addr0, class_addr1                                   8 + 8   72.2%, 71.0%
+u_frame_writer aw_skid_length, aw_skid_start                              33      0.00%
+u_frame_writer burst_start                                                29      0.23%
+u_frame_writer beats[0..13], two groups each                              33, 34  0.26 to 0.53%
+u_frame_writer beat_read, w_skid                                          71      3.67%
+u_frame_writer m_axi_wdata, wlast, wstrb, wvalid                          74      95.4%
+u_frame_writer aw_length, aw_start, m_axi_awvalid                         34      95.5%
+u_resampler    bank_even_addr1, bank_odd_addr1                            16      71.0%
+u_ring_node    b_errors                                                   32      0.00%
+u_ring_node    frames_done                                                32      0.02%
+u_ring_node    bank[0], bank[1] (gated in the RTL)                        164 x2  0.31%
+u_ring_node    table_write_data, table_write_index                        40      1.21%
+u_ring_node    status_hold (gated in the RTL)                             39      8.50%
+u_ring_node    lane_pairs, fed_cycles                                     31, 32  71.0%
+u_skip_engine  lane0_live, lane1_live, current_slot, scanline_open        515     0.55%
+u_skip_engine  staged_lane0, staged_lane1, next_slot, staged_slot         516     0.55%
+u_skip_engine  ahead group, groups_waiting, work_index                    58      4.95%
+u_skip_engine  work_lane0, work_lane1, work_single                        33      71.0%
+u_slice_loader rowpair slot k, k = 0..3                                   21 x4   0.14%
+u_slice_loader run_row, run_last_group, first and last bytes              12      1.10%
+u_slice_loader queue[0..2]                                                75 x3   9.25%
+u_slice_loader bank addresses, masks and bytes                            56      51.7%
+u_warp         row_u, row_word                                            54      0.11%
+u_warp         queue[0..7]                                                33 x8   0.92%
+u_warp         pixel_data, pixel_row_last, queue_read                     37      7.33%
+u_warp         read requests                                              24      7.33%
+u_warp         pixel_u, pixels_left                                       34      7.45%
+u_warp         pixel_word                                                 30      7.45%
+============== ========================================================== ======= ==============
 
 The ring_clk groups are all behind the ring node's own gates (0.09 to
 5.86%). A second synthesis with every gatable enable gated adds the line

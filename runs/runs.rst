@@ -54,7 +54,7 @@ rel-1.4.1  ca5a362, release bars    sign-off     0          0        +0.079 ns  
 power-1    02eb2de, a1 of rel-1.4.1 power        n/a        n/a      n/a          n/a              n/a      n/a               a1: 123.6 mW by kind, unit and duty
 p1-1       cb95cfc, 18fcf1b         sign-off     0          0        +0.078 ns    8 tracks         0        494,205 µm²       p1: SRAM gates 109.1 mW, all gates 85.4 mW
 p1-2       df09deb, 39e1d42         sign-off     0          0        +0.063 ns    11 tracks        0        492,622 µm²       p1: 29 pass, record open; 10 edges named
-ci-1.7     1d4d0ec, efdca69         CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 22 min 12 s, then 17 min 42 s
+ci-1.7     1d4d0ec to c2a345c       CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 22 min 12 s, 17 min 42 s, 19 min 15 s
 signoff-11 efdca69, clean clone     sign-off     0          0        +0.063 ns    as p1-2          0        492,622 µm²       SIGNOFF PASS on all nine; p1 model check fails
 rel-1.5    6d809a1, release bars    sign-off     0          0        +0.063 ns    as p1-2          0        492,622 µm²       --release passes on trencher_vr_p1
 ========== ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================

@@ -90,7 +90,8 @@ and trencher_vr_a1 to those of release 1.4.1, which `make check-released`
 holds by checksum. Of the f1 plan, one item is met only in part: of the spare
 clusters' tie nets, 33 of 53 (32 of 52 in trencher_vr_eco_f1) run on met1
 alone and the rest climb to met2 or met3 (runs f1-2 and signoff-8). CI took
-17 min 42 s on an idle machine on a clean clone of efdca69, with the power
+19 min 15 s on an idle machine on a clean clone of c2a345c (release 1.5 with
+its records, check-released on 24 checksums) and 17 min 42 s on efdca69, with the power
 revision's flow through its spare stage, its early checks, the equivalence of
 its placed netlist and its function checks beside the ECO chains (run ci-1.7).
 With the revision's share added, a pass of 1d4d0ec took 22 min 12 s, so the m1
