@@ -537,7 +537,8 @@ ci: f1-source m1-source
 	if [ $$status -ne 0 ]; then echo "ci: a check failed"; exit 1; fi
 	@echo "ci: every check passed"
 
-ci-function: model-check function f1-function test-write-error m1-function test-hold-faults test-xcheck p1-function
+ci-function: model-check function f1-function test-write-error m1-function test-hold-faults test-xcheck p1-function \
+	port-clocks-p1
 
 ci-layout: ci-flow equivalence early early-eco test-check-floorplan test-equivalence \
 	scan-shift test-scan-shift xcheck ci-grade ci-eco-chains check-released test-check-released \
@@ -693,7 +694,7 @@ signoff: finish gds picture eco grade f1 m1 m1-synth a1 p1
 	$(MAKE) --no-print-directory a1-own-checks || status=1; \
 	echo "own checks: trencher_vr_p1"; \
 	$(MAKE) --no-print-directory p1-own-checks || status=1; \
-	$(MAKE) --no-print-directory p1-test-check-clocks || status=1; \
+	$(MAKE) --no-print-directory p1-test-check-clocks port-clocks-p1 || status=1; \
 	echo "power records: trencher_vr_a1 and trencher_vr_p1"; \
 	$(MAKE) --no-print-directory power-breakdown-a1 test-power-breakdown duty-a1 test-duty || status=1; \
 	$(MAKE) --no-print-directory gating-record-p1 test-gating-record power-compare-p1 || status=1; \

@@ -6,21 +6,26 @@ P1_MAKE = $(MAKE) --no-print-directory LEVEL=$(P1)
 P1_SOURCE = build/p1
 P1_JSON = trencher_vr_p1/design.json
 P1_PATCHES = trencher_vr_p1/sram_gates.patch trencher_vr_p1/register_gates.patch
+P1_BENCH_PATCHES = trencher_vr_p1/bench_port_clocks.patch
 P1_RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(P1_JSON) 2>/dev/null)
+# Sign-off's bench may not reach inside the design, so the monitor runs in a copy of its own.
+P1_BENCH_FILES = $(addprefix $(P1_SOURCE)/source/tb/,port_clock_monitor.sv stream_source.sv axi_write_slave.sv ring_master.sv trencher_vr_tb.sv)
 
 .PHONY: p1 p1-source p1-spares p1-timing
 
-p1-source: $(P1_RTL_FILES)
+p1-source: $(P1_RTL_FILES) $(P1_BENCH_FILES)
 
-$(P1_SOURCE)/stamps/source: $(M1_RTL_FILES) FORCE
-	$(call stamp,$(M1_RTL_FILES) $(P1_PATCHES))
+$(P1_SOURCE)/stamps/source: $(M1_RTL_FILES) $(M1_BENCH_FILES) FORCE
+	$(call stamp,$(M1_RTL_FILES) $(M1_BENCH_FILES) $(P1_PATCHES) $(P1_BENCH_PATCHES))
 
-$(P1_RTL_FILES) &: $(P1_SOURCE)/stamps/source
+# the revision's RTL is the m1 copy with its clock gates, and the port clock check's bench the
+# m1 copy with the SRAM port clock monitor
+$(P1_RTL_FILES) $(P1_BENCH_FILES) &: $(P1_SOURCE)/stamps/source
 	@rm -rf $(P1_SOURCE)/source
 	@mkdir -p $(P1_SOURCE)/source
-	cp -r $(M1_SOURCE)/source/rtl $(P1_SOURCE)/source/
-	@for patch in $(P1_PATCHES); do echo "patch $$patch"; patch -s -d $(P1_SOURCE)/source -p1 < $$patch || exit 1; done
-	@touch $(P1_RTL_FILES)
+	cp -r $(M1_SOURCE)/source/rtl $(M1_SOURCE)/source/tb $(P1_SOURCE)/source/
+	@for patch in $(P1_PATCHES) $(P1_BENCH_PATCHES); do echo "patch $$patch"; patch -s -d $(P1_SOURCE)/source -p1 < $$patch || exit 1; done
+	@touch $(P1_RTL_FILES) $(P1_BENCH_FILES)
 
 # to GDS, with its pictures
 p1:
@@ -134,6 +139,16 @@ p1-final:
 
 p1-function: p1-source
 	signoff run signoff/trencher_vr_p1.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_p1
+
+# The SRAM port clock check runs the revision's RTL through every run of its bench with the port
+# clock monitor, and must fail on a copy whose u_line0_even port-1 gate has its test enable held
+# at 1 and on one whose u_bank_even port-0 gate has its enable tied to 1, each on that port alone.
+.PHONY: port-clocks-p1
+port-clocks-p1: p1-source
+	@mkdir -p build/tests
+	python3 scripts/port_clocks.py --design $(P1_JSON) --bench $(P1_BENCH_FILES) --out build/tests/port_clocks \
+		> build/tests/port_clocks.txt 2>&1 || { cat build/tests/port_clocks.txt; exit 1; }
+	@cat build/tests/port_clocks.txt
 
 # the derivative's floorplan, whose die the revision keeps
 .PHONY: p1-outline
