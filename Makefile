@@ -484,15 +484,32 @@ check-models:
 			--database build/$$revision/final/$$revision.odb --out build/$$revision/handoff/checks || status=1; \
 	done; exit $$status
 
+# one late clock-to-output arc of a revision's model traced against its layout, stage by stage,
+# and through the generator's variants: make trace-model-arc TRACE_REVISION=... TRACE_PORT=... TRACE_EDGE=...
+TRACE_REVISION ?= trencher_vr_p1
+TRACE_MODE ?= func
+TRACE_PORT ?= m_axi_awaddr[31]
+TRACE_EDGE ?= rise
+TRACE_CLOCK ?= clk
+TRACE_OUT ?= build/$(TRACE_REVISION)/handoff/trace/$(TRACE_MODE)_$(subst [,_,$(subst ],,$(TRACE_PORT)))_$(TRACE_EDGE)
+
+.PHONY: trace-model-arc
+trace-model-arc:
+	python3 scripts/trace_model_arc.py --layout "$(LAYOUT)" --revision $(TRACE_REVISION) --mode $(TRACE_MODE) \
+		--views build/$(TRACE_REVISION)/handoff --checks build/$(TRACE_REVISION)/handoff/checks \
+		--database build/$(TRACE_REVISION)/final/$(TRACE_REVISION).odb --port '$(TRACE_PORT)' --edge $(TRACE_EDGE) \
+		--clock $(TRACE_CLOCK) --variants --out $(TRACE_OUT)
+
 # The check must fail on copies of the base's views whose slow func model has one setup arc
-# 10% longer, is missing, has a line that is no Liberty, or has lost one hold arc, whose slow
+# 10% longer, is missing, has a line that is no Liberty, has lost one hold arc, or has one late
+# clock-to-output table moved by its late allowance, the floor and 1 ps, up or down, whose slow
 # shift model has one setup arc of a scan input scaled by 1.1, is missing, or has an arc on
 # scan_en, or whose shift constraints no longer hold scan_en, and on that fault alone.
 MODEL_TESTS = build/trencher_vr/handoff/tests
 
 test-check-models:
 	@rm -rf $(MODEL_TESTS)
-	@for case in scaled missing garbled dropped shift_scaled shift_missing shift_held shift_unheld; do \
+	@for case in scaled missing garbled dropped late_raised late_lowered shift_scaled shift_missing shift_held shift_unheld; do \
 		python3 tests/flow/damage_model.py $$case build/trencher_vr/handoff trencher_vr $(MODEL_TESTS)/$$case || exit 1; \
 		if $(MODEL_CHECK) --revision trencher_vr --modes $(HANDOFF_MODES) --views $(MODEL_TESTS)/$$case \
 			--database build/trencher_vr/final/trencher_vr.odb --corners ss_100C_1v60 --out $(MODEL_TESTS)/$$case/checks \

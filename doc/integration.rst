@@ -262,11 +262,15 @@ path in the layout. Setup and hold at the inputs and both clock-to-output tables
 are read at the slews that the constraints' drivers give and at the
 constraints' loads, and each arc passes within the interpolation error of its
 table plus 2 ps. An early clock-to-output arc may lie lower by a further 0.5%
-of the arc, which is pessimistic for hold at the top level. The arcs of rst_n
-and ring_rst_n are not compared. A missing model of either mode fails the
-check. make test-check-models shows that the comparison fails on a damaged,
-missing or unreadable model, on a missing arc, on a shift model with an arc on
-scan_en and on shift constraints that no longer hold scan_en.
+of the arc, which is pessimistic for hold at the top level, and a late one
+higher by a further 0.2% of the arc, which is pessimistic for setup at the top
+level; the Verification chapter, section Timing model check, derives the
+second from a trace of the generator. The arcs of rst_n and ring_rst_n are not
+compared. A missing model of either mode fails the check. make
+test-check-models shows that the comparison fails on a damaged, missing or
+unreadable model, on a missing arc, on a late table moved up beyond its
+allowance or down by it, on a shift model with an arc on scan_en and on shift
+constraints that no longer hold scan_en.
 
 The SRAM Liberty view is typical only. The SRAM arcs in the slow and fast timing
 models are the typical ones with a 10% derate, so those figures are estimates.

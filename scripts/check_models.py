@@ -57,6 +57,12 @@ FLOOR_NS = 0.002
 # a tenth of the 5% early derate that the top level puts on it. That side is pessimistic
 # for hold at the top level.
 EARLY_SHARE = 0.005
+# The generator's late clock-to-output tables lie above the layout by up to 0.12% of the arc on
+# every level at every corner, one-sided, where its clock tree paths equal the layout's clock
+# latencies (the trace in the verification chapter, section Timing model check). A late arc may
+# therefore lie higher by 0.2% of the arc more, a twenty-fifth of the 5% late derate that the top
+# level puts on it. That side is pessimistic for setup at the top level.
+LATE_SHARE = 0.002
 
 
 class Unparsed(Exception):
@@ -391,8 +397,8 @@ def check_mode(arguments, layout, mode):
                     model, bound = table.at(point)
                     layout_value = float(entry[0])
                     difference = model - layout_value
-                    high = FLOOR_NS + bound
-                    low = high + (EARLY_SHARE * abs(layout_value) if kind == "early" else 0.0)
+                    high = FLOOR_NS + bound + (LATE_SHARE * abs(layout_value) if kind == "late" else 0.0)
+                    low = FLOOR_NS + bound + (EARLY_SHARE * abs(layout_value) if kind == "early" else 0.0)
                     verdict = "pass" if -low <= difference <= high else "FAIL"
                     limit = f"-{low * 1000:.1f}/+{high * 1000:.1f}"
                     if verdict == "FAIL":

@@ -5,7 +5,11 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
+from check_models import FLOOR_NS, LATE_SHARE  # noqa: E402
+
 CORNER = "ss_100C_1v60"
+LATE_PORT = "m_axi_awaddr[31]"
 
 
 def pin_span(text, name):
@@ -38,10 +42,28 @@ def timing_span(text, start, end, timing_type):
     sys.exit(f"damage_model: no {timing_type} group")
 
 
+def late_span(text, start, end):
+    """The span of the pin's late clock-to-output group, the rising_edge group without an sdf_cond."""
+    for match in re.finditer(r"timing\(\) \{", text[start:end]):
+        begin = start + match.start()
+        depth = 0
+        for position in range(begin, end):
+            if text[position] == "{":
+                depth += 1
+            elif text[position] == "}":
+                depth -= 1
+                if depth == 0:
+                    break
+        group = text[begin:position]
+        if "timing_type : rising_edge;" in group and "sdf_cond" not in group:
+            return begin, position + 1
+    sys.exit("damage_model: no late rising_edge group")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Copy a revision's views with one slow model, or the shift constraints "
                                                  "that the check times, damaged in one way.")
-    parser.add_argument("case", choices=["scaled", "missing", "garbled", "dropped",
+    parser.add_argument("case", choices=["scaled", "missing", "garbled", "dropped", "late_raised", "late_lowered",
                                          "shift_scaled", "shift_missing", "shift_held", "shift_unheld"])
     parser.add_argument("views")
     parser.add_argument("revision")
@@ -73,6 +95,20 @@ def main():
         group = group[:table.start(1)] + scaled + group[table.end(1):]
         text = text[:begin] + group + text[finish:]
         expected = [rf"^FAIL {mode} {CORNER} {re.escape(port)} setup rise: "]
+    elif arguments.case in ("late_raised", "late_lowered"):
+        # Every value of one late clock-to-output table moved by the late allowance and the floor and
+        # 1 ps more: up, beyond the allowance, or down, where the allowance does not apply.
+        sign = 1.0 if arguments.case == "late_raised" else -1.0
+        start, end = pin_span(text, LATE_PORT)
+        begin, finish = late_span(text, start, end)
+        group = text[begin:finish]
+        table = re.search(r"cell_rise\([^)]*\) \{\s*values\((.*?)\);", group, re.S)
+        moved = re.sub(r"-?\d+\.\d+(?:e-?\d+)?",
+                       lambda number: f"{float(number.group(0)) * (1.0 + sign * LATE_SHARE) + sign * (FLOOR_NS + 0.001):.5f}",
+                       table.group(1))
+        group = group[:table.start(1)] + moved + group[table.end(1):]
+        text = text[:begin] + group + text[finish:]
+        expected = [rf"^FAIL {mode} {CORNER} {re.escape(LATE_PORT)} late rise: "]
     elif arguments.case in ("missing", "shift_missing"):
         text = None
         expected = [rf"^FAIL .*/{model}: missing$"]
