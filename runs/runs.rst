@@ -57,6 +57,7 @@ p1-2       df09deb, 39e1d42         sign-off     0          0        +0.063 ns  
 ci-1.7     1d4d0ec to c2a345c       CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 22 min 12 s, 17 min 42 s, 19 min 15 s
 signoff-11 efdca69, clean clone     sign-off     0          0        +0.063 ns    as p1-2          0        492,622 µm²       SIGNOFF PASS on all nine; p1 model check fails
 rel-1.5    6d809a1, release bars    sign-off     0          0        +0.063 ns    as p1-2          0        492,622 µm²       --release passes on trencher_vr_p1
+p1-3       66cb728, released views  views        n/a        n/a      n/a          as p1-2          n/a      n/a               model excess on the root net; late allowance 0.2%
 ========== ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of
