@@ -752,3 +752,4 @@ include trencher_vr_p1/p1.mk
 include trencher_vr_p1/power.mk
 include trencher_vr_p1/duty.mk
 include trencher_vr_p1/equivalence.mk
+include trencher_vr_w1/w1.mk
