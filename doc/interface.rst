@@ -506,3 +506,53 @@ Error response with CTRL[1] at 1 (m1 revisions)  Starts answered before the flag
 Table write while a frame start is held          Refused (status 1), counted, no effect.
 Two runs covering one voxel                      The later run's byte is stored.
 ================================================ ===========================================
+
+
+Wide derivative trencher_vr_w1
+------------------------------
+
+trencher_vr_w1 takes rows of up to 512 columns and intermediate scanlines of
+up to 1,024 pixels. Its header and descriptor beats and its SCREEN register
+widen the fields that carry a column, a pixel or a screen position by one bit,
+and the fields above them move up by that bit. Ports, register addresses,
+protocols and every other field are those of the base.
+
+Header beat
+
+============= ======================================= ============== ============
+Field         Meaning                                 trencher_vr_w1 other levels
+============= ======================================= ============== ============
+shift         signed pixel position of column 0       10:0           9:0
+weight_x      weight of the right-hand column         14:11          13:10
+weight_y      weight of row 1                         18:15          17:14
+scanline_end  last slice of its scanline              19             18
+reserved      ignored                                 63:20          63:19
+============= ======================================= ============== ============
+
+Descriptor beat
+
+============= ======================================= ============== ============
+Field         Meaning                                 trencher_vr_w1 other levels
+============= ======================================= ============== ============
+first         first column of the run                 8:0            7:0
+last          last column of the run, inclusive       17:9           15:8
+row           0 or 1                                  18             16
+reserved      ignored                                 63:19          63:17
+============= ======================================= ============== ============
+
+SCREEN (0x05)
+
+============= ======================================= ============== ============
+Field         Meaning                                 trencher_vr_w1 other levels
+============= ======================================= ============== ============
+W             width                                   10:0           9:0
+x0            pixel address of screen pixel 0         26:16          25:16
+============= ======================================= ============== ============
+
+The data beats cover the 8-column groups from first/8 to last/8 as in the base,
+up to 64 groups a row. In the arithmetic, a voxel column outside 0 to 511 reads
+as 0, pixel p runs from 0 to 1,023, and the warp reads the cleared word for k
+outside 0 to 1,023. Screen pixel x is written at FRAME_BASE + y * FRAME_STRIDE
++ (SCREEN.x0 + x) * 4 as in the base, with x0 + x up to 2,047 pixels. The
+shift lies between -1,024 and 1,023, so a stored voxel whose footprint falls
+outside the scanline is not composited.

@@ -35,6 +35,12 @@ trencher_vr_m1      CTRL[1] (hold on write error) added in the interconnect
 trencher_vr_eco_m1  the same change on the routed trencher_vr_eco_f1 database
 trencher_vr_a1      the function of trencher_vr_m1 hardened on its own on a
                     smaller L (see `Area derivative trencher_vr_a1`_)
+trencher_vr_p1      trencher_vr_a1 with clock gates on the SRAM ports and on
+                    the register groups (see `Power revision trencher_vr_p1`_)
+trencher_vr_w1      the function of trencher_vr_p1 for rows of 512 samples
+                    and scanlines of 1,024 pixels on 512x32 SRAMs, in
+                    trencher_vr's outline and pins (see `Wide derivative
+                    trencher_vr_w1`_)
 =================== ==========================================================
 
 Behaviour at the ports, including the exact pixel arithmetic, is defined in the
@@ -995,3 +1001,126 @@ u_skip_engine  opaque                                   512    -          set an
 Inside a gated group, synthesis could gate a narrower enable again (the
 lower halves of the frame writer's beats, burst_start). Those stay
 multiplexers, because a gate behind another gate is not allowed.
+
+
+Wide derivative trencher_vr_w1
+------------------------------
+
+trencher_vr_w1 renders volumes whose rows hold up to 512 samples (columns 0 to
+511), spread by the shear over intermediate scanlines of up to 1,024 pixels (0
+to 1,023). It has the function of trencher_vr_p1, with STATUS[3], CTRL[1] and
+the clock gates as there, and takes trencher_vr's slot at the top level: its
+outline, notch, pins and their coordinates, power grid and port budgets. Each
+voxel bank and each line SRAM is doubled on the kit's 2 KB macro
+(sky130_sram_2kbyte_1rw1r_32x512_8), and the classification table stays on the
+1 KB macro.
+
+Its RTL is the p1-patched copy with the derivative's patches from
+trencher_vr_w1/, and its bench is the locked bench with the f1 and m1 patches
+and a patch of its own, on a copy. The header's shift field, the descriptor's
+first and last fields and SCREEN's width and x0 each gain a bit. The
+Interface chapter, section Wide derivative trencher_vr_w1, gives those layouts
+beside the base's. Every other field, register address, port and protocol is
+unchanged. The reference model takes the row length and the scanline width as
+parameters and gives the released levels' data unchanged (run model-w1).
+
+It is signed off against the limits of trencher_vr, with a die area of at most
+6,050,000 µm², 110,000 cells as a hard ceiling (size ratio 1.0), each 2 KB SRAM
+counted at 7.2 mW and the table at 5 mW, and at least 2.0 lane samples per
+cycle while fed.
+
+============================== ========================================================
+Item                           trencher_vr_w1
+============================== ========================================================
+rows and scanlines             columns 0 to 511, 64 groups of 8 a row; pixels 0 to
+                               1,023; shift from -1,024 to 1,023
+throughput                     at least 2.0 lane samples per cycle while fed, and one
+                               warp pixel per ready cycle, on the derivative's workload
+outline                        trencher_vr's die, 2,813.36 x 2,148.80 µm
+                               (6,045,348 µm²), notch 937.48 x 1,074.40 µm, and its
+                               pins at their coordinates
+macros                         eight 2 KB SRAMs and the table in R0, MX, MY or R180,
+                               none flush with the core edge, no channel narrower than
+                               the rows that a met4 strap of each net crosses (about
+                               52 µm)
+floorplan                      the loader and banks under the s_axis and ring pins, the
+                               occupancy store south of the bank row beside the skip
+                               engine and the resampler, the line SRAMs around the
+                               compositor, the warp and frame writer beside the m_axi
+                               pins; a partial placement blockage at each macro corner
+                               where the channels' wires turn
+supply                         trencher_vr's grid; static drop at most 3% on each rail
+clocks                         12.8 ns at ss with 5% OCV and 0.4 ns uncertainty; skew at
+                               most 0.6 ns, insertion at most 3.5 ns, port registers
+                               within 0.38 ns of the mean, every corner, both modes;
+                               p1's gates on hubs, ungated sinks about 2.9 ns at ss and
+                               gated branches within about 0.45 ns of them
+scan                           full scan with the chains of trencher_vr_p1, lengths
+                               within one flop in each domain
+spares                         f1's kinds in a stage of their own after stitching and
+                               before the tree, every register within 250 µm of a
+                               cluster
+routing                        met1 to met4, detailed routing from a global route with
+                               no overflow against the adjusted capacity
+============================== ========================================================
+
+Memories of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=========================== ======================================= ================== ======================
+Instances                   Contents                                Wrapper            Macro
+=========================== ======================================= ================== ======================
+u_bank_even, u_bank_odd     even and odd words of four row-pair     sram_512x32        2 KB, 683.1 x 416.54 µm
+                            slots, 128 words a slot
+u_class                     256 classification entries              sram_256x32        1 KB, as trencher_vr
+u_line0_even to             three scanline slots of 1,024 pixels,   sram_512x32        2 KB
+u_line2_odd (six)           even and odd pixels, 512 words each
+=========================== ======================================= ================== ======================
+
+sram_512x32 has the ports of sram_256x32 with a 9-bit address and the same two
+port clock gates. A freed scanline slot is cleared in 512 cycles. The 2 KB
+macro has the ports and the typical-only Liberty of the 1 KB macro at twice
+the depth. Port 0's data pins (din0, dout0, wmask0) lie on its south face and
+its address, chip select, write enable and clock on its west edge. Port 1's
+dout1 lies on the north face, its clock near the northeast corner and its nine
+address pins on the east, north and south edges. A port takes 13.81 pJ on each
+clock edge against 9.59 pJ, which is the reason for the 7.2 mW at which each
+2 KB macro is counted. Its read data comes 0.383 to 0.529 ns after the falling
+edge, inside the half cycle.
+
+Units of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+============== ================================================================ ===========
+Module         Change                                                           Cells
+============== ================================================================ ===========
+slice_loader   occupancy of 4,096 bits, 1,024 a slot; bank addresses of 9 bits;  11,000
+               a dense row pair written in 256 cycles of data
+skip_engine    opaque mask of 1,024 bits, pair mask of 512 bits, live mask      24,000
+               from 1,024 occupancy bits under an 11-bit shift; the next
+               non-empty group found one cycle ahead, one pair a cycle
+resampler      one more address and pixel position bit; the occupancy store's   3,000
+               1,024 bits of a slot
+classifier     none                                                             1,200
+compositor     one more pixel position bit                                      2,600
+line_buffer    one more address bit; a slot cleared in 512 cycles               1,700
+warp           one more address and scanline position bit                       3,800
+frame_writer   x0 + x up to 2,047 pixels                                        3,500
+ring_node      SCREEN's width and x0 of 11 bits                                 2,900
+top, resets    sram_512x32 on eight SRAMs                                       100
+total                                                                           about 55,000
+============== ================================================================ ===========
+
+The estimates start from trencher_vr's first synthesis by unit (run synth-2,
+36,233 cells), in which the loader took 6,051 cells and the skip engine 12,387.
+Both scale with their masks, which double. The resampler takes a slot's
+occupancy bits for each lane sample and grows with them. The other units gain
+one address or position bit, which adds a few percent. The first synthesis of
+the derivative gives the figure by unit against these estimates, and an
+estimate that is far off is corrected here, not met by padding or cutting the
+design.
+
+A dense row pair of 512 columns is 128 data beats, written in 256 loader cycles
+as the base writes 64 beats in 128, and it takes about 257 pair issues at two
+samples a cycle, so the loader and the lanes stay matched as in the base (131
+against 129). The next row pair's mask is built while the current one drains.
