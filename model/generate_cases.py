@@ -1,3 +1,4 @@
+import argparse
 import random
 import sys
 from dataclasses import dataclass, field
@@ -6,8 +7,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from trencher_model import (  # noqa: E402
+    BASE,
     CLEARED,
-    PIXELS,
+    GEOMETRIES,
     SPACED_PARTS,
     Beat,
     Registers,
@@ -22,7 +24,7 @@ from trencher_model import (  # noqa: E402
     write_hex,
 )
 
-CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+TESTS_FOLDER = Path(__file__).resolve().parent.parent / "tests"
 
 
 @dataclass
@@ -100,9 +102,10 @@ def view(left, right, width, rng, rows):
 # stream encoding
 
 class StreamWriter:
-    def __init__(self, rng, noise):
+    def __init__(self, rng, noise, geometry):
         self.rng = rng
         self.noise = noise
+        self.geometry = geometry
         self.beats = []
 
     def reserved(self, low_bit):
@@ -129,15 +132,14 @@ class StreamWriter:
 
     def row_pair(self, frame, row_pair, first, last, end):
         packet = []
-        header = ((row_pair.shift & 0x3FF)
-                  | (row_pair.weight_x << 10)
-                  | (row_pair.weight_y << 14)
-                  | (int(end) << 18)
-                  | self.reserved(19))
+        geometry = self.geometry
+        header = (geometry.header(row_pair.shift, row_pair.weight_x, row_pair.weight_y, end)
+                  | self.reserved(geometry.header_reserved))
         packet.append(Beat(header, self.side_keep(), 0, int(first) | (int(last) << 1), frame))
 
         for run in row_pair.runs:
-            descriptor = run.first | (run.last << 8) | (run.row << 16) | self.reserved(17)
+            descriptor = (geometry.descriptor(run.first, run.last, run.row)
+                          | self.reserved(geometry.descriptor_reserved))
             packet.append(Beat(descriptor, self.side_keep(), 0, self.side_user(), frame))
             if run.last < run.first:
                 continue
@@ -158,8 +160,8 @@ class StreamWriter:
         self.beats.extend(packet)
 
 
-def encode(case, seed):
-    writer = StreamWriter(random.Random(seed), case.noise)
+def encode(case, seed, geometry):
+    writer = StreamWriter(random.Random(seed), case.noise, geometry)
     for index, spec in enumerate(case.frames):
         writer.frame(index, spec)
     return writer.beats
@@ -167,48 +169,58 @@ def encode(case, seed):
 
 # scenario checks
 
-def check_positions(beats):
-    frames, _ = parse_stream(beats)
+# Every stored voxel must land wholly inside the scanline. Row pairs at either end of the shift
+# range are left out, because edges stores voxels beyond the scanline there on purpose.
+def check_positions(beats, geometry):
+    frames, _ = parse_stream(beats, geometry)
     for frame in frames:
         for scanline in frame.scanlines:
             for row_pair in scanline:
+                if row_pair.shift in (-geometry.pixels, geometry.pixels - 1):
+                    continue
                 for row in row_pair.voxels:
                     for column in row:
                         pixel = column + row_pair.shift
-                        assert 1 <= pixel <= 511, f"voxel {column} at shift {row_pair.shift}"
+                        assert 1 <= pixel < geometry.pixels, \
+                            f"voxel {column} at shift {row_pair.shift}"
 
 
-def parsed_scanlines(case):
-    frames, _ = parse_stream(encode(case, 0))
+def parsed_scanlines(case, geometry):
+    frames, _ = parse_stream(encode(case, 0, geometry), geometry)
     return [scanline for frame in frames for scanline in frame.scanlines]
 
 
 # tests
 
-def workload():
+def workload(geometry):
     rng = random.Random(101)
     table = make_table(rng, low=24, slope=1, ceiling=56)
+    scale = geometry.columns // BASE.columns
+    last_column = geometry.columns - 1
+
+    # wider levels move each frame further along the scanline
+    climb = 96 * (scale - 1)
+
     frames = []
     for index in range(5):
         width = 64
         lines = 6
-        start = rng.randrange(8, 40)
-        step = rng.choice((3, 5, -3))
+        start = rng.randrange(8 * scale, 40 * scale) + climb * index
+        step = rng.choice((3, 5, -3)) * scale
         scanlines = []
         for _ in range(lines):
             scanline = []
             for slice_index in range(4):
                 shift = start + step * slice_index
                 if step < 0:
-                    shift += 24
-                run_start = rng.randrange(0, 120)
-                runs = [
-                    dense(rng, 0, 0, 255, 20, 220),
-                    dense(rng, 1, run_start, run_start + rng.randrange(96, 136), 20, 220),
-                ]
+                    shift += 24 * scale
+                run_start = rng.randrange(0, 120 * scale)
+                runs = [dense(rng, 0, 0, last_column, 20, 220)]
+                run_last = run_start + rng.randrange(96 * scale, 136 * scale)
+                runs.append(dense(rng, 1, run_start, run_last, 20, 220))
                 scanline.append(Slice(shift, rng.randrange(16), rng.randrange(16), runs))
             scanlines.append(scanline)
-        u0, ux, uy = view(start - 2, start + 300, width, rng, lines)
+        u0, ux, uy = view(start - 2, start + geometry.columns + 44, width, rng, lines)
         frames.append(FrameSpec(
             registers(0xF0, 0x8000_0000 + index * 0x1_0000, 0x400, width, 4 * index,
                       u0, ux, uy, rng.randrange(16)),
@@ -217,19 +229,20 @@ def workload():
     return Case("workload", frames)
 
 
-def dense_sparse():
+def dense_sparse(geometry):
     rng = random.Random(202)
     table = make_table(rng, low=8, slope=3, ceiling=120)
+    last_column = geometry.columns - 1
 
     def sparse_slice(shift):
         runs = []
         for _ in range(rng.randrange(1, 4)):
-            first = rng.randrange(0, 250)
+            first = rng.randrange(0, geometry.columns - 6)
             runs.append(dense(rng, rng.randrange(2), first, first + rng.randrange(4)))
         return Slice(shift, rng.randrange(16), rng.randrange(16), runs)
 
     def dense_slice(shift):
-        runs = [dense(rng, 0, 0, 255), dense(rng, 1, 0, 255)]
+        runs = [dense(rng, 0, 0, last_column), dense(rng, 1, 0, last_column)]
         return Slice(shift, rng.randrange(16), rng.randrange(16), runs)
 
     def empty_slice(shift):
@@ -254,22 +267,28 @@ def dense_sparse():
         [sparse_slice(60), dense_slice(62)],
     ]
     width = 32
-    u0, ux, uy = view(8, 320, width, rng, len(scanlines))
+    u0, ux, uy = view(8, geometry.columns + 64, width, rng, len(scanlines))
     frame = FrameSpec(
         registers(0xE0, 0x8100_0000, 0x200, width, 0, u0, ux, uy, 7),
         scanlines, table)
     return Case("dense_sparse", [frame], noise=True)
 
 
-def scanline_boundary():
+def scanline_boundary(geometry):
     rng = random.Random(303)
     table = make_table(rng, low=16, slope=1, ceiling=40)
     hot = 60
     for index in range(hot - 8, hot + 8):
         table[index] = pack([128, 200, 40 + index, 90])
 
-    pixel = 180
+    # The base keeps the live pair in mid-scanline. Wider levels put it on the scanline's last
+    # pair, reached from the row's last column.
+    if geometry == BASE:
+        pixel, first_shift = 180, 61
+    else:
+        pixel, first_shift = geometry.pixels - 2, geometry.pixels - geometry.columns
     value = 2 * hot
+    last_column = geometry.columns - 1
 
     def tiny(shift):
         column = pixel - shift + 1
@@ -279,13 +298,17 @@ def scanline_boundary():
     def heavy(shift):
         gap_first = pixel - shift - 1
         gap_last = pixel - shift + 2
-        runs = [dense(rng, 0, 0, gap_first - 1, 20, 100),
-                dense(rng, 0, gap_last + 1, 255, 20, 100)]
+        runs = [dense(rng, 0, 0, gap_first - 1, 20, 100)]
+        end = min(last_column, geometry.pixels - 1 - shift)
+        if gap_last < end:
+            runs.append(dense(rng, 0, gap_last + 1, end, 20, 100))
         return Slice(shift, rng.randrange(16), rng.randrange(16), runs)
 
+    shifts = [first_shift + offset for offset in range(0, 12, 2)]
     scanlines = []
     for _ in range(6):
-        scanlines.append([tiny(61), tiny(63), heavy(65), heavy(67), heavy(69), tiny(71)])
+        scanlines.append([tiny(shifts[0]), tiny(shifts[1]), heavy(shifts[2]), heavy(shifts[3]),
+                          heavy(shifts[4]), tiny(shifts[5])])
     width = 32
     u0, ux, uy = view(pixel - 20, pixel + 44, width, rng, len(scanlines))
     frame = FrameSpec(
@@ -293,20 +316,20 @@ def scanline_boundary():
         scanlines, table)
     case = Case("scanline_boundary", [frame])
 
-    for scanline in parsed_scanlines(case):
+    for scanline in parsed_scanlines(case, geometry):
         for row_pair in scanline[:2] + scanline[-1:]:
             assert row_pair.live_pixels() == [pixel, pixel + 1]
-        states = [composite(scanline[:count], table, 0xD0)[0][pixel]
+        states = [composite(scanline[:count], table, 0xD0, geometry)[0][pixel]
                   for count in range(len(scanline) + 1)]
         assert not is_opaque(states[-2], 0xD0)
         assert is_opaque(states[-1], 0xD0)
-    case.spaced = opaque_skipping()
+    case.spaced = opaque_skipping(geometry)
     return case
 
 
-def opaque_census(scanline, table, threshold):
+def opaque_census(scanline, table, threshold, geometry):
     census = {"skipped": 0, "single": 0, "mixed": 0}
-    words = [CLEARED] * PIXELS
+    words = [CLEARED] * geometry.pixels
     for row_pair in scanline:
         samples = row_pair.samples()
         for pair in sorted({pixel >> 1 for pixel in samples}):
@@ -322,11 +345,13 @@ def opaque_census(scanline, table, threshold):
 
 
 # The testbench sends these row pairs far apart, so that every opaque report of a row pair is in
-# the mask before the next one is built and the lane samples are exact.
-def opaque_skipping():
+# the mask before the next one is built and the lane samples are exact. Wider levels move the
+# part into the scanline's upper half, with the same row pairs.
+def opaque_skipping(geometry):
     rng = random.Random(313)
     table = make_table(rng, low=40, slope=8, ceiling=240)
     threshold = 0xC0
+    offset = geometry.pixels - BASE.pixels
 
     def band(shift, first, last, low, high):
         runs = [dense(rng, 0, first, last, low, high), dense(rng, 1, first + 8, last - 8, low, high)]
@@ -338,7 +363,7 @@ def opaque_skipping():
         return Slice(shift, rng.randrange(16), rng.randrange(16), runs)
 
     scanlines = []
-    for start in (90, 140):
+    for start in (90 + offset, 140 + offset):
         scanlines.append([
             band(start, 0, 120, 20, 90),
             band(start, 10, 130, 30, 110),
@@ -347,19 +372,19 @@ def opaque_skipping():
             band(start + 2, 0, 200, 30, 80),
         ])
     width = 32
-    u0, ux, uy = view(90, 330, width, rng, len(scanlines))
+    u0, ux, uy = view(90 + offset, 330 + offset, width, rng, len(scanlines))
     frame = FrameSpec(registers(threshold, 0x8300_0000, 0x100, width, 1, u0, ux, uy, 9), scanlines, table)
     case = Case("scanline_boundary", [frame])
 
     census = {"skipped": 0, "single": 0, "mixed": 0}
-    for scanline in parsed_scanlines(case):
-        for key, count in opaque_census(scanline, table, threshold).items():
+    for scanline in parsed_scanlines(case, geometry):
+        for key, count in opaque_census(scanline, table, threshold, geometry).items():
             census[key] += count
     assert census["skipped"] >= 100 and census["single"] >= 10 and census["mixed"] >= 10, census
     return case
 
 
-def frames():
+def frames(geometry):
     rng = random.Random(404)
     table = make_table(rng, low=12, slope=2, ceiling=110)
 
@@ -405,16 +430,17 @@ def frames():
     return Case("frames", specs)
 
 
-def backpressure():
+def backpressure(geometry):
     rng = random.Random(505)
     table = make_table(rng, low=10, slope=2, ceiling=100)
+    last_column = geometry.columns - 1
 
     def volume(lines, shifts):
         scanlines = []
         for _ in range(lines):
             scanline = []
             for shift in shifts:
-                runs = [dense(rng, 0, 0, 255), dense(rng, 1, 0, 255)]
+                runs = [dense(rng, 0, 0, last_column), dense(rng, 1, 0, last_column)]
                 scanline.append(Slice(shift, rng.randrange(16), rng.randrange(16), runs))
             scanlines.append(scanline)
         return scanlines
@@ -425,17 +451,19 @@ def backpressure():
     stride = 0x140
     x0 = 5
     base = 0x2000_0FFC - 2 * stride - 4 * x0
-    u0, ux, uy = view(10, 300, 40, rng, 5)
+    u0, ux, uy = view(10, geometry.columns + 44, 40, rng, 5)
     specs.append(FrameSpec(registers(0xFF, base, stride, 40, x0, u0, ux, uy, 9),
                            volume(5, [12, 14, 16]), table))
 
-    specs.append(FrameSpec(registers(0xF8, 0x2100_0FF0, 0x1000, 512, 3, 128, 0x100, 0, 6),
-                           volume(2, [1, 256])))
+    # a full scanline's width of screen pixels, with twice its bytes from row to row
+    width = geometry.pixels
+    specs.append(FrameSpec(registers(0xF8, 0x2100_0FF0, 8 * width, width, 3, 128, 0x100, 0, 6),
+                           volume(2, [1, geometry.columns])))
 
     stride = 0x100
     x0 = 2
     base = 0x2200_1000 - 8 - 4 * x0
-    u0, ux, uy = view(30, 290, 33, rng, 3)
+    u0, ux, uy = view(30, geometry.columns + 34, 33, rng, 3)
     specs.append(FrameSpec(registers(0xFF, base, stride, 33, x0, u0, ux, uy, 12),
                            volume(3, [40, 41])))
     return Case("backpressure", specs)
@@ -456,7 +484,7 @@ def simple_volume(rng, lines, slices, start, step, low=0, span=(60, 180)):
     return scanlines
 
 
-def error_response():
+def error_response(geometry):
     rng = random.Random(606)
     table = make_table(rng)
     specs = []
@@ -471,7 +499,7 @@ def error_response():
     return Case("error_response", specs)
 
 
-def table_writes():
+def table_writes(geometry):
     rng = random.Random(707)
     specs = []
     for index in range(3):
@@ -486,7 +514,7 @@ def table_writes():
     return Case("table_writes", specs)
 
 
-def core_reset():
+def core_reset(geometry):
     rng = random.Random(808)
     table = make_table(rng)
     specs = []
@@ -508,7 +536,7 @@ def core_reset():
     return Case("core_reset", specs, after=Case("core_reset", after))
 
 
-def ring_reset():
+def ring_reset(geometry):
     rng = random.Random(909)
     specs = []
     for index in range(3):
@@ -526,7 +554,7 @@ def ring_reset():
     return Case("ring_reset", specs)
 
 
-def both_resets():
+def both_resets(geometry):
     rng = random.Random(1010)
     table = make_table(rng)
     width = 16
@@ -543,9 +571,12 @@ def both_resets():
     return Case("both_resets", before, after=Case("both_resets", after))
 
 
-def edges():
+def edges(geometry):
     rng = random.Random(1111)
     table = make_table(rng, low=6, slope=4, ceiling=160, entry0=pack([0x30, 0x90, 0x20, 0xC0]))
+    scale = geometry.columns // BASE.columns
+    last_column = geometry.columns - 1
+    last_pixel = geometry.pixels - 1
 
     def isolated(shift, columns, weight_x=None):
         runs = []
@@ -559,32 +590,46 @@ def edges():
     def odd_columns(count, low, high):
         return sorted(rng.sample(range(low | 1, high, 2), count))
 
+    # Row pairs at both ends of the shift range, for wider levels only. At the top end column 0
+    # reaches the last pair and columns 1 to 7 lie beyond the scanline, and at the bottom end the
+    # whole row does, so a shift that wraps puts voxels on the scanline.
+    def extremes():
+        top = [dense(rng, 0, 0, 7), single(1, 0, rng.randrange(1, 256))]
+        bottom = [dense(rng, 0, last_column - 7, last_column), dense(rng, 1, 0, 15)]
+        return [Slice(last_pixel, rng.randrange(16), rng.randrange(16), top),
+                Slice(-geometry.pixels, rng.randrange(16), rng.randrange(16), bottom)]
+
     def volume(lines):
         scanlines = []
         for _ in range(lines):
+            last = [single(0, last_column, 180), single(1, last_column - 2, 0)]
             scanline = [
                 Slice(37, 0, 0, [single(0, 100, 0x80)]),
-                isolated(33, odd_columns(6, 1, 200)),
+                isolated(33, odd_columns(6, 1, geometry.columns - 56)),
                 Slice(0, 0, 0, [single(0, 1, 200), single(1, 1, 0), single(0, 5, 0)]),
-                Slice(256, 15, 3, [single(0, 255, 180), single(1, 253, 0)]),
-                isolated(-1 + 2 * rng.randrange(1, 60), odd_columns(5, 11, 240), weight_x=0),
+                Slice(geometry.columns, 15, 3, last),
+                isolated(-1 + 2 * rng.randrange(1, 60), odd_columns(5, 11, geometry.columns - 16),
+                         weight_x=0),
             ]
+            if geometry != BASE:
+                scanline[3:3] = extremes()
             scanlines.append(scanline)
         return scanlines
 
-    forward = registers(0xFF, 0x5000_0000, 0x200, 65, 1, -128, 2048, 37, 6)
-    mirrored = registers(0xE0, 0x5000_4000, 0x200, 65, 0, 511 * 256 + 64, -2046, -29, 10)
+    forward = registers(0xFF, 0x5000_0000, 0x200, 65, 1, -128, 2048 * scale, 37, 6)
+    mirrored = registers(0xE0, 0x5000_4000, 0x200, 65, 0,
+                         last_pixel * 256 + 64, 2 - 2048 * scale, -29, 10)
     for y in range(3):
         assert warp_source(forward, 0, y)[0] == -1
-        assert warp_source(forward, 64, y)[0] == 511
-        assert warp_source(mirrored, 0, y)[0] == 511
+        assert warp_source(forward, 64, y)[0] == last_pixel
+        assert warp_source(mirrored, 0, y)[0] == last_pixel
         assert warp_source(mirrored, 64, y)[0] == -1
 
     specs = [FrameSpec(forward, volume(4), table), FrameSpec(mirrored, volume(4))]
     return Case("edges", specs)
 
 
-def odd_runs():
+def odd_runs(geometry):
     rng = random.Random(1212)
     table = make_table(rng, low=4, slope=3, ceiling=140)
     spans = [
@@ -670,17 +715,21 @@ def estimate_cycles(case, result):
     return cycles
 
 
-def write_case(directory, case, suffix, seed):
-    beats = encode(case, seed)
-    check_positions(beats)
+def write_case(directory, case, suffix, seed, geometry):
+    beats = encode(case, seed, geometry)
+    check_positions(beats, geometry)
     register_sets = [spec.registers for spec in case.frames]
     tables = {index: spec.table for index, spec in enumerate(case.frames)
               if spec.table is not None}
-    result = render(beats, register_sets, tables)
+    result = render(beats, register_sets, tables, geometry)
     assert len(result.frames) == len(case.frames)
 
     write_hex(directory / f"stream{suffix}.hex", [beat.word() for beat in beats], 20)
-    words = [word for spec in case.frames for word in spec.registers.words()]
+    words = []
+    for spec in case.frames:
+        assert geometry.screen_fields(geometry.screen(spec.registers.width, spec.registers.x0)) == \
+            (spec.registers.width, spec.registers.x0), "SCREEN field overflow"
+        words.extend(spec.registers.words())
     write_hex(directory / f"registers{suffix}.hex", words, 8)
     for index, table in tables.items():
         name = "table" if index == 0 else f"table_{index}"
@@ -697,24 +746,36 @@ def summary(name, case, result):
             f"{estimate_cycles(case, result):>7}")
 
 
-def main():
+def cases_folder(name):
+    return TESTS_FOLDER / ("cases" if name == "base" else f"cases_{name}")
+
+
+def main(arguments):
+    parser = argparse.ArgumentParser(description="write the testbench cases and their results")
+    parser.add_argument("--geometry", choices=sorted(GEOMETRIES), default="base",
+                        help="row length and scanline width (base: 256 and 512, into tests/cases; "
+                             "w1: 512 and 1,024, into tests/cases_w1)")
+    options = parser.parse_args(arguments)
+    geometry = GEOMETRIES[options.geometry]
+    folder = cases_folder(options.geometry)
+
     print(f"{'test':<22} {'frames':>6} {'beats':>6} {'pixels':>6} {'bursts':>6} "
           f"{'loader':>7} {'pairs':>6} {'cycles':>7}")
     for seed, build in enumerate(TESTS):
-        case = build()
-        directory = CASES / case.name
+        case = build(geometry)
+        directory = folder / case.name
         directory.mkdir(parents=True, exist_ok=True)
         for stale in directory.glob("*.hex"):
             stale.unlink()
-        result = write_case(directory, case, "", seed)
+        result = write_case(directory, case, "", seed, geometry)
         print(summary(case.name, case, result))
         if case.after is not None:
-            result = write_case(directory, case.after, "_after", seed + 100)
+            result = write_case(directory, case.after, "_after", seed + 100, geometry)
             print(summary(case.name + "_after", case.after, result))
         if case.spaced is not None:
-            result = write_case(directory, case.spaced, "_spaced", seed + 200)
+            result = write_case(directory, case.spaced, "_spaced", seed + 200, geometry)
             print(summary(case.name + "_spaced", case.spaced, result))
 
 
 if __name__ == "__main__":
-    main()
+    main(sys.argv[1:])

@@ -1,13 +1,83 @@
+import argparse
 import sys
 from dataclasses import dataclass, field
 from pathlib import Path
 
-PIXELS = 512
-COLUMNS = 256
 CLEARED = 0xFF000000
 MAX_BEATS = 16
 PAGE = 4096
 ADDRESS_MASK = 0xFFFFFFFF
+
+
+@dataclass(frozen=True)
+class Geometry:
+    columns: int
+    pixels: int
+
+    def __post_init__(self):
+        for value in (self.columns, self.pixels):
+            if value < 8 or value & (value - 1):
+                raise ValueError(f"{self.columns} columns and {self.pixels} pixels: "
+                                 "both must be powers of two from 8")
+
+    @property
+    def column_bits(self):
+        return (self.columns - 1).bit_length()
+
+    @property
+    def position_bits(self):
+        return self.pixels.bit_length()
+
+    @property
+    def position_mask(self):
+        return (1 << self.position_bits) - 1
+
+    # header: shift, weight_x, weight_y, scanline_end, then reserved bits
+    @property
+    def header_reserved(self):
+        return self.position_bits + 9
+
+    def header(self, shift, weight_x, weight_y, end):
+        bits = self.position_bits
+        return ((shift & self.position_mask)
+                | ((weight_x & 0xF) << bits)
+                | ((weight_y & 0xF) << (bits + 4))
+                | (int(end) << (bits + 8)))
+
+    def header_fields(self, data):
+        bits = self.position_bits
+        return (signed(data, bits),
+                (data >> bits) & 0xF,
+                (data >> (bits + 4)) & 0xF,
+                bool((data >> (bits + 8)) & 1))
+
+    # descriptor: first, last, row, then reserved bits
+    @property
+    def descriptor_reserved(self):
+        return 2 * self.column_bits + 1
+
+    def descriptor(self, first, last, row):
+        bits = self.column_bits
+        mask = self.columns - 1
+        return (first & mask) | ((last & mask) << bits) | ((row & 1) << (2 * bits))
+
+    def descriptor_fields(self, data):
+        bits = self.column_bits
+        mask = self.columns - 1
+        return data & mask, (data >> bits) & mask, (data >> (2 * bits)) & 1
+
+    def screen(self, width, x0):
+        return ((x0 & self.position_mask) << 16) | (width & self.position_mask)
+
+    def screen_fields(self, word):
+        return word & self.position_mask, (word >> 16) & self.position_mask
+
+
+BASE = Geometry(columns=256, pixels=512)
+W1 = Geometry(columns=512, pixels=1024)
+GEOMETRIES = {"base": BASE, "w1": W1}
+PIXELS = BASE.pixels
+COLUMNS = BASE.columns
 
 
 def lerp(p, q, w):
@@ -66,14 +136,15 @@ class Registers:
     warp_fv: int
 
     @classmethod
-    def from_words(cls, words):
+    def from_words(cls, words, geometry=BASE):
         threshold, base, stride, screen, u0, ux, uy, fv = words
+        width, x0 = geometry.screen_fields(screen)
         return cls(
             threshold=threshold & 0xFF,
             frame_base=base & 0xFFFFFFFC,
             frame_stride=stride & 0xFFFFFFFC,
-            width=screen & 0x3FF,
-            x0=(screen >> 16) & 0x3FF,
+            width=width,
+            x0=x0,
             warp_u0=signed(u0, 24),
             warp_ux=signed(ux, 24),
             warp_uy=signed(uy, 24),
@@ -129,6 +200,7 @@ class RowPair:
     frame_last: bool
     voxels: list = field(default_factory=lambda: [{}, {}])
     loader_cycles: int = 0
+    geometry: Geometry = BASE
 
     def voxel(self, row, column):
         return self.voxels[row].get(column, 0)
@@ -138,7 +210,7 @@ class RowPair:
         for row in self.voxels:
             for column in row:
                 for pixel in (column + self.shift - 1, column + self.shift):
-                    if 0 <= pixel < PIXELS:
+                    if 0 <= pixel < self.geometry.pixels:
                         live.add(pixel)
         return sorted(live)
 
@@ -170,30 +242,28 @@ def split_packets(beats):
     return packets
 
 
-def parse_header(beat):
-    data = beat.data
+def parse_header(beat, geometry=BASE):
+    shift, weight_x, weight_y, end = geometry.header_fields(beat.data)
     frame_last = bool(beat.user & 2)
     return RowPair(
-        shift=signed(data, 10),
-        weight_x=(data >> 10) & 0xF,
-        weight_y=(data >> 14) & 0xF,
-        scanline_end=bool((data >> 18) & 1) or frame_last,
+        shift=shift,
+        weight_x=weight_x,
+        weight_y=weight_y,
+        scanline_end=end or frame_last,
         frame_first=bool(beat.user & 1),
         frame_last=frame_last,
+        geometry=geometry,
     )
 
 
-def parse_packet(packet):
-    row_pair = parse_header(packet[0])
+def parse_packet(packet, geometry=BASE):
+    row_pair = parse_header(packet[0], geometry)
     cycles = 1
     position = 1
     while position < len(packet):
-        descriptor = packet[position].data
+        first, last, row = geometry.descriptor_fields(packet[position].data)
         position += 1
         cycles += 1
-        first = descriptor & 0xFF
-        last = (descriptor >> 8) & 0xFF
-        row = (descriptor >> 16) & 1
         if last < first:
             continue
         for group in range(first >> 3, (last >> 3) + 1):
@@ -212,7 +282,7 @@ def parse_packet(packet):
     return row_pair
 
 
-def parse_stream(beats):
+def parse_stream(beats, geometry=BASE):
     frames = []
     frame = None
     scanline = []
@@ -229,7 +299,7 @@ def parse_stream(beats):
         elif header.user & 1:
             raise ValueError("frame start inside a frame")
 
-        row_pair = parse_packet(packet)
+        row_pair = parse_packet(packet, geometry)
         scanline.append(row_pair)
         if row_pair.scanline_end:
             frame.scanlines.append(scanline)
@@ -288,8 +358,8 @@ def settled_pairs(samples, mask, counts):
     return issued
 
 
-def composite(scanline, table, threshold):
-    words = [CLEARED] * PIXELS
+def composite(scanline, table, threshold, geometry=BASE):
+    words = [CLEARED] * geometry.pixels
     mask = set()
     counts = SampleCounts()
     for row_pair in scanline:
@@ -303,7 +373,7 @@ def composite(scanline, table, threshold):
 
 
 def intermediate(line, index):
-    if 0 <= index < PIXELS:
+    if 0 <= index < len(line):
         return line[index]
     return CLEARED
 
@@ -416,8 +486,8 @@ class Result:
         ]
 
 
-def render(beats, register_sets, tables):
-    frames, dropped_cycles = parse_stream(beats)
+def render(beats, register_sets, tables, geometry=BASE):
+    frames, dropped_cycles = parse_stream(beats, geometry)
     if len(register_sets) < len(frames):
         raise ValueError(f"{len(frames)} frames but {len(register_sets)} register sets")
     result = Result(frames=frames, beats=len(beats), loader_cycles=dropped_cycles)
@@ -431,7 +501,7 @@ def render(beats, register_sets, tables):
         lines = []
         for scanline in frame.scanlines:
             result.loader_cycles += sum(row_pair.loader_cycles for row_pair in scanline)
-            words, counts = composite(scanline, table, registers.threshold)
+            words, counts = composite(scanline, table, registers.threshold, geometry)
             result.counts.add(counts)
             lines.append(words)
 
@@ -457,17 +527,18 @@ def write_hex(path, values, digits):
     Path(path).write_text("".join(f"{value:0{digits}x}\n" for value in values))
 
 
-def load_case(directory, suffix=""):
+def load_case(directory, suffix="", geometry=BASE):
     directory = Path(directory)
     beats = [Beat.from_word(word) for word in read_hex(directory / f"stream{suffix}.hex")]
     words = read_hex(directory / f"registers{suffix}.hex")
-    register_sets = [Registers.from_words(words[i:i + 8]) for i in range(0, len(words), 8)]
+    register_sets = [Registers.from_words(words[i:i + 8], geometry)
+                     for i in range(0, len(words), 8)]
     tables = {0: read_hex(directory / f"table{suffix}.hex")}
     for path in directory.glob(f"table_*{suffix}.hex"):
         name = path.stem[len("table_"):len(path.stem) - len(suffix)]
         if name.isdigit():
             tables[int(name)] = read_hex(path)
-    return beats, register_sets, tables
+    return beats, register_sets, tables, geometry
 
 
 # parts of a case, and the parts whose row pairs the testbench spaces out
@@ -490,8 +561,8 @@ def expected_files(result, spaced=False):
     return files
 
 
-def check_case(directory, suffix=""):
-    result = render(*load_case(directory, suffix))
+def check_case(directory, suffix="", geometry=BASE):
+    result = render(*load_case(directory, suffix, geometry))
     mismatches = []
     for name, (values, _) in expected_files(result, suffix in SPACED_PARTS).items():
         path = Path(directory) / f"{name}{suffix}.hex"
@@ -508,8 +579,15 @@ def case_directories(path):
 
 
 def main(arguments):
+    parser = argparse.ArgumentParser(description="check the expected files of generated cases")
+    parser.add_argument("--geometry", choices=sorted(GEOMETRIES), default="base",
+                        help="row length and scanline width of the cases (base: 256 and 512)")
+    parser.add_argument("folders", nargs="+", metavar="FOLDER")
+    options = parser.parse_args(arguments)
+    geometry = GEOMETRIES[options.geometry]
+
     failed = False
-    for argument in arguments:
+    for argument in options.folders:
         directories = case_directories(argument)
         if not directories:
             print(f"{argument}: no stream.hex found")
@@ -518,7 +596,7 @@ def main(arguments):
             for suffix in PARTS:
                 if suffix and not (directory / f"stream{suffix}.hex").exists():
                     continue
-                mismatches = check_case(directory, suffix)
+                mismatches = check_case(directory, suffix, geometry)
                 state = "mismatch in " + ", ".join(mismatches) if mismatches else "ok"
                 print(f"{directory.name}{suffix}: {state}")
                 failed |= bool(mismatches)
