@@ -534,6 +534,9 @@ model-check:
 	python3 model/generate_cases.py > /dev/null
 	git diff --exit-code --stat -- tests/cases
 	python3 model/trencher_model.py tests/cases
+	python3 model/generate_cases.py --geometry w1 > /dev/null
+	git diff --exit-code --stat -- tests/cases_w1
+	python3 model/trencher_model.py --geometry w1 tests/cases_w1
 
 # function checks of sign-off on the RTL
 function:

@@ -9,6 +9,7 @@ import trencher_model as model  # noqa: E402
 from trencher_model import Beat, Registers, pack  # noqa: E402
 
 CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+CASES_W1 = CASES.parent / "cases_w1"
 
 
 def raises(function, *arguments):
@@ -19,13 +20,12 @@ def raises(function, *arguments):
     return False
 
 
-def header(shift=0, weight_x=0, weight_y=0, end=1, user=0b11, last=0):
-    data = (shift & 0x3FF) | (weight_x << 10) | (weight_y << 14) | (end << 18)
-    return Beat(data, 0xFF, last, user)
+def header(shift=0, weight_x=0, weight_y=0, end=1, user=0b11, last=0, geometry=model.BASE):
+    return Beat(geometry.header(shift, weight_x, weight_y, end), 0xFF, last, user)
 
 
-def descriptor(first, last, row, tlast=0):
-    return Beat(first | (last << 8) | (row << 16), 0xFF, tlast)
+def descriptor(first, last, row, tlast=0, geometry=model.BASE):
+    return Beat(geometry.descriptor(first, last, row), 0xFF, tlast)
 
 
 def data(values, keep=0xFF, tlast=0):
@@ -185,6 +185,96 @@ def test_generated_cases_match():
     assert directories, "no generated cases"
     for directory in directories:
         assert model.check_case(directory) == [], directory.name
+
+
+def test_base_field_packing():
+    base = model.BASE
+    assert base.header(-512, 15, 9, 1) == 0x67E00
+    assert base.header_fields(0x67E00 | (0x1ABC << 19)) == (-512, 15, 9, True)
+    assert base.descriptor(255, 255, 1) == 0x1FFFF
+    assert base.descriptor_fields(0x1FFFF | (1 << 17)) == (255, 255, 1)
+    registers = Registers.from_words([0, 0, 0, 0xFFFF_FFFF, 0, 0, 0, 0])
+    assert (registers.width, registers.x0) == (1023, 1023)
+
+
+def test_w1_field_packing():
+    w1 = model.W1
+    assert w1.header(-1024, 15, 9, 1) == 0xCFC00
+    assert w1.header_fields(0xCFC00 | (0xABC << 20)) == (-1024, 15, 9, True)
+    assert w1.header_fields(w1.header(1023, 0, 0, 0)) == (1023, 0, 0, False)
+    assert w1.header_reserved == 20
+    assert w1.descriptor(511, 511, 1) == 0x7FFFF
+    assert w1.descriptor_fields(0x7FFFF | (1 << 19)) == (511, 511, 1)
+    assert w1.descriptor_reserved == 19
+    registers = Registers.from_words([0, 0, 0, 0xFFFF_FFFF, 0, 0, 0, 0], w1)
+    assert (registers.width, registers.x0) == (2047, 2047)
+    assert w1.screen(1024, 1023) == 0x03FF_0400
+
+
+def test_w1_column_511():
+    w1 = model.W1
+    packet = [header(shift=512, geometry=w1), descriptor(504, 511, 1, geometry=w1),
+              data({6: 30, 7: 90}, keep=0x80, tlast=1)]
+    row_pair = model.parse_packet(packet, w1)
+    assert row_pair.voxels == [{}, {511: 90}]
+    assert row_pair.loader_cycles == 3
+    assert row_pair.live_pixels() == [1022, 1023]
+    row_pair.shift = -511
+    assert row_pair.live_pixels() == [0]
+
+
+def test_w1_pixel_1023():
+    w1 = model.W1
+    packet = [header(shift=1023, weight_x=8, geometry=w1), descriptor(0, 1, 0, geometry=w1),
+              data({0: 100, 1: 200}, tlast=1)]
+    row_pair = model.parse_packet(packet, w1)
+    assert row_pair.samples() == {1022: 50, 1023: 150}
+
+    table = [pack([255, value, 0, 0]) for value in range(256)]
+    words, _ = model.composite([row_pair], table, 0xFF, w1)
+    assert len(words) == 1024
+    assert model.unpack(words[1023]) == [148, 0, 0, 0]
+    assert words[1021] == model.CLEARED
+
+    # the warp blends pixel 1023 with the cleared word beyond the scanline
+    registers = Registers(0xFF, 0, 0, 1, 0, 1023 * 256 + 8 * 16, 256, 0, 0)
+    assert model.warp_pixel(words, words, registers, 0, 0) == pack([74, 0, 0, 127])
+
+
+def test_w1_shift_range_ends():
+    w1 = model.W1
+    packet = [header(shift=-1024, geometry=w1), descriptor(504, 511, 0, geometry=w1),
+              data({byte: 1 for byte in range(8)}, tlast=1)]
+    assert model.parse_packet(packet, w1).live_pixels() == []
+    packet[0] = header(shift=1023, geometry=w1)
+    assert model.parse_packet(packet, w1).live_pixels() == []
+
+
+def test_w1_dense_row_pair_costs_259_cycles():
+    w1 = model.W1
+    packet = [header(geometry=w1)]
+    for row in range(2):
+        packet.append(descriptor(0, 511, row, geometry=w1))
+        packet.extend(data({byte: 1 for byte in range(8)}) for _ in range(64))
+    packet[-1].last = 1
+    row_pair = model.parse_packet(packet, w1)
+    assert row_pair.loader_cycles == 259
+    assert row_pair.live_pixels() == list(range(512))
+
+
+def test_w1_generated_cases_match():
+    directories = sorted(path for path in CASES_W1.iterdir() if (path / "stream.hex").exists())
+    assert len(directories) == 12, "twelve w1 cases expected"
+    for directory in directories:
+        for suffix in model.PARTS:
+            if suffix and not (directory / f"stream{suffix}.hex").exists():
+                continue
+            assert model.check_case(directory, suffix, model.W1) == [], directory.name + suffix
+
+
+def test_w1_cases_need_their_geometry():
+    assert model.check_case(CASES_W1 / "edges", "", model.W1) == []
+    assert model.check_case(CASES_W1 / "edges") != []
 
 
 def test_case_check_catches_edit():
