@@ -24,6 +24,7 @@ class Geometry:
     def column_bits(self):
         return (self.columns - 1).bit_length()
 
+    # the shift and both SCREEN fields are one bit wider than a pixel index
     @property
     def position_bits(self):
         return self.pixels.bit_length()
@@ -32,7 +33,7 @@ class Geometry:
     def position_mask(self):
         return (1 << self.position_bits) - 1
 
-    # header: shift, weight_x, weight_y, scanline_end, then reserved bits
+    # header fields
     @property
     def header_reserved(self):
         return self.position_bits + 9
@@ -51,7 +52,7 @@ class Geometry:
                 (data >> (bits + 4)) & 0xF,
                 bool((data >> (bits + 8)) & 1))
 
-    # descriptor: first, last, row, then reserved bits
+    # descriptor fields
     @property
     def descriptor_reserved(self):
         return 2 * self.column_bits + 1
