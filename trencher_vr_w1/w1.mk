@@ -26,3 +26,132 @@ $(W1_RTL_FILES) $(W1_BENCH_FILES) &: $(W1_SOURCE)/stamps/source
 # sign-off's function checks on the derivative's copies
 w1-function: w1-source
 	signoff run signoff/trencher_vr_w1.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_w1
+
+# the derivative's flow through placement, for one floorplan candidate at a time: make
+# w1-<stage> [W1_CANDIDATE=columns|spread], or make LEVEL=trencher_vr_w1 <stage> for the stages
+# after the spare stage
+W1_MAKE = $(MAKE) --no-print-directory LEVEL=$(W1)
+W1_PLACED_STAGES = views synth floorplan scan pdn
+
+.PHONY: $(addprefix w1-,$(W1_PLACED_STAGES)) w1-place w1-timing w1-check-floorplan w1-judge w1-picture w1-candidates
+
+$(addprefix w1-,$(W1_PLACED_STAGES)): w1-%:
+	@$(W1_MAKE) W1_PART=placed $*
+
+# the stitched placement and the spare stage, with placed timing in both modes
+w1-place:
+	@$(W1_MAKE) place
+w1-timing:
+	@$(W1_MAKE) timing
+w1-check-floorplan:
+	@$(W1_MAKE) check-floorplan-w1
+w1-judge:
+	@$(W1_MAKE) judge-w1
+w1-picture:
+	@$(W1_MAKE) picture-w1
+
+# both candidates through placement, with their checks and figures, one after the other
+w1-candidates:
+	@for candidate in columns spread; do \
+		$(MAKE) --no-print-directory W1_CANDIDATE=$$candidate w1-timing w1-check-floorplan w1-judge w1-picture || exit 1; \
+	done
+
+ifeq ($(LEVEL),$(W1))
+# both masters' views, which every candidate shares
+override ADDITIONAL_LIBS = $(SRAM_MACRO:%=$(W1_VIEWS)/%.lib)
+override ADDITIONAL_LEFS = $(SRAM_MACRO:%=$(W1_VIEWS)/%.lef)
+
+views: $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
+$(STAMPS)/synth: $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS)
+
+$(SRAM_MACRO:%=$(W1_VIEWS)/stamps/%): $(W1_VIEWS)/stamps/%: FORCE
+	$(call stamp,scripts/make_views.py $(W1_SRAM_KIT)/lib/$*_TT_1p8V_25C.lib $(W1_SRAM_KIT)/lef/$*.lef)
+
+$(ADDITIONAL_LIBS): $(W1_VIEWS)/%.lib: $(W1_VIEWS)/stamps/%
+	$(call run,views_$*,python3 scripts/make_views.py $(W1_SRAM_KIT)/lib/$*_TT_1p8V_25C.lib $(W1_SRAM_KIT)/lef/$*.lef \
+		$(W1_VIEWS)/$*.lib $(W1_VIEWS)/$*.lef)
+
+$(ADDITIONAL_LEFS): $(W1_VIEWS)/%.lef: $(W1_VIEWS)/%.lib ;
+
+ifeq ($(W1_PART),placed)
+# global placement with the SRAM registers held at either master's pins, scan stitching, port
+# buffers and repair
+$(STAMPS)/place_w1: $(BUILD)/pdn.odb FORCE
+	$(call stamp,$< trencher_vr_w1/place.tcl trencher_vr_w1/sram_registers.tcl flow/scan_chains.tcl $(LAYOUT_INPUTS) \
+		$(SDC_FILE) $(SET_RC_TCL),$(PLACE_SETTINGS))
+
+$(BUILD)/place.odb: $(STAMPS)/place_w1
+	$(call run,place,$(LAYOUT) trencher_vr_w1/place.tcl)
+else
+# synthesis to the stitched placement, in the candidate's placed folder
+$(W1_PLACED)/place.odb: FORCE
+	@$(MAKE) --no-print-directory W1_PART=placed $@
+
+# the spare stage: f1's cluster kinds after stitching, ahead of the clock tree
+$(STAMPS)/spares: $(W1_PLACED)/place.odb FORCE
+	$(call stamp,$< trencher_vr_w1/spares.tcl $(LAYOUT_INPUTS),$(SPARE_PITCH) $(SPARE_REACH) $(SPARE_LIMIT) $(MACRO_ROW_HALO) \
+		$(A1_REPEATER_SPAN) $(PORT_BUFFER_CELL))
+
+$(BUILD)/place.odb: $(STAMPS)/spares
+	$(call run,spares,env A1_PLACED_DB=$(W1_PLACED)/place.odb $(LAYOUT) trencher_vr_w1/spares.tcl)
+	@head -n 5 $(REPORTS_DIR)/spares.txt
+
+.PHONY: check-floorplan-w1 test-check-floorplan-w1 judge-w1 picture-w1
+
+# the floorplan check against trencher_vr's outline, notch and pins, with both masters, on the
+# spare stage's DEF unless another is given
+W1_CHECK_DEF ?= $(BUILD)/place.def
+W1_CHECK_REPORT ?= $(REPORTS_DIR)/check_floorplan.txt
+W1_FLOORPLAN_CHECK = env FLOORPLAN_DEF=$(W1_PLACED)/scan.def $(LAYOUT) trencher_vr_w1/check_floorplan.tcl
+
+check-floorplan-w1: $(BUILD)/place.odb
+	$(call run,check_floorplan,env PLACED_DEF=$(W1_CHECK_DEF) CHECK_REPORT=$(W1_CHECK_REPORT) $(W1_FLOORPLAN_CHECK))
+	@cat $(W1_CHECK_REPORT)
+
+# The check must fail on the spare stage's DEF with one table SRAM on the line master, with one
+# north pin moved by a track, and with one macro turned by 90 degrees.
+W1_TESTS = $(BUILD)/tests
+
+test-check-floorplan-w1: $(BUILD)/place.odb
+	@mkdir -p $(W1_TESTS)
+	sed 's/ $(W1_TABLE_MACRO) / $(W1_LINE_MACRO) /' $(BUILD)/place.def > $(W1_TESTS)/table_master.def
+	tclsh eco/swap_pins.tcl $(BUILD)/place.def 'ring_in_data[11]' 'ring_in_data[12]' $(W1_TESTS)/swapped_pins.def
+	tclsh tests/flow/turn_macro.tcl $(BUILD)/place.def u_class $(W1_TESTS)/turned_macro.def
+	@for case in table_master:macros/u_class swapped_pins:pins/unchanged turned_macro:orientation; do \
+		name=$${case%%:*}; item=$${case#*:}; \
+		if env PLACED_DEF=$(W1_TESTS)/$$name.def CHECK_REPORT=$(W1_TESTS)/$$name.txt $(W1_FLOORPLAN_CHECK) \
+			> $(W1_TESTS)/$$name.log 2>&1; then \
+			echo "check_floorplan passed $$name"; exit 1; fi; \
+		grep -q "^FAIL $$item" $(W1_TESTS)/$$name.txt || { echo "$$name: no $$item failure"; exit 1; }; \
+		grep '^FAIL' $(W1_TESTS)/$$name.txt; \
+	done
+	@echo "check_floorplan fails on all three, as it must"
+
+# the candidate's figures at placement: the compositor's reach to the line SRAMs' write data, the
+# placed slack at ss of the blend loop and the skip engine, and a global route at the adjusted
+# and at the full capacity
+judge-w1: $(REPORTS_DIR)/judge_adjusted.txt $(REPORTS_DIR)/judge_full.txt
+	@cat $^
+
+$(REPORTS_DIR)/judge_%.txt: $(BUILD)/place.odb trencher_vr_w1/judge.tcl
+	$(call run,judge_$*,env W1_JUDGE_CAPACITY=$* $(LAYOUT) trencher_vr_w1/judge.tcl)
+	@{ grep -h 'GRT-9038' $(LOGS)/judge_$*.log | tail -n 1; grep -h 'GRT-9010\|GRT-9011\|^Total ' $(LOGS)/judge_$*.log; } \
+		| sed 's/^/global_route $* /' >> $@
+
+# pictures of the placement and of its global route at the adjusted capacity
+picture-w1: $(BUILD)/place.png $(BUILD)/place_congestion.png
+
+$(BUILD)/place.gds: $(BUILD)/place.odb scripts/merge_gds.py
+	$(call run,place_gds,python3 scripts/merge_gds.py --def $(BUILD)/place.def --tech $(KLAYOUT_TECH) \
+		--lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(SC_GDS) $(SRAM_GDS) --top $(DESIGN_NAME) --out $@)
+
+$(BUILD)/place.png: $(BUILD)/place.gds scripts/layout_picture.py
+	$(call run,layout_picture,python3 scripts/layout_picture.py --gds $< --layers $(KLAYOUT_LAYERS) --out $@)
+
+$(BUILD)/place_congestion.png: $(REPORTS_DIR)/judge_adjusted.txt scripts/congestion_map.py
+	$(call run,congestion_map,python3 scripts/congestion_map.py --def $(BUILD)/place.def --tech-lef $(TECH_LEF) \
+		--segments $(BUILD)/judge_adjusted.segments --overflow $(REPORTS_DIR)/judge_adjusted_congestion.rpt \
+		--macro-lef $(ADDITIONAL_LEFS) --adjustments "$(ROUTING_LAYER_ADJUSTMENTS)" --out $@)
+	@tail -n 1 $(LOGS)/congestion_map.log
+endif
+endif
