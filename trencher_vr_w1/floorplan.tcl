@@ -148,14 +148,15 @@ switch $::env(W1_CANDIDATE) {
         # A slot to each column, even north and odd south, as trencher_vr_a1 has them: the lines
         # span the lower part round the compositor, and the warp and frame writer sit in the strip
         # between the second column and the one under the notch, over the m_axi pins. The table
-        # takes the third row of the east column; the field west of it holds the occupancy store,
-        # the skip engine and the resampler under the banks.
+        # takes the third row of the east column against the notch; the field west of it holds the
+        # occupancy store, the skip engine and the resampler under the banks.
         set bank_y [expr {$third_y + $table_height + $::env(W1_THIRD_CHANNEL)}]
         foreach slot {0 1 2} x [list $west_x $middle_x $notch_column_x] even {R180 MX MX} odd {MY R0 R0} {
             lappend placements u_line${slot}_even $::env(W1_LINE_MACRO) $x $second_y $even
             lappend placements u_line${slot}_odd $::env(W1_LINE_MACRO) $x $first_y $odd
         }
-        lappend placements u_class $::env(W1_TABLE_MACRO) $middle_x $third_y R0
+        lappend placements u_class $::env(W1_TABLE_MACRO) \
+            [expr {$core_notch_x - $::env(W1_TABLE_NOTCH_GAP) - $table_width}] $third_y R0
     }
     default {
         error "floorplan: no candidate $::env(W1_CANDIDATE)"

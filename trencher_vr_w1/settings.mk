@@ -52,13 +52,22 @@ export W1_SOUTH_CHANNEL = 60
 export W1_READ_CHANNEL = 110
 export W1_SECOND_CHANNEL = 80
 export W1_THIRD_CHANNEL = 110
+# The spread lines' read channel carried little at the first global route, while the channel
+# under the table and the middle channel beside the skip engine overflowed: the read channel
+# gives 40 um to the channel under the table, and the table stands against the notch, which
+# leaves the 203 um by which it is narrower than a column to the field west of it.
+ifeq ($(W1_CANDIDATE),spread)
+export W1_READ_CHANNEL = 70
+export W1_SECOND_CHANNEL = 120
+endif
+export W1_TABLE_NOTCH_GAP = 60
 # Partial blockages at the macro corners, square, at this share of density.
 export W1_CORNER_SIZE = 40
 export W1_CORNER_DENSITY = 50
 FLOORPLAN_INPUTS = $(OUTLINE_DEF)
 FLOORPLAN_SETTINGS = $(W1_CANDIDATE) $(CORE_UTILIZATION) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_ROW_HALO) \
     $(W1_WEST_CHANNEL) $(W1_MIDDLE_CHANNEL) $(W1_NOTCH_GAP) $(W1_SOUTH_CHANNEL) $(W1_READ_CHANNEL) \
-    $(W1_SECOND_CHANNEL) $(W1_THIRD_CHANNEL) $(W1_CORNER_SIZE) $(W1_CORNER_DENSITY) $(SRAM_MACRO) \
+    $(W1_SECOND_CHANNEL) $(W1_THIRD_CHANNEL) $(W1_TABLE_NOTCH_GAP) $(W1_CORNER_SIZE) $(W1_CORNER_DENSITY) $(SRAM_MACRO) \
     $(PLACE_SITE) $(TAP_CELL_NAME) $(TAP_DISTANCE)
 
 # placement

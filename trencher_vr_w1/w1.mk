@@ -138,8 +138,8 @@ $(REPORTS_DIR)/judge_%.txt: $(BUILD)/place.odb trencher_vr_w1/judge.tcl
 	@{ grep -h 'GRT-9038' $(LOGS)/judge_$*.log | tail -n 1; grep -h 'GRT-9010\|GRT-9011\|^Total ' $(LOGS)/judge_$*.log; } \
 		| sed 's/^/global_route $* /' >> $@
 
-# pictures of the placement and of its global route at the adjusted capacity
-picture-w1: $(BUILD)/place.png $(BUILD)/place_congestion.png
+# pictures of the placement, its cells by unit, and its global route at the adjusted capacity
+picture-w1: $(BUILD)/place.png $(BUILD)/place_units.png $(BUILD)/place_congestion.png
 
 $(BUILD)/place.gds: $(BUILD)/place.odb scripts/merge_gds.py
 	$(call run,place_gds,python3 scripts/merge_gds.py --def $(BUILD)/place.def --tech $(KLAYOUT_TECH) \
@@ -147,6 +147,10 @@ $(BUILD)/place.gds: $(BUILD)/place.odb scripts/merge_gds.py
 
 $(BUILD)/place.png: $(BUILD)/place.gds scripts/layout_picture.py
 	$(call run,layout_picture,python3 scripts/layout_picture.py --gds $< --layers $(KLAYOUT_LAYERS) --out $@)
+
+$(BUILD)/place_units.png: $(BUILD)/place.odb trencher_vr_w1/unit_map.py
+	$(call run,unit_map,python3 trencher_vr_w1/unit_map.py --def $(BUILD)/place.def --macro-lef $(ADDITIONAL_LEFS) --out $@)
+	@tail -n 2 $(LOGS)/unit_map.log
 
 $(BUILD)/place_congestion.png: $(REPORTS_DIR)/judge_adjusted.txt scripts/congestion_map.py
 	$(call run,congestion_map,python3 scripts/congestion_map.py --def $(BUILD)/place.def --tech-lef $(TECH_LEF) \
