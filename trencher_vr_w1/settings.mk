@@ -81,3 +81,13 @@ export A1_REPEATER_SPAN = 1000
 # checks of the layout
 export PIN_REVISION = w1
 export BASE_DEF = $(OUTLINE_DEF)
+
+# clock tree
+# trencher_vr_p1's tree, with its clock gates on hubs of their own, at most four to a hub, and its
+# power recovery after setup repair, which keeps 1.5 ns of setup slack at ss on the paths it sizes.
+CTS_SCRIPT = trencher_vr_p1/cts.tcl
+export CTS_GATE_HUB_SIZE = 4
+export RECOVERY_NETLIST = $(W1_PLACED)/synth.v
+export RECOVERY_SETUP_MARGIN = 1.5
+CTS_INPUTS = trencher_vr_p1/recovery.tcl $(RECOVERY_NETLIST)
+CTS_SETTINGS += $(CTS_GATE_HUB_SIZE) $(RECOVERY_SETUP_MARGIN)

@@ -33,7 +33,8 @@ w1-function: w1-source
 W1_MAKE = $(MAKE) --no-print-directory LEVEL=$(W1)
 W1_PLACED_STAGES = views synth floorplan scan pdn
 
-.PHONY: $(addprefix w1-,$(W1_PLACED_STAGES)) w1-place w1-timing w1-check-floorplan w1-judge w1-picture w1-candidates
+.PHONY: $(addprefix w1-,$(W1_PLACED_STAGES)) w1-place w1-timing w1-check-floorplan w1-judge w1-picture w1-candidates \
+	w1-cts w1-global-route
 
 $(addprefix w1-,$(W1_PLACED_STAGES)): w1-%:
 	@$(W1_MAKE) W1_PART=placed $*
@@ -49,6 +50,10 @@ w1-judge:
 	@$(W1_MAKE) judge-w1
 w1-picture:
 	@$(W1_MAKE) picture-w1
+w1-cts:
+	@$(W1_MAKE) cts
+w1-global-route:
+	@$(W1_MAKE) global-route-w1
 
 # both candidates through placement, with their checks and figures, one after the other
 w1-candidates:
@@ -96,7 +101,7 @@ $(BUILD)/place.odb: $(STAMPS)/spares
 	$(call run,spares,env A1_PLACED_DB=$(W1_PLACED)/place.odb $(LAYOUT) trencher_vr_w1/spares.tcl)
 	@head -n 5 $(REPORTS_DIR)/spares.txt
 
-.PHONY: check-floorplan-w1 test-check-floorplan-w1 judge-w1 picture-w1
+.PHONY: check-floorplan-w1 test-check-floorplan-w1 judge-w1 picture-w1 global-route-w1
 
 # the floorplan check against trencher_vr's outline, notch and pins, with both masters, on the
 # spare stage's DEF unless another is given
@@ -135,8 +140,14 @@ judge-w1: $(REPORTS_DIR)/judge_adjusted.txt $(REPORTS_DIR)/judge_full.txt
 
 $(REPORTS_DIR)/judge_%.txt: $(BUILD)/place.odb trencher_vr_w1/judge.tcl
 	$(call run,judge_$*,env W1_JUDGE_CAPACITY=$* $(LAYOUT) trencher_vr_w1/judge.tcl)
-	@{ grep -h 'GRT-9038' $(LOGS)/judge_$*.log | tail -n 1; grep -h 'GRT-9010\|GRT-9011\|^Total ' $(LOGS)/judge_$*.log; } \
-		| sed 's/^/global_route $* /' >> $@
+	@awk '/^Total / { total = $$NF } END { print "global_route_overflow_tracks", total }' $(LOGS)/judge_$*.log >> $@
+	@echo "global_route_congested_gcells $$(grep -c 'bbox' $(REPORTS_DIR)/judge_$*_congestion.rpt)" >> $@
+
+# trencher_vr_a1's global route of the tree stage's database, with overflow and timing at ss
+global-route-w1: $(BUILD)/cts.odb
+	$(call run,judge_global_route,$(LAYOUT) trencher_vr_a1/global_route.tcl)
+	@grep -h '^Total ' $(LOGS)/judge_global_route.log | tail -n 1
+	@cat $(REPORTS_DIR)/judge_global_route.txt
 
 # pictures of the placement, its cells by unit, and its global route at the adjusted capacity
 picture-w1: $(BUILD)/place.png $(BUILD)/place_units.png $(BUILD)/place_congestion.png
