@@ -7,7 +7,7 @@ CONSTRAINTS = trencher_vr_w1/
 
 # Each floorplan candidate builds in a folder of its own: synthesis to the stitched placement in
 # its placed folder, and the spare stage writes the placement that the clock tree reads.
-W1_CANDIDATE ?= columns
+W1_CANDIDATE ?= spread
 export W1_CANDIDATE
 W1_CANDIDATE_BUILD = $(W1_BUILD)/$(W1_CANDIDATE)
 W1_PLACED = $(W1_CANDIDATE_BUILD)/placed
@@ -49,16 +49,17 @@ export W1_NOTCH_GAP = 130
 # first and second rows (read faces), between the second and third rows, and between the third
 # row and the voxel banks; the north strip under the pins takes the rest of the 462.6 um.
 export W1_SOUTH_CHANNEL = 60
-export W1_READ_CHANNEL = 110
-export W1_SECOND_CHANNEL = 80
+export W1_READ_CHANNEL = 70
+export W1_SECOND_CHANNEL = 120
 export W1_THIRD_CHANNEL = 110
 # The spread lines' read channel carried little at the first global route, while the channel
 # under the table and the middle channel beside the skip engine overflowed: the read channel
-# gives 40 um to the channel under the table, and the table stands against the notch, which
-# leaves the 203 um by which it is narrower than a column to the field west of it.
-ifeq ($(W1_CANDIDATE),spread)
-export W1_READ_CHANNEL = 70
-export W1_SECOND_CHANNEL = 120
+# gave 40 um to the channel under the table, and the table stands against the notch, which
+# leaves the 203 um by which it is narrower than a column to the field west of it (run w1-1).
+# The columns candidate keeps the rows it was compared with.
+ifeq ($(W1_CANDIDATE),columns)
+export W1_READ_CHANNEL = 110
+export W1_SECOND_CHANNEL = 80
 endif
 export W1_TABLE_NOTCH_GAP = 60
 # Partial blockages at the macro corners, square, at this share of density.
