@@ -75,6 +75,10 @@ FLOORPLAN_SETTINGS = $(W1_CANDIDATE) $(CORE_UTILIZATION) $(CORE_MARGIN) $(MACRO_
 # trencher_vr_a1's density at its 65%, which kept the logic out of the narrow channels.
 export PLACE_DENSITY = 0.65
 
+# equivalence
+# The base's job reads one SRAM view; the derivative's reads each of the list.
+EQUIVALENCE = tools/eqcheck_w1.sh
+
 # spare stage
 # trencher_vr_a1's repeater span on the port buffer nets.
 export A1_REPEATER_SPAN = 1000

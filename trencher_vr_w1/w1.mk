@@ -34,7 +34,7 @@ W1_MAKE = $(MAKE) --no-print-directory LEVEL=$(W1)
 W1_PLACED_STAGES = views synth floorplan scan pdn
 
 .PHONY: $(addprefix w1-,$(W1_PLACED_STAGES)) w1-place w1-timing w1-check-floorplan w1-judge w1-picture w1-candidates \
-	w1-cts w1-global-route
+	w1-cts w1-global-route w1-equivalence
 
 $(addprefix w1-,$(W1_PLACED_STAGES)): w1-%:
 	@$(W1_MAKE) W1_PART=placed $*
@@ -52,6 +52,8 @@ w1-picture:
 	@$(W1_MAKE) picture-w1
 w1-cts:
 	@$(W1_MAKE) cts
+w1-equivalence:
+	@$(W1_MAKE) equivalence-w1
 w1-global-route:
 	@$(W1_MAKE) global-route-w1
 
@@ -101,7 +103,7 @@ $(BUILD)/place.odb: $(STAMPS)/spares
 	$(call run,spares,env A1_PLACED_DB=$(W1_PLACED)/place.odb $(LAYOUT) trencher_vr_w1/spares.tcl)
 	@head -n 5 $(REPORTS_DIR)/spares.txt
 
-.PHONY: check-floorplan-w1 test-check-floorplan-w1 judge-w1 picture-w1 global-route-w1
+.PHONY: check-floorplan-w1 test-check-floorplan-w1 judge-w1 picture-w1 global-route-w1 equivalence-w1 test-equivalence-w1
 
 # the floorplan check against trencher_vr's outline, notch and pins, with both masters, on the
 # spare stage's DEF unless another is given
@@ -142,6 +144,20 @@ $(REPORTS_DIR)/judge_%.txt: $(BUILD)/place.odb trencher_vr_w1/judge.tcl
 	$(call run,judge_$*,env W1_JUDGE_CAPACITY=$* $(LAYOUT) trencher_vr_w1/judge.tcl)
 	@awk '/^Total / { total = $$NF } END { print "global_route_overflow_tracks", total }' $(LOGS)/judge_$*.log >> $@
 	@echo "global_route_congested_gcells $$(grep -c 'bbox' $(REPORTS_DIR)/judge_$*_congestion.rpt)" >> $@
+
+# the placed netlist, spares and all, against the derivative's RTL, whose synthesis stages lie in
+# the placed folder
+equivalence-w1: $(BUILD)/place.odb
+	$(call run,equivalence,env RESULTS_DIR=$(W1_PLACED) $(EQUIVALENCE) $(BUILD)/place.v $(BUILD)/equivalence)
+
+# The job must fail on the placed netlist with one gate changed.
+test-equivalence-w1: $(BUILD)/place.odb
+	@mkdir -p $(W1_TESTS)
+	tclsh tests/flow/break_gate.tcl $(BUILD)/place.v $(W1_TESTS)/broken_gate.v
+	@if env RESULTS_DIR=$(W1_PLACED) $(EQUIVALENCE) $(W1_TESTS)/broken_gate.v $(W1_TESTS)/equivalence \
+		> $(W1_TESTS)/equivalence.log 2>&1; then \
+		echo "the equivalence job passed a changed gate"; exit 1; fi
+	@echo "the equivalence job fails on a changed gate, as it must"
 
 # trencher_vr_a1's global route of the tree stage's database, with overflow and timing at ss
 global-route-w1: $(BUILD)/cts.odb
