@@ -202,3 +202,59 @@ parameter outputs of each bank stay stable while its frame is in flight.
 The snapshot also carries the table queue's write pointer. issue_hold stays high
 until every write queued before the snapshot has been written to the table, one
 per cycle through table_write_*.
+
+
+Wide derivative trencher_vr_w1
+------------------------------
+
+trencher_vr_w1 keeps the pipeline, the cycle names and every interface between
+units. Only the sizes and the skip engine's mask build differ.
+
+Word w (0 to 255) of a row pair holds columns 2w and 2w+1 of both rows, at
+address {slot[1:0], w[7:1]} of its bank, so each 512x32 bank holds four
+row-pair slots of 128 words. occupancy[slot*1024 + row*512 + column] is the
+occupancy bit of one voxel, 4,096 bits in all, under 32 clock gates of 128
+bits (one per slot, row and quarter row). A dense row pair of 512 columns is
+written in 256 cycles.
+
+The skip engine builds a row pair's mask in three cycles instead of two:
+
+========== =====================================================================
+Cycle      Work
+========== =====================================================================
+shift      the two rows of the slot ORed into 512 column pairs and shifted by
+           whole groups of 16 pairs into the staged mask
+merge      the remaining 0 to 15 pairs of the shift and the 1,024-bit opaque mask
+           applied; the live mask registered with a non-empty flag and a
+           one-pair-left flag for each of its 32 groups of 16 pairs
+start      the first two non-empty groups read from the registered flags into
+           work and ahead, in the cycle in which the previous row pair issues
+           its last pair
+========== =====================================================================
+
+Each later group is still found a cycle ahead, so a pair issues on every cycle
+across groups, row pairs and scanlines. A row pair merges once the row pair
+before it no longer reads the live mask, that is when all its groups left are
+in work and ahead, or in its own start cycle when it has two groups or fewer.
+A row pair whose slot is loaded while the engine is idle has its first pair in
+the issue registers in R+4 (R+3 in the base), and count_fed is high in cycle
+F+3 for every fed cycle F (F+2 in the base). The three cycles before the first
+issue count as fed. An opaque report reaches the row pairs that merge after it,
+where in the base it reaches those loaded after it.
+
+=============== ======== ================================================
+Register        Bits     Contents
+=============== ======== ================================================
+staged_lane0/1  2 x 512  enabled lanes of the next row pair, by pair
+lane0/1_live    2 x 512  enabled lanes of the live pairs being issued
+live_groups     32       non-empty groups of the live mask
+opaque          1,024    opaque pixels of the current scanline, by pixel
+work_lane0/1    2 x 16   pairs left in the group being drained
+ahead_lane0/1   2 x 16   next non-empty group
+=============== ======== ================================================
+
+The search over 32 groups counts, in one prefix tree, the non-empty groups
+below each group up to two, so that the first and second groups are found
+side by side. Each scanline slot holds 1,024 pixels, 512 words in each of its
+two SRAMs, and is cleared in 512 cycles. The resampler forces to zero a sample
+whose column lies outside 0 to 511, and the warp reads pixels 0 to 1,023.
