@@ -155,8 +155,15 @@ switch $::env(W1_CANDIDATE) {
             lappend placements u_line${slot}_even $::env(W1_LINE_MACRO) $x $second_y $even
             lappend placements u_line${slot}_odd $::env(W1_LINE_MACRO) $x $first_y $odd
         }
-        lappend placements u_class $::env(W1_TABLE_MACRO) \
-            [expr {$core_notch_x - $::env(W1_TABLE_NOTCH_GAP) - $table_width}] $third_y R0
+        # W1_TABLE_SIDE west puts the table at the east edge of the west column instead, which
+        # bounds the field by the middle channel and the notch and leaves a strip west of the
+        # table to the loader.
+        if {$::env(W1_TABLE_SIDE) eq "west"} {
+            set table_x [expr {$west_x + $sram_width - $table_width}]
+        } else {
+            set table_x [expr {$core_notch_x - $::env(W1_TABLE_NOTCH_GAP) - $table_width}]
+        }
+        lappend placements u_class $::env(W1_TABLE_MACRO) $table_x $third_y R0
     }
     default {
         error "floorplan: no candidate $::env(W1_CANDIDATE)"

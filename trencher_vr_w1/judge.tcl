@@ -92,6 +92,8 @@ if {$capacity eq "adjusted"} {
 }
 
 # global route, at the flow's layer shares or at none
+# The router writes no congestion report where nothing is over, so an old one goes first.
+file delete $::env(REPORTS_DIR)/judge_${capacity}_congestion.rpt
 foreach {layer adjustment} $::env(ROUTING_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -61,6 +61,11 @@ ifeq ($(W1_CANDIDATE),columns)
 export W1_READ_CHANNEL = 110
 export W1_SECOND_CHANNEL = 80
 endif
+# The two-level skip engine spread over the whole field east of a table against the notch, with
+# 7 ns of buffers on its shift select and 19,840 tracks over the full capacity; with the table at
+# the east edge of the west column the field is bounded by the middle channel and the notch, and
+# the engine stays in it (run w1-1).
+export W1_TABLE_SIDE = west
 export W1_TABLE_NOTCH_GAP = 60
 # Partial blockages at the macro corners, square, at this share of density.
 export W1_CORNER_SIZE = 40
@@ -68,7 +73,7 @@ export W1_CORNER_DENSITY = 50
 FLOORPLAN_INPUTS = $(OUTLINE_DEF)
 FLOORPLAN_SETTINGS = $(W1_CANDIDATE) $(CORE_UTILIZATION) $(CORE_MARGIN) $(MACRO_CHANNEL) $(MACRO_ROW_HALO) \
     $(W1_WEST_CHANNEL) $(W1_MIDDLE_CHANNEL) $(W1_NOTCH_GAP) $(W1_SOUTH_CHANNEL) $(W1_READ_CHANNEL) \
-    $(W1_SECOND_CHANNEL) $(W1_THIRD_CHANNEL) $(W1_TABLE_NOTCH_GAP) $(W1_CORNER_SIZE) $(W1_CORNER_DENSITY) $(SRAM_MACRO) \
+    $(W1_SECOND_CHANNEL) $(W1_THIRD_CHANNEL) $(W1_TABLE_NOTCH_GAP) $(W1_TABLE_SIDE) $(W1_CORNER_SIZE) $(W1_CORNER_DENSITY) $(SRAM_MACRO) \
     $(PLACE_SITE) $(TAP_CELL_NAME) $(TAP_DISTANCE)
 
 # placement

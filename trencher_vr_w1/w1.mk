@@ -143,7 +143,7 @@ judge-w1: $(REPORTS_DIR)/judge_adjusted.txt $(REPORTS_DIR)/judge_full.txt
 $(REPORTS_DIR)/judge_%.txt: $(BUILD)/place.odb trencher_vr_w1/judge.tcl
 	$(call run,judge_$*,env W1_JUDGE_CAPACITY=$* $(LAYOUT) trencher_vr_w1/judge.tcl)
 	@awk '/^Total / { total = $$NF } END { print "global_route_overflow_tracks", total }' $(LOGS)/judge_$*.log >> $@
-	@echo "global_route_congested_gcells $$(grep -c 'bbox' $(REPORTS_DIR)/judge_$*_congestion.rpt)" >> $@
+	@echo "global_route_congested_gcells $$(cat $(REPORTS_DIR)/judge_$*_congestion.rpt 2>/dev/null | grep -c 'bbox')" >> $@
 
 # the placed netlist, spares and all, against the derivative's RTL, whose synthesis stages lie in
 # the placed folder
