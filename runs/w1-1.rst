@@ -74,6 +74,12 @@ table                           notch     notch     east      east      west
                                                               the notch edge
 =============================== ========= ========= ========= ========= =========
 
+Soft blockages close the mouths of the channels between facing macros, as in
+the base, and a 40 µm square at half density stands off each macro corner
+where two channels meet (36 in each candidate). The corner squares shape
+global placement and are removed before legalisation, which takes them as
+hard and fails on the taps beneath them; their effect was not measured apart.
+
 The SRAM tops snap down to their 6.9 µm grid, so a channel can come out up to
 6.9 µm off its setting (the south channel is 56.4 µm). Every channel passes
 the 52 µm of the floorplan check. Columns run 2 is ``make W1_CANDIDATE=columns

@@ -115,8 +115,8 @@ check-floorplan-w1: $(BUILD)/place.odb
 	$(call run,check_floorplan,env PLACED_DEF=$(W1_CHECK_DEF) CHECK_REPORT=$(W1_CHECK_REPORT) $(W1_FLOORPLAN_CHECK))
 	@cat $(W1_CHECK_REPORT)
 
-# The check must fail on the spare stage's DEF with one table SRAM on the line master, with one
-# north pin moved by a track, and with one macro turned by 90 degrees.
+# The check must fail on the spare stage's DEF with the table SRAM on the line master, with two
+# north pins swapped, and with the table turned by 90 degrees.
 W1_TESTS = $(BUILD)/tests
 
 test-check-floorplan-w1: $(BUILD)/place.odb
