@@ -257,15 +257,31 @@ setup at ss
 ================================ ======================= =======================
 
 Sinks are sampled one clock pin in four. Both trees miss the 3.35 ns, the
-current one by 0.33 ns, and their ungated sinks lie 0.26 to 0.49 ns later than
-the 2.9 ns planned for them, while the gated branches stay within 0.3 ns of
-the ungated sinks. The latest are the skip engine's gated live masks. The root
-drives 29 hubs over the whole L, most of them for the 117 gates, and its slew
-at the far hub is 0.685 ns at 1.008 ns, against 0.575 ns at 0.922 ns for
-trencher_vr_p1's 24 hubs; the rest of the delay lies on the branches, which
-stand at the middle of the sinks and reach taps in the southeast corner about
-2 mm away. Six gates to a hub, tried once on spread run 2's floorplan with
-ffb5e60, made the latest register later (4.917 against 4.576 ns there). On the
+current one by 0.33 ns. The latest are the skip engine's gated live masks, and
+the ungated sinks lie 0.26 to 0.49 ns later than the 2.9 ns planned for them
+because the balancing pads bring them up to those branches. The latest branch
+of the current tree, at ss:
+
+======================================= ======== ======== =========
+Stage                                   Loads    Slew     Delay
+======================================= ======== ======== =========
+clk pin to the root                     1        0.246 ns 0.188 ns
+root (clkbuf_16)                        29 hubs  0.672 ns 0.740 ns
+gate hub at the middle of the sinks     4 gates  0.412 ns 0.849 ns
+u_skip_engine.u_live_gate (sdlclkp_4)   11       0.439 ns 0.717 ns
+gate buffer                             10       0.404 ns 0.598 ns
+leaf                                    12       0.098 ns 0.406 ns
+======================================= ======== ======== =========
+
+The root drives 29 hubs over the whole L, most of them for the 117 gates
+(trencher_vr_p1: 24 hubs, 0.575 ns slew at the far hub), and the gates' hubs
+stand with the others at the middle of the sinks, up to 2 mm from their gates.
+The live masks' gate clocks 1,088 flip-flops through 11 gate buffers.
+Two levers follow, neither tried: hubs for the gates placed by their gates,
+behind a buffer of their own so that the root's net stays short, and the
+skip engine's mask gates split in the RTL. Six gates to a hub, tried once on
+spread run 2's floorplan with ffb5e60, made the latest register later (4.917
+against 4.576 ns there). On the
 tree stage's global routes the blend loop misses by 2.459 ns: write data to the
 line SRAMs runs on nets of 0.5 to 0.68 pF with slews of 1.5 to 1.8 ns, and
 hold at ff lies at -0.092 ns; both are the
