@@ -148,16 +148,15 @@ switch $::env(W1_CANDIDATE) {
         # A slot to each column, even north and odd south, as trencher_vr_a1 has them: the lines
         # span the lower part round the compositor, and the warp and frame writer sit in the strip
         # between the second column and the one under the notch, over the m_axi pins. The table
-        # takes the third row of the east column against the notch; the field west of it holds the
-        # occupancy store, the skip engine and the resampler under the banks.
+        # takes the third row, and the field beside it holds the occupancy store, the skip engine
+        # and the resampler under the banks.
         set bank_y [expr {$third_y + $table_height + $::env(W1_THIRD_CHANNEL)}]
         foreach slot {0 1 2} x [list $west_x $middle_x $notch_column_x] even {R180 MX MX} odd {MY R0 R0} {
             lappend placements u_line${slot}_even $::env(W1_LINE_MACRO) $x $second_y $even
             lappend placements u_line${slot}_odd $::env(W1_LINE_MACRO) $x $first_y $odd
         }
-        # W1_TABLE_SIDE west puts the table at the east edge of the west column instead, which
-        # bounds the field by the middle channel and the notch and leaves a strip west of the
-        # table to the loader.
+        # At the east edge of the west column the table bounds the field by the middle channel and
+        # the notch; against the notch it leaves the field open to the west core edge.
         if {$::env(W1_TABLE_SIDE) eq "west"} {
             set table_x [expr {$west_x + $sram_width - $table_width}]
         } else {
