@@ -346,7 +346,8 @@ def opaque_census(scanline, table, threshold, geometry):
 
 # The testbench sends these row pairs far apart, so that every opaque report of a row pair is in
 # the mask before the next one is built and the lane samples are exact. Wider levels move the
-# part into the scanline's upper half, with the same row pairs.
+# part into the scanline's upper half, with the same row pairs, and add a scanline over each half
+# of the mask.
 def opaque_skipping(geometry):
     rng = random.Random(313)
     table = make_table(rng, low=40, slope=8, ceiling=240)
@@ -373,6 +374,13 @@ def opaque_skipping(geometry):
         ])
     width = 32
     u0, ux, uy = view(90 + offset, 330 + offset, width, rng, len(scanlines))
+    # Each half's opaque seed is a pair that the other half issues, pair 255 low and 256 high.
+    # The high half's clear seeds 296, 336 and 384 issue on the cycles after 256, so a blend
+    # forwarded by mistake from three cycles back to 384, one bit 7 away, makes it opaque.
+    if geometry != BASE:
+        high = geometry.pixels - geometry.columns
+        scanlines.append(mask_sweep(rng, geometry, 2, 15, [(509, 255)]))
+        scanlines.append(mask_sweep(rng, geometry, high, 0, [(1, 255), (81, 20), (161, 20), (257, 20)]))
     frame = FrameSpec(registers(threshold, 0x8300_0000, 0x100, width, 1, u0, ux, uy, 9), scanlines, table)
     case = Case("scanline_boundary", [frame])
 
@@ -381,7 +389,60 @@ def opaque_skipping(geometry):
         for key, count in opaque_census(scanline, table, threshold, geometry).items():
             census[key] += count
     assert census["skipped"] >= 100 and census["single"] >= 10 and census["mixed"] >= 10, census
+
+    if geometry != BASE:
+        skipped, issued = set(), set()
+        for scanline in parsed_scanlines(case, geometry):
+            seen = mask_coverage(scanline, table, threshold, geometry)
+            skipped |= seen[0]
+            issued |= seen[1]
+        pairs = set(range(geometry.pixels // 2))
+        assert skipped == pairs and issued == pairs, (pairs - skipped, pairs - issued)
+        seeds = parsed_scanlines(case, geometry)[-1][0]
+        assert sorted({pixel >> 1 for pixel in seeds.live_pixels()}) == [256, 296, 336, 384]
     return case
+
+
+# Seed voxels, a faint row pair that must issue every pair not yet opaque, an opaque row pair,
+# and one that must skip every pair the opaque one covered. weight_x of the opaque row pair gives
+# the half's outer pixel a whole voxel, pixel 1 at 15 and the last pixel at 0.
+def mask_sweep(rng, geometry, shift, weight_x, seeds):
+    last_column = geometry.columns - 1
+    runs = [single(row, column, value) for column, value in seeds for row in range(2)]
+    return [
+        Slice(shift, 8, rng.randrange(16), runs),
+        Slice(shift, rng.randrange(16), rng.randrange(16),
+              [dense(rng, 0, 0, last_column, 44, 60), dense(rng, 1, 0, last_column, 44, 60)]),
+        Slice(shift, weight_x, rng.randrange(16),
+              [dense(rng, 0, 0, last_column, 200), dense(rng, 1, 0, last_column, 200)]),
+        Slice(shift, rng.randrange(16), rng.randrange(16),
+              [dense(rng, 0, 0, last_column), dense(rng, 1, 0, last_column)]),
+    ]
+
+
+# Pairs whose live pixels were all in the settled mask, which a mask that never set the pair would
+# issue, and pairs that issued after both lanes had reported, which a mask that set the pair on
+# every report would skip.
+def mask_coverage(scanline, table, threshold, geometry):
+    words = [CLEARED] * geometry.pixels
+    mask = set()
+    skipped, issued = set(), set()
+    for row_pair in scanline:
+        samples = row_pair.samples()
+        lanes = {pixel & 1 for pixel in mask}
+        sent = []
+        for pair in {pixel >> 1 for pixel in samples}:
+            enabled = [p for p in (2 * pair, 2 * pair + 1) if p in samples]
+            if all(p in mask for p in enabled):
+                skipped.add(pair)
+                continue
+            if all(p & 1 in lanes for p in enabled):
+                issued.add(pair)
+            sent.extend(enabled)
+        for pixel, sample in samples.items():
+            words[pixel] = blend(words[pixel], table[sample], threshold)
+        mask.update(p for p in sent if is_opaque(words[p], threshold))
+    return skipped, issued
 
 
 def frames(geometry):

@@ -98,3 +98,68 @@ edges              15,936       17,784
 odd_runs           13,305       13,305
 total              459,412      640,219
 ================== ============ ==============
+
+Opaque mask sweep in the spaced part
+------------------------------------
+
+Sign-off's function check on trencher_vr_w1 caught 25 of 30 drawn mutants over
+all modules, one short of its bar, and 18 of 20 in control logic. Three
+survivors were gaps in the derivative's cases: the compositor's bypass from
+three blends back with bit 7 of its older pair inverted, and the opaque mask's
+update of pair 43 always taken and of pair 410 never taken. A w1 row pair
+issues 257 pairs, so no two blends three cycles apart were 128 pairs apart; no
+run had pixels 86 and 87 live and clear after an opaque report in their
+scanline; and pixels 820 and 821 never turned opaque and then live again.
+
+The spaced part of scanline_boundary keeps the base's two scanlines and adds
+one over each half of the opaque mask, at shifts 2 and 512. Each holds seed
+voxels, a faint row pair that must issue every pair not yet opaque, an opaque
+row pair, and a last row pair that must skip every pair the opaque one covered.
+The generator checks that each of the 512 pairs is skipped at least once with
+all its live pixels opaque, and issues at least once after both lanes have
+reported while it is still clear. Each half's opaque seed is a pair that the other half issues. In
+the upper scanline the seeds issue pairs 256, 296, 336 and 384 on consecutive
+cycles with only 256 opaque, so a blend forwarded from 256 to 384 makes 384
+opaque and lowers the lane samples. The part grows from 562 to 1,370 beats and
+from 890 to 2,952 exact lane samples. The other eleven runs and the released
+cases are unchanged::
+
+  $ python3 model/generate_cases.py --geometry w1
+  ...
+  scanline_boundary_spaced      1   1370     96      6    2346   2184    6272
+  ...
+  $ python3 model/generate_cases.py > /dev/null
+  $ git diff --exit-code --stat -- tests/cases
+  (no output, exit 0)
+
+All twelve runs pass in the simulator on the derivative's RTL with both SRAM
+models, on seeds 1, 2 and 3. The workload keeps 32,633 cycles and 2.000000
+sustained samples per fed cycle, and scanline_boundary prints::
+
+  scanline_boundary_spaced: LANE_SAMPLES rose by 2952 (model 2952, bounds 2952 to 4368)
+  scanline_boundary: 0 errors (bench 0, stream 0, frame memory 0, ring 0)
+  BENCH PASS
+
+Sign-off's function check (``signoff run -j 4 signoff/trencher_vr_w1.toml
+--only lock,design,bench,coverage,mutants``) passes lock, design, bench,
+coverage and mutants::
+
+  lines     99.708 % (at least 90), 1364 of 1368 covered
+  branches  99.367 % (at least 90), 471 of 474 covered
+  all       90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+  control   95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+
+All three mutants are caught in scanline_boundary, by the spaced part's lane
+samples (2,948 for the bypass and pair 43, 2,954 for pair 410, against 2,952).
+Coverage is unchanged. Sign-off's rtl_simulation_s for the twelve runs is
+6.1 s against 7.2 s in the check before the change, scanline_boundary taking
+0.83 s against 0.42 s; ``make model-check`` passes.
+
+Four survivors remain, none of them a gap in the cases. Two hold an SRAM port
+clock on (the test enable of u_line0_even's port-1 gate at 1, and the reset
+term of u_class's port-0 gate), which changes no output while the chip select
+is high. resampler capture_valid without reset follows read_valid, which is
+reset, from the first clock edge. The line buffer's scanline end for
+slot 0 never taken leaves the slot CURRENT instead of FINISHED, and only
+assertions tell those two states apart. trencher_vr_p1 keeps survivors of the
+same kinds (p1-3, SRAM port clocks).
