@@ -8,7 +8,9 @@ with the two-level skip engine of commit ffb5e60, which came in while the
 candidates were being compared. Each candidate ran ``make
 W1_CANDIDATE=<name> w1-place w1-timing w1-check-floorplan w1-judge
 w1-picture``, which takes synthesis, floorplan, scan, grid, placement with
-stitching and the spare stage into ``build/trencher_vr_w1/<name>/``. A
+stitching and the spare stage into ``build/trencher_vr_w1/<name>/``, and the
+chosen floorplan into ``build/trencher_vr_w1/``, where sign-off's
+configuration reads it. A
 candidate takes about a minute to the spare stage and half a minute for the
 judge; a rerun of the same inputs gives the same DEF byte for byte.
 
@@ -298,9 +300,8 @@ Unfinished and unchecked
 - The warp's across_top path misses by 0.255 ns at placement in spread run 3;
   it was not looked into.
 - The scan shift, sign-off's early checks and the clock check were not run.
-  Sign-off's configuration of the derivative reads ``build/trencher_vr_w1/placed``
-  and ``final`` and derates the 1 KB master alone (constraints/func.sdc); the
-  flow builds in the candidate's folder and derates both masters
+  Sign-off's configuration of the derivative derates the 1 KB master alone
+  (constraints/func.sdc), where the flow derates both masters
   (trencher_vr_w1/func.sdc).
 - The floorplan check holds the utilization to at most 67%, since the outline
   is fixed; the planned 66% was not reached with 53,864 cells.

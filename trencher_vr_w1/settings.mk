@@ -5,11 +5,16 @@ DESIGN_JSON = trencher_vr_w1/design.json
 # The derivative's constraints are the base's with the 10% SRAM derate on both masters.
 CONSTRAINTS = trencher_vr_w1/
 
-# Each floorplan candidate builds in a folder of its own: synthesis to the stitched placement in
-# its placed folder, and the spare stage writes the placement that the clock tree reads.
+# The chosen floorplan builds where sign-off's configuration reads it, and another candidate in a
+# folder of its own: synthesis to the stitched placement in the placed folder, and the spare stage
+# writes the placement that the clock tree reads.
 W1_CANDIDATE ?= spread
 export W1_CANDIDATE
+ifeq ($(W1_CANDIDATE),spread)
+W1_CANDIDATE_BUILD = $(W1_BUILD)
+else
 W1_CANDIDATE_BUILD = $(W1_BUILD)/$(W1_CANDIDATE)
+endif
 W1_PLACED = $(W1_CANDIDATE_BUILD)/placed
 ifeq ($(W1_PART),placed)
 BUILD = $(W1_PLACED)
