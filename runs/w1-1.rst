@@ -2,7 +2,7 @@ w1-1: the wide derivative from synthesis to placement, two floorplans
 ======================================================================
 
 The first layouts of trencher_vr_w1, with the flow of commits 4b30113 to
-fe14d49 in the working build at four threads, on the derivative's RTL as
+8c1f485 in the working build at four threads, on the derivative's RTL as
 ``make w1-source`` made it: first with the patches of commit 0b58c02, then
 with the two-level skip engine of commit ffb5e60, which came in while the
 candidates were being compared. Each candidate ran ``make
@@ -10,9 +10,9 @@ W1_CANDIDATE=<name> w1-place w1-timing w1-check-floorplan w1-judge
 w1-picture``, which takes synthesis, floorplan, scan, grid, placement with
 stitching and the spare stage into ``build/trencher_vr_w1/<name>/``, and the
 chosen floorplan into ``build/trencher_vr_w1/``, where sign-off's
-configuration reads it. A
-candidate takes about a minute to the spare stage and half a minute for the
-judge; a rerun of the same inputs gives the same DEF byte for byte.
+configuration reads it. A candidate takes about a minute to the spare stage
+and half a minute for the judge; a rerun of the same inputs gives the same DEF
+byte for byte.
 
 Synthesis
 ---------
@@ -34,7 +34,7 @@ total           about 55,000 52,896       53,864
 registers                    12,733       12,814
 =============== ============ ============ ============
 
-The resampler lies 33% over its estimate: it reads a slot's 1,024 occupancy
+The resampler lies 33 to 34% over its estimate: it reads a slot's 1,024 occupancy
 bits for each lane sample, and that selection is wider than the estimate
 allowed. Every other unit lies within 20%. The synthesized netlists of all
 candidate folders are equal byte for byte. With 53,864 cells the fixed outline
@@ -150,18 +150,18 @@ grid and the SRAMs, so the cells are drawn by unit instead.
 Reading
 -------
 
-In columns the skip engine, the largest unit, lies in the 250 µm middle
-channel from the bank row to the south edge (x 785 to 1,156 µm, y 190 to
-1,637 µm for the middle 80% of its cells on 0b58c02), beside the loader along
-the north strip. It takes the occupancy bits from the loader in the north and
-the opaque updates from the compositor in the south, and the lines leave it no
-field between the two. Every channel that crosses the middle channel is over
+In columns the skip engine, the largest unit, lies in the 250 µm middle channel
+from the bank row to the south edge (x 785 to 1,156 µm, y 190 to 1,637 µm for
+the middle 80% of its cells on 0b58c02), beside the loader along the north
+strip. It takes the occupancy bits from the loader in the north and the opaque
+updates from the compositor in the south, and the lines leave it no field
+between the two. Every channel that crosses the middle channel is over
 capacity, up to 681% of what detailed routing can fill at its tightest gcell,
-by the southwest corner of u_line1_odd. Run 2 widened the channel under the banks to
-212 µm at the cost of the others; the loader's occupancy store took it, and
-the skip engine stayed in the middle channel. The two-level skip engine meets
-its search there (+0.051 ns), packed as it is, and the channels overflow as
-before. No setting of the rows gives the skip engine a field between its two
+by the southwest corner of u_line1_odd. Run 2 widened the channel under the
+banks to 212 µm at the cost of the others; the loader's occupancy store took
+it, and the skip engine stayed in the middle channel. The two-level skip engine
+meets its search there (+0.051 ns), packed as it is, and the channels overflow
+as before. No setting of the rows gives the skip engine a field between its two
 sources, so columns is dropped.
 
 In spread run 1 the overflow lay in the 80 µm channel under the table and in
@@ -176,14 +176,14 @@ On ffb5e60 the same floorplan failed: the skip engine spread over the whole
 field from the west core edge to the table and down the middle channel to the
 south edge, and the select of its shift (staged_fine) reached the far groups
 through 7 ns of buffers (-3.602 ns). Run 3 puts the table at the east edge of
-the west column, so that the field is bounded by the middle channel, the bank
-row, the second row of lines and the notch. The skip engine stays in it (the
-middle 80% of its cells within x 1,050 to 1,792 µm and y 1,036 to 1,542 µm),
-the occupancy store lies in the middle channel beside the resampler, between
-it and the skip engine (centres at 927, 1,304 µm and 870, 1,386 µm), and the
-rest of the loader fills the middle channel up to the bank row. The field itself is
-dense: most of the 611 gcells over the adjusted capacity lie in it, and
-another row of them in the read channel under u_line1_even.
+the west column, so that the field is bounded by the table, the bank row, the
+second row of lines and the notch. The skip engine stays in it (the middle 80%
+of its cells within x 1,050 to 1,792 µm and y 1,036 to 1,542 µm), the occupancy
+store lies in the middle channel beside the resampler, between it and the skip
+engine (centres at 927, 1,304 µm and 870, 1,386 µm), and the rest of the loader
+fills the middle channel up to the bank row. The field itself is dense: most of
+the 611 gcells over the adjusted capacity lie in it, and another row of them in
+the read channel under u_line1_even.
 
 Choice
 ------
