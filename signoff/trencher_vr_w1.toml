@@ -23,11 +23,11 @@ reason = "scan chains are stitched after placement, so the RTL leaves scan_in un
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["trencher_vr_w1/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["trencher_vr_w1/shift.sdc"]
 
 [power]
 workload = "test=workload"

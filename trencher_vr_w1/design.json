@@ -79,9 +79,9 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "flow/settings.mk",
+    "config": "trencher_vr_w1/settings.mk",
     "sdc": [
-      "constraints/func.sdc"
+      "trencher_vr_w1/func.sdc"
     ]
   },
   "goal": {
