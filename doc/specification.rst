@@ -1024,6 +1024,11 @@ beside the base's. Every other field, register address, port and protocol is
 unchanged. The reference model takes the row length and the scanline width as
 parameters and gives the released levels' data unchanged (run model-w1).
 
+The high-resolution console's top level keeps trencher_vr's floorplan, with
+the write bus on the south edge, so only that pin revision of the derivative
+is built. An east-edge variant would be a pin ECO of the routed
+trencher_vr_w1 database, as trencher_vr_eco is of trencher_vr.
+
 It is signed off against the limits of trencher_vr, with a die area of at most
 6,050,000 µm², 110,000 cells as a hard ceiling (size ratio 1.0), each 2 KB SRAM
 counted at 7.2 mW and the table at 5 mW, and at least 2.0 lane samples per
