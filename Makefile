@@ -547,15 +547,50 @@ function:
 # log, after the patched copies of the f1 levels are made once for both.
 CI_LOGS = build/ci
 
-ci: f1-source m1-source
+ci: f1-source m1-source p1-source
 	@mkdir -p $(CI_LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
+	$(MAKE) --no-print-directory ci-w1 > $(CI_LOGS)/w1.log 2>&1 & w1=$$!; \
 	$(MAKE) --no-print-directory ci-layout > $(CI_LOGS)/layout.log 2>&1 || status=1; \
 	wait $$function || status=1; \
-	cat $(CI_LOGS)/function.log $(CI_LOGS)/layout.log; \
+	wait $$w1 || status=1; \
+	cat $(CI_LOGS)/function.log $(CI_LOGS)/w1.log $(CI_LOGS)/layout.log; \
 	if [ $$status -ne 0 ]; then echo "ci: a check failed"; exit 1; fi
 	@echo "ci: every check passed"
+
+# The port clock check on the wide derivative: its RTL through all twelve runs of its bench with
+# the monitor bound to both SRAM masters, and its two drawn port clock mutants (u_line0_even's
+# port-1 test enable at 1, u_class's port-0 gate held open) on the workload.
+W1_PORT_CLOCKS = build/w1/port_clocks
+W1_PORT_CLOCK_BENCH = $(addprefix $(W1_PORT_CLOCKS)/tb/,port_clock_monitor.sv stream_source.sv axi_write_slave.sv \
+	ring_master.sv trencher_vr_tb.sv)
+
+.PHONY: port-clocks-w1
+port-clocks-w1: w1-source
+	@rm -rf $(W1_PORT_CLOCKS)
+	@mkdir -p $(W1_PORT_CLOCKS)
+	cp -r $(W1_SOURCE)/source/tb $(W1_PORT_CLOCKS)/
+	@for patch in trencher_vr_p1/bench_port_clocks.patch trencher_vr_w1/port_clocks.patch; do \
+		echo "patch $$patch"; patch -s -d $(W1_PORT_CLOCKS) -p1 < $$patch || exit 1; done
+	env SRAM_MACRO="sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8" python3 scripts/port_clocks.py \
+		--design $(W1_JSON) --bench $(W1_PORT_CLOCK_BENCH) --damage-run "+cases=tests/cases_w1 +test=workload" \
+		--damage test_enable_held:u_line0_even:1 enable_tied:u_class:0 --out $(W1_PORT_CLOCKS)/runs \
+		> $(W1_PORT_CLOCKS)/port_clocks.txt 2>&1 || { cat $(W1_PORT_CLOCKS)/port_clocks.txt; exit 1; }
+	@cat $(W1_PORT_CLOCKS)/port_clocks.txt
+
+# The wide derivative's branch: its flow through the spare stage with the floorplan check and its
+# failing inputs, sign-off's early checks on that DEF, the equivalence of its placed netlist, and
+# sign-off's function checks and the port clock check on its copies. Its log starts and ends
+# with the time.
+.PHONY: ci-w1
+ci-w1:
+	@date +'ci-w1: start %T'
+	@$(MAKE) --no-print-directory w1-source
+	@$(MAKE) --no-print-directory w1-check-floorplan
+	@$(MAKE) --no-print-directory LEVEL=trencher_vr_w1 test-check-floorplan-w1 early equivalence-w1
+	@$(MAKE) --no-print-directory w1-function port-clocks-w1
+	@date +'ci-w1: end %T'
 
 ci-function: model-check function f1-function test-write-error m1-function test-hold-faults test-xcheck p1-function \
 	port-clocks-p1

@@ -9,16 +9,13 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 from simulation import kit_models, simulate
 
 BENCH = "trencher_vr_tb"
-WRAPPER = "sram_256x32"
 PORTS = 18
 WATCHED = re.compile(r"^port clocks: (\d+) SRAM ports watched, (\d+) edges with chip select high$", re.M)
 FLAGGED = re.compile(r"port clock monitor: (\S+) clocked (\d+) times with chip select high")
 
-# damaged copies of the revision's RTL: name, instance, port, change to that port's gate
-DAMAGE = [
-    ("test_enable_held", "u_line0_even", 1, "the port-1 gate's test enable held at 1, as in sign-off's drawn mutant"),
-    ("enable_tied", "u_bank_even", 0, "the port-0 gate's enable tied to 1"),
-]
+# damaged copies of the RTL: kind, instance and port of the changed gate
+KINDS = {"test_enable_held": "test enable held at 1", "enable_tied": "enable tied to 1"}
+DAMAGE = ["test_enable_held:u_line0_even:1", "enable_tied:u_bank_even:0"]
 
 
 def fail(reason):
@@ -29,7 +26,12 @@ def fail(reason):
 # The damaged gate sits in a copy of the wrapper that only the named instance uses.
 def damage(source, folder, name, instance, port):
     shutil.copytree(source, folder)
-    wrapper = folder / f"{WRAPPER}.sv"
+    top = folder / "trencher_vr.sv"
+    instances = re.findall(rf"^  (sram_\w+) {instance} \($", top.read_text(), re.M)
+    if len(instances) != 1:
+        fail(f"{top}: no single SRAM wrapper instance {instance}")
+    module = instances[0]
+    wrapper = folder / f"{module}.sv"
     text = wrapper.read_text()
     head = f"  clock_gate u_gate{port} (\n"
     if text.count(head) != 1:
@@ -43,14 +45,10 @@ def damage(source, folder, name, instance, port):
         changed = re.sub(r"\.enable\s+\([^\n]*\),", ".enable      (1'b1),", gate)
     if changed == gate:
         fail(f"{wrapper}: gate u_gate{port} is not as expected")
-    copy = (text[:start] + changed + text[end:]).replace(f"module {WRAPPER} (", f"module {WRAPPER}_damaged (")
+    copy = (text[:start] + changed + text[end:]).replace(f"module {module} (", f"module {module}_damaged (")
     wrapper.write_text(text + "\n" + copy)
-    top = folder / "trencher_vr.sv"
     text = top.read_text()
-    line = f"  {WRAPPER} {instance} ("
-    if text.count(line) != 1:
-        fail(f"{top}: no single instance {instance}")
-    top.write_text(text.replace(line, f"  {WRAPPER}_damaged {instance} ("))
+    top.write_text(text.replace(f"  {module} {instance} (", f"  {module}_damaged {instance} ("))
 
 
 def run(folder, rtl, bench, plusargs):
@@ -72,9 +70,17 @@ def main():
     parser = argparse.ArgumentParser(description="the SRAM port clock monitor on the revision's RTL and on damaged copies")
     parser.add_argument("--design", required=True, help="the revision's design JSON, for its RTL and bench runs")
     parser.add_argument("--bench", nargs="+", required=True, help="the bench with the port clock monitor")
-    parser.add_argument("--damage-run", default="+test=workload", help="the run of the damaged copies")
+    parser.add_argument("--damage-run", default="+test=workload", help="the run of the damaged copies, as the design file lists it")
+    parser.add_argument("--damage", nargs="+", default=DAMAGE, metavar="KIND:INSTANCE:PORT",
+                        help=f"the damaged copies, each a kind of {sorted(KINDS)}, an SRAM instance and a port")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    damages = []
+    for entry in args.damage:
+        fields = entry.split(":")
+        if len(fields) != 3 or fields[0] not in KINDS or fields[2] not in ("0", "1"):
+            fail(f"cannot read the damage {entry!r}")
+        damages.append((fields[0], fields[1], int(fields[2])))
 
     design = json.loads(pathlib.Path(args.design).read_text())
     rtl = [pathlib.Path(name) for name in design["files"]]
@@ -99,8 +105,9 @@ def main():
                  f"BENCH {verdict}")
         rows.append((f"none, {plusargs}", "-", watched, edges, verdict))
 
-    for name, instance, port, what in DAMAGE:
-        folder = out / name
+    for name, instance, port in damages:
+        what = f"the port-{port} gate's {KINDS[name]}"
+        folder = out / f"{name}_{instance}_{port}"
         damage(source, folder / "rtl", name, instance, port)
         watched, edges, verdict, flagged = run(folder, [folder / "rtl" / path.name for path in rtl], bench,
                                                args.damage_run.split())

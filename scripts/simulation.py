@@ -10,9 +10,9 @@ def kit_models(folder):
         sys.exit("PDK_ROOT is not set")
     kit = pathlib.Path(os.environ["PDK_ROOT"]) / "sky130A" / "libs.ref"
     cells = kit / "sky130_fd_sc_hd" / "verilog"
-    macro = os.environ.get("SRAM_MACRO", "sky130_sram_1kbyte_1rw1r_32x256_8")
-    sram = kit / "sky130_sram_macros" / "verilog" / f"{macro}.v"
-    for path in (cells / "primitives.v", cells / "sky130_fd_sc_hd.v", sram):
+    macros = os.environ.get("SRAM_MACRO", "sky130_sram_1kbyte_1rw1r_32x256_8").split()
+    srams = [kit / "sky130_sram_macros" / "verilog" / f"{macro}.v" for macro in macros]
+    for path in (cells / "primitives.v", cells / "sky130_fd_sc_hd.v", *srams):
         if not path.is_file():
             sys.exit(f"no model {path}")
 
@@ -22,13 +22,15 @@ def kit_models(folder):
     defines.write_text("`define FUNCTIONAL\n`define UNIT_DELAY #1\n")
 
     # The SRAM model prints every access unless its VERBOSE parameter is 0.
-    quiet = folder / sram.name
-    text = sram.read_text()
-    if text.count("parameter VERBOSE = 1") != 1:
-        sys.exit(f"{sram}: no VERBOSE parameter to turn off")
-    quiet.write_text(text.replace("parameter VERBOSE = 1", "parameter VERBOSE = 0"))
+    quiet = []
+    for sram in srams:
+        text = sram.read_text()
+        if text.count("parameter VERBOSE = 1") != 1:
+            sys.exit(f"{sram}: no VERBOSE parameter to turn off")
+        quiet.append(folder / sram.name)
+        quiet[-1].write_text(text.replace("parameter VERBOSE = 1", "parameter VERBOSE = 0"))
 
-    return [defines, cells / "primitives.v", cells / "sky130_fd_sc_hd.v", quiet]
+    return [defines, cells / "primitives.v", cells / "sky130_fd_sc_hd.v", *quiet]
 
 
 def simulate(folder, sources, top, plusargs=(), seed=1):
