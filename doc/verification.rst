@@ -694,6 +694,87 @@ to 1, workload
 A damaged run stops 500 cycles after its first error, so the edge counts are
 those of the first 500 cycles after the first unselected edge.
 
+Wide derivative trencher_vr_w1
+------------------------------
+
+The derivative's bench is the m1 bench with trencher_vr_w1/bench_w1.patch, and
+its cases are those of tests/cases_w1, written by ``python3
+model/generate_cases.py --geometry w1``. The model gives the released cases
+unchanged (run model-w1). The twelve runs keep their names and subjects, at
+the new widths where the subject is a width:
+
+=========================== ====================================================================
+Run                         At the derivative's widths
+=========================== ====================================================================
++test=workload              row 0 dense over 512 columns, row 1 about half, frames moving 96
+                            pixels along the scanline up to pixel 959
++test=dense_sparse          dense rows of 512 columns and sparse runs from column 0 to 505
++test=scanline_boundary     the live pair at pixels 1,022 and 1,023 from columns 511, 509 and
+                            501; a spaced part over both halves of the opaque mask
++test=backpressure          rows of 512 columns and a 1,024-pixel row at odd x0 in 33 bursts
++test=edges                 column 511 at shift 512, and row pairs at shifts 1,023 and -1,024
+                            whose voxels fall beyond the scanline
+other seven runs            the base's row pairs, registers and tables in the derivative's
+                            fields
+=========================== ====================================================================
+
+The bench patch changes the descriptor fields of the stream source's loader
+cost model, the SCREEN read-back mask and the reserved bits of the empty
+frames' headers, and scales four cycle counts with the row length:
+
+================================================ ======== ======== ===========================
+Bound                                            Base     w1       Reason
+================================================ ======== ======== ===========================
+dense_sparse allowance of cycles a packet        128      256      a dense row pair of 512
+                                                                   columns takes 256 cycles
+gap after each spaced row pair                   600      1,200    up to 512 pairs a row pair
+least fed cycles in the sustained window         8,000    16,000   as many row pairs as in
+                                                                   the base
+quiet time before held responses are released    2,000    4,000    stimulus only
+================================================ ======== ======== ===========================
+
+With +columns=256 the patched bench passes all twelve runs of p1's RTL on
+tests/cases, with the m1 bench's logs. On the derivative's RTL all twelve runs
+pass in Verilator and in the four-state simulator from seeds 1 to 3. The
+workload gives 2.000000 lane samples per fed cycle over 21,588 fed cycles
+(whole run 1.999870) in 32,633 cycles, and the warp makes one pixel per ready
+cycle in every band, the 1,024-pixel band under backpressure included.
+
+Sign-off's function checks on the derivative (``make w1-function``) pass:
+lines 99.7% and branches 99.4%, and the mutant draw catches 27 of 30 over all
+modules and 19 of 20 in control logic. The first draw caught 25 of 30; the
+scanline_boundary run then gained its spaced scanlines over both halves of
+the opaque mask, which catch a bypass of the compositor from three blends back
+and two stuck opaque reports (run model-w1). ``make port-clocks-w1`` binds the
+port clock monitor to both SRAM masters and passes the twelve runs with 18
+ports watched and no edge counted. It fails on the derivative's two drawn port
+clock mutants, each on its own port:
+
+================================================= ============================================ =======
+Damaged copy, workload run                        Port flagged                                 Edges
+================================================= ============================================ =======
+u_line0_even port-1 gate's test enable held at 1  dut.u_line0_even.u_sram...clk1               501
+u_class port-0 gate's enable held open            dut.u_class.u_sram...clk0                    463
+================================================= ============================================ =======
+
+Survivors of the derivative's draw:
+
+=================================== =====================================================================
+Survivor                            Reason it survives
+=================================== =====================================================================
+u_line0_even port-1 gate's test     only power changes; sign-off's bench may not reach inside the design,
+enable at 1; u_class port-0 gate's  so the draw does not run the monitor; make port-clocks-w1 catches both
+reset term stuck open
+resampler capture_valid without     as in the base: it copies read_valid, which is reset, from the first
+reset                               edge
+line_buffer slot 0's scanline end   the slot stays current instead of finished, which only the
+never taken                         assertions tell apart, and sign-off simulates mutants without them
+=================================== =====================================================================
+
+Not run on the derivative yet: the gate simulation of its netlists, the scan
+shift through its chains and the four-state run on its netlist, which need
+its routed layout.
+
 Timing model check
 ------------------
 
