@@ -54,13 +54,16 @@ export W1_NOTCH_GAP = 130
 # first and second rows (read faces), between the second and third rows, and between the third
 # row and the voxel banks; the north strip under the pins takes the rest of the 462.6 um.
 export W1_SOUTH_CHANNEL = 60
-export W1_READ_CHANNEL = 70
+export W1_READ_CHANNEL = 100
 export W1_SECOND_CHANNEL = 120
 export W1_THIRD_CHANNEL = 110
 # The spread lines' read channel carried little at the first global route, while the channel
 # under the table and the middle channel beside the skip engine overflowed: the read channel
 # gave 40 um to the channel under the table, and the table stands against the notch, which
 # leaves the 203 um by which it is narrower than a column to the field west of it (run w1-1).
+# With the skip engine's gates split and the tree built, the read channel under u_line1_even
+# held three quarters of the overflow at placement, so it takes 30 um back from the north
+# strip (run w1-2).
 # The columns candidate keeps the rows it was compared with.
 ifeq ($(W1_CANDIDATE),columns)
 export W1_READ_CHANNEL = 110
@@ -98,11 +101,23 @@ export PIN_REVISION = w1
 export BASE_DEF = $(OUTLINE_DEF)
 
 # clock tree
-# trencher_vr_p1's tree, with its clock gates on hubs of their own, at most four to a hub, and its
-# power recovery after setup repair, which keeps 1.5 ns of setup slack at ss on the paths it sizes.
-CTS_SCRIPT = trencher_vr_p1/cts.tcl
-export CTS_GATE_HUB_SIZE = 4
+# trencher_vr_p1's tree and its power recovery after setup repair, which keeps 1.5 ns of setup
+# slack at ss on the paths it sizes. The clock gates hang on hubs of their own, up to eight gates
+# within a tap's span to a hub, and the gate hubs on roots of their own, up to 20 to a root; gate
+# buffers group their leaves within a tap's span too (run w1-2).
+CTS_SCRIPT = trencher_vr_w1/cts.tcl
+export CTS_GATE_HUB_SIZE = 8
+export CTS_GATE_HUB_SPAN = 400
+export CTS_GATE_ROOT_SIZE = 20
 export RECOVERY_NETLIST = $(W1_PLACED)/synth.v
 export RECOVERY_SETUP_MARGIN = 1.5
 CTS_INPUTS = trencher_vr_p1/recovery.tcl $(RECOVERY_NETLIST)
-CTS_SETTINGS += $(CTS_GATE_HUB_SIZE) $(RECOVERY_SETUP_MARGIN)
+CTS_SETTINGS += $(CTS_GATE_HUB_SIZE) $(CTS_GATE_HUB_SPAN) $(CTS_GATE_ROOT_SIZE) $(RECOVERY_SETUP_MARGIN)
+
+# routing
+# Detailed routing starts only from a global route within the adjusted capacity, and hold is
+# repaired at every corner on those routes. The port cells are held through repair. trencher_vr_p1's
+# relief rounds are left out: on the derivative they moved the crowding about (657, 550 and 610
+# gcells over the adjusted capacity, run w1-2).
+ROUTE_SCRIPT = trencher_vr_w1/route.tcl
+ROUTE_INPUTS = trencher_vr_p1/recovery.tcl

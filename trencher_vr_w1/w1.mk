@@ -34,7 +34,7 @@ W1_MAKE = $(MAKE) --no-print-directory LEVEL=$(W1)
 W1_PLACED_STAGES = views synth floorplan scan pdn
 
 .PHONY: $(addprefix w1-,$(W1_PLACED_STAGES)) w1-place w1-timing w1-check-floorplan w1-judge w1-picture w1-candidates \
-	w1-cts w1-global-route w1-equivalence
+	w1-cts w1-global-route w1-equivalence w1-route w1-finish w1-gds w1-routed-picture w1-check-clocks w1-test-check-clocks
 
 $(addprefix w1-,$(W1_PLACED_STAGES)): w1-%:
 	@$(W1_MAKE) W1_PART=placed $*
@@ -56,6 +56,20 @@ w1-equivalence:
 	@$(W1_MAKE) equivalence-w1
 w1-global-route:
 	@$(W1_MAKE) global-route-w1
+
+# the route stage, the final database, its GDS and pictures, and the clock check on it
+w1-route:
+	@$(W1_MAKE) route
+w1-finish:
+	@$(W1_MAKE) finish
+w1-gds:
+	@$(W1_MAKE) gds
+w1-routed-picture:
+	@$(W1_MAKE) picture
+w1-check-clocks:
+	@$(W1_MAKE) check-clocks-w1
+w1-test-check-clocks:
+	@$(W1_MAKE) test-check-clocks-w1
 
 # both candidates through placement, with their checks and figures, one after the other
 w1-candidates:
@@ -103,7 +117,8 @@ $(BUILD)/place.odb: $(STAMPS)/spares
 	$(call run,spares,env A1_PLACED_DB=$(W1_PLACED)/place.odb $(LAYOUT) trencher_vr_w1/spares.tcl)
 	@head -n 5 $(REPORTS_DIR)/spares.txt
 
-.PHONY: check-floorplan-w1 test-check-floorplan-w1 judge-w1 picture-w1 global-route-w1 equivalence-w1 test-equivalence-w1
+.PHONY: check-floorplan-w1 test-check-floorplan-w1 judge-w1 picture-w1 global-route-w1 equivalence-w1 test-equivalence-w1 \
+	check-clocks-w1 test-check-clocks-w1
 
 # the floorplan check against trencher_vr's outline, notch and pins, with both masters, on the
 # spare stage's DEF unless another is given
@@ -158,6 +173,34 @@ test-equivalence-w1: $(BUILD)/place.odb
 		> $(W1_TESTS)/equivalence.log 2>&1; then \
 		echo "the equivalence job passed a changed gate"; exit 1; fi
 	@echo "the equivalence job fails on a changed gate, as it must"
+
+# the base's clock check in both modes, on the final DEF or on another layout's, such as the tree
+# stage's (W1_CLOCK_DEF=$(BUILD)/cts.def W1_CLOCK_LAYOUT=$(BUILD)/cts.odb), whose wires it estimates
+W1_CLOCK_DEF ?= $(FINAL).def
+W1_CLOCK_LAYOUT ?= $(FINAL).odb
+
+check-clocks-w1: $(W1_CLOCK_DEF)
+	@mkdir -p $(LOGS) $(REPORTS_DIR)
+	@status=0; for mode in func shift; do \
+		echo "check_clocks_$$mode: $(CLOCK_CHECK) on $(W1_CLOCK_DEF)"; \
+		rm -f $(REPORTS_DIR)/check_clocks_$$mode.txt; \
+		env CLOCK_MODE=$$mode CLOCK_SDC=$(CONSTRAINTS)$$mode.sdc CHECK_DEF=$(W1_CLOCK_DEF) \
+			$(CLOCK_CHECK) > $(LOGS)/check_clocks_$$mode.log 2>&1 || status=1; \
+		cat $(REPORTS_DIR)/check_clocks_$$mode.txt 2>/dev/null || tail -n 30 $(LOGS)/check_clocks_$$mode.log; \
+	done; exit $$status
+
+# The clock check must fail on the same layout with one clock gate moved behind a leaf.
+test-check-clocks-w1: $(W1_CLOCK_DEF)
+	@mkdir -p $(W1_TESTS)
+	env GATE_LAYOUT=$(W1_CLOCK_LAYOUT) GATE_DEF=$(W1_TESTS)/gate_behind_leaf.def $(LAYOUT) tests/flow/gate_behind_leaf.tcl \
+		> $(W1_TESTS)/gate_behind_leaf.log 2>&1 || { tail -n 20 $(W1_TESTS)/gate_behind_leaf.log; exit 1; }
+	@grep '^gate_behind_leaf:' $(W1_TESTS)/gate_behind_leaf.log
+	@if env CLOCK_MODE=func CHECK_DEF=$(W1_TESTS)/gate_behind_leaf.def CHECK_REPORT=$(W1_TESTS)/gate_behind_leaf.txt \
+		CHECK_SPEF=$(W1_TESTS)/gate_behind_leaf.spef $(CLOCK_CHECK) > $(W1_TESTS)/gate_behind_leaf_check.log 2>&1; then \
+		echo "check_clocks passed a clock gate behind a leaf"; exit 1; fi
+	@grep -q '^FAIL gates/' $(W1_TESTS)/gate_behind_leaf.txt || { echo "gate_behind_leaf: no gates failure"; exit 1; }
+	@grep '^FAIL gates/' $(W1_TESTS)/gate_behind_leaf.txt
+	@echo "check_clocks fails on a clock gate behind a leaf, as it must"
 
 # trencher_vr_a1's global route of the tree stage's database, with overflow and timing at ss
 global-route-w1: $(BUILD)/cts.odb
