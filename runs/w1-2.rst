@@ -129,7 +129,10 @@ capacity at placement, 1,100 of them in the read channel between u_line1_odd
 and u_line1_even, where the line buffer's captured data and the warp's
 across wires run east. The read channel now takes 30 µm from the north strip
 (100 µm, north strip 94.7 µm); the floorplan check passes its 101 items and
-the placed netlist is equivalent to the RTL.
+the placed netlist is equivalent to the RTL. At placement the blend loop meets
+by 0.385 ns, the search by 0.181 ns, and every path at ss (the warp's
+across_bottom, which missed by 0.527 ns with the channel of 70 µm, now meets);
+the farthest din0 flip-flop lies 1,867.5 µm from the compositor.
 
 Overflow is given in tracks over the adjusted capacity (gcells or edges where
 counted), at placement by the judge, then at the route stage's first global
@@ -147,6 +150,8 @@ and corner squares of 100 µm                448 (408)      1,997      2,056 (1,
 and routability-driven placement            346 (317)      2,148      2,226 (1,674 gcells)
 and a third channel of 140 µm               13,609         not run
                                             (6,857)
+and a middle channel of 220 µm              545 (451)      1,559      1,901 (1,199 gcells) after setup,
+                                                                      2,371 (1,377 gcells) after hold
 =========================================== ============== ========== ===============================
 
 The routability-driven placement swells cells in full where global routes
@@ -157,7 +162,11 @@ the tree's cells, about 1,000 setup buffers and over 6,000 upsized cells fill
 the room that they had left. The third channel of 140 µm, taken from the
 north strip (65 µm left), overflowed by 13,609 tracks at placement, most of
 them at x 800 to 1,400 µm and y 1,300 to 1,700 µm, under the banks; the cause
-was not traced, and the run was stopped at the tree.
+was not traced, and the run was stopped at the tree. A middle channel of
+220 µm moves the middle column 30 µm west and widens the gap between
+u_line1_even and the notch to 210 µm; the crowding stayed at the field's
+southeast corner (1,008 tracks within x 1,600 to 1,800 µm, y 1,000 to
+1,100 µm) and grew.
 
 trencher_vr_p1's relief rounds, tried on the chosen layout after setup repair,
 did not converge (657, 550 and 610 gcells after two rounds) and were stopped
@@ -187,8 +196,10 @@ rest run from the field to the ring node and the line buffer (counted after
 setup repair). Around that corner, x 1,600 to 2,000 µm and y 900 to
 1,300 µm, lie 360 more, the middle of the tree (x 800 to 1,000 µm, y 900 to
 1,100 µm), where the 43 hubs and 46 branches stand, holds 35, and the read
-channel 21. Hold repair added 2,372 buffers for 802 endpoints within 0.1 ns
-at some corner, and 372 tracks over the adjusted capacity with them.
+channel 21. Hold repair added 2,372 buffers and resized 1,165 cells for 802
+endpoints within 0.1 ns at some corner (worst -0.167 ns, at the scan input of
+u_ring_node.bank[0].value[163]), and 372 tracks over the adjusted capacity
+with them.
 
 Slack on a new global route of the route stage's last database
 (build/trencher_vr_w1/route_global.odb), in ns:
@@ -220,11 +231,14 @@ Unfinished and unchecked
 
 - Detailed routing was not started, so there is no routed database, ECO
   stage, final DEF or GDS, and the clock check ran on the tree stage's wires
-  estimated from placement, not on extracted ones.
+  estimated from placement, not on extracted ones. ``make w1-finish``,
+  ``w1-gds`` and ``w1-routed-picture`` have not run.
 - The southeast corner of the skip engine's field keeps 839 gcells over the
-  adjusted capacity. Widening the field there (the middle channel or the east
-  channel beside u_line1_even) and tracing the 802 hold endpoints of the route
-  stage are the next steps; neither was tried.
+  adjusted capacity, and none of the floorplan and placement changes above
+  moved it. The crowding is the skip engine's own wiring where it meets the
+  ring node and the line buffer; room for it, such as a field that does not
+  end at the notch's corner, and the 802 hold endpoints of the route stage
+  (scan links among them) are the next things to look into.
 - Recovery after the tree resized no cell on the chosen layout (before 1.038,
   kept 1.038 ns) and 146 to 1,148 cells on earlier ones; what it gains in power
   was not measured, and the route stage has none.
