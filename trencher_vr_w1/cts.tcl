@@ -294,12 +294,11 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# setup at the slow corner, power recovery, then hold at every corner
+# setup at the slow corner, then hold at every corner, port cells held
 # The tree stays as built, so that the port registers keep their place in it.
 source [file join trencher_vr_p1 recovery.tcl]
 keep_port_cells
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_last_gasp
-recover_power $::env(RECOVERY_NETLIST) $::env(RECOVERY_SETUP_MARGIN) $::env(REPORTS_DIR)/recovery_cts.txt
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # legal placement

@@ -101,18 +101,16 @@ export PIN_REVISION = w1
 export BASE_DEF = $(OUTLINE_DEF)
 
 # clock tree
-# trencher_vr_p1's tree and its power recovery after setup repair, which keeps 1.5 ns of setup
-# slack at ss on the paths it sizes. The clock gates hang on hubs of their own, up to eight gates
-# within a tap's span to a hub, and the gate hubs on roots of their own, up to 20 to a root; gate
-# buffers group their leaves within a tap's span too (run w1-2).
+# trencher_vr_p1's tree, with the clock gates on hubs of their own, up to eight gates within a
+# tap's span to a hub, and the gate hubs on roots of their own, up to 20 to a root; gate buffers
+# group their leaves within a tap's span too. trencher_vr_p1's power recovery after setup repair
+# is left out: on the chosen floorplan it sized no cell down (run w1-2).
 CTS_SCRIPT = trencher_vr_w1/cts.tcl
 export CTS_GATE_HUB_SIZE = 8
 export CTS_GATE_HUB_SPAN = 400
 export CTS_GATE_ROOT_SIZE = 20
-export RECOVERY_NETLIST = $(W1_PLACED)/synth.v
-export RECOVERY_SETUP_MARGIN = 1.5
-CTS_INPUTS = trencher_vr_p1/recovery.tcl $(RECOVERY_NETLIST)
-CTS_SETTINGS += $(CTS_GATE_HUB_SIZE) $(CTS_GATE_HUB_SPAN) $(CTS_GATE_ROOT_SIZE) $(RECOVERY_SETUP_MARGIN)
+CTS_INPUTS = trencher_vr_p1/recovery.tcl
+CTS_SETTINGS += $(CTS_GATE_HUB_SIZE) $(CTS_GATE_HUB_SPAN) $(CTS_GATE_ROOT_SIZE)
 
 # routing
 # Detailed routing starts only from a global route within the adjusted capacity, and hold is
