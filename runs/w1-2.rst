@@ -36,7 +36,7 @@ Tree
 ----
 
 The tree script is now the derivative's own (trencher_vr_w1/cts.tcl), with
-trencher_vr_p1's hubs, branches, taps, leaves, pads and recovery. The log lists
+trencher_vr_p1's hubs, branches, taps, leaves and pads. The log lists
 the latest gates before balancing, which named each cause below. On the split
 RTL, at ss on the placement's wires (read channel of 70 µm):
 
@@ -144,7 +144,9 @@ Layout                                      Placement      First      After repa
                                                            route
 =========================================== ============== ========== ===============================
 read channel 70 µm                          1,516 (866)    1,658      1,179 gcells (setup and hold)
-read channel 100 µm (chosen)                874 (733)      883        1,116 (657 gcells) after setup,
+read channel 100 µm (chosen)                874 (733)      883        1,133 (640 gcells) after setup,
+                                                                      1,136 (667 gcells) after hold
+the same with the tree stage's recovery     874 (733)      883        1,116 (657 gcells) after setup,
                                                                       1,488 (839 gcells) after hold
 and corner squares of 100 µm                448 (408)      1,997      2,056 (1,599 gcells)
 and routability-driven placement            346 (317)      2,148      2,226 (1,674 gcells)
@@ -154,7 +156,8 @@ and a middle channel of 220 µm              545 (451)      1,559      1,901 (1,
                                                                       2,371 (1,377 gcells) after hold
 =========================================== ============== ========== ===============================
 
-The routability-driven placement swells cells in full where global routes
+The rows from the second on ran with the tree stage's recovery, which sized no
+cell on these layouts. The routability-driven placement swells cells in full where global routes
 against the adjusted capacity are congested. The judge at placement does not
 foretell the route stage: the corner squares and that placement each halved
 the placement's overflow and more than doubled that of the route stage, where
@@ -182,24 +185,31 @@ adjusted capacity. On the chosen layout it stops there::
 
   [INFO GRT-9010] 650 gcell edges exceed the adjusted capacity by 883 tracks; all have free tracks.
   [INFO GRT-9011] Tightest area (1669.8, 1007.4) (1697.4, 1035.0) um: 140% of what detailed routing can fill
-  route: 657 gcells over the adjusted capacity after setup repair
-  [INFO RSZ-0032] Inserted 2372 hold buffers.
-  [INFO GRT-9010] 1059 gcell edges exceed the adjusted capacity by 1488 tracks; all have free tracks.
-  Error: route.tcl, 68 route: 839 gcells over the adjusted capacity before detailed routing
+  route: 640 gcells over the adjusted capacity after setup repair
+  [INFO RSZ-0032] Inserted 2361 hold buffers.
+  [INFO GRT-9010] 829 gcell edges exceed the adjusted capacity by 1136 tracks; all have free tracks.
+  Error: route.tcl, 68 route: 667 gcells over the adjusted capacity before detailed routing
 
-874 of the 1,488 tracks lie within x 1,600 to 1,800 µm and y 1,000 to
+695 of the 1,136 tracks lie within x 1,600 to 1,800 µm and y 1,000 to
 1,100 µm, the southeast corner of the skip engine's field, where the northeast
 corner of u_line1_even (1,686, 1,004 µm) and the notch's core corner (1,876,
 1,074 µm) pinch it. Of the nets through those gcells, 68% are the skip
 engine's own or reach it through repair buffers, and 18% are scan links; the
-rest run from the field to the ring node and the line buffer (counted after
-setup repair). Around that corner, x 1,600 to 2,000 µm and y 900 to
-1,300 µm, lie 360 more, the middle of the tree (x 800 to 1,000 µm, y 900 to
-1,100 µm), where the 43 hubs and 46 branches stand, holds 35, and the read
-channel 21. Hold repair added 2,372 buffers and resized 1,165 cells for 802
-endpoints within 0.1 ns at some corner (worst -0.167 ns, at the scan input of
-u_ring_node.bank[0].value[163]), and 372 tracks over the adjusted capacity
-with them.
+rest run from the field to the ring node and the line buffer (counted on the
+run with recovery, after setup repair). Around that corner, x 1,600 to
+2,000 µm and y 900 to 1,300 µm, lie 297 more, the middle of the tree (x 800 to 1,000 µm, y 900 to
+1,100 µm), where the 43 hubs and 46 branches stand, holds 20, and the read
+channel 21. Hold repair added 2,361 buffers for 830 endpoints within 0.1 ns
+at some corner (worst -0.164 ns, at the scan input of
+u_ring_node.bank[0].value[163]).
+
+The tree stage without recovery places the same cells at the same sites as
+with it, since recovery sized none down; only the names of its hold buffers
+differ. The route stage's repair then took another course, and its overflow
+before detailed routing came out at 667 gcells instead of 839: the hold
+buffers added 3 tracks where they had added 372. Figures of this size move
+with such incidental changes, so a change to the layout is judged by a margin
+well beyond them.
 
 Slack on a new global route of the route stage's last database
 (build/trencher_vr_w1/route_global.odb), in ns:
@@ -207,18 +217,19 @@ Slack on a new global route of the route stage's last database
 ============= ============== ============== ==============
 Mode          ss_100C_1v60   tt_025C_1v80   ff_n40C_1v95
 ============= ============== ============== ==============
-func, setup   0.000          +4.678         +5.020
-func, hold    +0.374         +0.130         +0.016
-shift, setup  +3.431         +10.426        +11.528
-shift, hold   +0.374         +0.130         +0.016
+func, setup   +0.099         +4.509         +5.099
+func, hold    +0.284         +0.144         +0.041
+shift, setup  +3.377         +10.394        +11.534
+shift, hold   +0.284         +0.144         +0.041
 ============= ============== ============== ==============
 
-The blend loop meets at ss by 0.060 ns (u_line_buffer.read_slot_stage[4] to
-line_din0[12]) and the search by 0.000 ns (staged_fine[3] to
-live_slice[1].one_left[3]). The write data that w1-1 saw at 1.5 to 1.8 ns of
-slew on the tree stage's global route is buffered by the route stage's
-design repair (204 buffers on 163 nets). That route gives 950 tracks over the
-adjusted capacity where the stage's own incremental route gave 1,488, and
+The blend loop meets at ss by 0.239 ns (u_line_buffer.read_slot_stage[4] to
+line_din0[26]) and the search by 0.181 ns (staged_fine[1] to
+live_slice[0].one_left[1]). The stage's own incremental routes read hold at
+ff as +0.112 ns, this new route as +0.041 ns. The write data that w1-1 saw at
+1.5 to 1.8 ns of slew on the tree stage's global route is buffered by the
+route stage's design repair (204 buffers on 163 nets). That route gives 1,032 tracks over
+the adjusted capacity where the stage's own incremental route gave 1,136, and
 none over the full capacity.
 
 Pictures: runs/w1-2-tree.png, the tree stage's cells by unit (colours as in
@@ -233,14 +244,15 @@ Unfinished and unchecked
   stage, final DEF or GDS, and the clock check ran on the tree stage's wires
   estimated from placement, not on extracted ones. ``make w1-finish``,
   ``w1-gds`` and ``w1-routed-picture`` have not run.
-- The southeast corner of the skip engine's field keeps 839 gcells over the
-  adjusted capacity, and none of the floorplan and placement changes above
-  moved it. The crowding is the skip engine's own wiring where it meets the
+- The southeast corner of the skip engine's field keeps most of the 667
+  gcells over the adjusted capacity, and none of the floorplan and placement
+  changes above moved it. The crowding is the skip engine's own wiring where it meets the
   ring node and the line buffer; room for it, such as a field that does not
-  end at the notch's corner, and the 802 hold endpoints of the route stage
+  end at the notch's corner, and the 830 hold endpoints of the route stage
   (scan links among them) are the next things to look into.
 - Recovery after the tree resized no cell on the chosen layout (before 1.038,
-  kept 1.038 ns) and 146 to 1,148 cells on earlier ones; what it gains in power
-  was not measured, and the route stage has none.
+  kept 1.038 ns), so it was taken out of the tree stage; it had resized 146 to
+  1,148 cells on the earlier layouts, with no power measured. The route stage
+  has none either.
 - Sign-off's early, slack and electrical checks and the scan shift were not
   run on the derivative.
