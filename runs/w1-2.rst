@@ -156,8 +156,9 @@ and a middle channel of 220 µm              545 (451)      1,559      1,901 (1,
                                                                       2,371 (1,377 gcells) after hold
 =========================================== ============== ========== ===============================
 
-The rows from the second on ran with the tree stage's recovery, which sized no
-cell on these layouts. The routability-driven placement swells cells in full where global routes
+The rows from the second on ran with the tree stage's recovery, which sized
+no cell down on the chosen layout and on the corner squares' one, and 1,242
+cells on the middle channel's. The routability-driven placement swells cells in full where global routes
 against the adjusted capacity are congested. The judge at placement does not
 foretell the route stage: the corner squares and that placement each halved
 the placement's overflow and more than doubled that of the route stage, where
@@ -252,7 +253,7 @@ Unfinished and unchecked
   (scan links among them) are the next things to look into.
 - Recovery after the tree resized no cell on the chosen layout (before 1.038,
   kept 1.038 ns), so it was taken out of the tree stage; it had resized 146 to
-  1,148 cells on the earlier layouts, with no power measured. The route stage
+  1,242 cells on other layouts, with no power measured. The route stage
   has none either.
 - Sign-off's early, slack and electrical checks and the scan shift were not
   run on the derivative.
