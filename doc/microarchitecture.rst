@@ -253,7 +253,9 @@ work_lane0/1    2 x 16   pairs left in the group being drained
 ahead_lane0/1   2 x 16   next non-empty group
 =============== ======== ================================================
 
-The search over 32 groups counts, in one prefix tree, the non-empty groups
+The staged and live masks each sit behind 8 clock gates of about 132 to 136
+flip-flops, so that each gate's branch stays within a tap's span. The search
+over 32 groups counts, in one prefix tree, the non-empty groups
 below each group up to two, so that the first and second groups are found
 side by side. Each scanline slot holds 1,024 pixels, 512 words in each of its
 two SRAMs, and is cleared in 512 cycles. The resampler forces to zero a sample

@@ -1099,34 +1099,36 @@ Units of the derivative
 ============== ================================================================ =========== ===========
 Module         Change                                                           Estimate    Synthesis
 ============== ================================================================ =========== ===========
-slice_loader   occupancy of 4,096 bits, 1,024 a slot, under 32 gates of 128;    11,000      10,663
+slice_loader   occupancy of 4,096 bits, 1,024 a slot, under 32 gates of 128;    11,000      10,612
                bank addresses of 9 bits; a dense row pair written in 256 cycles
-skip_engine    opaque mask of 1,024 bits, pair mask of 512 bits, live mask      24,000      24,958
+skip_engine    opaque mask of 1,024 bits, pair mask of 512 bits, live mask      24,000      24,086
                from 1,024 occupancy bits under an 11-bit shift; the mask built
                in two levels, the next non-empty group found a cycle ahead, one
-               pair a cycle
-resampler      one more address and pixel position bit; a slot's 1,024          4,000       4,015
+               pair a cycle; the staged and live masks under 8 gates each
+resampler      one more address and pixel position bit; a slot's 1,024          4,000       3,994
                occupancy bits for each lane sample
-classifier     one more pair bit carried down the pipeline                      1,200       1,140
-compositor     one more pixel position bit                                      2,600       2,253
-line_buffer    one more address bit; a slot cleared in 512 cycles               1,700       1,577
-warp           one more address and scanline position bit                       3,800       3,062
-frame_writer   none: pixel addresses are already 32 bits                        3,500       3,314
-ring_node      SCREEN's width and x0 of 11 bits                                 2,900       2,803
-top, resets    sram_512x32 on eight SRAMs                                       100         79
-total                                                                           about       53,864
+classifier     one more pair bit carried down the pipeline                      1,200       1,141
+compositor     one more pixel position bit                                      2,600       2,433
+line_buffer    one more address bit; a slot cleared in 512 cycles               1,700       1,562
+warp           one more address and scanline position bit                       3,800       3,089
+frame_writer   none: pixel addresses are already 32 bits                        3,500       3,312
+ring_node      SCREEN's width and x0 of 11 bits                                 2,900       2,805
+top, resets    sram_512x32 on eight SRAMs                                       100         85
+total                                                                           about       53,119
                                                                                 55,000
 ============== ================================================================ =========== ===========
 
 The estimates start from trencher_vr's first synthesis by unit (run synth-2,
 36,233 cells), in which the loader took 6,051 cells and the skip engine 12,387.
 Both scale with their masks, which double. The other units gain one address or
-position bit, which adds a few percent. The synthesis column is the
-derivative's first synthesis of its final RTL (run w1-1). The resampler came
-in a third over the first estimate of 3,000, because it selects a slot's 1,024
-occupancy bits for each lane sample, and its estimate is now 4,000. Every
-other unit lies within 20% of its estimate. At 53,864 cells the outline is
-filled to 64.18% at the floorplan, where 66% was planned.
+position bit, which adds a few percent. The first synthesis of the
+derivative's RTL gave 53,864 cells (run w1-1), and the synthesis column is
+that of its RTL with the skip engine's masks under 8 gates each (run w1-2).
+The resampler came in a third over the first estimate of 3,000, because it
+selects a slot's 1,024 occupancy bits for each lane sample, and its estimate
+is now 4,000. Every other unit lies within 20% of its estimate. At 53,864
+cells the outline was filled to 64.18% at the floorplan, where 66% was
+planned.
 
 A dense row pair of 512 columns is 128 data beats, written in 256 loader cycles
 as the base writes 64 beats in 128, and it takes about 257 pair issues at two
