@@ -579,6 +579,12 @@ port-clocks-w1: w1-source
 		> $(W1_PORT_CLOCKS)/port_clocks.txt 2>&1 || { cat $(W1_PORT_CLOCKS)/port_clocks.txt; exit 1; }
 	@cat $(W1_PORT_CLOCKS)/port_clocks.txt
 
+# the warp's pixels per ready cycle in the wide derivative's workload
+.PHONY: warp-rate-w1
+warp-rate-w1: w1-source
+	env SRAM_MACRO="sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8" python3 scripts/warp_rate.py \
+		--design $(W1_JSON) --cases tests/cases_w1 --out build/warp_rate/trencher_vr_w1
+
 # The wide derivative's branch: its flow through the spare stage with the floorplan check and its
 # failing inputs, sign-off's early checks on that DEF, the equivalence of its placed netlist, and
 # sign-off's function checks and the port clock check on its copies. Its log starts and ends
@@ -589,7 +595,7 @@ ci-w1:
 	@$(MAKE) --no-print-directory w1-source
 	@$(MAKE) --no-print-directory w1-check-floorplan
 	@$(MAKE) --no-print-directory LEVEL=trencher_vr_w1 test-check-floorplan-w1 early equivalence-w1
-	@$(MAKE) --no-print-directory w1-function port-clocks-w1
+	@$(MAKE) --no-print-directory w1-function port-clocks-w1 warp-rate-w1
 	@date +'ci-w1: end %T'
 
 ci-function: model-check function f1-function test-write-error m1-function test-hold-faults test-xcheck p1-function \

@@ -24,6 +24,7 @@ parser.add_argument("--out", default="build/warp_rate/trencher_vr")
 parser.add_argument("--copy", help="folder holding a copy of the design's files at the same paths")
 parser.add_argument("--min-pixels", type=int, default=16, help="smallest band counted in the minimum")
 parser.add_argument("--bound", type=float, default=1.0, help="least pixels per ready cycle")
+parser.add_argument("--cases", help="the bench's case folder, where it is not the default")
 args = parser.parse_args()
 
 # sources
@@ -45,7 +46,7 @@ folder = pathlib.Path(args.out)
 folder.mkdir(parents=True, exist_ok=True)
 try:
     code, log = simulate(folder, kit_models(folder) + rtl + bench + [MONITOR], top,
-                         ["+test=workload", f"+period_ns={args.period}"])
+                         ["+test=workload", f"+period_ns={args.period}"] + ([f"+cases={args.cases}"] if args.cases else []))
 except (SystemExit, OSError) as error:
     fail(f"no simulation: {error}")
 lines = log.splitlines()
