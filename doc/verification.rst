@@ -741,11 +741,14 @@ workload gives 2.000000 lane samples per fed cycle over 21,588 fed cycles
 cycle in every band, the 1,024-pixel band under backpressure included.
 
 Sign-off's function checks on the derivative (``make w1-function``) pass:
-lines 99.7% and branches 99.4%, and the mutant draw catches 27 of 30 over all
-modules and 19 of 20 in control logic. The first draw caught 25 of 30; the
+lines 99.7% and branches 99.4%, and the mutant draw catches 26 of 30 over all
+modules, the bar, and 19 of 20 in control logic (run w1-3, on the RTL with the
+skip engine's masks under 8 gates each). The first draw caught 25 of 30; the
 scanline_boundary run then gained its spaced scanlines over both halves of
 the opaque mask, which catch a bypass of the compositor from three blends back
-and two stuck opaque reports (run model-w1). ``make port-clocks-w1`` binds the
+and two stuck opaque reports, and the draw caught 27 of 30 (run model-w1).
+Splitting the masks' gates drew a new survivor on one of the new gates, so the
+draw stands at the bar with no margin. ``make port-clocks-w1`` binds the
 port clock monitor to both SRAM masters and passes the twelve runs with 18
 ports watched and no edge counted. It fails on the derivative's two drawn port
 clock mutants, each on its own port:
@@ -765,9 +768,15 @@ Survivor                            Reason it survives
 u_line0_even port-1 gate's test     only power changes; sign-off's bench may not reach inside the design,
 enable at 1; u_class port-0 gate's  so the draw does not run the monitor; make port-clocks-w1 catches both
 reset term stuck open
+u_skip_engine.live_slice[2] gate's  one of the live mask's gates, new with the split, then opens in every
+reset term stuck open               cycle; no output of the twelve runs changes, and sign-off's proof did
+                                    not decide in time. Why the extra loads are never read was not
+                                    traced. No run or check of the project sees it yet; a count of each
+                                    gate's enabled cycles, as the power revision's duty run makes, is
+                                    the likely test
 resampler capture_valid without     as in the base: it copies read_valid, which is reset, from the first
 reset                               edge
-line_buffer slot 0's scanline end   the slot stays current instead of finished, which only the
+line_buffer slot 2's scanline end   the slot stays current instead of finished, which only the
 never taken                         assertions tell apart, and sign-off simulates mutants without them
 =================================== =====================================================================
 
