@@ -58,6 +58,12 @@ ci-1.7     1d4d0ec to c2a345c       CI           n/a        n/a      n/a        
 signoff-11 efdca69, clean clone     sign-off     0          0        +0.063 ns    as p1-2          0        492,622 µm²       SIGNOFF PASS on all nine; p1 model check fails
 rel-1.5    6d809a1, release bars    sign-off     0          0        +0.063 ns    as p1-2          0        492,622 µm²       --release passes on trencher_vr_p1
 p1-3       66cb728, released views  views        n/a        n/a      n/a          as p1-2          n/a      n/a               model excess on the root net; late allowance 0.2%
+signoff-12 a59273c, clean clone     sign-off     0          0        +0.063 ns    as p1-2          0        492,622 µm²       SIGNOFF PASS on all nine; model check passes
+rel-1.5.1  a59273c, release bars    sign-off     0          0        +0.063 ns    as p1-2          0        492,622 µm²       --release passes on trencher_vr_p1 (30)
+model-w1   961d29e to 61bf2a9       model        n/a        n/a      n/a          n/a              n/a      n/a               released cases unchanged; w1 cases; 27 of 30
+w1-1       4b30113 to fe14d49       placement    n/a        n/a      n/a          772 tracks       n/a      n/a               w1: two floorplans, spread chosen
+w1-2       e0fda0e to 062ea68       route stage  +0.099 ns  n/a      +0.041 ns    667 gcells       n/a      n/a               w1: tree 3.257 ns; stopped before detailed route
+w1-3       fbc832e, w1 build        CI branch    n/a        n/a      n/a          as w1-2          n/a      n/a               w1: ci-w1 passes; mutants 26 of 30
 ========== ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of
