@@ -623,3 +623,50 @@ are stitched by location on the revision's own placement: their number,
 lengths and clock domains are those of trencher_vr_a1, and their order is in
 the revision's chain list (placed/scan_chains.txt in its build folder). Every
 clock gate's test enable is on scan_en, so every flip-flop shifts.
+
+Wide derivative trencher_vr_w1
+------------------------------
+
+trencher_vr_w1 takes trencher_vr's slot at the top level: the same outline,
+notch, pins and their coordinates, supply straps and port budgets, so a top
+level that places trencher_vr can place it in the same spot. It is not yet
+routed or signed off, and no view of it is handed off yet. The cell is
+trencher_vr in every view, and the files will be named trencher_vr_w1.*.
+
+============================== ========================== ==========================
+Item                           trencher_vr                trencher_vr_w1
+============================== ========================== ==========================
+bounding box                   2,813.36 x 2,148.80 µm     the same
+notch, from the northeast      937.48 x 1,074.40 µm       the same
+corner
+pins and budgets               as built                   the same coordinates,
+                                                          5.1 ns, ring 22 ns
+rows, scanlines                256 columns, 512 pixels    512 columns, 1,024 pixels
+SRAMs                          nine 1 KB                  eight 2 KB and the 1 KB
+                                                          table
+============================== ========================== ==========================
+
+A source feeding the derivative writes the header, descriptor and SCREEN
+layouts of the Interface chapter, section Wide derivative trencher_vr_w1:
+shift in header bits 10:0, the weights and scanline_end one bit higher than in
+the base, first and last in descriptor bits 8:0 and 17:9 with row in bit 18,
+and SCREEN's width in bits 10:0 and x0 in bits 26:16. A stream laid out for the
+base is misread by the derivative, and the reverse.
+
+The clock gates move the mean clock arrival at the registers, against which the
+top level balances its tree. The figures below are those of the derivative's
+tree stage on wires estimated from placement (run w1-2), and the routed
+layout's will replace them:
+
+========== ====================== =================== ====================
+Clock      Corner                 trencher_vr         trencher_vr_w1,
+                                                      tree stage
+========== ====================== =================== ====================
+clk        ss_100C_1v60           2.77 ns             2.879 ns
+clk        tt_025C_1v80           1.55 ns             1.644 ns
+clk        ff_n40C_1v95           1.03 ns             1.127 ns
+ring_clk   ss_100C_1v60           2.26 ns             3.048 ns
+ring_clk   tt_025C_1v80           1.25 ns             1.740 ns
+ring_clk   ff_n40C_1v95           0.84 ns             1.189 ns
+========== ====================== =================== ====================
+
