@@ -90,7 +90,7 @@ export PLACE_DENSITY = 0.65
 
 # equivalence
 # The base's job reads one SRAM view; the derivative's reads each of the list.
-EQUIVALENCE = tools/eqcheck_w1.sh
+EQUIVALENCE = $(EQUIVALENCE_MASTERS)
 
 # spare stage
 # trencher_vr_a1's repeater span on the port buffer nets.
