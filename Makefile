@@ -551,11 +551,9 @@ ci: f1-source m1-source p1-source
 	@mkdir -p $(CI_LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
-	$(MAKE) --no-print-directory ci-w1 > $(CI_LOGS)/w1.log 2>&1 & w1=$$!; \
 	$(MAKE) --no-print-directory ci-layout > $(CI_LOGS)/layout.log 2>&1 || status=1; \
 	wait $$function || status=1; \
-	wait $$w1 || status=1; \
-	cat $(CI_LOGS)/function.log $(CI_LOGS)/w1.log $(CI_LOGS)/layout.log; \
+	cat $(CI_LOGS)/function.log $(CI_LOGS)/layout.log; \
 	if [ $$status -ne 0 ]; then echo "ci: a check failed"; exit 1; fi
 	@echo "ci: every check passed"
 
@@ -585,8 +583,9 @@ warp-rate-w1: w1-source
 	env SRAM_MACRO="sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8" python3 scripts/warp_rate.py \
 		--design $(W1_JSON) --cases tests/cases_w1 --out build/warp_rate/trencher_vr_w1
 
-# The wide derivative's branch: its flow through the spare stage with the floorplan check and its
-# failing inputs, sign-off's early checks on that DEF, the equivalence of its placed netlist, and
+# The wide derivative's branch, beside the ECO chains once trencher_vr's final DEF, whose pins it
+# takes, is built: its flow through the spare stage with the floorplan check and its failing
+# inputs, sign-off's early checks on that DEF, the equivalence of its placed netlist, and
 # sign-off's function checks and the port clock check on its copies. Its log starts and ends
 # with the time.
 .PHONY: ci-w1
@@ -617,8 +616,8 @@ ci-f1:
 # The two chains of ECO levels side by side, trencher_vr_f1 then trencher_vr_m1 beside
 # trencher_vr_eco_f1 then trencher_vr_eco_m1, once the starts and the patched syntheses that
 # both share are built, with the grade's layout beside them for check-released, the area
-# derivative through its spare stage, and the power revision through its own once the derivative's
-# floorplan, whose die it keeps, is built. Each m1 level: GDS, sign-off's early checks on its
+# derivative through its spare stage, the power revision through its own once the derivative's
+# floorplan, whose die it keeps, is built, and the wide derivative's branch. Each m1 level: GDS, sign-off's early checks on its
 # connection edits and equivalence of its final netlist with the m1-patched RTL; the own checks
 # of its layout and their failing inputs run in make signoff.
 ci-eco-chains: finish eco f1-synth m1-synth p1-outline
@@ -626,6 +625,7 @@ ci-eco-chains: finish eco f1-synth m1-synth p1-outline
 	$(MAKE) --no-print-directory grade > $(CI_LOGS)/grade.log 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory ci-a1 > $(CI_LOGS)/a1.log 2>&1 & a1=$$!; \
 	$(MAKE) --no-print-directory ci-p1 > $(CI_LOGS)/p1.log 2>&1 & p1=$$!; \
+	$(MAKE) --no-print-directory ci-w1 > $(CI_LOGS)/w1.log 2>&1 & w1=$$!; \
 	for level in $(M1_LEVELS); do \
 		$(MAKE) --no-print-directory ci-chain-$$level > $(CI_LOGS)/chain_$$level.log 2>&1 & eval pid_$${level}=$$!; \
 	done; \
@@ -638,7 +638,9 @@ ci-eco-chains: finish eco f1-synth m1-synth p1-outline
 	wait $$a1 || { status=1; echo "ci: the area derivative's checks failed"; }; \
 	cat $(CI_LOGS)/a1.log; \
 	wait $$p1 || { status=1; echo "ci: the power revision's checks failed"; }; \
-	cat $(CI_LOGS)/p1.log; exit $$status
+	cat $(CI_LOGS)/p1.log; \
+	wait $$w1 || { status=1; echo "ci: the wide derivative's checks failed"; }; \
+	cat $(CI_LOGS)/w1.log; exit $$status
 
 ci-chain-trencher_vr_m1 ci-chain-trencher_vr_eco_m1: ci-chain-%:
 	@$(MAKE) --no-print-directory F1_LEVEL=$(M1_START_$*) f1-early f1-equivalence test-check-spares test-spare-clocked \
