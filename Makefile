@@ -544,7 +544,9 @@ function:
 
 # every landing: the README's test command
 # The checks of the RTL and benches run beside those of the layouts, each group with its own
-# log, after the patched copies of the f1 levels are made once for both.
+# log, after the patched copies of the f1, m1 and power revision levels are made once for all.
+# The checksums of the released levels and their failing inputs, which the requirements do not
+# place in CI, run in make signoff, so that CI keeps to its 20 minutes with the wide derivative.
 CI_LOGS = build/ci
 
 ci: f1-source m1-source p1-source
@@ -601,8 +603,7 @@ ci-function: model-check function f1-function test-write-error m1-function test-
 	port-clocks-p1
 
 ci-layout: ci-flow equivalence early early-eco test-check-floorplan test-equivalence \
-	scan-shift test-scan-shift xcheck ci-grade ci-eco-chains check-released test-check-released \
-	check-except test-check-except
+	scan-shift test-scan-shift xcheck ci-grade ci-eco-chains check-except test-check-except
 
 # each f1 level to GDS, sign-off's early checks on its patched placement, equivalence of its
 # final netlist with the patched RTL, and the failing inputs of the spare, scan, clock and
@@ -766,7 +767,7 @@ signoff: finish gds picture eco grade f1 m1 m1-synth a1 p1
 	echo "equivalence of trencher_vr_p1 with m1 around the SRAM clock gates"; \
 	$(MAKE) --no-print-directory equivalence-p1-m1 equivalence-p1-wrapper dout-p1 test-equivalence-p1 || status=1; \
 	$(MAKE) --no-print-directory check-except || status=1; \
-	$(MAKE) --no-print-directory check-released || status=1; \
+	$(MAKE) --no-print-directory check-released test-check-released || status=1; \
 	$(MAKE) --no-print-directory warp-rate || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) warp-rate || status=1; \
 	$(MAKE) --no-print-directory warp-rate-f1 || status=1; \
