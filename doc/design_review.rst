@@ -637,3 +637,120 @@ Specification chapter, section Power revision trencher_vr_p1.
      - not a fault
      - None.
      -
+
+Wide derivative trencher_vr_w1
+------------------------------
+
+The plan's section on the wide derivative and its review rows W-1 to W-11
+were read before the derivative's specification was written. Every fix below
+is part of the Specification chapter, section Wide derivative trencher_vr_w1,
+or of the derivative's folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W-1
+     - With the occupancy store beside the loader, north of the bank row,
+       its two readers south of the banks take all 4,096 bits across a
+       489.7 µm channel, short even of one slot's 1,024 bits.
+     - serious
+     - The store sits south of the bank row beside the skip engine and the
+       resampler, and only the loader's write select crosses the bank row.
+     - global route overflow at the first placement (run w1-1: 772 tracks
+       over the adjusted capacity, none over the full)
+   * - W-2
+     - The gated tree of p1 on trencher_vr's die, with about 3,600 more
+       flip-flops and sixteen SRAM clock pins on 683 µm macros, starts about
+       3.41 ns against 3.5 ns.
+     - serious
+     - The tree is budgeted by stage (ungated sinks about 2.9 ns, gated
+       branches within about 0.45 ns of them, occupancy gates of 128
+       flip-flops), and the first tree is judged against 3.35 ns at ss
+       before routing.
+     - the first tree reached 3.678 ns at ss (run w1-1); with the masks
+       under gates of about 134 flip-flops and the gate hubs on roots of
+       their own, 3.257 ns, skew 0.397 ns and port registers 0.148 ns from
+       the mean at ss on placement wires (run w1-2, own clock check); the
+       routed tree is open
+   * - W-3
+     - Every reused stage takes one SRAM master, and changing the shared
+       files breaks the released levels' byte-for-byte rule.
+     - serious
+     - The derivative's folder gives those stages the list of both masters;
+       the released scripts keep their content.
+     - make check-released; the derivative's floorplan check and early
+       checks on its placed DEF (make ci-w1); sign-off grid and LVS not yet
+       run
+   * - W-4
+     - trencher_vr_p1's views fail the model check by up to 1.4 ps at ss,
+       with the cause untraced, and w1 puts the same gates on a longer trunk.
+     - serious
+     - The miss is traced before w1's tree is built: the generator times a
+       slow clock root net later than the layout, and the check's late
+       allowance of 0.2% of the arc is derived from all nine levels. The
+       generator takes no setting for it, so w1's views come from the same
+       generator.
+     - make trace-model-arc and make check-models on all nine levels (run
+       p1-3); the model check on w1's views is not yet run
+   * - W-5
+     - The blend's write-back spans every line SRAM, about 2.4 mm with the
+       slots as columns against 1.37 mm in trencher_vr.
+     - minor
+     - Each candidate gives the compositor's distance to its farthest din0
+       flip-flop beside the blend loop's placed slack.
+     - run w1-1 (columns 1,436.7 µm and -1.687 ns; spread 1,869.0 µm and
+       +0.267 ns)
+   * - W-6
+     - The section gave the 2 KB macro the 1 KB macro's pin edges and wrong
+       bit, flip-flop and channel figures.
+     - minor
+     - The figures are corrected, and the tree and pin registers are sized
+       from them.
+     - the floorplan check (101 of 101, run w1-1); the first synthesis by
+       unit (53,864 cells, run w1-1)
+   * - W-7
+     - The hand-off named the header and SCREEN layouts but not the
+       descriptor's, and the gates move the mean clock arrival by about
+       0.6 ns.
+     - minor
+     - The Interface chapter gives the header, descriptor and SCREEN
+       layouts beside the base's; the integration section gives the mean
+       clock arrival per corner once the tree is built.
+     - the Interface and Integration chapters, sections Wide derivative
+       trencher_vr_w1 (mean clock arrival of the tree stage on placement
+       wires, run w1-2); the routed layout's arrival is open
+   * - W-8
+     - w1 adds a synthesis, a placement, a proof and function checks at
+       twice the row length to a CI of about 19 minutes.
+     - minor
+     - w1's jobs run on a named branch of CI (ci-w1) that is measured.
+     - CI time on a clean clone (run record ci-1.8)
+   * - W-9
+     - The locked bench allows 128 cycles a packet in dense_sparse, and a
+       dense row pair of 512 columns takes 256 loader cycles.
+     - minor
+     - The derivative's bench patch scales the allowance with the row
+       length (256).
+     - the dense_sparse run on the derivative (make w1-function)
+   * - W-10
+     - Both pin revisions of trencher_vr ship, and the section built only
+       the south-edge pins without saying why.
+     - minor
+     - The specification states that the console's top level keeps
+       trencher_vr's floorplan, and that an east-edge variant would be a pin
+       ECO of the routed derivative.
+     -
+   * - W-11
+     - Checked and cleared: ten places for nine, about 66% over the L, the
+       slot sizes, the loader and issue cycles of a dense row pair, the 2 KB
+       read inside the half cycle and the static drop.
+     - not a fault
+     - None.
+     -
+

@@ -64,6 +64,7 @@ model-w1   961d29e to 61bf2a9       model        n/a        n/a      n/a        
 w1-1       4b30113 to fe14d49       placement    n/a        n/a      n/a          772 tracks       n/a      n/a               w1: two floorplans, spread chosen
 w1-2       e0fda0e to 062ea68       route stage  +0.099 ns  n/a      +0.041 ns    667 gcells       n/a      n/a               w1: tree 3.257 ns; stopped before detailed route
 w1-3       fbc832e, w1 build        CI branch    n/a        n/a      n/a          as w1-2          n/a      n/a               w1: ci-w1 passes; mutants 26 of 30
+ci-1.8     32a05e1 to c9ff93c       CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 21 min 34 s, then 18 min 2 s
 ========== ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of

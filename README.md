@@ -98,14 +98,15 @@ and trencher_vr_a1 to those of release 1.4.1, which `make check-released`
 holds by checksum. Of the f1 plan, one item is met only in part: of the spare
 clusters' tie nets, 33 of 53 (32 of 52 in trencher_vr_eco_f1) run on met1
 alone and the rest climb to met2 or met3 (runs f1-2 and signoff-8). CI took
-19 min 15 s on an idle machine on a clean clone of c2a345c (release 1.5 with
-its records, check-released on 24 checksums) and 17 min 42 s on efdca69, with the power
-revision's flow through its spare stage, its early checks, the equivalence of
-its placed netlist and its function checks beside the ECO chains (run ci-1.7).
-With the revision's share added, a pass of 1d4d0ec took 22 min 12 s, so the m1
-levels' own checks and their failing inputs, which the requirements do not
-place in CI, moved to make signoff. CI still builds the m1 levels to GDS and
-runs their early checks and equivalence. One CI pass of 420b1eb failed after
+18 min 2 s on an idle machine on a clean clone of c9ff93c, with the wide
+derivative's branch (its flow through the spare stage with the floorplan check,
+early checks, placed equivalence, function checks, port clock check and warp
+rate) beside the ECO chains (run ci-1.8). With that branch added, a pass took
+21 min 34 s, so `make check-released` and `make test-check-released`, which
+the requirements do not place in CI, moved to make signoff. Earlier, the m1
+levels' own checks and their failing inputs moved to make signoff for the same
+reason (ci-1.7); CI still builds the m1 levels to GDS and runs their early
+checks and equivalence. One CI pass of 420b1eb failed after
 632 s with about 6 GB free on the build's disk, most likely a disk that filled
 part way, and .ci/run now stops at the start with less than 16 GB free
 (ci-1.6).
@@ -362,7 +363,7 @@ under [frozen] `except`, and make check-layers-m1 finds the li1 mask unchanged
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model checks, sign-off's function checks (lock, design, bench, coverage, mutants) on the RTL and on the patched f1, m1 and power revision copies, the failing inputs of the write-error and hold checks, the base flow through global placement with the floorplan check, equivalence of the placed netlist with the RTL, early sign-off of every level, the grade's flow through global placement with its floorplan check against the base and its equivalence with its own RTL, the f1 and m1 levels to GDS in two chains side by side (each f1 level, then its m1 level) with equivalence against the patched RTL, the area derivative and the power revision through their spare stages with their floorplan checks, sign-off's early checks and the equivalence of their placed netlists, the released levels against their checksums, the except lists against the patch reports, and the scan, four-state, spare, clock, floorplan, layer and port buffer checks with their failing inputs |
+| `make ci` | the test command: model checks, sign-off's function checks (lock, design, bench, coverage, mutants) on the RTL and on the patched f1, m1 and power revision copies, the failing inputs of the write-error and hold checks, the base flow through global placement with the floorplan check, equivalence of the placed netlist with the RTL, early sign-off of every level, the grade's flow through global placement with its floorplan check against the base and its equivalence with its own RTL, the f1 and m1 levels to GDS in two chains side by side (each f1 level, then its m1 level) with equivalence against the patched RTL, the area derivative and the power revision through their spare stages with their floorplan checks, sign-off's early checks and the equivalence of their placed netlists, the except lists against the patch reports, and the scan, four-state, spare, clock, floorplan, layer and port buffer checks with their failing inputs |
 | `make finish gds picture` | the base flow from the RTL to the routed database, DEF and GDS in `build/trencher_vr/` |
 | `make eco` | the ECO stages on the routed base database, to GDS and picture in `build/trencher_vr_eco/` |
 | `make grade` | the speed grade to GDS and picture in `build/trencher_vr_90/`; any other target runs for the grade as `make LEVEL=trencher_vr_90 <target>` |
@@ -374,7 +375,7 @@ under [frozen] `except`, and make check-layers-m1 finds the li1 mask unchanged
 | `make port-clocks-p1` | the power revision's SRAM port clock check: its RTL through the twelve runs with a monitor at every SRAM port, and two damaged copies that must fail |
 | `make trace-model-arc TRACE_REVISION=... TRACE_MODE=... TRACE_PORT=... TRACE_EDGE=...` | one late clock-to-output arc of a level's model against the layout, stage by stage, and through the views' generator in six variants |
 | `make handoff` | the hand-off views of every level in `build/<level>/handoff/`: database, GDS, abstract, func and shift timing models and SPEF per corner, netlist, one SDC per mode |
-| `make signoff` | rebuilds all nine levels to GDS, runs `signoff run` on each (three at a time), then the project's own checks on each layout (the m1 levels' with their failing inputs), the power records, duty runs and gating record with their failing inputs, the revision's proofs against m1, `check-except`, `check-released`, the warp rate of each RTL, the views and `make check-models`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | rebuilds all nine levels to GDS, runs `signoff run` on each (three at a time), then the project's own checks on each layout (the m1 levels' with their failing inputs), the power records, duty runs and gating record with their failing inputs, the revision's proofs against m1 and its port clock check, `check-except`, `check-released` and its failing inputs, the warp rate of each RTL, the views and `make check-models`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make warp-rate`, `make LEVEL=trencher_vr_90 warp-rate` | the warp's pixels per ready cycle in each band of +test=workload |
 | `make check-released` | the synthesized netlist, final netlist and final DEF of the 78 MHz revisions against the checksums of release 1.0, of the grade against those of release 1.1, of the f1 levels against those of release 1.2, of the m1 levels against those of release 1.3, and of trencher_vr_a1 against those of release 1.4.1 |
 | `make check-except` | the [frozen] except lists of the f1 and m1 configurations against their patch stage's report; on the m1 levels also the nets whose li1-to-met1 contacts change between start and final DEF |
