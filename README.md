@@ -326,7 +326,8 @@ outline, notch and pins. Its RTL patches, bench patch, constraints, settings
 and stage scripts live in `trencher_vr_w1/`, and its cases in
 `tests/cases_w1/`. It is not released and not signed off: its flow reaches the
 clock tree and stops before detailed routing, because the global route is
-still over the adjusted capacity (below). Release 1.6 has not been made.
+still over the adjusted capacity (below). Both misses stand in
+signoff/pending. Release 1.6 has not been made.
 
 | Target | Specification | trencher_vr_w1 | Run |
 |---|---|---|---|
