@@ -1,6 +1,14 @@
 include flow/settings.mk
 include tools/tools.mk
 
+# The mend of the stream framing, STATUS[1] and the ring-reset crossings is applied last to
+# every copy of the RTL and the bench that a shipping level is built from. rtl/ and tb/ stay as
+# released.
+MEND_BASE_PATCHES = mend/rtl_base.patch
+MEND_F1_PATCHES = mend/rtl_f1.patch
+MEND_M1_PATCHES = mend/rtl_m1.patch
+MEND_BENCH_PATCHES = $(wildcard mend/bench.patch)
+
 # Another level of the design is built from its own folder's settings, which override the base's.
 LEVEL ?= $(DESIGN_NAME)
 export LEVEL
@@ -9,8 +17,16 @@ ifneq ($(LEVEL),$(DESIGN_NAME))
 include $(LEVEL)/settings.mk
 else
 CONSTRAINTS = constraints/
-unexport OUTLINE_DEF CLOCK_WINDOW_LIMIT PIN_REVISION BASE_DEF
-OUTLINE_DEF =
+unexport CLOCK_WINDOW_LIMIT PIN_REVISION BASE_DEF
+# The outline and the pins are those of the released layout, which the pin placer no longer
+# gives for the mended netlist.
+export OUTLINE_DEF = flow/trencher_vr_pins.def
+DESIGN_JSON = mend/design.json
+ifeq ($(DESIGN_JSON),mend/design.json)
+RTL_COPY = build/$(DESIGN_NAME)/source
+RTL_PATCHES = $(MEND_BASE_PATCHES)
+BENCH_PATCHES = $(MEND_BENCH_PATCHES)
+endif
 endif
 
 THREADS := 4
@@ -67,19 +83,24 @@ $(STAMPS)/views: FORCE
 $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS) &: $(STAMPS)/views
 	$(call run,views,python3 scripts/make_views.py $(SRAM_KIT_LIB) $(SRAM_KIT_LEF) $(ADDITIONAL_LIBS) $(ADDITIONAL_LEFS))
 
-# a level's own copy of the RTL, with its patches applied
+# a level's own copy of the RTL and the bench, with its patches applied
 ifdef RTL_COPY
 BASE_RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BASE_TB_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+COPY_BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(DESIGN_JSON) 2>/dev/null)
 
 $(STAMPS)/source: FORCE
-	$(call stamp,$(BASE_RTL_FILES) $(RTL_PATCHES))
+	$(call stamp,$(BASE_RTL_FILES) $(BASE_TB_FILES) $(RTL_PATCHES) $(BENCH_PATCHES))
 
-$(RTL_FILES) &: $(STAMPS)/source
+$(RTL_FILES) $(COPY_BENCH_FILES) &: $(STAMPS)/source
 	@rm -rf $(RTL_COPY)
 	@mkdir -p $(RTL_COPY)
-	cp --parents $(BASE_RTL_FILES) $(RTL_COPY)
-	@for patch in $(RTL_PATCHES); do echo "patch $$patch"; patch -s -d $(RTL_COPY) -p1 < $$patch || exit 1; done
-	@touch $(RTL_FILES)
+	cp --parents $(BASE_RTL_FILES) $(BASE_TB_FILES) $(RTL_COPY)
+	@for patch in $(RTL_PATCHES) $(BENCH_PATCHES); do echo "patch $$patch"; patch -s -d $(RTL_COPY) -p1 < $$patch || exit 1; done
+	@touch $(RTL_FILES) $(COPY_BENCH_FILES)
+
+.PHONY: source
+source: $(RTL_FILES) $(COPY_BENCH_FILES)
 endif
 
 # synthesis
@@ -291,6 +312,8 @@ test-equivalence: $(BUILD)/place.odb
 
 # checks in the simulator, on the placed netlist unless another is given
 CHECKS = $(BUILD)/checks
+# the folder that holds the level's rtl/, into which a damaged copy's patch goes
+RTL_ROOT = $(or $(patsubst %/rtl/,%,$(filter %/rtl/,$(dir $(firstword $(RTL_FILES))))),.)
 CHECK_NETLIST ?= $(BUILD)/place.v
 CHAIN_LIST ?= $(BUILD)/scan_chains.txt
 
@@ -325,7 +348,7 @@ test-xcheck:
 	@rm -rf $(CHECKS)/test_xcheck
 	@mkdir -p $(CHECKS)/test_xcheck
 	cp --parents $(RTL_FILES) $(CHECKS)/test_xcheck
-	patch -s -d $(CHECKS)/test_xcheck -p1 < tests/xcheck/awvalid_no_reset.patch
+	patch -s -d $(CHECKS)/test_xcheck/$(RTL_ROOT) -p1 < tests/xcheck/awvalid_no_reset.patch
 	@if python3 scripts/xcheck.py $(CHECKS)/test_xcheck $(addprefix $(CHECKS)/test_xcheck/,$(RTL_FILES)) \
 		> $(CHECKS)/test_xcheck/result.txt 2>&1; then \
 		cat $(CHECKS)/test_xcheck/result.txt; echo "xcheck passed a flop without reset"; exit 1; fi
@@ -337,7 +360,7 @@ test-xcheck:
 # count shifted by one, with the opaque count as its only error.
 OPAQUE_COUNT = $(CHECKS)/test_opaque_count
 BENCH_RUN = python3 -c 'import json, pathlib, sys; sys.path.insert(0, "scripts"); from simulation import kit_models, simulate; \
-	folder = pathlib.Path(sys.argv[1]); folder.mkdir(parents=True); design = json.load(open("design.json")); \
+	folder = pathlib.Path(sys.argv[1]); folder.mkdir(parents=True); design = json.load(open("$(DESIGN_JSON)")); \
 	simulate(folder, kit_models(folder) + design["files"] + design["bench"]["files"], design["bench"]["top"], sys.argv[2:])'
 
 .PHONY: test-opaque-count
@@ -370,7 +393,7 @@ test-warp-rate:
 	@rm -rf $(WARP_RATE_TEST)
 	@mkdir -p $(WARP_RATE_TEST)
 	cp --parents $(RTL_FILES) $(WARP_RATE_TEST)
-	patch -s -d $(WARP_RATE_TEST) -p1 < tests/warp_rate/credit_seven.patch
+	patch -s -d $(WARP_RATE_TEST)/$(RTL_ROOT) -p1 < tests/warp_rate/credit_seven.patch
 	@if python3 scripts/warp_rate.py --design $(DESIGN_JSON) --copy $(WARP_RATE_TEST) --period 12.8 \
 		--out $(WARP_RATE_TEST)/run > $(WARP_RATE_TEST)/result.txt 2>&1; then \
 		cat $(WARP_RATE_TEST)/result.txt; echo "warp_rate passed a warp with seven credits"; exit 1; fi
@@ -532,8 +555,9 @@ test-check-models:
 model-check:
 	python3 model/test_model.py
 	python3 model/generate_cases.py > /dev/null
-	git diff --exit-code --stat -- tests/cases
+	git diff --exit-code --stat -- tests/cases tests/cases_mend
 	python3 model/trencher_model.py tests/cases
+	python3 model/trencher_model.py tests/cases_mend
 	python3 model/generate_cases.py --geometry w1 > /dev/null
 	git diff --exit-code --stat -- tests/cases_w1
 	python3 model/trencher_model.py --geometry w1 tests/cases_w1
@@ -800,3 +824,4 @@ include trencher_vr_p1/power.mk
 include trencher_vr_p1/duty.mk
 include trencher_vr_p1/equivalence.mk
 include trencher_vr_w1/w1.mk
+include mend/mend.mk

@@ -48,13 +48,14 @@ f1-level: $(F1_FINAL).gds $(F1_FINAL).png
 f1-source: $(F1_RTL_FILES) $(F1_BENCH_FILES)
 
 $(F1_SOURCE)/stamps/source: FORCE
-	$(call stamp,$(BASE_SOURCE_FILES) $(BASE_BENCH_FILES) $(F1_RTL_PATCHES) $(F1_BENCH_PATCHES))
+	$(call stamp,$(BASE_SOURCE_FILES) $(BASE_BENCH_FILES) $(F1_RTL_PATCHES) $(F1_BENCH_PATCHES) $(MEND_F1_PATCHES) $(MEND_BENCH_PATCHES))
 
 $(F1_RTL_FILES) $(F1_BENCH_FILES) &: $(F1_SOURCE)/stamps/source
 	@rm -rf $(F1_SOURCE)/source
 	@mkdir -p $(F1_SOURCE)/source
 	cp --parents $(BASE_SOURCE_FILES) $(BASE_BENCH_FILES) $(F1_SOURCE)/source
-	@for patch in $(F1_RTL_PATCHES) $(F1_BENCH_PATCHES); do echo "patch $$patch"; patch -s -d $(F1_SOURCE)/source -p1 < $$patch || exit 1; done
+	@for patch in $(F1_RTL_PATCHES) $(F1_BENCH_PATCHES) $(MEND_F1_PATCHES) $(MEND_BENCH_PATCHES); do \
+		echo "patch $$patch"; patch -s -d $(F1_SOURCE)/source -p1 < $$patch || exit 1; done
 	@touch $(F1_RTL_FILES) $(F1_BENCH_FILES)
 
 # synthesis of the patched RTL with the base's script, settings and constraints
@@ -163,7 +164,7 @@ $(addprefix test-write-error-,$(F1_FAULTS)): test-write-error-%:
 	@rm -rf $(F1_BENCH_TEST)/$*
 	@mkdir -p $(F1_BENCH_TEST)/$*/source
 	cp --parents $(BASE_SOURCE_FILES) $(BASE_BENCH_FILES) $(F1_BENCH_TEST)/$*/source
-	@for patch in $(F1_RTL_PATCHES) $(F1_BENCH_PATCHES) tests/f1/$*.patch; do \
+	@for patch in $(F1_RTL_PATCHES) $(F1_BENCH_PATCHES) $(MEND_F1_PATCHES) $(MEND_BENCH_PATCHES) tests/f1/$*.patch; do \
 		patch -s -p1 -d $(F1_BENCH_TEST)/$*/source < $$patch || exit 1; done
 	sed 's#$(F1_SOURCE)/source/#$(F1_BENCH_TEST)/$*/source/#' $(F1_JSON) > $(F1_BENCH_TEST)/$*/design.json
 	$(F1_BENCH_RUN) $(F1_BENCH_TEST)/$*/design.json $(F1_BENCH_TEST)/$*/run +test=error_response +period_ns=12.8

@@ -7,13 +7,14 @@ M1_BENCH_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load
 m1-source: $(M1_RTL_FILES) $(M1_BENCH_FILES)
 
 $(M1_SOURCE)/stamps/source: FORCE
-	$(call stamp,$(BASE_SOURCE_FILES) $(BASE_BENCH_FILES) $(M1_PATCHES))
+	$(call stamp,$(BASE_SOURCE_FILES) $(BASE_BENCH_FILES) $(M1_PATCHES) $(MEND_M1_PATCHES) $(MEND_BENCH_PATCHES))
 
 $(M1_RTL_FILES) $(M1_BENCH_FILES) &: $(M1_SOURCE)/stamps/source
 	@rm -rf $(M1_SOURCE)/source
 	@mkdir -p $(M1_SOURCE)/source
 	cp --parents $(BASE_SOURCE_FILES) $(BASE_BENCH_FILES) $(M1_SOURCE)/source
-	@for patch in $(M1_PATCHES); do echo "patch $$patch"; patch -s -d $(M1_SOURCE)/source -p1 < $$patch || exit 1; done
+	@for patch in $(M1_PATCHES) $(MEND_M1_PATCHES) $(MEND_BENCH_PATCHES); do \
+		echo "patch $$patch"; patch -s -d $(M1_SOURCE)/source -p1 < $$patch || exit 1; done
 	@touch $(M1_RTL_FILES) $(M1_BENCH_FILES)
 
 # sign-off's function checks on the m1 copies
@@ -31,11 +32,11 @@ warp-rate-m1: m1-source
 	python3 scripts/warp_rate.py --design $(M1_JSON) --period $(CLOCK_PERIOD) --out $(WARP_RATE)/m1
 
 # Each fault copy must fail +test=error_response with the error line given for it. The copy whose
-# hold reads the ring copy of the flag without the status-fresh term differs only after a core
-# reset, where it answers the first start one ring_clk cycle late, so it is caught by the cycle
-# of that start.
+# hold reads the ring copy of the flag without the status-fresh term (tests/m1/hold_stale_flag.patch)
+# is equal in function to the mended RTL, where no snapshot is answered before the second status
+# word after a reset and the copy is fresh from the first, so it is not run.
 M1_FAULT_TEST = $(M1_SOURCE)/tests/hold_faults
-M1_FAULTS = hold_ctrl_alone hold_flag_alone no_read_back hold_kept_in_ring_reset hold_stale_flag
+M1_FAULTS = hold_ctrl_alone hold_flag_alone no_read_back hold_kept_in_ring_reset
 M1_FAULT_hold_ctrl_alone = starts held on CTRL[1] alone
 M1_FAULT_LINE_hold_ctrl_alone = CTRL\[1\] at 1 with no write error: no snapshot answered
 M1_FAULT_hold_flag_alone = starts held on the write error alone
@@ -56,7 +57,7 @@ $(addprefix test-hold-fault-,$(M1_FAULTS)): test-hold-fault-%:
 	@rm -rf $(M1_FAULT_TEST)/$*
 	@mkdir -p $(M1_FAULT_TEST)/$*/source
 	cp --parents $(BASE_SOURCE_FILES) $(BASE_BENCH_FILES) $(M1_FAULT_TEST)/$*/source
-	@for patch in $(M1_PATCHES) tests/m1/$*.patch; do \
+	@for patch in $(M1_PATCHES) $(MEND_M1_PATCHES) $(MEND_BENCH_PATCHES) tests/m1/$*.patch; do \
 		patch -s -p1 -d $(M1_FAULT_TEST)/$*/source < $$patch || exit 1; done
 	sed 's#$(M1_SOURCE)/source/#$(M1_FAULT_TEST)/$*/source/#' $(M1_JSON) > $(M1_FAULT_TEST)/$*/design.json
 	$(F1_BENCH_RUN) $(M1_FAULT_TEST)/$*/design.json $(M1_FAULT_TEST)/$*/run +test=error_response +period_ns=12.8

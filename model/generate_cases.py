@@ -759,6 +759,156 @@ TESTS = [
 ]
 
 
+# framing, source gap and ring reset cases, written to tests/cases_mend
+
+@dataclass
+class PacedCase:
+    name: str
+    frames: list
+    beats: list
+    gaps: list = field(default_factory=list)
+
+
+# a packet while no frame is open, TUSER 0 or 2 on its header
+def loose_packet(writer, frame, row_pair, last, end):
+    writer.row_pair(frame, row_pair, False, last, end)
+
+
+def headers(beats):
+    return [index for index, beat in enumerate(beats) if index == 0 or beats[index - 1].last]
+
+
+def small_frame(rng, lines, slices, shift, base, width, table=None):
+    u0, ux, uy = view(shift - 2, shift + 120, width, rng, lines)
+    scanlines = []
+    for _ in range(lines):
+        scanline = []
+        for slice_index in range(slices):
+            runs = []
+            for row in range(2):
+                first = rng.randrange(20, 60)
+                runs.append(dense(rng, row, first, first + rng.randrange(8, 40)))
+            scanline.append(Slice(shift + slice_index, rng.randrange(16), rng.randrange(16), runs))
+        scanlines.append(scanline)
+    return FrameSpec(registers(0xF0, base, 0x100, width, 0, u0, ux, uy, rng.randrange(16)),
+                     scanlines, table)
+
+
+# cycles of TVALID low before a beat that must find the loader idle
+PAUSE_CYCLES = 400
+
+
+# one-beat packets between frames, the first with scanline_end and the second with TUSER[1]
+def framing_gap(geometry):
+    rng = random.Random(1313)
+    table = make_table(rng)
+    specs = [small_frame(rng, 2, 2, 30 + 4 * index, 0x3800_0000 + 0x1000 * index, 24,
+                         table if index == 0 else None) for index in range(3)]
+    writer = StreamWriter(random.Random(13), False, geometry)
+    writer.frame(0, specs[0])
+    loose_packet(writer, 1, Slice(35, 5, 9, []), False, True)
+    writer.frame(1, specs[1])
+    loose_packet(writer, 2, Slice(36, 3, 4, []), True, False)
+    writer.frame(2, specs[2])
+    return PacedCase("framing_gap", specs, writer.beats)
+
+
+# a packet of runs over every column, sent ahead of the first frame and between two frames
+def framing_runs(geometry):
+    rng = random.Random(1414)
+    table = make_table(rng)
+    first = small_frame(rng, 2, 1, 40, 0x3900_0000, 16, table)
+    lone = Slice(0, 0, 8, [single(1, 100, 200)])
+    closing = Slice(0, 0, 0, [])
+    second = FrameSpec(registers(0xFF, 0x1000_0000, 0x800, geometry.pixels, 0, 0, 0x100, 0, 0),
+                       [[lone], [closing]])
+    flood = Slice(3, 7, 11, [Run(0, 0, geometry.columns - 1,
+                                 {column: 0x80 for column in range(geometry.columns)})])
+    writer = StreamWriter(random.Random(14), False, geometry)
+    loose_packet(writer, 0, flood, False, False)
+    writer.frame(0, first)
+    loose_packet(writer, 1, flood, False, False)
+    writer.frame(1, second)
+    return PacedCase("framing_runs", [first, second], writer.beats)
+
+
+# TUSER[0] on every header of one frame, the last with TUSER[1] as well
+def framing_inner(geometry):
+    rng = random.Random(1515)
+    table = make_table(rng)
+    spec = small_frame(rng, 2, 2, 50, 0x3a00_0000, 32, table)
+    writer = StreamWriter(random.Random(15), False, geometry)
+    writer.frame(0, spec)
+    starts = headers(writer.beats)
+    assert len(starts) == 4
+    for index in starts[1:]:
+        writer.beats[index].user |= 1
+    return PacedCase("framing_inner", [spec], writer.beats,
+                     [(index, PAUSE_CYCLES) for index in starts[1:]])
+
+
+# runs of two 4-column halves and of one, with one cycle of TVALID low before each one-half beat
+# the pause after the header and three empty descriptors lets the frame start and the loader empty
+# its queue before the runs begin
+def source_gap(geometry):
+    rng = random.Random(1616)
+    table = make_table(rng)
+    runs = [Run(row, 1, 0) for row in (0, 1, 0)]
+    for group in range(30):
+        runs.append(dense(rng, 0, 8 * group, 8 * group + 7, 30, 200))
+        runs.append(dense(rng, 1, 8 * group + 8, 8 * group + 9, 30, 200))
+    width = 64
+    u0, ux, uy = view(10, 260, width, rng, 2)
+    spec = FrameSpec(registers(0xF8, 0x3b00_0000, 0x100, width, 0, u0, ux, uy, 5),
+                     [[Slice(12, 7, 9, runs)], [Slice(12, 4, 6, [])]], table)
+    writer = StreamWriter(random.Random(16), False, geometry)
+    writer.frame(0, spec)
+    gaps = [(4, PAUSE_CYCLES)] + [(4 + 4 * group + 3, 1) for group in range(30)]
+    return PacedCase("source_gap", [spec], writer.beats, gaps)
+
+
+# three small frames, the first two held across a ring reset
+def ring_reset_flight(geometry):
+    rng = random.Random(1717)
+    table = make_table(rng)
+    specs = [small_frame(rng, 2, 2, 26 + 2 * index, 0x3c00_0000 + 0x1000 * index, 24,
+                         table if index == 0 else None) for index in range(3)]
+    writer = StreamWriter(random.Random(17), False, geometry)
+    for index, spec in enumerate(specs):
+        writer.frame(index, spec)
+    return PacedCase("ring_reset_flight", specs, writer.beats)
+
+
+PACED_TESTS = [
+    framing_gap,
+    framing_runs,
+    framing_inner,
+    source_gap,
+    ring_reset_flight,
+]
+
+
+def write_paced_case(directory, case, geometry):
+    check_positions(case.beats, geometry)
+    register_sets = [spec.registers for spec in case.frames]
+    tables = {index: spec.table for index, spec in enumerate(case.frames) if spec.table is not None}
+    result = render(case.beats, register_sets, tables, geometry)
+    assert len(result.frames) == len(case.frames)
+
+    write_hex(directory / "stream.hex", [beat.word() for beat in case.beats], 20)
+    words = []
+    for spec in case.frames:
+        words.extend(spec.registers.words())
+    write_hex(directory / "registers.hex", words, 8)
+    for index, table in tables.items():
+        write_hex(directory / ("table.hex" if index == 0 else f"table_{index}.hex"), table, 8)
+    for name, (lines, digits) in expected_files(result).items():
+        write_hex(directory / f"{name}.hex", lines, digits)
+    if case.gaps:
+        write_hex(directory / "gaps.hex", [(cycles << 32) | beat for beat, cycles in case.gaps], 12)
+    return result
+
+
 # output
 
 def estimate_cycles(case, result):
@@ -814,7 +964,8 @@ def cases_folder(name):
 def main(arguments):
     parser = argparse.ArgumentParser(description="write the testbench cases and their results")
     parser.add_argument("--geometry", choices=sorted(GEOMETRIES), default="base",
-                        help="row length and scanline width (base: 256 and 512, into tests/cases; "
+                        help="row length and scanline width (base: 256 and 512, into tests/cases "
+                             "and tests/cases_mend; "
                              "w1: 512 and 1,024, into tests/cases_w1)")
     options = parser.parse_args(arguments)
     geometry = GEOMETRIES[options.geometry]
@@ -836,6 +987,17 @@ def main(arguments):
         if case.spaced is not None:
             result = write_case(directory, case.spaced, "_spaced", seed + 200, geometry)
             print(summary(case.name + "_spaced", case.spaced, result))
+
+    if geometry != BASE:
+        return
+    for build in PACED_TESTS:
+        case = build(geometry)
+        directory = TESTS_FOLDER / "cases_mend" / case.name
+        directory.mkdir(parents=True, exist_ok=True)
+        for stale in directory.glob("*.hex"):
+            stale.unlink()
+        result = write_paced_case(directory, case, geometry)
+        print(summary(case.name, case, result))
 
 
 if __name__ == "__main__":

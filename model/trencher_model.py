@@ -291,14 +291,12 @@ def parse_stream(beats, geometry=BASE):
     for packet in split_packets(beats):
         header = packet[0]
 
-        # packets outside a frame are dropped whole, as after a core reset
+        # packets outside a frame are dropped whole, and TUSER[0] inside one is ignored
         if frame is None:
             if not header.user & 1:
                 dropped_cycles += len(packet)
                 continue
             frame = Frame()
-        elif header.user & 1:
-            raise ValueError("frame start inside a frame")
 
         row_pair = parse_packet(packet, geometry)
         scanline.append(row_pair)

@@ -1,5 +1,5 @@
 include = "signoff/trencher_vr.limits.toml"
-design = "design.json"
+design = "mend/design.json"
 
 [files]
 synth = "build/trencher_vr/synth.v"

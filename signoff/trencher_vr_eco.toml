@@ -1,5 +1,5 @@
 include = "signoff/trencher_vr_eco.limits.toml"
-design = "design.json"
+design = "mend/design.json"
 
 [files]
 synth = "build/trencher_vr/synth.v"
@@ -114,24 +114,27 @@ keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outli
 # where the longer wires need it
 except = [
     "m_axi_*",
-    "_4074_", "_4075_", "_4076_", "_4077_", "_4078_", "_4079_", "_4080_",
-    "_4081_", "_4082_", "_4083_", "_4084_", "_4085_", "input5050", "input5051",
-    "input5052", "input5053", "input5054", "output5156", "output5157", "output5158", "output5159",
-    "output5160", "output5161", "output5162", "output5163", "output5164", "output5165", "output5166",
-    "output5167", "output5168", "output5169", "output5170", "output5171", "output5172", "output5173",
-    "output5174", "output5175", "output5176", "output5177", "output5178", "output5179", "output5180",
-    "output5181", "output5182", "output5183", "output5184", "output5185", "output5186", "output5187",
-    "output5188", "output5189", "output5190", "output5191", "output5192", "output5193", "output5194",
-    "output5195", "output5196", "output5197", "output5198", "output5199", "output5200", "output5201",
-    "output5202", "output5203", "output5204", "output5205", "output5206", "output5207", "output5208",
-    "output5209", "output5210", "output5211", "output5212", "output5213", "output5214", "output5215",
-    "output5216", "output5217", "output5218", "output5219", "output5220", "output5221", "output5222",
-    "output5223", "output5224", "output5225", "output5226", "output5227", "output5228", "output5229",
-    "output5230", "output5231", "output5232", "output5233", "output5234", "output5235", "output5236",
-    "output5237", "output5238", "output5239", "output5240", "output5241", "output5242", "output5243",
-    "output5244", "output5245", "output5246", "output5247", "output5248", "output5249", "output5250",
-    "output5251", "output5252", "output5253", "output5254", "output5255", "output5256", "output5257",
-    "output5258", "output5259", "output5260", "output5261", "output5262", "output5263", "output5264",
+    "_4076_", "_4077_", "_4078_", "_4079_", "_4080_", "_4081_", "_4082_", "_4083_", "_4084_",
+    "_4085_", "_4086_", "_4087_", "input5151", "input5152", "input5153", "input5154",
+    "input5155", "output5257", "output5258", "output5259", "output5260", "output5261",
+    "output5262", "output5263", "output5264", "output5265", "output5266", "output5267",
+    "output5268", "output5269", "output5270", "output5271", "output5272", "output5273",
+    "output5274", "output5275", "output5276", "output5277", "output5278", "output5279",
+    "output5280", "output5281", "output5282", "output5283", "output5284", "output5285",
+    "output5286", "output5287", "output5288", "output5289", "output5290", "output5291",
+    "output5292", "output5293", "output5294", "output5295", "output5296", "output5297",
+    "output5298", "output5299", "output5300", "output5301", "output5302", "output5303",
+    "output5304", "output5305", "output5306", "output5307", "output5308", "output5309",
+    "output5310", "output5311", "output5312", "output5313", "output5314", "output5315",
+    "output5316", "output5317", "output5318", "output5319", "output5320", "output5321",
+    "output5322", "output5323", "output5324", "output5325", "output5326", "output5327",
+    "output5328", "output5329", "output5330", "output5331", "output5332", "output5333",
+    "output5334", "output5335", "output5336", "output5337", "output5338", "output5339",
+    "output5340", "output5341", "output5342", "output5343", "output5344", "output5345",
+    "output5346", "output5347", "output5348", "output5349", "output5350", "output5351",
+    "output5352", "output5353", "output5354", "output5355", "output5356", "output5357",
+    "output5358", "output5359", "output5360", "output5361", "output5362", "output5363",
+    "output5364", "output5365",
 ]
 reason = "the m_axi pins move to the east edge of the lower leg, their port buffers follow them, and the longer wires get buffers of their own"
 

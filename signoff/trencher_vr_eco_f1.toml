@@ -117,11 +117,11 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 # from the patch stage's report, reports/f1_patch.txt). Filler and decap where new cells go are
 # not counted by the check.
 except = [
-    "u_ring_node.status_hold[38]$_DFF_P_", "u_ring_node.write_error$_DFF_PN0_",
+    "u_ring_node.status_hold[40]$_DFF_P_", "u_ring_node.write_error$_DFF_PN0_",
     "u_ring_node.write_error_copy$_DFFE_PN0P_", "spare_*_dff",
-    "rebuffer2656", "u_ring_node._2509_", "u_ring_node._2510_", "u_ring_node._2511_",
-    "u_ring_node._2512_", "u_ring_node._2513_", "u_ring_node._2514_", "u_ring_node._2515_",
-    "u_ring_node._2516_", "u_ring_node._2517_", "u_ring_node._2518_",
+    "u_ring_node._2539_", "u_ring_node._2540_", "u_ring_node._2541_", "u_ring_node._2542_",
+    "u_ring_node._2543_", "u_ring_node._2544_", "u_ring_node._2545_", "u_ring_node._2546_",
+    "u_ring_node._2547_", "u_ring_node._2548_",
 ]
 reason = "the change adds three registers as clock sinks and spare flops on no clock, and its sweep removes the gates that only the replaced logic of ring_out_data[3] used"
 

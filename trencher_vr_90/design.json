@@ -29,13 +29,13 @@
   "bench": {
     "top": "trencher_vr_tb",
     "files": [
-      "tb/stream_source.sv",
-      "tb/axi_write_slave.sv",
-      "tb/ring_master.sv",
-      "tb/trencher_vr_tb.sv"
+      "build/trencher_vr_90/source/tb/stream_source.sv",
+      "build/trencher_vr_90/source/tb/axi_write_slave.sv",
+      "build/trencher_vr_90/source/tb/ring_master.sv",
+      "build/trencher_vr_90/source/tb/trencher_vr_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases", "tests/cases_mend"],
     "seconds": 30,
     "plusargs": [
       "+test=workload",

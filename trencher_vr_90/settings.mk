@@ -4,7 +4,8 @@ DESIGN_JSON = trencher_vr_90/design.json
 CONSTRAINTS = trencher_vr_90/
 
 # own copy of the RTL, with the grade's patches applied in name order
-RTL_PATCHES = $(sort $(wildcard trencher_vr_90/*.patch))
+RTL_PATCHES = $(MEND_BASE_PATCHES) $(sort $(wildcard trencher_vr_90/*.patch))
+BENCH_PATCHES = $(MEND_BENCH_PATCHES)
 RTL_COPY = $(BUILD)/source
 
 # floorplan

@@ -35,7 +35,7 @@
       "build/m1/source/tb/trencher_vr_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": ["tests/cases", "tests/cases_mend"],
     "seconds": 30,
     "plusargs": [
       "+test=workload",

@@ -15,16 +15,18 @@ P1_BENCH_FILES = $(addprefix $(P1_SOURCE)/source/tb/,port_clock_monitor.sv strea
 
 p1-source: $(P1_RTL_FILES) $(P1_BENCH_FILES)
 
-$(P1_SOURCE)/stamps/source: $(M1_RTL_FILES) $(M1_BENCH_FILES) FORCE
-	$(call stamp,$(M1_RTL_FILES) $(M1_BENCH_FILES) $(P1_PATCHES) $(P1_BENCH_PATCHES))
+$(P1_SOURCE)/stamps/source: FORCE
+	$(call stamp,$(BASE_SOURCE_FILES) $(BASE_BENCH_FILES) $(M1_PATCHES) $(P1_PATCHES) $(MEND_M1_PATCHES) \
+		$(MEND_BENCH_PATCHES) $(P1_BENCH_PATCHES))
 
-# the revision's RTL is the m1 copy with its clock gates, and the port clock check's bench the
-# m1 copy with the SRAM port clock monitor
+# the revision's RTL is the m1-patched copy with its clock gates and the mend, and the port clock
+# check's bench the m1 bench with the mend and the SRAM port clock monitor
 $(P1_RTL_FILES) $(P1_BENCH_FILES) &: $(P1_SOURCE)/stamps/source
 	@rm -rf $(P1_SOURCE)/source
 	@mkdir -p $(P1_SOURCE)/source
-	cp -r $(M1_SOURCE)/source/rtl $(M1_SOURCE)/source/tb $(P1_SOURCE)/source/
-	@for patch in $(P1_PATCHES) $(P1_BENCH_PATCHES); do echo "patch $$patch"; patch -s -d $(P1_SOURCE)/source -p1 < $$patch || exit 1; done
+	cp --parents $(BASE_SOURCE_FILES) $(BASE_BENCH_FILES) $(P1_SOURCE)/source
+	@for patch in $(M1_PATCHES) $(P1_PATCHES) $(MEND_M1_PATCHES) $(MEND_BENCH_PATCHES) $(P1_BENCH_PATCHES); do \
+		echo "patch $$patch"; patch -s -d $(P1_SOURCE)/source -p1 < $$patch || exit 1; done
 	@touch $(P1_RTL_FILES) $(P1_BENCH_FILES)
 
 # to GDS, with its pictures

@@ -1,10 +1,10 @@
 # CTRL[1], hold on write error, loaded like CTRL[0]
-# The select is the write enable's complement, whose inverter can drive the branch to the
-# cluster; the nor3 that makes the enable itself can't.
+# The select is the write enable, whose inverter can drive the branch to the cluster; the nand3
+# that makes its complement can't.
 spare load mux2
-join load/S u_ring_node._2817_/Y
-join load/A0 u_ring_node.payload_low[1]$_DFFE_PP_/Q
-join load/A1 @u_ring_node.hold_on_error
+join load/S u_ring_node._2880_/Y
+join load/A0 @u_ring_node.hold_on_error
+join load/A1 u_ring_node.payload_low[1]$_DFFE_PP_/Q
 join load/X @u_ring_node.hold_next
 
 spare hold dff
@@ -29,12 +29,21 @@ join gate/Y @u_ring_node.start_enable_n
 spare enable inv
 join enable/A @u_ring_node.start_enable_n
 join enable/Y @u_ring_node.start_enable
-move u_ring_node._1442_/B @u_ring_node.start_enable
+move u_ring_node._1464_/A @u_ring_node.start_enable
 
 # read-back of CTRL[1] into ring_out_data[1] for a read of address 0x00
+# The decode of address 0x00 exists only in two halves, so a nand joins them with the read. The
+# cluster's nand3 is taken by the flag, so its nand4 serves, with one half on two inputs.
+spare decode nand4
+join decode/A u_ring_node._1658_/X
+join decode/B u_ring_node._1476_/Y
+join decode/C u_ring_node._1504_/Y
+join decode/D u_ring_node._1476_/Y
+join decode/Y @u_ring_node.control_read_n
+
 spare select nor2
-join select/A u_ring_node._2468_/Y
-join select/B u_ring_node._2472_/Y
+join select/A @u_ring_node.control_read_n
+join select/B @u_ring_node.control_read_n
 join select/Y @u_ring_node.control_read
 
 spare merge aoi21
@@ -44,8 +53,4 @@ join merge/Y @u_ring_node.read_bit1_n
 
 spare read inv
 join read/A @u_ring_node.read_bit1_n
-split u_ring_node._2495_/X @u_ring_node.read_bit1 read/Y merge/B1 u_ring_node.ring_out_data[1]$_DFF_PN0_/D
-
-# f1's loads on ring_in_valid's port buffer go behind a buffer
-spare valid buf4
-split input5071/X @ring_in_valid_late valid/X valid/A f1_u_ring_node__1476_/A f1_u_ring_node__2501_/A
+split u_ring_node._2525_/X @u_ring_node.read_bit1 read/Y merge/B1 u_ring_node.ring_out_data[1]$_DFF_PN0_/D
