@@ -356,6 +356,29 @@ test-xcheck:
 	@grep -Eq '^m_axi_awvalid .* FAIL$$' $(CHECKS)/test_xcheck/result.txt || { echo "no failure on m_axi_awvalid"; exit 1; }
 	@echo "xcheck fails on m_axi_awvalid without its reset, as it must"
 
+# toggles and pointers of the crossings against a reset that cuts a clock edge, on the synthesized netlist
+RESET_CUT = python3 scripts/reset_cut.py --reset-state ring=u_ring_node.ring_active \
+	--reset-state core=u_ring_node.core_active --liberty $(LIB_FILES)
+RESET_CUT_RELEASED = build/tests/reset_cut
+
+.PHONY: reset-cut test-reset-cut
+
+reset-cut: $(BUILD)/synth.v
+	$(RESET_CUT) $(ADDITIONAL_LIBS) -- $(BUILD)/synth.v
+
+# The check must fail on every group of a netlist synthesized from the RTL as released.
+test-reset-cut:
+	@$(MAKE) --no-print-directory LEVEL=$(DESIGN_NAME) BUILD=$(RESET_CUT_RELEASED) DESIGN_JSON=design.json RTL_COPY= \
+		$(RESET_CUT_RELEASED)/synth.v
+	@$(RESET_CUT) $(RESET_CUT_RELEASED)/views/$(SRAM_MACRO).lib -- $(RESET_CUT_RELEASED)/synth.v \
+		> $(RESET_CUT_RELEASED)/reset_cut.txt 2>&1; status=$$?; \
+		cat $(RESET_CUT_RELEASED)/reset_cut.txt; \
+		test $$status -eq 1 || { echo "reset_cut ended with status $$status on the released RTL"; exit 1; }
+	@for group in snapshot table status; do \
+		grep -q "^FAIL $$group: " $(RESET_CUT_RELEASED)/reset_cut.txt || { echo "no failure on $$group"; exit 1; }; \
+	done
+	@echo "reset_cut fails on the released RTL, as it must"
+
 # The spaced part of +test=scanline_boundary must pass as generated and fail on an expected lane
 # count shifted by one, with the opaque count as its only error.
 OPAQUE_COUNT = $(CHECKS)/test_opaque_count

@@ -399,6 +399,63 @@ sign-off                            function, logic, layout, timing and decks, a
 The design review's findings and the run that covers each are listed in the
 Design review chapter.
 
+Reset cuts at the crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both resets are asserted asynchronously, and a reset can therefore arrive a
+fraction of a nanosecond before a clock edge. Two storage elements that sample
+one term of asynchronously reset flops at that edge can then each take the value
+from before or after the reset. At a crossing, a handshake toggle or a Gray
+pointer must never move without the data it announces, even when such a reset
+cuts the edge. scripts/reset_cut.py checks this on the synthesized netlist, with
+pin directions and functions from the Liberty files. For each bit of the toggle
+or pointer it traces the fan-in cone of the D pin through combinational cells
+back to flops, latches and ports. The cone of the enable (GATE) of the data's
+clock gate and the cones of the data registers' D pins are traced in the same
+way. A flop is taken as reset asynchronously when its RESET_B or SET_B is not
+tied to its inactive value. Every group must meet one of two rules.
+
+Rule a holds when no flop in the three cones is reset asynchronously, apart from
+the toggle or pointer itself and its wipe flop. Neither the data nor the
+decision to move the pointer then depends on a reset at that edge.
+
+Rule b holds when the toggle's cone contains a staging flop without reset whose
+D is the net of the gate's enable, and the domain's reset-state flop. The
+toggle's next state is enumerated over all values of its cone's sources, with
+the wipe flop at 0. The toggle must hold its value whenever the reset-state flop
+is 0 and whenever every flop without reset in its cone is 0, and it must move in
+some case with the staging flop and the reset-state flop at 1. If a reset cuts
+the load at one edge, the reset-state flop is 0 by the next edge and the toggle
+holds. If the reset comes at the next edge, the data were loaded cleanly one
+edge earlier, and either outcome of the toggle is consistent with them.
+
+The groups are listed below, with register and instance names under u_ring_node,
+and the rule that the base level's netlist meets.
+
+======== ======================== ============================ ==================================== ============= ================ ====
+Group    Toggle or pointer        Data gate                    Data registers                       Wipe flop     Reset-state flop Rule
+======== ======================== ============================ ==================================== ============= ================ ====
+snapshot snapshot_acknowledge     u_snapshot_gate              snapshot, snapshot_pointer (167)     ring_wipe     ring_active      b
+table    u_table_queue.write_gray u_table_queue.word[k].u_gate u_table_queue.word[k].value (4 x 40) ring_wipe     ring_active      a
+status   status_request           u_status_gate                status_hold (40)                     u_core_wipe.q core_active      b
+======== ======================== ============================ ==================================== ============= ================ ====
+
+The snapshot acknowledge moves from answer_staged, or from dismiss_staged for a
+request that is acknowledged unanswered, and the status request from
+send_staged. The table queue's push and entry are staged in staged and
+staged_entry, and none of its cones holds an asynchronously reset flop. On the
+netlist of the RTL as released, every group fails both rules. There the toggle
+cones hold addressed, position and frame_enable on the ring side, and core_link
+and u_status_acknowledge.q on the core side, and no staging flop.
+
+make reset-cut runs the check on the level's synthesized netlist. make
+test-reset-cut synthesizes the RTL as released into build/tests/reset_cut/ and
+must see every group fail. The check also fails when the netlist or a Liberty
+file cannot be read, when a group's registers or gate are missing, and when a
+toggle's cone has more than 20 sources to enumerate. It is structural and reads
+only synthesized netlists. It does not judge whether the data loaded are the
+ones that the toggle announces.
+
 Spare cells
 -----------
 
