@@ -35,7 +35,7 @@ m_axi_wdata         out   64     clk       two RGBA8 pixels
 m_axi_wstrb         out   8      clk       0x0F, 0xF0 or 0xFF
 m_axi_wlast         out   1      clk       last beat of a burst
 m_axi_bvalid        in    1      clk       write response valid
-m_axi_bready        out   1      clk       high whenever the core is out of reset
+m_axi_bready        out   1      clk       high from the third clk edge after rst_n rises
 m_axi_bresp         in    2      clk       write response
 ring_in_valid       in    1      ring_clk  flit valid from the previous node
 ring_in_data        in    16     ring_clk  flit from the previous node
@@ -108,15 +108,18 @@ descriptor beat one cycle, and a data beat one cycle for each of its two
 counts as stored here when its column is in the run and its TKEEP bit is set,
 even if a later run overwrites it. A dropped beat costs one cycle. A dense row
 pair therefore takes 128 cycles of data, and a sparse one takes time in
-proportion to its runs. Up to four row pairs are buffered, so the stream can run
-up to three row pairs ahead of compositing.
+proportion to its runs. The costs are those of the loader, which takes beats
+from an input buffer of three, so a beat can be taken before the loader is free.
+Four row pairs are buffered, a header alone counting as one, and the input
+buffer holds up to three further beats, so the stream can run three row pairs
+ahead of compositing.
 
 A frame is open from a header with TUSER[0] to the end of the row pair with
 TUSER[1]. TUSER[0] is taken only while no frame is open, and is ignored inside
 one. Packets that arrive while no frame is open and whose header lacks TUSER[0]
 are accepted and dropped whole, which is what happens after a core reset until
-the source starts a frame. A header with TUSER[0] is held (TREADY low) until a frame start is
-possible: CTRL.enable is 1, fewer than two frames are in flight, the ring domain
+the source starts a frame. A header with TUSER[0] waits in the input buffer, which takes it
+and up to two further beats, until a frame start is possible: CTRL.enable is 1, fewer than two frames are in flight, the ring domain
 is out of reset and has answered the parameter snapshot (see `Frames`_).
 
 Frames
@@ -137,7 +140,8 @@ blended. A frame of one scanline writes nothing. A frame is done when the
 response to its last burst has been taken, or, for a frame that writes nothing,
 when its last band (or its one scanline) has left the warp. FRAMES_DONE then
 counts it.
-Frames are done in the order they started.
+Frames are done in the order they started. After a reset of either domain, no
+snapshot is answered before the second status word from the core has arrived.
 
 Writes to frame memory
 ----------------------
@@ -160,7 +164,9 @@ beats is therefore fixed by the registers. W beats may be presented before their
 burst's AW is accepted and never interleave between bursts. Rows are written in
 increasing y and frames in order. A width of zero writes nothing. Addresses
 wrap at 2^32, and a wrapped row is split at the 4 KB boundary at address 0
-like any other.
+like any other. While AWREADY and WREADY are high, a band leaves at one pixel
+per cycle: its last beat comes at most P + 2 cycles after its first, for the P
+pixels after the first beat.
 
 BREADY is high whenever the core is out of reset. Every response is counted in
 B_RESPONSES, and every response other than OKAY also in B_ERRORS. An error
@@ -190,8 +196,8 @@ Bits      Field        Meaning
 
 The node answers every request flit group whose node field is 4'h2 and request
 bit is 1, in place: the header leaves with request 0, the same node and address,
-and the status in bits 14:12; the payload leaves as the read data (command 0) or
-as received (commands 1 and 2). All other packets, responses among them, pass
+and the status in bits 14:12; the payload leaves as the read data (command 0,
+and 0 for a read answered with status 2) or as received (every other command). All other packets, responses among them, pass
 unchanged. The status is decided when the header arrives, and a write takes
 effect when its third flit has arrived. After a gap in ring_in_valid the next
 valid flit is taken as a header. A packet whose valid drops before its third
@@ -212,8 +218,11 @@ Registers
 All registers are 32 bits and live in the ring domain. Counters in the core
 domain are copied to the ring domain continuously through a handshake, so a read
 returns a value at most 2 us old, and reads 0 for up to 2 us after a ring reset.
-STATUS[1] counts only the frames whose snapshot was answered since the last ring
-reset. Unused bits read as zero.
+During a core reset, and for up to 2 us after it ends, the counters at 0x10 to
+0x15 can read their values from before it. STATUS[1] counts only the frames
+whose snapshot was answered since the last ring reset. STATUS[0] can read 1 for
+up to 2 us after a snapshot is answered, while STATUS[1] already reads 1. Unused
+bits read as zero.
 
 ======= ============== ====== =========== =============================================
 Address Name           Access Reset       Fields
@@ -255,7 +264,8 @@ A pair whose enabled pixels have all reached the threshold may be skipped, but
 the opaque mask follows write-back by several cycles, so LANE_SAMPLES and
 LIVE_SAMPLES lie between two bounds. The upper bound counts every pair with a
 live pixel. The lower bound counts only the pairs with a live pixel that had not
-reached the threshold at the end of the scanline's earlier row pairs.
+reached the threshold at the end of the scanline's earlier row pairs. For
+LIVE_SAMPLES each bound counts the live pixels of its pairs.
 
 Write error
 -----------
@@ -298,7 +308,7 @@ already carries the flag.
 ================================ ============================================================
 STATUS read                      STATUS[3]
 ================================ ============================================================
-[0] = 1 after a frame            1 if any response of that frame, or an earlier one since
+[1:0] = 01 after a frame         1 if any response of that frame, or an earlier one since
                                  rst_n, was not OKAY
 [1] = 0 after a frame            as for [0] = 1
 [0] = 0 or [1] = 1               may already show an error of a frame still in flight
@@ -324,7 +334,7 @@ Hold on write error
 In trencher_vr_m1, trencher_vr_eco_m1 and trencher_vr_a1, CTRL[1] holds new
 frame starts after a write error. While CTRL[1] is 1 and STATUS[3] reads 1, the ring node answers no
 parameter snapshot, exactly as while CTRL[0] is 0. A header with TUSER[0] then
-waits with TREADY low, and STATUS[15:8] does not count. A frame whose snapshot
+waits in the input buffer, and STATUS[15:8] does not count. A frame whose snapshot
 was already answered runs to its end and is counted as done. The hold changes
 neither B_ERRORS nor STATUS[3]. A write of CTRL takes effect for both bits when
 its third flit has arrived, so a write of CTRL[1] to 0 releases a held start as
@@ -356,18 +366,18 @@ rst_n alone        CTRL[1] keeps its value. The flag is cleared, and STATUS[3] r
                    again.
 ring_rst_n alone   CTRL[1] and CTRL[0] read 0. The flag is kept in the core and reaches STATUS[3]
                    again with the first status word after the reset. A held start keeps waiting,
-                   now for CTRL[0]. A start answered before that status word arrives is not
-                   held, so a driver that sets CTRL = 3 again must wait 2 us after the reset
-                   ends, until STATUS[3] shows the kept flag.
+                   now for CTRL[0]. No snapshot is answered before the second status word after
+                   the reset, so a start answered after CTRL = 3 is written again is held on the
+                   kept flag.
 both               CTRL[1] reads 0 and the flag is cleared. A held start is abandoned.
 ================== ===========================================================================
 
 A driver uses the hold as follows.
 
 1. It writes CTRL = 3 (enable and hold) before the first frame.
-2. It reads STATUS after each frame. A read that shows the core idle
-   (STATUS[0] at 1) with STATUS[3] at 0 shows that every frame answered so far
-   was written without an error response. The driver keeps STATUS[15:8] of that
+2. It reads STATUS after each frame. A read that shows the core idle with no
+   frame in flight (STATUS[1:0] = 01) and STATUS[3] at 0 shows that every frame
+   answered so far was written without an error response. The driver keeps STATUS[15:8] of that
    read.
 3. Once a read shows STATUS[3] at 1, no further snapshot is answered. The driver
    reads STATUS until STATUS[1] is 0, so that every frame already started is
@@ -391,7 +401,10 @@ The table has 256 entries of 32 bits: [7:0] opacity a, [15:8] red tint,
 A table write is accepted (status 0) only while the ring domain sees the core
 idle, no frame is in flight, and the four-entry write queue has room. The core
 is idle when it is out of reset, no frame is open or in flight, and no frame
-start is waiting; STATUS[0] shows the ring domain's synchronised copy. The core
+start is waiting; STATUS[0] shows the ring domain's synchronised copy. A frame
+start waits from the cycle in which its header reaches the loader, at the
+earliest the third core cycle after the header is taken, until its snapshot is
+answered. The core
 writes queued entries to the table at one per cycle whenever the lanes are idle,
 so a stream of table writes at the ring's rate is never refused for room. The
 snapshot is answered only between packets, so a write accepted at its header is
@@ -452,8 +465,9 @@ two-stage synchroniser in their own domain. Each must be held low for at least
 16 ring_clk cycles (800 ns), alone or together; that covers the synchronisers of
 both domains and the return to idle of every handshake between them. A reset
 ends at the second rising edge of its own clock after the pin rises. The
-registered ready and valid outputs of that domain can first be high one cycle
-after the reset ends, and ring_in is taken from the first cycle after it ends.
+registered ready and valid outputs of that domain can first be high after the
+third rising edge of its clock after the pin rises, m_axi_bready is high from
+that edge on, and ring_in is taken from that edge on.
 
 While rst_n is low and until its reset ends, s_axis_tready, m_axi_awvalid,
 m_axi_wvalid and m_axi_bready are low. While ring_rst_n is low and until its
@@ -468,13 +482,16 @@ rst_n alone         Every core register is reset. Frames in flight are abandoned
                     The scanline slots are cleared again before first use. The
                     ring registers, the table contents and accepted table writes
                     are kept. The ring domain sees the core leave and return, and
-                    counts no frame of the core as in flight after it.
+                    counts no frame of the core as in flight after it. STATUS[1]
+                    reads 0 within one ring_clk cycle of STATUS[2] showing the core
+                    in reset.
 ring_rst_n alone    Every ring register is reset, so CTRL.enable is 0 and no new
                     frame starts until it is set again. Frames already started in
                     the core complete with their snapshots. Table writes already
                     accepted are kept. The core counters are kept.
 both                The whole block is reset. The table contents are kept, and
-                    table writes still queued are dropped.
+                    table writes still queued are dropped. A table write accepted
+                    at least 1 us before the core reset is in the table.
 =================== ========================================================
 
 The registers that one domain samples from the other (table queue words and
@@ -492,8 +509,10 @@ A pixel live in consecutive row pairs issued     The later blend uses the earlie
 on consecutive cycles                            exactly as if they were far apart.
 The last pair of scanline j and the same pixel   The blends go to their own slots; scanline
 of scanline j+1 on consecutive cycles            j+1 starts from a cleared word.
-Table write during a frame, or between a frame   Refused (status 1), counted, no effect.
-start and its snapshot answer
+Table write during a frame                       Refused (status 1), counted, no effect.
+Table write between a frame start and its        Refused, counted and without effect, or
+snapshot answer                                  accepted and applied before that frame's
+                                                 first pixel.
 Table write answered done before a snapshot      Applied before that frame's first pixel.
 Two frames in flight                             Each uses its own snapshot; rows of frame N
                                                  are all written before those of N+1.

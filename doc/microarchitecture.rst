@@ -192,6 +192,15 @@ frame_done once every burst of the frame has its response.
 Ring node and frame start
 -------------------------
 
+The loader keeps a frame open from an accepted header with TUSER[0] to the
+close of the row pair with TUSER[1], a header alone included. A header that
+arrives while no frame is open and lacks TUSER[0] is dropped with the rest of
+its packet, and TUSER[0] on a header inside an open frame is ignored, so that
+header loads an ordinary row pair. s_axis_tready is registered. It is high for
+the next cycle while the input buffer's entries, the beat in the input
+registers and a beat taken in the current cycle leave an entry free, less the
+entry popped in the current cycle.
+
 frame_start_request is high while the loader holds a frame's first header. The
 ring node requests a snapshot from the ring domain, which answers only while
 CTRL.enable is 1. On the answer it loads the parameter bank of the next parity,
@@ -202,6 +211,27 @@ parameter outputs of each bank stay stable while its frame is in flight.
 The snapshot also carries the table queue's write pointer. issue_hold stays high
 until every write queued before the snapshot has been written to the table, one
 per cycle through table_write_*.
+
+After a reset of either domain the first status word from the core only sets
+the reference for the count of frames done, and no snapshot is answered before
+the second. That word was loaded after every earlier answer had reached the
+core, and carries the core's count of frames in flight. The ring node keeps it
+as the frames still to finish from before the reset, and their completions
+leave STATUS[1] unchanged.
+
+Either reset is asserted asynchronously and can fall just before a clock edge,
+where two flops that sample one term of reset flops can each take the value
+from before or after the reset. No handshake toggle or Gray pointer that the
+other domain samples can therefore move without its data. The table queue
+stages a push and its entry in flops without reset (staged, staged_entry),
+and one cycle later loads the entry and moves write_gray together. The snapshot
+and the status word are loaded on the answer and the send as before, and their
+toggles (snapshot_acknowledge, status_request) move one cycle later, from flops
+without reset (answer_staged, dismiss_staged, send_staged), and only while the
+domain's reset-state flop (ring_active, core_active) is still 1. A reset that
+cuts the load clears that flop before the next edge, so the toggle stays where
+it was. The Verification chapter, section Reset cuts at the crossings, gives the
+check of this structure.
 
 
 Wide derivative trencher_vr_w1

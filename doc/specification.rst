@@ -297,9 +297,9 @@ outside a fed cycle, so both values belong to one core cycle. The write channels
 are released after these reads. The window closes with both counters read once
 the core is idle after the last frame.
 
-A row pair that reaches an idle skip engine spends two fed cycles in mask
-build, its shift and load cycles, before its first issue (see the
-Microarchitecture chapter, section Issue). This fill latency is the only bubble
+A row pair that reaches an idle skip engine spends its shift and load cycles
+in mask build before its first issue, so a fill adds up to two fed cycles
+without issue (see the Microarchitecture chapter, section Issue). This fill latency is the only bubble
 that +test=workload shows. It falls once, at the first row pair of the run,
 ahead of the window. The hold stops the lanes with a row pair loaded and
 waiting for its slot, so the lanes resume without a fill. The table gives the

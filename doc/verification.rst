@@ -52,6 +52,39 @@ All twelve runs together take less than 40 s in Verilator. Every run also
 checks the whole frame-memory image against the model, so the cleared-slot and
 alpha rules are covered by all of them.
 
+Framing and ring-reset runs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Five more runs of the bench check the framing rules, the beat costs after a
+source gap and STATUS[1] after a ring reset. They read their cases from
+tests/cases_mend. Sign-off's bench check takes at most twelve runs, so they are
+not in its list. make mend-tests runs them on the copies of trencher_vr, the f1
+and m1 revisions and trencher_vr_p1, where each must pass, and make
+test-mend-tests on the RTL as released, where each must fail with the error
+given.
+
+=================== ===================================================== =====================================================
+Run                 Covers                                                First error on the RTL as released
+=================== ===================================================== =====================================================
+framing_gap         one-beat packets between frames, with TDATA[18] set   frame memory: burst 1 at 0x38000000, AWLEN 11,
+                    and with TUSER = 2, which must change nothing         expected 0x38001000
+framing_runs        a packet of runs between frames, dropped at one cycle dropped beat 61 taken in cycle 5677, against cycle
+                    a beat, and a frame after it from cleared words       5676 for a loader at the stated costs
+framing_inner       TUSER[0] on every header of one frame: one snapshot,  data beat 16 taken in cycle 5132, against cycle
+                    no stall, the frame done                              5116
+source_gap          runs with one cycle of TVALID low before a beat,      data beat 7 taken in cycle 5104, against cycle 5103
+                    every beat timed against the stated costs
+ring_reset_flight   two frames held by AWREADY and WREADY across a ring   STATUS 00000104 while the frame answered after the
+                    reset, then a third, STATUS read while it runs        ring reset is in flight
+=================== ===================================================== =====================================================
+
+Each run also checks the frame-memory image against the model. The paced runs
+time every beat from one that follows at least 200 cycles without TVALID up to
+the next header of a frame's row pair. On the RTL as released, the first
+framing_gap packet also fires the line buffer's assertion that a band spans two
+frames. The runs use the base geometry only, so trencher_vr_w1 has no such
+runs.
+
 Write error in the f1 revisions
 -------------------------------
 
@@ -221,31 +254,23 @@ no_read_back             CTRL[1] missing from the CTRL read            register 
                                                                                         00000003
 hold_kept_in_ring_reset  CTRL[1] without the reset of ring_rst_n       ring_rst_n alone ring: read of 0x00 gave 00000002, expected
                                                                                         00000000
-hold_stale_flag          the hold taken from the ring copy of the      rst_n alone      rst_n alone with a start held and CTRL[1] at 1:
-                         flag without the status-fresh term                             stream resumed 32 cycles after the reset, against
-                                                                                        28 with no write error before it
+hold_stale_flag          the hold taken from the ring copy of the      not run          equal in function to the mended m1 RTL
+                         flag without the status-fresh term
 ======================== ============================================= ================ ===================================================
 
-Every copy failed with its line on each of seeds 1 to 7 in the simulator. The
+Every copy that is run failed with its line on each of seeds 1 to 7 in the
+simulator. The
 unchanged m1 copy passed +test=error_response on seeds 1 to 24 in the
 simulator and 1 to 6 in Verilator, and all twelve runs on seeds 1 to 4 in the
 simulator and 1 to 6 in Verilator.
 
-The stale-flag copy differs from the design only after a core reset. The ring
-copy of the flag keeps its value through rst_n until the first status word
-after the reset, while status_fresh is 0 from the time the ring domain sees
-the core in reset. The first status word and the first snapshot request after
-the reset both wait for core_link, so with a frame header already waiting they
-leave the core in the same cycle and reach the ring domain in the same
-ring_clk cycle. The design answers the snapshot in that cycle, since
-status_fresh is still 0. The copy sees the old flag and answers one ring_clk
-cycle later, once the status word has loaded the cleared flag. Which frames run
-and what they write are the same, so the only trace at the ports is the cycle
-of the start. The rst_n step therefore compares it with the no-error step,
-whose reset had no write error before it. The stream went on past the skid
-queue 28 core cycles after the reset in both steps on every seed tried, and 31
-or 32 cycles after it on the stale-flag copy (32 on 22 of 24 seeds in the
-simulator, and on 6 of 6 in Verilator).
+The stale-flag copy differed from the released m1 RTL only after a core
+reset, where the first snapshot was answered in the ring_clk cycle of the
+first status word, while status_fresh was still 0. The mended RTL answers no
+snapshot before the second status word after a reset, and the first word has
+loaded the flag's copy by then, so the status-fresh term of the hold is
+redundant and the copy equals the design. No test can fail on it, and make
+test-hold-faults runs the other four.
 
 Sign-off's mutant draw on the m1 copy catches 29 of 30 mutants over all
 modules and 19 of 20 in control logic, with the two survivors of the f1 copy

@@ -133,17 +133,17 @@ patch this gives four registers:
 ================================================ ========= =====================
 Register                                         State     Master (synthesis)
 ================================================ ========= =====================
-u_ring_node.status_hold[38]$_DFF_P_              new       dfxtp_1
+u_ring_node.status_hold[40]$_DFF_P_              new       dfxtp_1
 u_ring_node.write_error$_DFF_PN0_                new       dfrtp_1
 u_ring_node.write_error_copy$_DFFE_PN0P_         new       dfrtp_1
 u_ring_node.ring_out_data[3]$_DFF_PN0_           changed   dfrtp_1
 ================================================ ========= =====================
 
-The logic in front of them, 75 gates, is copied from the new netlist into the
+The logic in front of them, 73 gates, is copied from the new netlist into the
 database as cells named ``f1_*``. Its leaves join the nets of the start's
 registers of the same name, and an input port is joined behind its port
 buffer. A new register takes the scan twin of its master. The old data net of
-ring_out_data[3] then feeds nothing, and the gates that only it used (11) are
+ring_out_data[3] then feeds nothing, and the gates that only it used (10) are
 removed. Sign-off's equiv check proves the final netlist against the synthesis
 of the patched RTL, so a register missed by the comparison fails there.
 
@@ -212,7 +212,7 @@ warp-rate-f1                 the warp's pixel rate on the patched testbench
 
 Sign-off's frozen check compares each f1 layout with its start's final DEF for
 ports, pins, pin order, outline, placement and clock tree. It excepts the three
-new registers and the spare flip-flops (clock sinks) and the 11 swept gates
+new registers and the spare flip-flops (clock sinks) and the 10 swept gates
 (placement) by name, and a goal holds the cells that the ECO adds, moves or
 resizes to 4% of the start's placed cells.
 
@@ -260,11 +260,15 @@ The patch
 ---------
 
 patch.txt is the gate-level difference of the m1 RTL patch at its three points,
-mapped by hand onto spare kinds: the next state of CTRL[1] (mux2 into the spare
-flip-flop), the effective enable on frame_enable's load in the snapshot answer
-(nand3, nand2, inv), and the read-back into ring_out_data[1]'s next state for a
-read of address 0x00 (nor2, aoi21, inv). A spare buf_4 takes the two loads that
-f1's copied logic hung on ring_in_valid's port buffer. Each ``spare`` line is
+mapped by hand onto spare kinds and onto the gates of the f1 netlist: the next
+state of CTRL[1] (mux2 into the spare flip-flop), the effective enable on
+frame_enable's load in the snapshot answer (nand3, nand2, inv), and the
+read-back into ring_out_data[1]'s next state for a read of address 0x00 (nand4,
+nor2, aoi21, inv). The f1 netlist decodes address 0x00 only in two halves,
+address[7:2] and address[1:0], so a spare nand4 joins them with the read flit's
+term, one half on two inputs, and the nor2 inverts it. f1's repair already put
+its loads on ring_in_valid's port buffer behind a buffer of its own, so no spare
+takes them. Each ``spare`` line is
 filled by the free spare of that kind nearest to the nets it joins, within
 ``M1_SPARE_LIMIT`` (300 µm), and patch.py stops if none is that near. The report
 gives each spare's kind, role and distance, the new clock sink, the chain

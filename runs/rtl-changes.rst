@@ -107,3 +107,51 @@ The patch is written for the spare cells. The hold takes write_error_copy and
 status_fresh, the registers behind STATUS[3], rather than a term of its own, so
 the effective enable needs no new register besides hold_on_error and changes
 only frame_enable's load in the snapshot answer.
+
+Mend of the framing, STATUS[1] and the ring-reset crossings
+-----------------------------------------------------------
+
+Every level that ships takes its copy with one more patch applied last:
+mend/rtl_base.patch on rtl/ (trencher_vr, trencher_vr_eco, trencher_vr_90),
+mend/rtl_f1.patch on the f1 copy and mend/rtl_m1.patch on the m1 copy, which
+trencher_vr_a1, trencher_vr_p1 and trencher_vr_w1 also take. rtl/ and tb/ stay
+as released. The first three changes were found at the ports in simulation, the
+fourth by reading the crossings against an asynchronous reset.
+
+================================ ========================================== ==============================================
+Change                           Reason                                     Effect
+================================ ========================================== ==============================================
+frame_open (slice_loader) in     synchronized was set by the first header   a packet between frames is dropped at one
+place of synchronized: set by    and cleared only by rst_n, so a packet     cycle a beat and a TUSER[0] header inside a
+an accepted TUSER[0] header      between frames loaded as a row pair, and   frame loads an ordinary row pair; one flop
+while no frame is open, cleared  a TUSER[0] header inside a frame asked     renamed, the header terms changed
+at the close of the row pair     for a second snapshot and could stop the
+with TUSER[1]; header_start      stream
+only while none is open
+queue_claimed counts a beat      TREADY counted a beat in a cycle with      the beat after a source gap is taken at the
+only when TVALID and TREADY are  TVALID low, so it dropped for a cycle      stated costs
+both high (slice_loader)         after a gap with room in the buffer
+frames in flight after a reset   the completions of frames answered before  STATUS[1] reads 1 while a frame answered
+(ring_node): the status word     a ring reset were subtracted from frames   after a ring reset is in flight. The first
+carries the core's frame count,  answered after it                          snapshot after a reset of either domain is
+no snapshot is answered before                                              answered one status word later. Three ring
+the second word after a reset,                                              flops added (status_settled, frames_stale)
+and the frames still running                                                and two bits of status_hold
+from before go to a stale count
+staged crossings (ring_node,     the snapshot acknowledge, the write        the acknowledge and the write pointer move one
+table_queue): the push and its   pointer and the status request could move  ring_clk cycle after the answer and the push,
+entry staged in flops without    without their data when a reset fell just  the status request one clk cycle after the
+reset, and the toggles moved a   before the edge, since each was enabled    send; 43 flops added in the ring domain
+cycle after their load, from a   by the same term of asynchronously reset   (answer_staged, dismiss_staged, staged,
+flop without reset, while the    flops as the data's clock gate             staged_entry) and send_staged in the core
+domain is out of reset
+================================ ========================================== ==============================================
+
+The testbench runs of the mend (mend/bench.patch, make mend-tests) pass on every
+copy and fail on the RTL as released (make test-mend-tests). The crossings'
+structure is checked on every level's synthesized netlist by make reset-cut and
+make reset-cut-levels, which fail on the RTL as released (make test-reset-cut).
+The fault copy tests/m1/hold_stale_flag.patch, which drops status_fresh from the
+hold, is equal in function to the mended m1 RTL, where no snapshot is answered
+before the second status word after a reset, so make test-hold-faults no longer
+runs it.
