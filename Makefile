@@ -379,6 +379,17 @@ test-reset-cut:
 	done
 	@echo "reset_cut fails on the released RTL, as it must"
 
+# the same check on the synthesized netlists of the other copies that ship
+RESET_CUT_NETLISTS = build/trencher_vr_90/synth.v build/f1/synth.v build/m1/synth.v \
+	build/trencher_vr_a1/placed/synth.v build/trencher_vr_p1/placed/synth.v
+
+.PHONY: reset-cut-levels
+reset-cut-levels: $(ADDITIONAL_LIBS)
+	@status=0; for netlist in $(RESET_CUT_NETLISTS); do \
+		test -f $$netlist || { echo "reset_cut: no $$netlist"; status=1; continue; }; \
+		echo "reset_cut $$netlist"; $(RESET_CUT) $(ADDITIONAL_LIBS) -- $$netlist | tail -n 1 || status=1; \
+	done; exit $$status
+
 # The spaced part of +test=scanline_boundary must pass as generated and fail on an expected lane
 # count shifted by one, with the opaque count as its only error.
 OPAQUE_COUNT = $(CHECKS)/test_opaque_count
@@ -647,10 +658,11 @@ ci-w1:
 	@date +'ci-w1: end %T'
 
 ci-function: model-check function f1-function test-write-error m1-function test-hold-faults test-xcheck p1-function \
-	port-clocks-p1
+	port-clocks-p1 mend-tests test-mend-tests
 
 ci-layout: ci-flow equivalence early early-eco test-check-floorplan test-equivalence \
-	scan-shift test-scan-shift xcheck ci-grade ci-eco-chains check-except test-check-except
+	scan-shift test-scan-shift xcheck ci-grade ci-eco-chains check-except test-check-except \
+	reset-cut test-reset-cut reset-cut-levels
 
 # each f1 level to GDS, sign-off's early checks on its patched placement, equivalence of its
 # final netlist with the patched RTL, and the failing inputs of the spare, scan, clock and

@@ -113,12 +113,13 @@ start = "build/trencher_vr_eco_f1/final/trencher_vr_eco_f1.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
 layers = ["li1", "via3", "met4", "via4", "met5"]
 except = [
-    "spare_23_dff",
-    "net534",
-    "ring_in_valid_late",
-    "spare_23_low",
-    "u_ring_node.address[5]",
+    "spare_22_dff",
+    "clknet_leaf_5_ring_clk",
+    "spare_22_low",
+    "u_ring_node._0064_",
+    "u_ring_node._1448_",
     "u_ring_node.control_read",
+    "u_ring_node.control_read_n",
     "u_ring_node.hold_clear",
     "u_ring_node.hold_next",
     "u_ring_node.hold_on_error",
@@ -127,5 +128,6 @@ except = [
     "u_ring_node.read_bit1_n",
     "u_ring_node.start_enable",
     "u_ring_node.start_enable_n",
+    "u_ring_node.u_table_queue.staged_entry[23]",
 ]
-reason = "spare_23_dff is the used spare flip-flop, which joins a leaf net of ring_clk as a new clock sink; the nets after it are those whose li1-to-met1 contacts (mcon) the patch adds, moves or removes on existing li1 pin shapes, with the li1 mask unchanged (make check-layers-m1)"
+reason = "spare_22_dff is the used spare flip-flop, which joins a leaf net of ring_clk as a new clock sink; the nets after it are those whose li1-to-met1 contacts (mcon) the patch adds, moves or removes on existing li1 pin shapes, with the li1 mask unchanged (make check-layers-m1)"
