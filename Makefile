@@ -101,6 +101,9 @@ $(RTL_FILES) $(COPY_BENCH_FILES) &: $(STAMPS)/source
 
 .PHONY: source
 source: $(RTL_FILES) $(COPY_BENCH_FILES)
+else
+.PHONY: source
+source:
 endif
 
 # synthesis
@@ -344,7 +347,7 @@ xcheck: $(BUILD)/place.odb
 	exit $$status
 
 # The check must fail on a copy of the RTL in which m_axi_awvalid has lost its reset.
-test-xcheck:
+test-xcheck: source
 	@rm -rf $(CHECKS)/test_xcheck
 	@mkdir -p $(CHECKS)/test_xcheck
 	cp --parents $(RTL_FILES) $(CHECKS)/test_xcheck
@@ -399,7 +402,7 @@ BENCH_RUN = python3 -c 'import json, pathlib, sys; sys.path.insert(0, "scripts")
 
 .PHONY: test-opaque-count
 
-test-opaque-count:
+test-opaque-count: source
 	@rm -rf $(OPAQUE_COUNT)
 	$(BENCH_RUN) $(OPAQUE_COUNT)/exact +test=scanline_boundary +period_ns=12.8
 	@grep '^BENCH' $(OPAQUE_COUNT)/exact/simulation.log | tail -n 1 | grep -qx 'BENCH PASS' || { \
@@ -423,7 +426,7 @@ warp-rate: $(RTL_FILES)
 
 # The rate must fail on a copy of the RTL whose warp issues only while fewer than 7 pixels are
 # outstanding, which gives 7 pixels every 8 cycles.
-test-warp-rate:
+test-warp-rate: source
 	@rm -rf $(WARP_RATE_TEST)
 	@mkdir -p $(WARP_RATE_TEST)
 	cp --parents $(RTL_FILES) $(WARP_RATE_TEST)
@@ -597,7 +600,7 @@ model-check:
 	python3 model/trencher_model.py --geometry w1 tests/cases_w1
 
 # function checks of sign-off on the RTL
-function:
+function: source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 # every landing: the README's test command
@@ -607,7 +610,7 @@ function:
 # place in CI, run in make signoff, so that CI keeps to its 20 minutes with the wide derivative.
 CI_LOGS = build/ci
 
-ci: f1-source m1-source p1-source
+ci: source f1-source m1-source p1-source
 	@mkdir -p $(CI_LOGS)
 	@status=0; \
 	$(MAKE) --no-print-directory ci-function > $(CI_LOGS)/function.log 2>&1 & function=$$!; \
