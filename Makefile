@@ -382,6 +382,27 @@ test-reset-cut:
 	done
 	@echo "reset_cut fails on the released RTL, as it must"
 
+# Sign-off's mutant draw leaves the status request moving every cycle (its condition stuck at 1),
+# which the bench passes at its ports. The check must fail on that copy, on the status group alone.
+RESET_CUT_FREE = build/tests/reset_cut_free
+
+.PHONY: test-reset-cut-free
+test-reset-cut-free: source
+	@rm -rf $(RESET_CUT_FREE)/source
+	@mkdir -p $(RESET_CUT_FREE)/source
+	cp -r $(RTL_COPY)/rtl $(RESET_CUT_FREE)/source/
+	patch -s -d $(RESET_CUT_FREE)/source -p1 < tests/reset_cut/status_request_free.patch
+	sed 's#"build/trencher_vr/source/rtl/#"$(RESET_CUT_FREE)/source/rtl/#' mend/design.json > $(RESET_CUT_FREE)/design.json
+	@$(MAKE) --no-print-directory LEVEL=$(DESIGN_NAME) BUILD=$(RESET_CUT_FREE) DESIGN_JSON=$(RESET_CUT_FREE)/design.json \
+		RTL_COPY= $(RESET_CUT_FREE)/synth.v
+	@$(RESET_CUT) $(RESET_CUT_FREE)/views/$(SRAM_MACRO).lib -- $(RESET_CUT_FREE)/synth.v \
+		> $(RESET_CUT_FREE)/reset_cut.txt 2>&1; status=$$?; \
+		cat $(RESET_CUT_FREE)/reset_cut.txt; \
+		test $$status -eq 1 || { echo "reset_cut ended with status $$status on the free status request"; exit 1; }
+	@grep -q '^FAIL status: ' $(RESET_CUT_FREE)/reset_cut.txt || { echo "no failure on status"; exit 1; }
+	@test $$(grep -c '^FAIL ' $(RESET_CUT_FREE)/reset_cut.txt) -eq 1 || { echo "other groups failed too"; exit 1; }
+	@echo "reset_cut fails on the free status request, as it must"
+
 # the same check on the synthesized netlists of the other copies that ship
 RESET_CUT_NETLISTS = build/trencher_vr_90/synth.v build/f1/synth.v build/m1/synth.v \
 	build/trencher_vr_a1/placed/synth.v build/trencher_vr_p1/placed/synth.v
@@ -665,7 +686,7 @@ ci-function: model-check function f1-function test-write-error m1-function test-
 
 ci-layout: ci-flow equivalence early early-eco test-check-floorplan test-equivalence \
 	scan-shift test-scan-shift xcheck ci-grade ci-eco-chains check-except test-check-except \
-	reset-cut test-reset-cut reset-cut-levels
+	reset-cut test-reset-cut test-reset-cut-free reset-cut-levels
 
 # each f1 level to GDS, sign-off's early checks on its patched placement, equivalence of its
 # final netlist with the patched RTL, and the failing inputs of the spare, scan, clock and
