@@ -116,8 +116,8 @@ except = [
     "spare_22_dff",
     "clknet_leaf_5_ring_clk",
     "spare_22_low",
-    "u_ring_node._0064_",
-    "u_ring_node._1448_",
+    "u_ring_node._0036_",
+    "u_ring_node._0218_",
     "u_ring_node.control_read",
     "u_ring_node.control_read_n",
     "u_ring_node.hold_clear",

@@ -103,6 +103,7 @@ except = [
     "clknet_leaf_5_ring_clk",
     "spare_22_low",
     "u_ring_node._0036_",
+    "u_ring_node._0064_",
     "u_ring_node.control_read",
     "u_ring_node.control_read_n",
     "u_ring_node.hold_clear",
@@ -113,6 +114,7 @@ except = [
     "u_ring_node.read_bit1_n",
     "u_ring_node.start_enable",
     "u_ring_node.start_enable_n",
+    "u_ring_node.status_fresh",
     "u_ring_node.u_table_queue.staged_entry[23]",
 ]
 reason = "spare_22_dff is the used spare flip-flop, which joins a leaf net of ring_clk as a new clock sink; the nets after it are those whose li1-to-met1 contacts (mcon) the patch adds, moves or removes on existing li1 pin shapes, with the li1 mask unchanged (make check-layers-m1)"

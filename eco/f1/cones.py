@@ -4,6 +4,7 @@ import re
 import sys
 
 SEQUENTIAL = re.compile(r"__(s?e?df|dl|s?dlclkp)")
+FLIP_FLOP = re.compile(r"__s?e?df")
 CELL = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(\s*$")
 PIN = re.compile(r"^\s*\.(\w+)\((.*?)\)\s*,?\s*$")
 
@@ -322,7 +323,9 @@ def main():
                     cone.append(cell)
                     stack.extend(n for _, n in new.inputs(cell))
 
-    # siblings: existing registers whose pin shares the new register's net
+    # siblings: existing flip-flops whose pin shares the new register's net
+    # A clock gate on the same clock net sits on a leaf a gate delay ahead of the flops, so a
+    # register that joins its leaf is clocked early.
     siblings = {}
     for name in changed:
         if name in existing:
@@ -332,6 +335,7 @@ def main():
                 continue
             found = sorted(old_by_base[base_name(other)] for other in new.cells
                            if other != name and other not in changed and base_name(other) in old_by_base
+                           and FLIP_FLOP.search(new.cells[other]["master"])
                            and new.cells[other]["pins"].get(pin) == net)
             if not found:
                 sys.exit(f"cones: no existing register shares {name}/{pin}")
