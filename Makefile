@@ -699,7 +699,7 @@ ci-f1:
 
 # The two chains of ECO levels side by side, trencher_vr_f1 then trencher_vr_m1 beside
 # trencher_vr_eco_f1 then trencher_vr_eco_m1, once the starts and the patched syntheses that
-# both share are built, with the grade's layout beside them for check-released, the area
+# both share are built, with the grade's layout beside them, the area
 # derivative through its spare stage, the power revision through its own once the derivative's
 # floorplan, whose die it keeps, is built, and the wide derivative's branch. Each m1 level: GDS, sign-off's early checks on its
 # connection edits and equivalence of its final netlist with the m1-patched RTL; the own checks
@@ -741,8 +741,9 @@ ci-grade:
 .PHONY: ci-grade
 
 # Each level must rebuild to the synthesized netlist, final netlist and final DEF it was released
-# with. The checksums were written by sha256sum, those of the 78 MHz revisions in
-# runs/release-1.0.sha256 from a build of commit 3d8c986 (release 1.0), those of the 90 MHz
+# with. Every level's copy now carries the mend, so these checks hold at commit c7890df, the last
+# before it, and make signoff no longer runs them. The checksums were written by sha256sum, those
+# of the 78 MHz revisions in runs/release-1.0.sha256 from a build of commit 3d8c986 (release 1.0), those of the 90 MHz
 # grade in runs/release-1.1.sha256 from a build of commit f799b2f (release 1.1), those of
 # the f1 levels in runs/release-1.2.sha256 from a build of commit e00a1c2 (release 1.2), and
 # those of the m1 levels in runs/release-1.3.sha256 from the clean build of commit 54c25af in
@@ -850,7 +851,6 @@ signoff: finish gds picture eco grade f1 m1 m1-synth a1 p1
 	echo "equivalence of trencher_vr_p1 with m1 around the SRAM clock gates"; \
 	$(MAKE) --no-print-directory equivalence-p1-m1 equivalence-p1-wrapper dout-p1 test-equivalence-p1 || status=1; \
 	$(MAKE) --no-print-directory check-except || status=1; \
-	$(MAKE) --no-print-directory check-released test-check-released || status=1; \
 	$(MAKE) --no-print-directory warp-rate || status=1; \
 	$(MAKE) --no-print-directory LEVEL=$(GRADE) warp-rate || status=1; \
 	$(MAKE) --no-print-directory warp-rate-f1 || status=1; \
