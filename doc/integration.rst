@@ -94,13 +94,13 @@ Clock      func             shift            Mean arrival at the registers
                                              (ss_100C_1v60, tt_025C_1v80,
                                              ff_n40C_1v95)
 ========== ================ ================ =======================================
-clk        12.8 ns (78 MHz) 40 ns (25 MHz)   2.77 ns, 1.55 ns, 1.03 ns
-ring_clk   50 ns (20 MHz)   40 ns (25 MHz)   2.26 ns, 1.25 ns, 0.84 ns
+clk        12.8 ns (78 MHz) 40 ns (25 MHz)   2.71 ns, 1.54 ns, 1.03 ns
+ring_clk   50 ns (20 MHz)   40 ns (25 MHz)   2.66 ns, 1.47 ns, 0.97 ns
 ========== ================ ================ =======================================
 
-clk and ring_clk are asynchronous to each other in both modes. The mean arrival
-is taken on the parasitics of the views, with the clock pin driven as the
-constraints drive it, and is the same for both revisions to within 2 ps. The
+clk and ring_clk are asynchronous to each other in both modes. The mean
+arrivals are those of sign-off's clocks check (run signoff-13), and they are
+the same for both revisions to within 2 ps. The
 timing models of each corner carry the block's clock tree as their minimum and
 maximum clock tree paths, and the top level balances its own tree against them.
 
@@ -314,8 +314,8 @@ s_axis_* budget, outside       5.1 ns                     5.1 ns
 m_axi_* budget, outside        5.1 ns                     5.1 ns
 ring_* budget, outside         22 ns                      22 ns
 port registers from the mean   within 0.38 ns             within 0.33 ns
-clk mean arrival, ss/tt/ff     2.65, 1.55, 1.08 ns        2.62, 1.53, 1.06 ns
-ring_clk mean arrival          2.20, 1.25, 0.86 ns        2.57, 1.45, 0.99 ns
+clk mean arrival, ss/tt/ff     2.568, 1.502, 1.044 ns     2.629, 1.534, 1.065 ns
+ring_clk mean arrival          2.577, 1.462, 0.997 ns     2.423, 1.372, 0.941 ns
 pins, outline, straps, macros  as built                   those of trencher_vr
 ============================== ========================== ==========================
 
@@ -325,8 +325,8 @@ stream and the frame-memory channels. The top level that takes the grade runs
 its clk at 11.1 ns and balances its tree against the grade's own models, whose
 clock tree paths differ from the base's. The mean arrivals in this table come
 from the project's clock check on each level's routed layout, on the flow's
-extraction, so they differ from those of the Clocks section, which are taken on
-the parasitics of the views.
+extraction (run signoff-13), so they differ from those of the Clocks section,
+which are sign-off's.
 
 The views of the grade are the same set as those of the other levels, with the
 file names trencher_vr_90.*, and make check-models checks its func and shift
@@ -364,19 +364,24 @@ scan chains                    the start's, with one flop the start's, with one 
 The views are the same set as those of the other levels, with the file names
 trencher_vr_f1.* and trencher_vr_eco_f1.*, and make check-models checks their
 func and shift models in the same way. The chain order is in each level's
-routed netlist. Chains 0, 1, 5 and 6 hold 1,175 flops, chains 2 to 4 hold
-1,174, and chain 7 holds 820.
+routed netlist. Chains 0 to 6 hold 1,175 flops each, and chain 7 holds 866
+(run signoff-13).
+
+On the layouts of run signoff-13 the project's clock check fails on ring_clk
+in both modes. Its skew is 0.941 ns at ss_100C_1v60 against the 0.6 ns limit
+and the start's 0.136 ns, and its insertion delay lies 11 to 22 ps above the
+start's at the three corners, beyond the 10 ps allowed. clk keeps the start's
+insertion delay and skew.
 
 Spare cells
 ~~~~~~~~~~~
 
-trencher_vr_f1 carries 53 clusters of 16 spare cells (848 cells, 6,300 µm²)
-and trencher_vr_eco_f1 52 (832 cells, 6,181 µm²), placed in rows over the
-logic. Every register lies within 250 µm, Manhattan, of a spare cell, the
-farthest at 223.3 µm in both (run signoff-7). Clusters 00 to 35 stand on a
-lattice of 240 µm over the logic, clusters 36 and 37 in the north strip beside
-the ring node, at about (1,326, 1,990) and (1,367, 1,987) µm in
-trencher_vr_f1, and the rest beside the registers that the lattice left
+Each f1 revision carries 52 clusters of 16 spare cells (832 cells,
+6,181 µm²), placed in rows over the logic. Every register lies within 250 µm,
+Manhattan, of a spare cell, the farthest at 216.2 µm in both (run signoff-13).
+Clusters 00 to 33 stand on a lattice of 240 µm over the logic, clusters 34
+and 35 in the north strip beside the ring node, at about (1,326, 1,990) and
+(1,326, 1,984) µm, and the rest beside the registers that the lattice left
 farthest. The spares stage's report (reports/f1_spares.txt of each level's
 build) lists every cluster's centre, and make check-spares checks them.
 
@@ -412,9 +417,9 @@ joins the chain's scan enable net. The scan, clock and floorplan checks then
 judge it as any other flop. They pass over a spare flip-flop only while its
 clock pin is tied.
 
-In the routed layouts 33 of the 53 tie nets of trencher_vr_f1 (32 of 52 in
-trencher_vr_eco_f1) run on met1 alone, with the pins' own access, and 20 climb
-to met2 or met3, so a fix there cuts the tie on those layers too.
+In the routed layouts 32 of the 52 tie nets of each f1 revision run on met1
+alone, with the pins' own access, and 20 climb to met2 or met3 (run
+signoff-13), so a fix there cuts the tie on those layers too.
 
 Metal-only ECO m1
 -----------------
@@ -436,18 +441,18 @@ base layers                    those of trencher_vr_f1    those of trencher_vr_e
 pins, outline, macros, straps  those of trencher_vr       those of trencher_vr_eco
 port budgets, constraints      those of trencher_vr       those of trencher_vr_eco
 clock tree                     the start's, with the      the start's, with the
-                               spare flop spare_23_dff    spare flop spare_23_dff
+                               spare flop spare_22_dff    spare flop spare_22_dff
                                as a new sink on           as a new sink on
-                               clknet_leaf_6_ring_clk     clknet_leaf_6_ring_clk
+                               clknet_leaf_5_ring_clk     clknet_leaf_5_ring_clk
 scan chains                    the start's, with          the start's, with
-                               spare_23_dff added to      spare_23_dff added to
+                               spare_22_dff added to      spare_22_dff added to
                                chain 7 (ring_clk)         chain 7 (ring_clk)
 ============================== ========================== ==========================
 
 The views are the same set as those of the other levels, with the file names
 trencher_vr_m1.* and trencher_vr_eco_m1.*, built by make handoff, and make
 check-models checks their func and shift models in the same way. Chain 7 holds
-821 flops; the others are those of the f1 revisions.
+867 flops, and the others are those of the f1 revisions (run signoff-13).
 
 Masks
 ~~~~~
@@ -470,45 +475,49 @@ via4, met5        no                             0 / 0
 ================= ============================== ==========================================
 
 The polygon counts come from make check-layers-m1, which compares each layer
-of the final GDS with the start's GDS (run m1-1). All changed polygons lie in
-the box from (1,185, 1,160) to (1,396, 1,252) µm beside the ring node, and at
-ring_in_valid's port buffer near (1,318, 1,990) µm. A revision of the top level
+of the final GDS with the start's GDS (run m1-1), and are those of the layouts
+of release 1.3. Run signoff-13 did not reach that check. On its layouts
+sign-off's frozen check finds the base layers and li1, via3, met4, via4 and
+met5 unchanged, and every join and split in the patch report lies beside
+cluster 22, between about (1,240, 1,163) and (1,404, 1,222) µm. A revision of
+the top level
 that takes the m1 masks therefore exchanges mcon, met1, via, met2, via2 and met3
 of the block and keeps every other mask of the f1 revision.
 
 Spare cells used
 ~~~~~~~~~~~~~~~~
 
-Nine spares are used, eight of cluster 23 near (1,183, 1,237) µm and the buf_4
-of cluster 36. The distance is the longest Manhattan distance from the spare to a
-net that it joins, as the patch report gives it (limit 300 µm, run m1-1). The
-stitch into chain 7, between u_ring_node.address[5] and u_ring_node.address[7],
-adds 193.2 µm to the chain.
+Nine spares are used, all of cluster 22 near (1,269, 1,212) µm. The distance
+is the longest Manhattan distance from the spare to a net that it joins, as
+the patch report gives it (limit 300 µm, run signoff-13). The stitch into
+chain 7, between u_ring_node.u_table_queue.staged_entry[23] and
+staged_entry[35], adds 30.2 µm to the chain.
 
 =============== ======= ======================================= ===================================
 Spare           Kind    Role                                    Distance, trencher_vr_m1 / _eco_m1
 =============== ======= ======================================= ===================================
-spare_23_mux2   mux2    CTRL[1] next state (load on a CTRL       184.4 / 184.4 µm
+spare_22_mux2   mux2    CTRL[1] next state (load on a CTRL       100.1 / 100.1 µm
                         write, payload bit 1)
-spare_23_dff    sdfrtp  CTRL[1], reset by CTRL[0]'s reset net    195.8 / 195.8 µm
-spare_23_nand3  nand3   CTRL[1], flag copy and status fresh     193.6 / 194.0 µm
-spare_23_nand2  nand2   the effective enable                    118.5 / 118.5 µm
-spare_23_inv_a  inv     the effective enable to the answer      2.8 / 2.8 µm
-spare_23_nor2   nor2    read of address 0x00                    163.3 / 163.3 µm
-spare_23_aoi21  aoi21   CTRL[1] merged into the read data       182.4 / 182.4 µm
-spare_23_inv_b  inv     ring_out_data[1] next state             169.8 / 169.8 µm
-spare_36_buf4   buf_4   the f1 loads of ring_in_valid's port     33.2 / 33.2 µm
-                        buffer
+spare_22_dff    sdfrtp  CTRL[1], reset by CTRL[0]'s reset net    110.5 / 110.5 µm
+spare_22_nand3  nand3   CTRL[1], flag copy and status fresh     82.7 / 82.7 µm
+spare_22_nand2  nand2   the effective enable                    73.4 / 73.4 µm
+spare_22_inv_a  inv     the effective enable to the answer      2.8 / 2.8 µm
+spare_22_nand4  nand4   read of address 0x00, from the read     92.3 / 92.3 µm
+                        term and both halves of the decode
+spare_22_nor2   nor2    read of address 0x00, the nand4's       15.6 / 15.6 µm
+                        output inverted
+spare_22_aoi21  aoi21   CTRL[1] merged into the read data       137.1 / 137.1 µm
+spare_22_inv_b  inv     ring_out_data[1] next state             125.8 / 125.8 µm
 =============== ======= ======================================= ===================================
 
-ring_in_valid's port buffer now drives 40.5 fF with a slew of 0.32 ns at
-ss_100C_1v60, against 118.1 fF and 0.90 ns in trencher_vr_f1 (127.9 fF and
-0.97 ns in trencher_vr_eco_f1), and no other port buffer takes new load (make
-check-port-buffers-m1, run m1-1). The clock check finds clk's insertion and
-skew equal to the start's within 1 ps and ring_clk's within 4 ps at every
-corner in both modes, with one new ring_clk sink. 52 spare flip-flops and the
-rest of the clusters stay free in trencher_vr_m1 (51 in trencher_vr_eco_m1);
-make check-spares-m1 gives the spares used and left in each cluster.
+The patch takes no spare buf_4, so the loads that f1 placed on
+ring_in_valid's port buffer stay on it. The port buffer check (make
+check-port-buffers-m1), the clock check against the start and make
+check-spares-m1 were not run on the layouts of run signoff-13. Sign-off puts
+the m1 revisions' clock skew and mean insertion delay at those of their f1
+starts to within 1 ps. The floorplan check of trencher_vr_m1 passes over 51
+spare flip-flops whose clock pins are still tied, and the same patch leaves 51
+in trencher_vr_eco_m1.
 
 Area derivative trencher_vr_a1
 ------------------------------
@@ -522,24 +531,28 @@ view, and the files are named trencher_vr_a1.*.
 ============================== ========================== ==========================
 Item                           trencher_vr                trencher_vr_a1
 ============================== ========================== ==========================
-bounding box                   2,813.36 x 2,148.80 µm     2,110.02 x 2,118.88 µm
-die area (bounding box)        6,045,348 µm²              4,470,879 µm²
+bounding box                   2,813.36 x 2,148.80 µm     2,111.40 x 2,118.88 µm
+die area (bounding box)        6,045,348 µm²              4,473,803 µm²
 notch, from the northeast      937.48 x 1,074.40 µm       937.48 x 1,074.40 µm
 corner
-notch corner                   (1,875.88, 1,074.40)       (1,172.54, 1,044.48)
-utilization over the L at the  45.02%                     65.03%
+notch corner                   (1,875.88, 1,074.40)       (1,173.92, 1,044.48)
+utilization over the L at the  45.03%                     65.02%
 floorplan
 function                       released levels            that of trencher_vr_m1
 port budgets, constraints      5.1 ns, ring 22 ns         those of trencher_vr
 supply straps                  met5, 60 µm pitch per net  the same pitch and offset
 ============================== ========================== ==========================
 
+The figures are those of the layouts of run signoff-13, the utilization that
+of the project's floorplan check on trencher_vr and of the floorplan stage's
+report on trencher_vr_a1.
+
 The notch keeps trencher_vr's size in µm, because the scan converter beside it
 is unchanged. The height of 2,118.88 µm holds, under the notch, two line SRAMs
 stacked with their read channel between them and channels of at least 52 µm to
-the core edge and to the notch. The width of 2,110.02 µm then follows from 65%
+the core edge and to the notch. The width of 2,111.40 µm then follows from 65%
 over the L-shaped core. It holds two SRAM columns with channels of at least
-52 µm west of the notch, and a third line column with a 465 µm strip for the
+52 µm west of the notch, and a third line column with a 466 µm strip for the
 warp and the frame writer under the notch's corner. By the count in trencher-vr
 architecture, section Area derivative trencher_vr_a1, a wider and lower die of
 the same area holds seven SRAM places, so the die stays close to square.
@@ -554,16 +567,17 @@ abstract, trencher_vr_a1.lef.
 ===================== ======================================= ===== ===== ===============================
 Edge                  Pins                                    Count Layer trencher_vr_a1
 ===================== ======================================= ===== ===== ===============================
-north, left leg       clk, rst_n, ring_clk, ring_rst_n,       56    met2  x from 62.33 to 1,120.33
+north, left leg       clk, rst_n, ring_clk, ring_rst_n,       56    met2  x from 62.33 to 1,121.71
                       ring_in_*, ring_out_*, scan_en,
                       test_mode, scan_in[7:0], scan_out[7:0]
 west, upper leg       s_axis_*                                77    met3  y from 1,711.22 to 1,954.66
-south, lower leg      m_axi_*                                 126   met2  x from 1,274.43 to 1,390.35
+south, lower leg      m_axi_*                                 126   met2  x from 1,274.89 to 1,390.81
 ===================== ======================================= ===== ===== ===============================
 
 The north pins keep trencher_vr's order and are spread over the shorter top
 edge of the left leg in the same proportion, at least two met2 tracks apart;
-clk is at x = 659.41 and ring_clk at x = 836.97. The s_axis pins keep their
+clk is at x = 660.33 and ring_clk at x = 837.89 (final DEF of run signoff-13).
+The s_axis pins keep their
 distance from the north edge. The m_axi pins keep their spacing and order as
 one group, centred on the strip under the notch between the second and third
 columns of line SRAMs, east of the notch's west edge.
@@ -575,22 +589,22 @@ The met5 straps of VPWR and VGND are the block's supply pins, 3.2 µm wide at a
 pitch of 60 µm for each net, at trencher_vr's offset from the die's southwest
 corner: the lowest VGND strap spans y = 24.28 to 27.48 and the lowest VPWR
 strap y = 54.28 to 57.48. Every strap starts at x = 10.12. In the lower leg the
-straps run to x = 2,099.90, and above the notch's south edge they stop at
-x = 1,170.94, short of the notch. There are 35 VGND and 35 VPWR straps. The top
+straps run to x = 2,101.28, and above the notch's south edge they stop at
+x = 1,172.32, short of the notch. There are 35 VGND and 35 VPWR straps. The top
 level continues them at the same pitch and offset. The static drop is 0.061%
-on each rail (sign-off, with each SRAM at 5 mW).
+on each rail (sign-off, with each SRAM at 5 mW, run signoff-13).
 
 Clocks and timing
 ~~~~~~~~~~~~~~~~~
 
 The port budgets, drivers, loads, resets and scan chains are those of
-trencher_vr, with CTRL[1]'s register on chain 7 (ring_clk, 821 flops). The
+trencher_vr, with CTRL[1]'s register on chain 7 (ring_clk, 867 flops). The
 chains start in the south, and scan_in[2], scan_in[5] and scan_in[6] each pass
 a buf_4 repeater on the west side, about half way from the port buffer to the
 chain; no input port's buffer drives more than 163.5 fF at ss. The mean
-arrivals of clk at the port registers are 2.68, 1.52 and 1.02 ns at
-ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and those of ring_clk 2.76, 1.54
-and 1.03 ns (sign-off's clocks check, run signoff-10). The views are the set of the other
+arrivals of clk at the port registers are 2.72, 1.54 and 1.03 ns at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and those of ring_clk 2.88, 1.61
+and 1.07 ns (sign-off's clocks check, run signoff-13). The views are the set of the other
 levels, built by make handoff, and make check-models checks their func and
 shift models in the same way.
 
@@ -608,17 +622,17 @@ trencher_vr in every view, and the files are named trencher_vr_p1.*.
 ============================== ========================== ==========================
 Item                           trencher_vr_a1             trencher_vr_p1
 ============================== ========================== ==========================
-power on the workload          123.6 mW                   85.5 mW
+power on the workload          123.7 mW                   86.3 mW
 clock gates on clk             3                          82
-clk at the port registers, ss  2.68 ns                    3.27 ns
-synthesized cells              36,860                     34,011
-static drop on each rail       0.061%                     0.084%
+clk at the port registers, ss  2.72 ns                    2.96 ns
+synthesized cells              36,873                     34,103
+static drop, VGND and VPWR     0.061%, 0.061%             0.066%, 0.058%
 ============================== ========================== ==========================
 
-The figures are sign-off's, from runs signoff-10 and signoff-11. The clock
-arrives about 0.6 ns later than in trencher_vr_a1, because every gated branch
-passes a gate and a gate buffer, and the ungated branches are balanced to
-them. The port budgets are unchanged and met in both modes. The scan chains
+The figures are sign-off's, from run signoff-13, and the gate counts those of
+run p1-2. The clock arrives about 0.24 ns later than in trencher_vr_a1,
+because every gated branch passes a gate and a gate buffer, and the ungated
+branches are balanced to them. The port budgets are unchanged and met in both modes. The scan chains
 are stitched by location on the revision's own placement: their number,
 lengths and clock domains are those of trencher_vr_a1, and their order is in
 the revision's chain list (placed/scan_chains.txt in its build folder). Every
@@ -654,19 +668,19 @@ and SCREEN's width in bits 10:0 and x0 in bits 26:16. A stream laid out for the
 base is misread by the derivative, and the reverse.
 
 The clock gates move the mean clock arrival at the registers, against which the
-top level balances its tree. The figures below are those of the derivative's
+top level balances its tree. The derivative's figures below are those of its
 tree stage on wires estimated from placement (run w1-2), and the routed
-layout's will replace them:
+layout's will replace them. trencher_vr's are those of the Clocks section.
 
 ========== ====================== =================== ====================
 Clock      Corner                 trencher_vr         trencher_vr_w1,
                                                       tree stage
 ========== ====================== =================== ====================
-clk        ss_100C_1v60           2.77 ns             2.879 ns
-clk        tt_025C_1v80           1.55 ns             1.644 ns
+clk        ss_100C_1v60           2.71 ns             2.879 ns
+clk        tt_025C_1v80           1.54 ns             1.644 ns
 clk        ff_n40C_1v95           1.03 ns             1.127 ns
-ring_clk   ss_100C_1v60           2.26 ns             3.048 ns
-ring_clk   tt_025C_1v80           1.25 ns             1.740 ns
-ring_clk   ff_n40C_1v95           0.84 ns             1.189 ns
+ring_clk   ss_100C_1v60           2.66 ns             3.048 ns
+ring_clk   tt_025C_1v80           1.47 ns             1.740 ns
+ring_clk   ff_n40C_1v95           0.97 ns             1.189 ns
 ========== ====================== =================== ====================
 

@@ -516,8 +516,8 @@ serves the registers, the clock gates and the 18 SRAM clock pins together. The
 hubs feed the branches and the three clock gates, and every path has five to
 eight cells from the pin. The flow builds this tree itself rather than leaving
 it to the tree builder, whose own trees had 12 to 14 levels of about 0.4 ns
-each at the slow corner and reached 5.1 ns. The routed tree reaches 2.89 ns at
-ss_100C_1v60 (run cts-2).
+each at the slow corner and reached 5.1 ns. The routed tree reaches 2.761 ns at
+ss_100C_1v60 in the project's clock check (run signoff-13).
 
 ring_clk has its own small tree for the ring node, rooted at its pin on the
 north edge.
@@ -582,15 +582,15 @@ Timing exceptions
 
 Every exception of the constraints and of the sign-off configuration is listed
 below. The endpoint counts are those that sign-off's timing audit records for
-each constraint line at ss_100C_1v60 (run signoff-4). Their sum over both modes
-is the figure excepted_endpoints, 9,594 of the 44,642 endpoints timed in
+each constraint line at ss_100C_1v60 (run signoff-13). Their sum over both modes
+is the figure excepted_endpoints, 9,610 of the 44,845 endpoints timed in
 func. Case analysis, the macro-pin list and the allowed constant outputs are
 not counted in that figure; their own extent is given instead.
 
 =========================================== ====== ========== ===================================================================
 Exception                                   Mode   Endpoints  Reason
 =========================================== ====== ========== ===================================================================
-set_case_analysis 0 on scan_en, test_mode   func   n/a        functional mode. Holds the scan muxes of the 9,039 scan flops,
+set_case_analysis 0 on scan_en, test_mode   func   n/a        functional mode. Holds the scan muxes of the 9,088 scan flops,
                                                               the bypass of the two reset synchronisers and the test pins of
                                                               the 22 clock gates inactive.
 set_case_analysis 1 on scan_en, test_mode   shift  n/a        scan shift. Selects the scan input of every scan flop, opens every
@@ -598,26 +598,26 @@ set_case_analysis 1 on scan_en, test_mode   shift  n/a        scan shift. Select
 set_max_delay 12.8 from rst_n, ring_rst_n   func   6          asynchronous assertion. The resets reach only the first stages
                                                               and the asynchronous pins of the two reset_sync instances.
 set_false_path -hold from rst_n, ring_rst_n func   6          as above. An asynchronous input has no hold relation to a clock.
-set_max_delay 40.0 from rst_n, ring_rst_n   shift  3,611      test_mode bypasses the synchronisers, so the pins reach the
+set_max_delay 40.0 from rst_n, ring_rst_n   shift  3,615      test_mode bypasses the synchronisers, so the pins reach the
                                                               asynchronous reset pin of every flop with a reset. Bounded by one
                                                               shift period.
-set_false_path -hold from rst_n, ring_rst_n shift  3,611      as above
-set_max_delay 12.8 clk to ring_clk          both   210        unrelated clocks. Each crossing is a synchroniser, a held
+set_false_path -hold from rst_n, ring_rst_n shift  3,615      as above
+set_max_delay 12.8 clk to ring_clk          both   212        unrelated clocks. Each crossing is a synchroniser, a held
                                                               handshake word or a Gray pointer, listed under the sign-off
                                                               crossings, and needs its path within one core period.
 set_max_delay 12.8 ring_clk to clk          both   380        as above (table queue words, snapshot words, toggles)
-set_false_path -hold clk to ring_clk        both   210        unrelated clocks have no hold relation
+set_false_path -hold clk to ring_clk        both   212        unrelated clocks have no hold relation
 set_false_path -hold ring_clk to clk        both   380        as above
 slew limit of SRAM address and mask pins    both   180 pins   the SRAM view limits addr0, addr1 and wmask0 to 0.04 ns, which no
 (sign-off macro_pin list)                                     cell meets. The design holds 1.5 ns and the flow 0.4 ns, from a
-                                                              flop beside each pin. Worst slew 0.280 ns (func, ss).
+                                                              flop beside each pin. Worst slew 0.286 ns (func, ss).
 constant outputs (sign-off allow list)      both   12 bits    m_axi_awaddr[2:0], m_axi_awburst, m_axi_awsize and
                                                               m_axi_awlen[7:4] are fixed by the Interface chapter (INCR bursts
                                                               of 8-byte beats, at most 16 beats, 8-byte aligned).
 =========================================== ====== ========== ===================================================================
 
-The crossing rows count each of the two modes, so 210 and 380 appear twice in
-the sum (1,192 endpoints in func and 8,402 in shift). No other false path,
+The crossing rows count each of the two modes, so 212 and 380 appear twice in
+the sum (1,196 endpoints in func and 8,414 in shift). No other false path,
 multicycle path or disabled arc is set.
 
 ECO
@@ -650,14 +650,15 @@ about 250 flops, well inside that share (4% of the cells alone is about 1,500). 
 and existing scan chains. The ECO revision must meet its budgets with the base
 revision's insertion delay and skew.
 
-As built (run eco-2), the ECO needs no RTL change and adds no flop. The 126
-m_axi pins stand on met3 at the east edge, every second track from y = 60.18 µm
-to 230.18 µm, in the base revision's south-edge order continued
+As built (run signoff-13), the ECO needs no RTL change and adds no flop. The
+126 m_axi pins stand on met3 at the east edge, every second track from
+y = 60.18 µm to 230.18 µm, in the base revision's south-edge order continued
 counter-clockwise round the southeast corner. Each m_axi port buffer is moved
-beside its pin, 148 repeaters are added on the longer port nets, and 4 buffers
-are resized. These 278 cells are 0.66% of the base revision's 41,809 placed
-cells. The clock tree, the SRAMs and every other cell keep their places, and
-393 nets are rerouted.
+beside its pin, 145 repeaters are added on the longer port nets, and 2 buffers
+are resized. Sign-off counts these 273 cells as 0.65% of the 41,809 placed
+cells of the base revision of run signoff-3, by which its ECO share divides.
+The mended base has 42,858 placed cells. The clock tree, the SRAMs and every
+other cell keep their places, and 390 nets are rerouted.
 
 Speed grade trencher_vr_90
 --------------------------
@@ -754,7 +755,7 @@ Register            Clock     Reset        Function
 =================== ========= ============ ====================================================
 write_error         clk       rst_n        sticky flag, set by the registered error step that
                                            also counts B_ERRORS
-status_hold[38]     clk       none         field error of the status word, loaded with
+status_hold[40]     clk       none         field error of the status word, loaded with
                                            write_error beside the idle flag and the count
 write_error_copy    ring_clk  ring_rst_n   copy of the field, loaded with each status word as
                                            the idle flag's copy is
@@ -762,7 +763,7 @@ write_error_copy    ring_clk  ring_rst_n   copy of the field, loaded with each s
 
 STATUS[3] is write_error_copy while the ring domain holds a status word that
 arrived after the last reset of either domain, and 0 otherwise. The new field
-is the most significant bit of the status word, so status_hold[37:0] and every
+is the most significant bit of the status word, so status_hold[39:0] and every
 other register keep their names and bits. The ECO relies on this, because it
 copies only the logic of the changed registers into the routed database. The
 status word keeps its crossing scheme (held in the core domain, qualified by

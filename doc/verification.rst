@@ -553,7 +553,7 @@ ECO lists them.
 =================================== ========
 New register                        Clock
 =================================== ========
-u_ring_node.status_hold[38]         clk
+u_ring_node.status_hold[40]         clk
 u_ring_node.write_error             clk
 u_ring_node.write_error_copy        ring_clk
 =================================== ========
@@ -999,15 +999,27 @@ late_lowered         the same table lowered by as much                       m_a
 Mutants and known weaknesses
 ----------------------------
 
-Sign-off's mutant draw catches 29 of 30 mutants over all modules and 19 of 20
-in control logic, the same figures as before the write-back assertions were
-added. Two survivors are left, and neither can be shown at the ports. On
-trencher_vr_p1 the draw, taken from the revision's own RTL, catches 28 of 30
-and 19 of 20, with the two survivors above and a third on a clock gate.
+Sign-off's mutant draw on the mended copies catches 29 of 30 mutants over all
+modules on every level but trencher_vr_p1. In control logic it catches 19 of
+20 on trencher_vr_90, the f1 and m1 levels and trencher_vr_a1, and 18 of 20 on
+trencher_vr and trencher_vr_eco, whose draw also leaves the status request
+survivor (run signoff-13). The resampler and line buffer survivors are left on
+every level, and neither can be shown at the ports. On trencher_vr_p1 the
+draw, taken from the revision's own RTL, catches 28 of 30 and 19 of 20, with
+those two survivors and a third on a clock gate.
 
 =================================== =====================================================================
 Survivor                            Reason it survives
 =================================== =====================================================================
+status request moved in every       Drawn as number 93 on trencher_vr and trencher_vr_eco, the mutant
+cycle ('send_staged && core_active' holds the condition of status_request's toggle at 1, so the request
+stuck at 1, trencher_vr)            moves at every clk edge outside a core wipe instead of one cycle
+                                    after a send. The twelve runs of the bench still pass at the ports.
+                                    make test-reset-cut-free catches it. On the synthesized netlist of
+                                    that copy the reset-cut check fails on its status group alone (see
+                                    Reset cuts at the crossings). The same mutant is caught by
+                                    odd_runs on trencher_vr_90 and by error_response on the f1, m1,
+                                    trencher_vr_a1 and trencher_vr_p1 copies.
 SRAM port gate's test enable at 1   On the revision, the drawn mutant holds the test enable of
 (trencher_vr_p1)                    u_line0_even's port-1 gate at 1, so that port is clocked in every
                                     cycle, as in the m1 revisions. No reader uses dout after an

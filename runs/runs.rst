@@ -65,6 +65,8 @@ w1-1       4b30113 to fe14d49       placement    n/a        n/a      n/a        
 w1-2       e0fda0e to 062ea68       route stage  +0.099 ns  n/a      +0.041 ns    667 gcells       n/a      n/a               w1: tree 3.257 ns; stopped before detailed route
 w1-3       fbc832e, w1 build        CI branch    n/a        n/a      n/a          as w1-2          n/a      n/a               w1: ci-w1 passes; mutants 26 of 30
 ci-1.8     32a05e1 to c9ff93c       CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 21 min 34 s, then 18 min 2 s
+mend-1     d959e59 to 940a0da       GDS          0          0        +0.051 ns    not recorded     0        n/a               all nine laid out from the mended copies
+signoff-13 940a0da to ad1bd5a       sign-off     0          0        +0.072 ns    as mend-1        0        496,372 µm²       SIGNOFF PASS on all nine; f1 clocks fail
 ========== ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of

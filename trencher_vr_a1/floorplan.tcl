@@ -42,6 +42,10 @@ set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set core_target [expr {($cell_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
 set die_width [expr {($core_target + $notch_width * $notch_height) / ($die_height - 2 * $margin) + 2 * $margin}]
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
+if {[info exists ::env(A1_DIE_WIDTH)] && $::env(A1_DIE_WIDTH) ne ""} {
+    puts "floorplan: width [format %.2f $die_width] um for the utilization, [format %.2f $::env(A1_DIE_WIDTH)] um kept"
+    set die_width [expr {round($::env(A1_DIE_WIDTH) / $site_width) * $site_width}]
+}
 set die_area [expr {$die_width * $die_height}]
 if {$die_area > $::env(A1_DIE_AREA_LIMIT)} {
     error "floorplan: die [format %.2f $die_width] x [format %.2f $die_height] um is [format %.0f $die_area] um2, over $::env(A1_DIE_AREA_LIMIT)"

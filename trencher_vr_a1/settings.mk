@@ -26,6 +26,9 @@ export A1_DIE_AREA_LIMIT = 4500000
 # edge, through which the wires of the west part reach the strip under the notch's corner. The
 # width then follows from the utilization.
 export A1_DIE_HEIGHT = 2120.16
+# The width is that of the released die. The mended netlist would widen it by three sites at the
+# utilization, and the top level keeps the outline it was given.
+export A1_DIE_WIDTH = 2110.02
 export A1_LINE_SOUTH = 55
 export A1_READ_CHANNEL = 90
 export A1_LINE_GAP = 55
@@ -43,7 +46,7 @@ export A1_CLASS_SOUTH_SHARE = 0.5
 # pitch and 5 um halos.
 export MACRO_CHANNEL = 52
 FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_MARGIN) $(A1_NOTCH_WIDTH) $(A1_NOTCH_HEIGHT) $(A1_DIE_AREA_LIMIT) \
-    $(A1_DIE_HEIGHT) $(A1_LINE_SOUTH) $(A1_READ_CHANNEL) $(A1_LINE_GAP) $(A1_LINE_WEST) $(A1_NORTH_STRIP) $(A1_BANK_MIDDLE) $(A1_CLASS_SOUTH_SHARE) $(MACRO_CHANNEL) \
+    $(A1_DIE_HEIGHT) $(A1_DIE_WIDTH) $(A1_LINE_SOUTH) $(A1_READ_CHANNEL) $(A1_LINE_GAP) $(A1_LINE_WEST) $(A1_NORTH_STRIP) $(A1_BANK_MIDDLE) $(A1_CLASS_SOUTH_SHARE) $(MACRO_CHANNEL) \
     $(MACRO_ROW_HALO) $(PLACE_SITE) $(TAP_CELL_NAME) $(TAP_DISTANCE) $(IO_PLACER_H) $(IO_PLACER_V)
 
 # spare stage

@@ -32,17 +32,17 @@ layers in its place and only mcon, met1, via, met2, via2 and met3 changed
 levels are copies with the patches of `eco/f1/` and `eco/m1/`, while `rtl/`
 and `tb/` stay those of the released levels. trencher_vr_a1 is the area
 derivative: the function of trencher_vr_m1, from the same patched copy of the
-RTL, hardened on its own on an L of 2,110.02 x 2,118.88 µm (4,470,879 µm², 26%
-below trencher_vr) with trencher_vr's notch, pin edges and pin order, at 65.03%
-over the L at the floorplan ([picture](runs/a1-3.png),
+RTL, hardened on its own on an L of 2,111.40 x 2,118.88 µm (4,473,803 µm², 26%
+below trencher_vr) with trencher_vr's notch, pin edges and pin order, at 65.02%
+over the L at the floorplan (run signoff-13; [picture](runs/a1-3.png),
 [congestion](runs/a1-3-congestion.png), both from run signoff-10). Its floorplan script, settings and
 spare stage live in `trencher_vr_a1/`. trencher_vr_p1 is the power revision:
 the function, die, pins, macro placement, grid and spare stage of
 trencher_vr_a1, with a clock gate on each of the 18 SRAM ports and on 61
 register groups that load in less than about half of the workload's cycles,
-at 85.5 mW on the workload against trencher_vr_a1's 123.6 mW
-([picture](runs/p1-2.png), [congestion](runs/p1-2-congestion.png), both from
-run signoff-11). Its RTL patches, tree, route and recovery scripts and settings
+at 86.3 mW on the workload against trencher_vr_a1's 123.7 mW (run
+signoff-13; [picture](runs/p1-2.png), [congestion](runs/p1-2-congestion.png),
+both from run signoff-11). Its RTL patches, tree, route and recovery scripts and settings
 live in `trencher_vr_p1/`.
 
 `make signoff` on a clean checkout of commit a59273c ended SIGNOFF PASS for all
@@ -125,71 +125,76 @@ commit 4cdf95f: the seven released layouts byte for byte, with the same
 sign-off figures, and trencher_vr_a1 byte for byte as in a1-2. eco-2 records the ECO's channels, grade-1 to grade-4 the
 closure of the grade, skew-1.1 the sinks that set the grade's skew, f1-1 and
 f1-2 the functional ECO, and m1-1 and m1-2 the metal-only ECO's layouts, own
-checks and first sign-off.
+checks and first sign-off. signoff-13 is the whole sign-off of all nine
+levels, laid out again from their mended copies of the RTL (mend-1), with the
+project's own checks of the first five levels and the floorplan check of
+trencher_vr_m1. It was stopped during the m1 levels' own checks, so the later
+own checks, the warp rates, the views and the model check were not run on
+these layouts.
 
 ### trencher_vr, trencher_vr_eco and trencher_vr_90
 
 | Target | Specification | trencher_vr | trencher_vr_eco | trencher_vr_90 | Run |
 |---|---|---|---|---|---|
-| core clock, setup | 12.8 ns (grade 11.1 ns) at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +0.907 ns (func), +4.385 ns (shift) | +0.465 ns (func), +4.385 ns (shift) | +0.706 ns (func), +3.643 ns (shift) | signoff-8 |
-| setup at tt, ff (func) |  | +4.712 ns, +5.395 ns | +2.919 ns, +3.930 ns | +3.019 ns, +3.969 ns | signoff-8 |
-| hold | ss, tt and ff, 0.05 ns uncertainty | +0.325, +0.163, +0.107 ns | +0.326, +0.163, +0.106 ns | +0.402, +0.191, +0.106 ns | signoff-8 |
-| ring clock | 50 ns, asynchronous | met in both modes, crossings bounded by 12.8 ns | met in both modes | met in both modes, crossings bounded by 11.1 ns | signoff-8 |
-| modes | func, and shift at 40 ns | both timed at ss, tt and ff | both timed at ss, tt and ff | both timed at ss, tt and ff | signoff-8 |
-| voxel stream delays | 5.1 ns (ECO 6.4 ns) from the mean clock arrival | met | met | met | signoff-8 |
-| frame-memory write channels | 5.1 ns in and out (ECO 6.7 ns, east edge) | met | met, worst +0.465 ns (m_axi_awready) | met | signoff-8, eco-2 |
-| ring ports | 22 ns | met | met | met | signoff-8 |
+| core clock, setup | 12.8 ns (grade 11.1 ns) at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +0.713 ns (func), +4.080 ns (shift) | +0.439 ns (func), +4.082 ns (shift) | +0.840 ns (func), +4.743 ns (shift) | signoff-13 |
+| setup at tt, ff (func) |  | +4.792 ns, +5.410 ns | +2.930 ns, +3.927 ns | +3.418 ns, +4.204 ns | signoff-13 |
+| hold | ss, tt and ff, 0.05 ns uncertainty | +0.315, +0.149, +0.079 ns | +0.315, +0.150, +0.079 ns | +0.370, +0.180, +0.117 ns | signoff-13 |
+| ring clock | 50 ns, asynchronous | met in both modes, crossings bounded by 12.8 ns | met in both modes | met in both modes, crossings bounded by 11.1 ns | signoff-13 |
+| modes | func, and shift at 40 ns | both timed at ss, tt and ff | both timed at ss, tt and ff | both timed at ss, tt and ff | signoff-13 |
+| voxel stream delays | 5.1 ns (ECO 6.4 ns) from the mean clock arrival | met | met | met | signoff-13 |
+| frame-memory write channels | 5.1 ns in and out (ECO 6.7 ns, east edge) | met | met, worst +0.439 ns (m_axi_awready) | met | signoff-13 |
+| ring ports | 22 ns | met | met | met | signoff-13 |
 | blend loop | one cycle, about 9.9 ns of logic at 11.1 ns | one cycle | same netlist | one cycle, 9.436 ns, +0.888 ns | grade-4, signoff-8 |
-| clock skew | at most 0.6 ns | 0.518 ns (sign-off), 0.455 ns at ss (own check) | 0.518 ns (sign-off), 0.455 ns at ss (own check, equal to the base) | 0.589 ns (sign-off), 0.551 ns at ss (own check) | signoff-8 |
-| insertion delay | at most 3.5 ns | 2.793 ns mean (sign-off), 2.888 ns max at ss (own check) | 2.794 ns mean (sign-off), 2.888 ns max at ss (own check) | 2.778 ns mean (sign-off), 2.883 ns max at ss (own check) | signoff-8 |
-| port registers | within 3% of the period of the mean (0.38 ns, grade 0.33 ns) at every corner | 0.171 ns (sign-off), 0.129 ns at ss (own check) | 0.172 ns (sign-off), 0.131 ns at ss (own check) | 0.164 ns (sign-off), 0.152 ns at ss (own check) | signoff-8 |
-| throughput while fed | 2 samples per cycle, steady state | 2.000000 over 10,836 fed cycles (whole run 1.999742) | same RTL | 2.000000 (whole run 1.999742), 180 Msamples/s | signoff-8 |
+| clock skew | at most 0.6 ns | 0.612 ns (sign-off), 0.497 ns at ss (own check) | 0.612 ns (sign-off), 0.497 ns at ss (own check, equal to the base) | 0.480 ns (sign-off), 0.389 ns at ss (own check) | signoff-13 |
+| insertion delay | at most 3.5 ns | 2.708 ns mean (sign-off), 2.761 ns max at ss (own check) | 2.709 ns mean (sign-off), 2.761 ns max at ss (own check) | 2.762 ns mean (sign-off), 2.765 ns max at ss (own check) | signoff-13 |
+| port registers | within 3% of the period of the mean (0.38 ns, grade 0.33 ns) at every corner | 0.172 ns (sign-off), 0.122 ns at ss (own check) | 0.171 ns (sign-off), 0.124 ns at ss (own check) | 0.169 ns (sign-off), 0.101 ns at ss (own check) | signoff-13 |
+| throughput while fed | 2 samples per cycle, steady state | 2.000000 over 10,836 fed cycles (whole run 1.999742) | same RTL | 2.000000 (whole run 1.999742), 180 Msamples/s | signoff-13 |
 | warp rate | 1 pixel per ready cycle in every band | 1.0000 | same RTL | 1.0000 | signoff-8 (`make warp-rate`, `warp-rate-f1`) |
 | STATUS[3], write error | set no later than the response can make the core idle; 0 in the released levels | 0 | 0 | 0 | signoff-8, f1-2 |
-| starting utilization | 45% | 45.02% over the L at the floorplan, 45.47% placed, 45.91% routed | 45.94% routed | 45.09% at the floorplan, 45.57% placed, 46.10% routed | signoff-8 (without filler and decap) |
-| outline | die area at most 6,050,000 µm² | 6,045,348 µm² (2,813.36 x 2,148.80 µm) | unchanged (frozen) | 6,045,348 µm², outline, pins and macros as the base | signoff-8 |
-| static IR drop | 3% per rail, SRAMs at 5 mW | 0.063% (estimate) | 0.063% (estimate) | 0.077% (estimate) | signoff-8 |
-| layers | signals on met1 to met4 | no signal above met4 | no signal above met4 | no signal above met4 | signoff-8 |
-| cells | about 37,000 | 36,233 synthesized, 41,809 placed | 278 changed (0.66%, limit 4%) | 37,155 synthesized, 43,954 placed | signoff-8, eco-2 |
-| ECO frozen items | tree, macros, other pins, outline | n/a | frozen check passes | n/a | signoff-8 |
+| starting utilization | 45% | 45.03% over the L at the floorplan, 45.48% placed, 45.90% routed | 45.92% routed | 45.12% at the floorplan, 45.58% placed, 46.11% routed | signoff-13 (without filler and decap) |
+| outline | die area at most 6,050,000 µm² | 6,045,348 µm² (2,813.36 x 2,148.80 µm) | unchanged (frozen) | 6,045,348 µm², outline, pins and macros as the base | signoff-13 |
+| static IR drop | 3% per rail, SRAMs at 5 mW | 0.065% (estimate) | 0.065% (estimate) | 0.077% (estimate) | signoff-13 |
+| layers | signals on met1 to met4 | no signal above met4 | no signal above met4 | no signal above met4 | signoff-13 |
+| cells | about 37,000 | 36,385 synthesized, 42,858 placed | 273 changed (0.65%, limit 4%) | 37,469 synthesized, 43,604 placed | signoff-13 |
+| ECO frozen items | tree, macros, other pins, outline | n/a | frozen check passes | n/a | signoff-13 |
 | released revisions | unchanged | netlists and DEF equal release 1.0's | netlist and DEF equal release 1.0's | netlists and DEF equal release 1.1's | signoff-8 (`make check-released`) |
-| DRC, LVS, antennas | clean | clean | clean | clean | signoff-8 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | same RTL and bench | 99.7% lines, 99.4% branches | signoff-8 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same RTL and bench | 29 of 30, 19 of 20 | signoff-8 |
-| scan | full scan | 9,039 flops in 8 chains, shift passes | shift passes on the ECO netlist | 9,039 flops in 8 chains, shift passes | signoff-8 |
+| DRC, LVS, antennas | clean | clean | clean | clean | signoff-13 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | same RTL and bench | 99.7% lines, 99.2% branches | signoff-13 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 18 of 20; the status request survivor caught by `make test-reset-cut-free` | same RTL and bench | 29 of 30, 19 of 20 | signoff-13 |
+| scan | full scan | 9,088 flops in 8 chains, shift passes | shift passes on the ECO netlist | 9,088 flops in 8 chains, shift passes | signoff-13 |
 | hand-off views | routed database, GDS, abstract, func and shift timing models | built, models within tolerance of the layout | built, models within tolerance | built, models within tolerance | signoff-8 (`make check-models`) |
 
 ### f1 levels
 
 | Target | Specification | trencher_vr_f1 | trencher_vr_eco_f1 | Run |
 |---|---|---|---|---|
-| core clock, setup | 12.8 ns (grade 11.1 ns) at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +0.907 ns (func), +3.323 ns (shift) | +0.462 ns (func), +3.215 ns (shift) | signoff-8 |
-| setup at tt, ff (func) |  | +4.711 ns, +5.395 ns | +2.917 ns, +3.929 ns | signoff-8 |
-| hold | ss, tt and ff, 0.05 ns uncertainty | +0.325, +0.163, +0.107 ns | +0.326, +0.163, +0.106 ns | signoff-8 |
-| ring clock | 50 ns, asynchronous | met in both modes | met in both modes | signoff-8 |
-| modes | func, and shift at 40 ns | both timed at ss, tt and ff | both timed at ss, tt and ff | signoff-8 |
-| voxel stream delays | 5.1 ns (ECO 6.4 ns) from the mean clock arrival | met | met (6.4 ns) | signoff-8 |
-| frame-memory write channels | 5.1 ns in and out (ECO 6.7 ns, east edge) | met | met (6.7 ns) | signoff-8, eco-2 |
-| ring ports | 22 ns | met | met | signoff-8 |
+| core clock, setup | 12.8 ns (grade 11.1 ns) at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +0.709 ns (func), +3.811 ns (shift) | +0.442 ns (func), +3.797 ns (shift) | signoff-13 |
+| setup at tt, ff (func) |  | +4.793 ns, +5.410 ns | +2.932 ns, +3.928 ns | signoff-13 |
+| hold | ss, tt and ff, 0.05 ns uncertainty | +0.315, +0.150, +0.080 ns | +0.315, +0.150, +0.080 ns | signoff-13 |
+| ring clock | 50 ns, asynchronous | met in both modes | met in both modes | signoff-13 |
+| modes | func, and shift at 40 ns | both timed at ss, tt and ff | both timed at ss, tt and ff | signoff-13 |
+| voxel stream delays | 5.1 ns (ECO 6.4 ns) from the mean clock arrival | met | met (6.4 ns) | signoff-13 |
+| frame-memory write channels | 5.1 ns in and out (ECO 6.7 ns, east edge) | met | met (6.7 ns) | signoff-13 |
+| ring ports | 22 ns | met | met | signoff-13 |
 | blend loop | one cycle, about 9.9 ns of logic at 11.1 ns | same as trencher_vr | same as trencher_vr_eco | grade-4, signoff-8 |
-| clock skew | at most 0.6 ns | 0.518 ns (sign-off), 0.455 ns at ss (own check, the start's within 10 ps) | 0.518 ns (sign-off), 0.454 ns at ss (own check, the start's within 10 ps) | signoff-8 |
-| insertion delay | at most 3.5 ns | 2.793 ns mean (sign-off), 2.888 ns max at ss (own check) | 2.794 ns mean (sign-off), 2.888 ns max at ss (own check) | signoff-8 |
-| port registers | within 3% of the period of the mean (0.38 ns, grade 0.33 ns) at every corner | 0.172 ns (sign-off), 0.129 ns at ss (own check) | 0.174 ns (sign-off), 0.131 ns at ss (own check) | signoff-8 |
-| throughput while fed | 2 samples per cycle, steady state | 2.000000 on the patched bench (whole run 1.999742) | same RTL and bench | signoff-8 |
+| clock skew | at most 0.6 ns | 0.936 ns (sign-off); own check: clk 0.497 ns at ss, the start's within 10 ps; **ring_clk 0.941 ns at ss, over the limit and 0.805 ns above the start's (fails)** | 0.936 ns (sign-off); own check: clk 0.497 ns at ss, the start's within 10 ps; **ring_clk 0.941 ns at ss, over the limit and 0.805 ns above the start's (fails)** | signoff-13 |
+| insertion delay | at most 3.5 ns | 2.708 ns mean (sign-off); own check: clk 2.761 ns max at ss, the start's; **ring_clk 2.655 ns, 22 ps above the start's (fails)** | 2.710 ns mean (sign-off); own check: clk 2.761 ns max at ss, the start's; **ring_clk 2.654 ns, 21 ps above the start's (fails)** | signoff-13 |
+| port registers | within 3% of the period of the mean (0.38 ns, grade 0.33 ns) at every corner | 0.172 ns (sign-off), 0.122 ns at ss (own check) | 0.171 ns (sign-off), 0.124 ns at ss (own check) | signoff-13 |
+| throughput while fed | 2 samples per cycle, steady state | 2.000000 on the patched bench (whole run 1.999742) | same RTL and bench | signoff-13 |
 | warp rate | 1 pixel per ready cycle in every band | 1.0000 on the patched bench | same RTL and bench | signoff-8 (`make warp-rate`, `warp-rate-f1`) |
 | STATUS[3], write error | set no later than the response can make the core idle; 0 in the released levels | checked in all twelve runs of the patched bench, the flag's timing swept over one status word | same RTL and bench | signoff-8, f1-2 |
-| starting utilization | 45% | 46.05% placed, 46.05% routed | 46.07% placed, 46.08% routed | signoff-8 (without filler and decap) |
-| outline | die area at most 6,050,000 µm² | the start's (frozen) | the start's (frozen) | signoff-8 |
-| static IR drop | 3% per rail, SRAMs at 5 mW | 0.063% (estimate) | 0.063% (estimate) | signoff-8 |
-| layers | signals on met1 to met4 | no signal above met4 | no signal above met4 | signoff-8 |
-| cells | about 37,000 | 930 added (848 spares), 11 removed, 0 moved or resized (2.22%, limit 4%); 42,730 placed | 914 added (832 spares), 11 removed, 0 moved or resized (2.18%, limit 4%); 42,864 placed | signoff-8, eco-2 |
-| spare cells | every register within 250 µm, about 1 to 2% of cells | 53 clusters, 848 cells, 6,300 µm², farthest register 223.3 µm | 52 clusters, 832 cells, 6,181 µm², farthest register 223.3 µm | signoff-8 (`make check-spares`) |
-| ECO frozen items | tree, macros, other pins, outline | frozen check passes, new sinks and swept gates listed | frozen check passes, new sinks and swept gates listed | signoff-8 |
+| starting utilization | 45% | 46.03% placed, 46.03% routed | 46.06% placed, 46.06% routed | signoff-13 (without filler and decap) |
+| outline | die area at most 6,050,000 µm² | the start's (frozen) | the start's (frozen) | signoff-13 |
+| static IR drop | 3% per rail, SRAMs at 5 mW | 0.065% (estimate) | 0.065% (estimate) | signoff-13 |
+| layers | signals on met1 to met4 | no signal above met4 | no signal above met4 | signoff-13 |
+| cells | about 37,000 | 912 added (832 spares), 10 removed, 0 moved or resized (2.18%, limit 4%); 43,760 placed | 912 added (832 spares), 10 removed, 0 moved or resized (2.17%, limit 4%); 43,905 placed | signoff-13 |
+| spare cells | every register within 250 µm, about 1 to 2% of cells | 52 clusters, 832 cells, 6,181 µm² (1.90%), farthest register 216.2 µm | 52 clusters, 832 cells, 6,181 µm² (1.89%), farthest register 216.2 µm | signoff-13 (`make check-spares`) |
+| ECO frozen items | tree, macros, other pins, outline | frozen check passes, new sinks and swept gates listed | frozen check passes, new sinks and swept gates listed | signoff-13 |
 | released revisions | unchanged | synthesized netlist of the patched RTL, final netlist and DEF equal release 1.2's | same, against release 1.2 | signoff-8 (`make check-released`) |
-| DRC, LVS, antennas | clean | clean | clean | signoff-8 |
-| coverage | 90% of lines and branches | 99.7% lines, 99.4% branches | same RTL and bench | signoff-8 |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same RTL and bench | signoff-8 |
-| scan | full scan | 9,042 flops in 8 chains, shift passes, 53 tied spares passed over | 9,042 flops in 8 chains, shift passes, 52 tied spares passed over | signoff-8 |
+| DRC, LVS, antennas | clean | clean | clean | signoff-13 |
+| coverage | 90% of lines and branches | 99.7% lines, 99.2% branches | same RTL and bench | signoff-13 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20 | same RTL and bench | signoff-13 |
+| scan | full scan | 9,091 flops in 8 chains, shift passes, 52 tied spares passed over | 9,091 flops in 8 chains, shift passes, 52 tied spares passed over | signoff-13 |
 | hand-off views | routed database, GDS, abstract, func and shift timing models | built, models within tolerance | built, models within tolerance | signoff-8 (`make check-models`) |
 
 ### m1 levels
@@ -198,27 +203,27 @@ The m1 levels are held to the limits of their start revisions.
 
 | Target | Specification | trencher_vr_m1 | trencher_vr_eco_m1 | Run |
 |---|---|---|---|---|
-| core clock, setup | the start's limits: 12.8 ns at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +0.906 ns (func), +4.081 ns (shift; f1 +3.323 ns) | +0.462 ns (func), +4.082 ns (shift; f1 +3.215 ns) | signoff-8 |
-| setup at tt, ff (func) | | +4.711 ns, +5.395 ns | +2.917 ns, +3.929 ns | signoff-8 |
-| hold | ss, tt and ff, 0.05 ns uncertainty | +0.325, +0.163, +0.107 ns | +0.325, +0.163, +0.106 ns | signoff-8 |
-| ring clock, modes | 50 ns asynchronous; func, and shift at 40 ns | met in both modes, timed at ss, tt and ff | met in both modes, timed at ss, tt and ff | signoff-8 |
-| equivalence | equiv against the synthesis of the m1-patched RTL, rtl against that RTL | both pass (9,043 registers); `make m1-equivalence` proves the final netlist equal too | both pass; `make m1-equivalence` too | signoff-8, ci-1.3 |
-| port budgets | those of the start | met (5.1 ns, ring 22 ns) | met (6.4 ns, 6.7 ns, ring 22 ns) | signoff-8 |
-| clock skew | at most 0.6 ns, the start's within 10 ps | 0.518 ns (sign-off); 0.454 ns at ss, start 0.455 ns (own check) | 0.517 ns (sign-off); 0.454 ns at ss, start 0.454 ns (own check) | signoff-8 |
-| insertion delay | at most 3.5 ns, the start's within 10 ps | clk 2.888 ns, ring_clk 2.266 ns max at ss; start 2.888 and 2.265 ns (own check) | clk 2.888 ns, ring_clk 2.266 ns max at ss; start 2.888 and 2.265 ns (own check) | signoff-8 |
-| port registers | within 0.38 ns of the mean at every corner | 0.173 ns (sign-off), 0.130 ns at ss (own check) | 0.174 ns (sign-off), 0.131 ns at ss (own check) | signoff-8 |
-| throughput while fed | 2 samples per cycle, steady state | 2.000000 over the fed cycles on the m1 bench (whole run 1.999742) | same RTL and bench | signoff-8 |
+| core clock, setup | the start's limits: 12.8 ns at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +0.708 ns (func), +3.808 ns (shift; f1 +3.811 ns) | +0.442 ns (func), +3.791 ns (shift; f1 +3.797 ns) | signoff-13 |
+| setup at tt, ff (func) | | +4.793 ns, +5.410 ns | +2.932 ns, +3.928 ns | signoff-13 |
+| hold | ss, tt and ff, 0.05 ns uncertainty | +0.315, +0.150, +0.080 ns | +0.315, +0.150, +0.080 ns | signoff-13 |
+| ring clock, modes | 50 ns asynchronous; func, and shift at 40 ns | met in both modes, timed at ss, tt and ff | met in both modes, timed at ss, tt and ff | signoff-13 |
+| equivalence | equiv against the synthesis of the m1-patched RTL, rtl against that RTL | both pass (9,092 registers); `make m1-equivalence` proves the final netlist equal too | both pass (9,092 registers) | signoff-13, mend-1 |
+| port budgets | those of the start | met (5.1 ns, ring 22 ns) | met (6.4 ns, 6.7 ns, ring 22 ns) | signoff-13 |
+| clock skew | at most 0.6 ns, the start's within 10 ps | 0.936 ns (sign-off), start 0.936 ns; own check not run | 0.936 ns (sign-off), start 0.936 ns; own check not run | signoff-13 |
+| insertion delay | at most 3.5 ns, the start's within 10 ps | 2.708 ns mean (sign-off), start 2.708 ns; own check not run | 2.710 ns mean (sign-off), start 2.710 ns; own check not run | signoff-13 |
+| port registers | within 0.38 ns of the mean at every corner | 0.172 ns (sign-off); own check not run | 0.171 ns (sign-off); own check not run | signoff-13 |
+| throughput while fed | 2 samples per cycle, steady state | 2.000000 over the fed cycles on the m1 bench (whole run 1.999742) | same RTL and bench | signoff-13 |
 | warp rate | 1 pixel per ready cycle in every band | 1.0000 on the m1 bench | same RTL and bench | signoff-8 (`make warp-rate-m1`) |
-| CTRL[1], hold on write error | no snapshot answered while CTRL[1] and STATUS[3] read 1; 0 in the other levels | the m1 bench's hold cases pass in all twelve runs; five faults of the new lines each fail it | same RTL and bench | signoff-8, ci-1.3 (`make test-hold-faults`) |
-| cells | no cell added, removed, moved or resized | 0 of each; 9 spares used (8 of cluster 23, spare_36_buf4) | 0 of each; 9 spares used | signoff-8 |
-| masks | met1 to met3 and mcon, via, via2 may change; li1, via3, met4, via4, met5 held | li1, via3, met4, via4, met5: 0 polygons changed; 23 mcon, 271 met1, 40 via, 250 met2, 61 via2, 123 met3 | held layers: 0 changed; 35, 276, 42, 255, 58 and 298 | signoff-8 (`make check-layers-m1`) |
+| CTRL[1], hold on write error | no snapshot answered while CTRL[1] and STATUS[3] read 1; 0 in the other levels | the m1 bench's hold cases pass in all twelve runs; four faults of the new lines each fail it, and the fifth equals the mended RTL | same RTL and bench | signoff-13; `make test-hold-faults` in CI |
+| cells | no cell added, removed, moved or resized | 0 of each; 9 spares used, all of cluster 22 | 0 of each; 9 spares used, all of cluster 22 | signoff-13 |
+| masks | met1 to met3 and mcon, via, via2 may change; li1, via3, met4, via4, met5 held | base layers and li1, via3, met4, via4, met5: 0 changes in sign-off's frozen check; polygon counts not taken (`make check-layers-m1` not run) | the same | signoff-13 |
 | released revisions | unchanged after release 1.3 | synthesized netlist of the m1-patched RTL, final netlist and DEF equal release 1.3's | same, against release 1.3 | ci-1.5, signoff-9 (`make check-released`) |
-| frozen items | ports, pins, pin order, outline, clock tree (spare_23_dff a new sink), base layers, held layers | 12 of 12 pass, with the 14 nets of new, moved or removed li1-to-met1 contacts listed | 12 of 12, 13 nets listed | release-1.3.1 (`make check-except`) |
+| frozen items | ports, pins, pin order, outline, clock tree (spare_22_dff a new sink), base layers, held layers | 12 of 12 pass, with the 14 nets of new, moved or removed li1-to-met1 contacts listed | 12 of 12, 15 nets listed | signoff-13 |
 | port buffers | no new load; ring_in_valid's f1 loads behind a spare buf_4 | ring_in_valid: 40.5 fF, 0.32 ns at ss (f1 118.1 fF, 0.90 ns); no other port buffer loaded more | 40.5 fF, 0.32 ns (f1 127.9 fF, 0.97 ns) | signoff-8 (`make check-port-buffers-m1`) |
 | spares left | used and left per cluster; farthest register from an unused flop and an unused cluster | 52 spare flops left; 337.8 µm to an unused flop, 316.2 µm to an unused cluster | 51 left; 337.8 µm, 316.2 µm | signoff-8 (`make check-spares-m1`) |
-| DRC, LVS, antennas | clean | clean | clean | signoff-8 |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7% lines, 99.4% branches; 29 of 30, 19 of 20 | same RTL and bench | signoff-8 |
-| scan | full scan | 9,043 flops in 8 chains (chain 7 with spare_23_dff), shift passes, 52 tied spares passed over | 9,043 flops, shift passes, 51 tied spares passed over | signoff-8 |
+| DRC, LVS, antennas | clean | clean | clean | signoff-13 |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7% lines, 99.2% branches; 29 of 30, 19 of 20 | same RTL and bench | signoff-13 |
+| scan | full scan | 9,092 flops in 8 chains (chain 7 of 867 with spare_22_dff), 51 tied spares passed over (floorplan check); scan shift not run | own checks not run | signoff-13 |
 | hand-off views | routed database, GDS, abstract, func and shift timing models | built, models within tolerance | built, models within tolerance | signoff-8 (`make check-models`) |
 
 
@@ -229,27 +234,27 @@ trencher_vr_a1 is held to the limits of trencher_vr with a die area of at most
 
 | Target | Specification | trencher_vr_a1 | Run |
 |---|---|---|---|
-| core clock, setup | 12.8 ns at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +0.940 ns (func), +3.756 ns (shift) | signoff-10 |
-| setup at tt, ff | | +4.998, +5.429 ns (func); +10.723, +11.558 ns (shift) | signoff-10 |
-| hold | ss, tt and ff, 0.05 ns uncertainty | +0.263, +0.125, +0.079 ns | signoff-10 |
-| equivalence | equiv against the synthesis of the m1-patched RTL, rtl against that RTL | both pass (9,043 registers); the placed netlist proved equal too (`make ci-a1`) | signoff-10 |
-| function | that of trencher_vr_m1 (STATUS[3], CTRL[1]) | the m1 bench's twelve runs pass; throughput 2.000000 while fed (whole run 1.999742) | signoff-10 |
-| outline | die area at most 4,500,000 µm², about 65% over the L, notch 937.48 x 1,074.40 µm | 4,470,879 µm² (2,110.02 x 2,118.88 µm), notch as trencher_vr's | a1-1, a1-2 |
-| utilization | about 65% over the L at the floorplan | 65.03% at the floorplan, 65.78% at the spare stage, 66.56% routed (filler and decap left out) | a1-3, signoff-10 |
+| core clock, setup | 12.8 ns at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | +0.932 ns (func), +3.902 ns (shift) | signoff-13 |
+| setup at tt, ff | | +4.667, +5.414 ns (func); +9.913, +11.043 ns (shift) | signoff-13 |
+| hold | ss, tt and ff, 0.05 ns uncertainty | +0.318, +0.152, +0.081 ns | signoff-13 |
+| equivalence | equiv against the synthesis of the m1-patched RTL, rtl against that RTL | both pass (9,092 registers) | signoff-13 |
+| function | that of trencher_vr_m1 (STATUS[3], CTRL[1]) | the m1 bench's twelve runs pass; throughput 2.000000 while fed (whole run 1.999742) | signoff-13 |
+| outline | die area at most 4,500,000 µm², about 65% over the L, notch 937.48 x 1,074.40 µm | 4,473,803 µm² (2,111.40 x 2,118.88 µm), notch as trencher_vr's | signoff-13 |
+| utilization | about 65% over the L at the floorplan | 65.02% at the floorplan (the floorplan stage's report); spare stage and routed layout not measured | signoff-13 |
 | macros | R0, MX, MY or R180, none flush, channels from 52 µm | two banks MX, table R0, lines MX and R0; narrowest channel 54.7 µm, read channel 85.5 µm | a1-1 |
 | global route | no overflow before detailed routing | first floorplan 5,385 tracks over; with the repeaters 6 tracks over the adjusted capacity on 6 edges, each with free tracks (1 before them); detailed route 0 violations | a1-1, a1-3 |
 | pins | trencher_vr's edges and order | 56 north, 77 west, 126 south, each edge in the base's order | a1-2 |
-| clock skew | at most 0.6 ns | 0.501 ns at ss (own check) | a1-3, signoff-10 |
-| insertion delay | at most 3.5 ns | 2.761 ns mean (sign-off), 2.746 ns max at ss (own check) | signoff-10 |
-| port registers | within 0.38 ns of the mean at every corner | 0.186 ns (sign-off), 0.225 ns at ss (own check) | signoff-10 |
-| static IR drop | 3% per rail, SRAMs at 5 mW | 0.061% on each rail (estimate) | signoff-10 |
-| power | | 123.6 mW on the workload (trencher_vr_m1 123.5 mW) | signoff-10, signoff-8 |
-| cells | about 37,000, at most 74,000 | 36,860 synthesized (sign-off's synth_cells in runs/signoff.csv), 36,534 of them without buffers and ties (sign-off's size check); 43,029 placed with the spares (filler, decap and taps left out) | signoff-10 |
-| spare cells | every register within 250 µm, about 1 to 2% of cells | 49 clusters, 784 cells (1.82%), farthest register 223.8 µm | signoff-10 |
-| scan | the chains of trencher_vr, CTRL[1] on the ring_clk chain | 7 clk chains of 1,174 and 1,175 flops, 821 on ring_clk, shift passes | signoff-10 |
+| clock skew | at most 0.6 ns | 0.565 ns (sign-off); own check not run | signoff-13 |
+| insertion delay | at most 3.5 ns | 2.880 ns mean (sign-off); own check not run | signoff-13 |
+| port registers | within 0.38 ns of the mean at every corner | 0.274 ns (sign-off); own check not run | signoff-13 |
+| static IR drop | 3% per rail, SRAMs at 5 mW | 0.061% on each rail (estimate) | signoff-13 |
+| power | | 123.7 mW on the workload (trencher_vr_m1 123.6 mW) | signoff-13 |
+| cells | about 37,000, at most 74,000 | 36,873 synthesized (sign-off's synth_cells in runs/signoff.csv), 36,557 of them without buffers and ties (sign-off's size check); 43,239 placed with the spares (sign-off's placed_cells) | signoff-13 |
+| spare cells | every register within 250 µm, about 1 to 2% of cells | 51 clusters, 816 cells (the spare stage's report); `make check-spares` not run | signoff-13 |
+| scan | the chains of trencher_vr, CTRL[1] on the ring_clk chain | 7 clk chains of 1,175 flops, 867 on ring_clk (the placement's chain list); scan shift not run | signoff-13 |
 | port buffers | none loaded over trencher_vr's worst (255.9 fF) | 110 of 110 within; worst scan_in[1] 163.5 fF; repeaters on scan_in[2], [5], [6] (release 1.4: scan_in[5] 272.4 fF) | a1-3, signoff-10 |
-| DRC, LVS, antennas | clean | clean | signoff-10 |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.4%; 29 of 30, 19 of 20 | signoff-10 |
+| DRC, LVS, antennas | clean | clean | signoff-13 |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.2%; 29 of 30, 19 of 20 | signoff-13 |
 | warp rate | 1 pixel per ready cycle in every band | 1.0000 on the m1 bench (same RTL and bench) | signoff-10 (`make warp-rate-m1`) |
 | released revisions | unchanged after release 1.4.1 | the seven levels of release 1.3.1 equal their releases' files (signoff-10); the derivative's final netlist and DEF are release 1.4.1's | signoff-10 (`make check-released`) |
 | hand-off views | database, GDS, abstract, func and shift models, SPEF per corner | built, models within tolerance | signoff-10 (`make check-models`) |
@@ -261,26 +266,26 @@ trencher_vr_p1 is held to the limits of trencher_vr_a1 and a power of at most
 
 | Target | Specification | trencher_vr_p1 | Run |
 |---|---|---|---|
-| power | at most 110.0 mW on +test=workload, func at 12.8 ns, tt, SRAMs at 5 mW each | 85.5 mW (trencher_vr_a1 123.6 mW) | signoff-11, power-1 |
-| core clock, setup | 12.8 ns at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty; trencher_vr_a1's margin (+0.940 ns func, +3.756 ns shift) | +1.149 ns (func), +4.005 ns (shift) | signoff-11 |
-| setup at tt, ff | | +4.931, +5.288 ns (func); +10.742, +11.572 ns (shift) | signoff-11 |
-| hold | ss, tt and ff, 0.05 ns uncertainty | +0.232, +0.128, +0.063 ns | signoff-11 |
-| equivalence | equiv and rtl against the revision's RTL; against m1 with the SRAM clock pins cut; the wrapper alone | equiv and rtl pass (9,043 registers); the synthesis equals m1's with both resets held, the wrapper equals m1's, the m1 bench passes on the revision with m1's wrapper | signoff-11 (`make equivalence-p1-m1`, `equivalence-p1-wrapper`, `dout-p1`) |
-| function | that of trencher_vr_a1, on the m1 bench unchanged | the twelve runs pass; throughput 2.000000 while fed (whole run 1.999742), 16,837 cycles as trencher_vr_a1 | signoff-11 |
-| outline | trencher_vr_a1's | the same die and pins (4,470,879 µm², 2,110.02 x 2,118.88 µm) | p1-2 |
-| utilization | measured again with the gates in | 64.45% at the floorplan, 65.19% at the spare stage, 66.24% routed (filler and decap left out) | p1-2, ci-1.7 |
+| power | at most 110.0 mW on +test=workload, func at 12.8 ns, tt, SRAMs at 5 mW each | 86.3 mW (trencher_vr_a1 123.7 mW) | signoff-13 |
+| core clock, setup | 12.8 ns at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty; trencher_vr_a1's margin (+0.932 ns func, +3.902 ns shift) | +1.175 ns (func), +2.645 ns (shift, 1.257 ns below trencher_vr_a1's) | signoff-13 |
+| setup at tt, ff | | +5.067, +5.377 ns (func); +9.973, +11.103 ns (shift) | signoff-13 |
+| hold | ss, tt and ff, 0.05 ns uncertainty | +0.279, +0.152, +0.072 ns | signoff-13 |
+| equivalence | equiv and rtl against the revision's RTL; against m1 with the SRAM clock pins cut; the wrapper alone | equiv and rtl pass (9,110 registers); the proofs against m1 and `dout-p1` not run | signoff-13 |
+| function | that of trencher_vr_a1, on the m1 bench unchanged | the twelve runs pass; throughput 2.000000 while fed (whole run 1.999742), 16,837 cycles as trencher_vr_a1 | signoff-13 |
+| outline | trencher_vr_a1's | the same die and pins (4,473,803 µm², 2,111.40 x 2,118.88 µm) | signoff-13 |
+| utilization | measured again with the gates in | 64.43% at the floorplan (the floorplan stage's report); spare stage and routed layout not measured | signoff-13 |
 | clock gates | SRAM ports on their chip selects; register groups under about half the cycles; none behind another | 82 on clk (18 SRAM ports, 61 register groups, 3 of m1), clocking 5,390 of 8,222 flip-flops | p1-2 (`make gating-record-p1`) |
 | global route | none over the adjusted capacity before detailed routing, or each edge named with its cause | 10 tracks on 10 edges over the adjusted capacity, 0 over the full capacity; six at the classification table's southeast corner, three in the west field (p1-2); detailed route 0 violations | p1-2 |
-| clock skew | at most 0.6 ns | 0.446 ns (sign-off), 0.467 ns at ss (own check) | signoff-11 |
-| insertion delay | at most 3.5 ns | 3.273 ns mean at ss (sign-off), 3.266 ns max at ss (own check) | signoff-11 |
-| port registers | within 0.38 ns of the mean at every corner | 0.181 ns (sign-off), 0.213 ns at ss (own check) | signoff-11 |
-| static IR drop | 3% per rail, SRAMs at 5 mW | 0.084% on each rail (estimate) | signoff-11 |
-| cells | about 37,000, at most 74,000 | 34,011 synthesized (sign-off's synth_cells in runs/signoff.csv), 33,761 of them without buffers and ties (sign-off's logic_cells); 41,922 placed (filler, decap and taps left out) | signoff-11 |
-| spare cells | as trencher_vr_a1 | 50 clusters, 800 cells (1.91%), farthest register 221.5 µm | signoff-11 |
-| scan | the chains of trencher_vr_a1, every gate's test enable on scan_en | 7 clk chains of 1,174 and 1,175 flops, 821 on ring_clk, shift passes | signoff-11 |
+| clock skew | at most 0.6 ns | 0.493 ns (sign-off); own check not run | signoff-13 |
+| insertion delay | at most 3.5 ns | 3.147 ns mean at ss (sign-off); own check not run | signoff-13 |
+| port registers | within 0.38 ns of the mean at every corner | 0.174 ns (sign-off); own check not run | signoff-13 |
+| static IR drop | 3% per rail, SRAMs at 5 mW | 0.066% on VGND, 0.058% on VPWR (estimate) | signoff-13 |
+| cells | about 37,000, at most 74,000 | 34,103 synthesized (sign-off's synth_cells in runs/signoff.csv), 33,857 of them without buffers and ties (sign-off's logic_cells); 42,967 placed (sign-off's placed_cells) | signoff-13 |
+| spare cells | as trencher_vr_a1 | 49 clusters, 784 cells (the spare stage's report); `make check-spares` not run | signoff-13 |
+| scan | the chains of trencher_vr_a1, every gate's test enable on scan_en | 7 clk chains of 1,175 flops, 867 on ring_clk (the placement's chain list); scan shift not run | signoff-13 |
 | port buffers | none loaded over trencher_vr's worst (255.9 fF) | 111 of 111 within | signoff-11 |
-| DRC, LVS, antennas | clean | clean | signoff-11 |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.4%; 28 of 30, 19 of 20, the port gate survivor caught by `make port-clocks-p1` | signoff-12, p1-3 |
+| DRC, LVS, antennas | clean | clean | signoff-13 |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.2%; 28 of 30, 19 of 20, the port gate survivor caught by `make port-clocks-p1` | signoff-13, p1-3 |
 | warp rate | 1 pixel per ready cycle in every band | 1.0000 | signoff-11 (`make LEVEL=trencher_vr_p1 warp-rate`) |
 | hand-off views | as trencher_vr_a1 | built, models within tolerance of the layout; late arcs up to 6.3 ps (0.118% of the arc) above it, within the late allowance of 0.2% | signoff-12, p1-3 (`make check-models`, `make trace-model-arc`) |
 | SRAM port clocks | a port clocked only in a cycle that selects it, outside reset and shift | no unselected edge at any of the 18 ports in the twelve runs; the check fails on the drawn mutant and on a gate enable tied to 1 | signoff-12, p1-3 (`make port-clocks-p1`) |
@@ -344,19 +349,24 @@ signoff/pending. Release 1.6 has not been made.
 | routing, GDS, sign-off, views | SIGNOFF PASS, views within the model check | not run | |
 
 The block is flat, so flat timing across a hierarchy has nothing to judge.
-Power (123.5 mW on the workload at 78 MHz, 136.0 mW for the grade, signoff-8)
+Power (123.6 mW on the workload at 78 MHz, 135.2 mW for the grade, signoff-13)
 and IR drop rest on a typical-only SRAM view and are estimates, and timing
-through the SRAMs carries a 10% derate for the same reason. The grade's clock
-skew leaves 0.049 ns to the 0.6 ns limit in the project's check (signoff-8),
-and its first global route overflows in 65 places against the base's 9, in the
+through the SRAMs carries a 10% derate for the same reason. The project's
+clock check holds the 0.6 ns skew limit. Sign-off's own skew figure reads
+0.612 ns on trencher_vr and trencher_vr_eco and 0.936 ns on the f1 and m1
+levels, while the project's check gives 0.497 ns for clk on trencher_vr,
+trencher_vr_eco and the f1 levels and leaves the grade 0.211 ns to the limit
+(signoff-13). On the f1 levels that check fails on ring_clk, whose skew is
+0.941 ns at ss against 0.136 ns on their starts (signoff-13). The grade's
+first global route overflows in 65 places against the base's 9, in the
 channel between the second and third columns of line SRAMs, which the router
-then clears (grade-2). The f1 levels' shift setup at ss is about 1.1 ns below
-their starts' because the copied read logic loads ring_in_valid's port buffer
-(f1-2); the m1 levels move that load behind a spare buf_4 and win 0.76 ns and
-0.87 ns of it back (m1-2). Of the f1 spare clusters' tie nets, 33 of 53 (32 of
-52) run on met1 alone, and the rest climb to met2 or met3 (signoff-8). In the
-m1 levels sign-off's frozen check counts each new, moved or removed
-li1-to-met1 contact of a patched net as a change of li1; those nets are listed
+then clears (grade-2). The f1 levels' shift setup at ss is 0.269 ns and
+0.285 ns below their starts', on the path from ring_in_valid, and the m1
+levels' lies within 0.007 ns of the f1 levels'. The m1 patch no longer takes
+a spare buf_4 for that port's loads (signoff-13). Of the f1 spare clusters'
+tie nets, 32 of 52 run on met1 alone on both levels, and the rest climb to
+met2 or met3 (signoff-13). In the m1 levels sign-off's frozen check counts each
+new, moved or removed li1-to-met1 contact of a patched net as a change of li1; those nets are listed
 under [frozen] `except`, and make check-layers-m1 finds the li1 mask unchanged
 (release-1.3.1, signoff-8).
 
