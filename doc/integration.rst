@@ -365,20 +365,22 @@ The views are the same set as those of the other levels, with the file names
 trencher_vr_f1.* and trencher_vr_eco_f1.*, and make check-models checks their
 func and shift models in the same way. The chain order is in each level's
 routed netlist. Chains 0 to 6 hold 1,175 flops each, and chain 7 holds 866
-(run signoff-13).
+(run signoff-14).
 
-On the layouts of run signoff-13 the project's clock check fails on ring_clk
-in both modes. Its skew is 0.941 ns at ss_100C_1v60 against the 0.6 ns limit
-and the start's 0.136 ns, and its insertion delay lies 11 to 22 ps above the
-start's at the three corners, beyond the 10 ps allowed. clk keeps the start's
-insertion delay and skew.
+The project's clock check passes in both modes. clk keeps the start's
+insertion delay and skew. ring_clk's skew is 0.136 ns at ss_100C_1v60 on
+trencher_vr_f1 and 0.135 ns on trencher_vr_eco_f1, against the start's
+0.136 ns, and its insertion delay lies 2 to 6 ps above the start's at the
+three corners (run signoff-14). The new ring_clk sink, write_error_copy, joins
+the leaf clknet_leaf_13_ring_clk of the start flip-flop payload_low[3], and a
+new register never joins the leaf of a clock gate.
 
 Spare cells
 ~~~~~~~~~~~
 
 Each f1 revision carries 52 clusters of 16 spare cells (832 cells,
 6,181 µm²), placed in rows over the logic. Every register lies within 250 µm,
-Manhattan, of a spare cell, the farthest at 216.2 µm in both (run signoff-13).
+Manhattan, of a spare cell, the farthest at 216.2 µm in both (run signoff-14).
 Clusters 00 to 33 stand on a lattice of 240 µm over the logic, clusters 34
 and 35 in the north strip beside the ring node, at about (1,326, 1,990) and
 (1,326, 1,984) µm, and the rest beside the registers that the lattice left
@@ -419,7 +421,7 @@ clock pin is tied.
 
 In the routed layouts 32 of the 52 tie nets of each f1 revision run on met1
 alone, with the pins' own access, and 20 climb to met2 or met3 (run
-signoff-13), so a fix there cuts the tie on those layers too.
+signoff-14), so a fix there cuts the tie on those layers too.
 
 Metal-only ECO m1
 -----------------
@@ -452,7 +454,7 @@ scan chains                    the start's, with          the start's, with
 The views are the same set as those of the other levels, with the file names
 trencher_vr_m1.* and trencher_vr_eco_m1.*, built by make handoff, and make
 check-models checks their func and shift models in the same way. Chain 7 holds
-867 flops, and the others are those of the f1 revisions (run signoff-13).
+867 flops, and the others are those of the f1 revisions (run signoff-14).
 
 Masks
 ~~~~~
@@ -464,21 +466,20 @@ Layer             May change                     Changed (polygons differing fro
 base layers       no (cells, filler, decap,      none: the frozen check's base_layers item
                   taps in their places)
 li1               no                             0 / 0
-mcon              yes                            23 / 35
-met1              yes                            271 / 276
-via               yes                            40 / 42
-met2              yes                            250 / 255
-via2              yes                            61 / 58
-met3              yes                            123 / 298
+mcon              yes                            32 / 32
+met1              yes                            391 / 445
+via               yes                            69 / 77
+met2              yes                            302 / 194
+via2              yes                            35 / 44
+met3              yes                            134 / 164
 via3, met4        no                             0 / 0
 via4, met5        no                             0 / 0
 ================= ============================== ==========================================
 
 The polygon counts come from make check-layers-m1, which compares each layer
-of the final GDS with the start's GDS (run m1-1), and are those of the layouts
-of release 1.3. Run signoff-13 did not reach that check. On its layouts
-sign-off's frozen check finds the base layers and li1, via3, met4, via4 and
-met5 unchanged, and every join and split in the patch report lies beside
+of the final GDS with the start's GDS, on the layouts of run signoff-14.
+Sign-off's frozen check also finds the base layers and li1, via3, met4, via4
+and met5 unchanged, and every join and split in the patch report lies beside
 cluster 22, between about (1,240, 1,163) and (1,404, 1,222) µm. A revision of
 the top level
 that takes the m1 masks therefore exchanges mcon, met1, via, met2, via2 and met3
@@ -489,7 +490,7 @@ Spare cells used
 
 Nine spares are used, all of cluster 22 near (1,269, 1,212) µm. The distance
 is the longest Manhattan distance from the spare to a net that it joins, as
-the patch report gives it (limit 300 µm, run signoff-13). The stitch into
+the patch report gives it (limit 300 µm, run signoff-14). The stitch into
 chain 7, between u_ring_node.u_table_queue.staged_entry[23] and
 staged_entry[35], adds 30.2 µm to the chain.
 
@@ -499,7 +500,7 @@ Spare           Kind    Role                                    Distance, trench
 spare_22_mux2   mux2    CTRL[1] next state (load on a CTRL       100.1 / 100.1 µm
                         write, payload bit 1)
 spare_22_dff    sdfrtp  CTRL[1], reset by CTRL[0]'s reset net    110.5 / 110.5 µm
-spare_22_nand3  nand3   CTRL[1], flag copy and status fresh     82.7 / 82.7 µm
+spare_22_nand3  nand3   CTRL[1], flag copy and status fresh     82.5 / 82.7 µm
 spare_22_nand2  nand2   the effective enable                    73.4 / 73.4 µm
 spare_22_inv_a  inv     the effective enable to the answer      2.8 / 2.8 µm
 spare_22_nand4  nand4   read of address 0x00, from the read     92.3 / 92.3 µm
@@ -511,13 +512,16 @@ spare_22_inv_b  inv     ring_out_data[1] next state             125.8 / 125.8 µ
 =============== ======= ======================================= ===================================
 
 The patch takes no spare buf_4, so the loads that f1 placed on
-ring_in_valid's port buffer stay on it. The port buffer check (make
-check-port-buffers-m1), the clock check against the start and make
-check-spares-m1 were not run on the layouts of run signoff-13. Sign-off puts
-the m1 revisions' clock skew and mean insertion delay at those of their f1
-starts to within 1 ps. The floorplan check of trencher_vr_m1 passes over 51
-spare flip-flops whose clock pins are still tied, and the same patch leaves 51
-in trencher_vr_eco_m1.
+ring_in_valid's port buffer stay on it. Its buffer drives 27.4 fF on both m1
+revisions, as on the start, and the port buffer check (make
+check-port-buffers-m1) finds none of the 110 port buffers loaded more than
+0.5 fF over the start. The clock check against the start passes in both
+modes, and sign-off puts the m1 revisions' clock skew and mean insertion delay
+at those of their f1 starts to within 1 ps. make check-spares-m1 leaves 51
+spare flip-flops and 51 clusters unused, the farthest register 296.6 µm from
+an unused flop and 277.5 µm from an unused cluster, and the floorplan check
+passes over the 51 spare flip-flops whose clock pins are still tied, on both
+revisions (run signoff-14).
 
 Area derivative trencher_vr_a1
 ------------------------------
@@ -531,26 +535,26 @@ view, and the files are named trencher_vr_a1.*.
 ============================== ========================== ==========================
 Item                           trencher_vr                trencher_vr_a1
 ============================== ========================== ==========================
-bounding box                   2,813.36 x 2,148.80 µm     2,111.40 x 2,118.88 µm
-die area (bounding box)        6,045,348 µm²              4,473,803 µm²
+bounding box                   2,813.36 x 2,148.80 µm     2,110.02 x 2,118.88 µm
+die area (bounding box)        6,045,348 µm²              4,470,879 µm²
 notch, from the northeast      937.48 x 1,074.40 µm       937.48 x 1,074.40 µm
 corner
 notch corner                   (1,875.88, 1,074.40)       (1,173.92, 1,044.48)
-utilization over the L at the  45.03%                     65.02%
+utilization over the L at the  45.03%                     65.08%
 floorplan
 function                       released levels            that of trencher_vr_m1
 port budgets, constraints      5.1 ns, ring 22 ns         those of trencher_vr
 supply straps                  met5, 60 µm pitch per net  the same pitch and offset
 ============================== ========================== ==========================
 
-The figures are those of the layouts of run signoff-13, the utilization that
-of the project's floorplan check on trencher_vr and of the floorplan stage's
-report on trencher_vr_a1.
+The figures are those of the layouts of runs signoff-13 (trencher_vr) and
+signoff-14 (trencher_vr_a1), the utilization that of the project's floorplan
+check on each.
 
 The notch keeps trencher_vr's size in µm, because the scan converter beside it
 is unchanged. The height of 2,118.88 µm holds, under the notch, two line SRAMs
 stacked with their read channel between them and channels of at least 52 µm to
-the core edge and to the notch. The width of 2,111.40 µm then follows from 65%
+the core edge and to the notch. The width of 2,110.02 µm then follows from 65%
 over the L-shaped core. It holds two SRAM columns with channels of at least
 52 µm west of the notch, and a third line column with a 466 µm strip for the
 warp and the frame writer under the notch's corner. By the count in trencher-vr
@@ -567,16 +571,16 @@ abstract, trencher_vr_a1.lef.
 ===================== ======================================= ===== ===== ===============================
 Edge                  Pins                                    Count Layer trencher_vr_a1
 ===================== ======================================= ===== ===== ===============================
-north, left leg       clk, rst_n, ring_clk, ring_rst_n,       56    met2  x from 62.33 to 1,121.71
+north, left leg       clk, rst_n, ring_clk, ring_rst_n,       56    met2  x from 62.33 to 1,120.33
                       ring_in_*, ring_out_*, scan_en,
                       test_mode, scan_in[7:0], scan_out[7:0]
 west, upper leg       s_axis_*                                77    met3  y from 1,711.22 to 1,954.66
-south, lower leg      m_axi_*                                 126   met2  x from 1,274.89 to 1,390.81
+south, lower leg      m_axi_*                                 126   met2  x from 1,274.43 to 1,390.35
 ===================== ======================================= ===== ===== ===============================
 
 The north pins keep trencher_vr's order and are spread over the shorter top
 edge of the left leg in the same proportion, at least two met2 tracks apart;
-clk is at x = 660.33 and ring_clk at x = 837.89 (final DEF of run signoff-13).
+clk is at x = 659.41 and ring_clk at x = 836.97 (final DEF of run signoff-14).
 The s_axis pins keep their
 distance from the north edge. The m_axi pins keep their spacing and order as
 one group, centred on the strip under the notch between the second and third
@@ -589,10 +593,10 @@ The met5 straps of VPWR and VGND are the block's supply pins, 3.2 µm wide at a
 pitch of 60 µm for each net, at trencher_vr's offset from the die's southwest
 corner: the lowest VGND strap spans y = 24.28 to 27.48 and the lowest VPWR
 strap y = 54.28 to 57.48. Every strap starts at x = 10.12. In the lower leg the
-straps run to x = 2,101.28, and above the notch's south edge they stop at
-x = 1,172.32, short of the notch. There are 35 VGND and 35 VPWR straps. The top
+straps run to x = 2,099.90, and above the notch's south edge they stop at
+x = 1,170.94, short of the notch. There are 35 VGND and 35 VPWR straps. The top
 level continues them at the same pitch and offset. The static drop is 0.061%
-on each rail (sign-off, with each SRAM at 5 mW, run signoff-13).
+on each rail (sign-off, with each SRAM at 5 mW, run signoff-14).
 
 Clocks and timing
 ~~~~~~~~~~~~~~~~~
@@ -601,10 +605,10 @@ The port budgets, drivers, loads, resets and scan chains are those of
 trencher_vr, with CTRL[1]'s register on chain 7 (ring_clk, 867 flops). The
 chains start in the south, and scan_in[2], scan_in[5] and scan_in[6] each pass
 a buf_4 repeater on the west side, about half way from the port buffer to the
-chain; no input port's buffer drives more than 163.5 fF at ss. The mean
-arrivals of clk at the port registers are 2.72, 1.54 and 1.03 ns at
-ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and those of ring_clk 2.88, 1.61
-and 1.07 ns (sign-off's clocks check, run signoff-13). The views are the set of the other
+chain; no input port's buffer drives more than 180.1 fF at ss. The mean
+arrivals of clk at the port registers are 2.71, 1.54 and 1.03 ns at
+ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, and those of ring_clk 2.91, 1.62
+and 1.08 ns (sign-off's clocks check, run signoff-14). The views are the set of the other
 levels, built by make handoff, and make check-models checks their func and
 shift models in the same way.
 
@@ -622,15 +626,16 @@ trencher_vr in every view, and the files are named trencher_vr_p1.*.
 ============================== ========================== ==========================
 Item                           trencher_vr_a1             trencher_vr_p1
 ============================== ========================== ==========================
-power on the workload          123.7 mW                   86.3 mW
+power on the workload          123.4 mW                   86.1 mW
 clock gates on clk             3                          82
-clk at the port registers, ss  2.72 ns                    2.96 ns
+clk at the port registers, ss  2.71 ns                    2.98 ns
 synthesized cells              36,873                     34,103
-static drop, VGND and VPWR     0.061%, 0.061%             0.066%, 0.058%
+static drop, VGND and VPWR     0.061%, 0.061%             0.066%, 0.063%
 ============================== ========================== ==========================
 
-The figures are sign-off's, from run signoff-13, and the gate counts those of
-run p1-2. The clock arrives about 0.24 ns later than in trencher_vr_a1,
+The figures are sign-off's, from run signoff-14, and the gate counts those of
+the project's clock check on the same layouts. The clock arrives about 0.27 ns
+later than in trencher_vr_a1,
 because every gated branch passes a gate and a gate buffer, and the ungated
 branches are balanced to them. The port budgets are unchanged and met in both modes. The scan chains
 are stitched by location on the revision's own placement: their number,

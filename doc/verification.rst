@@ -612,8 +612,9 @@ test-own-checks-a1              the cluster whose loss leaves a register farthes
 test-own-checks-a1              the port buffer limit lowered to 20 fF                          FAIL port ...
 =============================== =============================================================== ==============================
 
-On the routed layout of run signoff-10 every own check passes; the worst port
-buffer, scan_in[1]'s, drives 163.5 fF. On the layout of release 1.4 (runs a1-2
+On the routed layout of run signoff-14 every own check passes; the worst port
+buffer, scan_in[1]'s, drives 180.1 fF against the mended trencher_vr's worst of
+204.1 fF. On the layout of release 1.4 (runs a1-2
 and signoff-9) the port buffer check failed on scan_in[5], whose buffer drove
 272.4 fF against trencher_vr's worst of 255.9 fF: the scan stitching starts
 every chain in the south, and the nets of scan_in[2], [5] and [6] ran about
@@ -637,17 +638,17 @@ The revision's duty run (``make duty-p1``) counts, on the unchanged bench's
 workload test, the enable of each of the RTL's own gates at every rising edge
 of its clock, and each SRAM's chip selects at every rising edge of clk. Its
 shares are those of the Specification chapter's gate table. The SRAM ports,
-of 21,817 clk cycles:
+of 21,833 clk cycles (run signoff-14):
 
 ============ ======== ======== ======== ========
 SRAM         csb0     Share    csb1     Share
 ============ ======== ======== ======== ========
-u_bank_even  11,225   51.45%   15,480   70.95%
-u_bank_odd   11,229   51.47%   15,480   70.95%
-u_class      15,745   72.17%   15,480   70.95%
-u_line0_*    7,956    36.47%   6,120    28.05%
-u_line1_*    7,956    36.47%   6,440    29.52%
-u_line2_*    7,956    36.47%   6,120    28.05%
+u_bank_even  11,225   51.41%   15,480   70.90%
+u_bank_odd   11,229   51.43%   15,480   70.90%
+u_class      15,745   72.12%   15,480   70.90%
+u_line0_*    7,956    36.44%   6,120    28.03%
+u_line1_*    7,956    36.44%   6,440    29.50%
+u_line2_*    7,956    36.44%   6,120    28.03%
 ============ ======== ======== ======== ========
 
 SRAM read data
@@ -1003,7 +1004,7 @@ Sign-off's mutant draw on the mended copies catches 29 of 30 mutants over all
 modules on every level but trencher_vr_p1. In control logic it catches 19 of
 20 on trencher_vr_90, the f1 and m1 levels and trencher_vr_a1, and 18 of 20 on
 trencher_vr and trencher_vr_eco, whose draw also leaves the status request
-survivor (run signoff-13). The resampler and line buffer survivors are left on
+survivor (runs signoff-13 and, for the f1, m1, a1 and p1 levels, signoff-14). The resampler and line buffer survivors are left on
 every level, and neither can be shown at the ports. On trencher_vr_p1 the
 draw, taken from the revision's own RTL, catches 28 of 30 and 19 of 20, with
 those two survivors and a third on a clock gate.
