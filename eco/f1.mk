@@ -29,8 +29,8 @@ BASE_SOURCE_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(o
 # centre. The 10 um left to the 250 um of the plan cover the cells' spread around the centre.
 # Each cluster takes one row, spanning at most 80 um, within 100 um of its point (up to three
 # times that where macros leave no room). Of the lattices tried (pitch 230 to 250 um, reach
-# 150 to 200 um, search 60 to 150 um), this gave the fewest cells on the base revision: 53
-# clusters, 848 cells.
+# 150 to 200 um, search 60 to 150 um), this gave the fewest cells on the base revision before
+# the mend: 53 clusters, 848 cells. The mended base takes 52 clusters, 832 cells.
 export SPARE_PITCH = 240
 export SPARE_REACH = 150
 export SPARE_LIMIT = 240

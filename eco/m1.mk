@@ -143,7 +143,7 @@ check-layers-m1: $(M1_FINAL).gds
 		--held $(M1_HELD_LAYERS) --changed $(M1_CHANGED_LAYERS) --report $(M1_BUILD)/reports/check_layers.txt \
 		--differences $(M1_BUILD)/reports/layer_changes.gds
 
-# the shapes that differ from the start beside cluster 23, where the patch's logic lies
+# the shapes that differ from the start beside cluster 22, where the patch's logic lies
 M1_CHANGES_BOX = 1175 1150 1405 1260
 
 .PHONY: m1-changes-picture
