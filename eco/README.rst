@@ -275,6 +275,11 @@ gives each spare's kind, role and distance, the new clock sink, the chain
 stitch, each cut of the start wiring, each split of a net and each join point
 with its layer and the new wire's length.
 
+patch_1.3.txt holds the connection edits of releases 1.3 to 1.5.1, mapped onto
+the f1 netlist from before the mend (cluster 23 and a buf_4 of cluster 36). No
+build reads it. It runs as eco/m1/patch.txt at commit c7890df, where the f1
+levels are those releases' layouts.
+
 Join points lie on the touched net's start wiring on met1 to met3, the nearest
 to the new pin. A cut (the old load of a moved pin, a tie net over a used spare
 pin) removes only the start wiring that served the pin alone; where a cut
