@@ -657,15 +657,28 @@ for {set index 0} {$index <= $core_chains} {incr index} {
     }
     if {$problem eq "" && [llength $chain]} {
         # the last flop must not be a synchroniser's first stage, whose output feeds one data pin alone
+        # Buffers and inverters are looked through, since synthesis's own inverters feed logic.
         set last [lindex $chain end]
         set functional 0
         set data_only 1
-        foreach iterm [[[$last findITerm Q] getNet] getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set pin [[$iterm getMTerm] getName]
-            if {$pin eq "SCD" || [repeater [$iterm getInst]] ne ""} continue
-            incr functional
-            set data_only [expr {$data_only && $pin eq "D"}]
+        set nets [list [[$last findITerm Q] getNet]]
+        set seen {}
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+            dict set seen [$net getName] 1
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set pin [[$iterm getMTerm] getName]
+                if {$pin eq "SCD"} continue
+                if {[repeater [$iterm getInst]] ne ""} {
+                    lappend nets [repeater_output [$iterm getInst]]
+                    continue
+                }
+                incr functional
+                set data_only [expr {$data_only && $pin eq "D"}]
+            }
         }
         if {$functional == 1 && $data_only} {
             set problem "ends on [$last getName], which feeds one data pin alone"
