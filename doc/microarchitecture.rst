@@ -233,6 +233,26 @@ cuts the load clears that flop before the next edge, so the toggle stays where
 it was. The Verification chapter, section Reset cuts at the crossings, gives the
 check of this structure.
 
+The other registers without reset that sample terms of reset flops are harmless
+at such a cut, for the reasons below.
+
+=================================== ===============================================================
+Registers                           Why a cut leaves them harmless
+=================================== ===============================================================
+snapshot_request                    a toggle without data; after a core reset a request left over is
+                                    acknowledged unanswered
+read_gray                           moves once an entry has reached the table; if it stays, the core
+                                    writes the entry again after its reset, with the same value
+status_acknowledge                  every ring register that takes the status word is reset with it
+ring_wipe, core_settled             one flop each, whose value is either outcome of the reset
+command, address, table_accepted,   used only while addressed, which the ring reset clears
+payload_low, read_high
+table_write_index, table_write_data used only while table_write_valid, which the core reset clears
+hold_target                         used only while hold_active, which the core reset clears
+data registers of the core units    qualified by valid and state flops of the same domain, which the
+                                    core reset clears
+=================================== ===============================================================
+
 
 Wide derivative trencher_vr_w1
 ------------------------------
