@@ -87,9 +87,13 @@ final DEF, which `make check-released` holds by checksum there; make signoff no
 longer runs that check. The ECO scripts and the m1 connection edits as they
 stood for those releases run at that commit too.
 
-CI took 18 min 2 s on an idle machine on a clean clone of c9ff93c (run ci-1.8),
-before the mend. .ci/run stops at the start with less than 16 GB free for the
-build (ci-1.6).
+CI took 21 min 53 s on a clean clone of febfff0 (run ci-1.9), 1 min 53 s over
+its 20-minute aim, with the mend's bench runs and the reset-cut checks and
+their failing inputs added to the 18 min 2 s of ci-1.8. The first try failed in
+the wide derivative's floorplan check, whose chain-end item took a flop that
+feeds a synthesized inverter for a synchroniser's first stage; the check now
+looks through buffers and inverters. .ci/run stops at the start with less than
+16 GB free for the build (ci-1.6).
 
 The RTL is frozen at commit 26de0be. Later RTL changes, the mend among them,
 and their reasons are listed in `runs/rtl-changes.rst`.
