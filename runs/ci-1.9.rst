@@ -28,3 +28,10 @@ test-reset-cut-free, about 40 s), and the base level's copy of the RTL and
 bench. The wide derivative's branch took 7 min 26 s beside the ECO chains
 (ci-w1: start 07:24:33, end 07:31:59). The pass lies 1 min 53 s over the
 20-minute aim and 3 min 51 s over ci-1.8; nothing was moved out of CI for it.
+
+The passing clone's build, at CI's thread count of 4, gave the signed-off
+files byte for byte: the synthesized netlists of trencher_vr, trencher_vr_90,
+the f1 and m1 copies, trencher_vr_a1 and trencher_vr_p1, and the final DEFs of
+trencher_vr, trencher_vr_eco and the four f1 and m1 levels (sha256 against the
+build of signoff-13 and signoff-14). CI does not build the final DEFs of
+trencher_vr_90, trencher_vr_a1 and trencher_vr_p1, so those were not compared.
