@@ -133,7 +133,8 @@ check-floorplan-w1: $(BUILD)/place.odb
 	@cat $(W1_CHECK_REPORT)
 
 # The check must fail on the spare stage's DEF with the table SRAM on the line master, with two
-# north pins swapped, and with the table turned by 90 degrees.
+# north pins swapped, and with the table turned by 90 degrees, and on its placed DEF with one
+# chain's last flop left driving one flop's data pin alone.
 W1_TESTS = $(BUILD)/tests
 
 test-check-floorplan-w1: $(BUILD)/place.odb
@@ -150,6 +151,13 @@ test-check-floorplan-w1: $(BUILD)/place.odb
 		grep '^FAIL' $(W1_TESTS)/$$name.txt; \
 	done
 	@echo "check_floorplan fails on all three, as it must"
+	chain=$$(python3 tests/flow/one_data_load.py $(BUILD)/place.def $(W1_PLACED)/scan_chains.txt \
+		$(W1_TESTS)/one_data_load.def) || exit 1; \
+	if env PLACED_DEF=$(W1_TESTS)/one_data_load.def CHECK_REPORT=$(W1_TESTS)/one_data_load.txt $(W1_FLOORPLAN_CHECK) \
+		> $(W1_TESTS)/one_data_load.log 2>&1; then echo "check_floorplan passed one_data_load"; exit 1; fi; \
+	grep "^FAIL scan/chain$$chain .*feeds one data pin alone" $(W1_TESTS)/one_data_load.txt \
+		|| { echo "one_data_load: no failure on chain $$chain"; exit 1; }
+	@echo "check_floorplan fails on a chain whose last flop feeds one data pin alone, as it must"
 
 # the candidate's figures at placement: the compositor's reach to the line SRAMs' write data, the
 # placed slack at ss of the blend loop and the skip engine, and a global route at the adjusted
