@@ -130,7 +130,7 @@ those six layouts, the warp rates, the views and the model check of all nine.
 | frame-memory write channels | 5.1 ns in and out (ECO 6.7 ns, east edge) | met | met, worst +0.439 ns (m_axi_awready) | met | signoff-13 |
 | ring ports | 22 ns | met | met | met | signoff-13 |
 | blend loop | one cycle, about 9.9 ns of logic at 11.1 ns | one cycle | same netlist | one cycle, 9.436 ns, +0.888 ns | grade-4, signoff-8 |
-| clock skew | at most 0.6 ns | 0.612 ns (sign-off), 0.497 ns at ss (own check) | 0.612 ns (sign-off), 0.497 ns at ss (own check, equal to the base) | 0.480 ns (sign-off), 0.389 ns at ss (own check) | signoff-13 |
+| clock skew | at most 0.6 ns | 0.612 ns (sign-off's figure, above 0.6 ns, which no sign-off item limits), 0.497 ns at ss (own check) | 0.612 ns (sign-off's figure, above 0.6 ns, which no sign-off item limits), 0.497 ns at ss (own check, equal to the base) | 0.480 ns (sign-off), 0.389 ns at ss (own check) | signoff-13 |
 | insertion delay | at most 3.5 ns | 2.708 ns mean (sign-off), 2.761 ns max at ss (own check) | 2.709 ns mean (sign-off), 2.761 ns max at ss (own check) | 2.762 ns mean (sign-off), 2.765 ns max at ss (own check) | signoff-13 |
 | port registers | within 3% of the period of the mean (0.38 ns, grade 0.33 ns) at every corner | 0.172 ns (sign-off), 0.122 ns at ss (own check) | 0.171 ns (sign-off), 0.124 ns at ss (own check) | 0.169 ns (sign-off), 0.101 ns at ss (own check) | signoff-13 |
 | throughput while fed | 2 samples per cycle, steady state | 2.000000 over 10,836 fed cycles (whole run 1.999742) | same RTL | 2.000000 (whole run 1.999742), 180 Msamples/s | signoff-13 |
@@ -162,7 +162,7 @@ those six layouts, the warp rates, the views and the model check of all nine.
 | frame-memory write channels | 5.1 ns in and out (ECO 6.7 ns, east edge) | met | met (6.7 ns) | signoff-14 |
 | ring ports | 22 ns | met | met | signoff-14 |
 | blend loop | one cycle, about 9.9 ns of logic at 11.1 ns | same as trencher_vr | same as trencher_vr_eco | grade-4, signoff-8 |
-| clock skew | at most 0.6 ns | 0.612 ns (sign-off); own check at ss: clk 0.497 ns, ring_clk 0.136 ns, both the start's within 10 ps | 0.612 ns (sign-off); own check at ss: clk 0.497 ns, ring_clk 0.135 ns, both the start's within 10 ps | signoff-14 |
+| clock skew | at most 0.6 ns | 0.612 ns (sign-off's figure, above 0.6 ns, which no sign-off item limits); own check at ss: clk 0.497 ns, ring_clk 0.136 ns, both the start's within 10 ps | 0.612 ns (sign-off's figure, above 0.6 ns, which no sign-off item limits); own check at ss: clk 0.497 ns, ring_clk 0.135 ns, both the start's within 10 ps | signoff-14 |
 | insertion delay | at most 3.5 ns | 2.709 ns mean (sign-off); own check at ss: clk 2.761 ns max, the start's; ring_clk 2.639 ns, 6 ps above the start's | 2.710 ns mean (sign-off); own check at ss: clk 2.761 ns max, the start's; ring_clk 2.638 ns, 5 ps above the start's | signoff-14 |
 | port registers | within 3% of the period of the mean (0.38 ns, grade 0.33 ns) at every corner | 0.172 ns (sign-off), 0.122 ns at ss (own check) | 0.171 ns (sign-off), 0.124 ns at ss (own check) | signoff-14 |
 | throughput while fed | 2 samples per cycle, steady state | 2.000000 on the patched bench (whole run 1.999742) | same RTL and bench | signoff-14 |
@@ -194,7 +194,7 @@ The m1 levels are held to the limits of their start revisions.
 | ring clock, modes | 50 ns asynchronous; func, and shift at 40 ns | met in both modes, timed at ss, tt and ff | met in both modes, timed at ss, tt and ff | signoff-14 |
 | equivalence | equiv against the synthesis of the m1-patched RTL, rtl against that RTL | both pass (9,092 registers); `make m1-equivalence` proves the final netlist equal too | both pass (9,092 registers) | signoff-14, mend-1 |
 | port budgets | those of the start | met (5.1 ns, ring 22 ns) | met (6.4 ns, 6.7 ns, ring 22 ns) | signoff-14 |
-| clock skew | at most 0.6 ns, the start's within 10 ps | 0.612 ns (sign-off), start 0.612 ns; own check at ss: clk 0.497 ns, ring_clk 0.136 ns, the start's | 0.612 ns (sign-off), start 0.612 ns; own check at ss: clk 0.497 ns, ring_clk 0.135 ns, the start's | signoff-14 |
+| clock skew | at most 0.6 ns, the start's within 10 ps | 0.612 ns (sign-off's figure, above 0.6 ns, which no sign-off item limits), start 0.612 ns; own check at ss: clk 0.497 ns, ring_clk 0.136 ns, the start's | 0.612 ns (sign-off's figure, above 0.6 ns, which no sign-off item limits), start 0.612 ns; own check at ss: clk 0.497 ns, ring_clk 0.135 ns, the start's | signoff-14 |
 | insertion delay | at most 3.5 ns, the start's within 10 ps | 2.709 ns mean (sign-off), start 2.709 ns; own check at ss: clk 2.761 ns, ring_clk 2.640 ns max (start 2.761, 2.639 ns) | 2.710 ns mean (sign-off), start 2.710 ns; own check at ss: clk 2.761 ns, ring_clk 2.639 ns max (start 2.761, 2.638 ns) | signoff-14 |
 | port registers | within 0.38 ns of the mean at every corner | 0.172 ns (sign-off), 0.122 ns at ss (own check) | 0.171 ns (sign-off), 0.124 ns at ss (own check) | signoff-14 |
 | throughput while fed | 2 samples per cycle, steady state | 2.000000 over the fed cycles on the m1 bench (whole run 1.999742) | same RTL and bench | signoff-14 |
