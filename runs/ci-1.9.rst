@@ -16,6 +16,8 @@ Try       Commit    Wall time    Result
                                  clk ends on u_skip_engine.issue_pair[6]$_DFF_PN0_, which feeds
                                  one data pin alone``)
 2         febfff0   21 min 53 s  ci: every check passed
+3         eb61d41   18 min 37 s  ci: every check passed, with the wide derivative's fourth
+                                 failing floorplan input
 ========= ========= ============ ==============================================================
 
 The check now looks through buffers and inverters behind a chain's last flop,
@@ -26,8 +28,9 @@ reset-cut check on six netlists and its two failing inputs, each of which
 synthesizes a copy (make reset-cut, reset-cut-levels, test-reset-cut,
 test-reset-cut-free, about 40 s), and the base level's copy of the RTL and
 bench. The wide derivative's branch took 7 min 26 s beside the ECO chains
-(ci-w1: start 07:24:33, end 07:31:59). The pass lies 1 min 53 s over the
-20-minute aim and 3 min 51 s over ci-1.8; nothing was moved out of CI for it.
+(ci-w1: start 07:24:33, end 07:31:59). The second pass lay 1 min 53 s over the
+20-minute aim and the third 1 min 23 s under it, with no other run on the
+machine in either; nothing was moved out of CI for them.
 
 The passing clone's build, at CI's thread count of 4, gave the signed-off
 files byte for byte: the synthesized netlists of trencher_vr, trencher_vr_90,

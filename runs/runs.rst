@@ -68,7 +68,7 @@ ci-1.8     32a05e1 to c9ff93c       CI           n/a        n/a      n/a        
 mend-1     d959e59 to 940a0da       GDS          0          0        +0.051 ns    not recorded     0        n/a               all nine laid out from the mended copies
 signoff-13 940a0da to ad1bd5a       sign-off     0          0        +0.072 ns    as mend-1        0        496,372 µm²       SIGNOFF PASS on all nine; f1 clocks fail
 signoff-14 2c0b7ce, bc7f3fc         sign-off     0          0        +0.023 ns    not recorded     0        500,526 µm²       SIGNOFF PASS on six; p1 shift below a1's
-ci-1.9     cbbf329, febfff0         CI           n/a        n/a      n/a          n/a              n/a      n/a               fails in ci-w1, then passes in 21 min 53 s
+ci-1.9     cbbf329 to eb61d41       CI           n/a        n/a      n/a          n/a              n/a      n/a               fails in ci-w1, then passes in 21 min 53 s, 18 min 37 s
 ========== ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of

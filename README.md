@@ -87,9 +87,10 @@ final DEF, which `make check-released` holds by checksum there; make signoff no
 longer runs that check. The ECO scripts and the m1 connection edits as they
 stood for those releases run at that commit too.
 
-CI took 21 min 53 s on a clean clone of febfff0 (run ci-1.9), 1 min 53 s over
-its 20-minute aim, with the mend's bench runs and the reset-cut checks and
-their failing inputs added to the 18 min 2 s of ci-1.8. The first try failed in
+CI took 18 min 37 s on a clean clone of eb61d41 and 21 min 53 s on one of
+febfff0 (run ci-1.9), against its 20-minute aim, with the mend's bench runs and
+the reset-cut checks and their failing inputs added to the work of ci-1.8
+(18 min 2 s). The first try failed in
 the wide derivative's floorplan check, whose chain-end item took a flop that
 feeds a synthesized inverter for a synchroniser's first stage; the check now
 looks through buffers and inverters. .ci/run stops at the start with less than
