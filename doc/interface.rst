@@ -168,11 +168,11 @@ like any other. While AWREADY and WREADY are high, a band leaves at one pixel
 per cycle: its last beat comes at most P + 2 cycles after its first, for the P
 pixels after the first beat.
 
-BREADY is high whenever the core is out of reset. Every response is counted in
-B_RESPONSES, and every response other than OKAY also in B_ERRORS. An error
-response does not stop the frame, which goes on and is counted as done. In the
-f1 and m1 revisions it also sets STATUS[3] (see `Write error`_), and in the m1
-revisions it can hold later frame starts (see `Hold on write error`_).
+Every response is counted in B_RESPONSES, and every response other than OKAY
+also in B_ERRORS. An error response does not stop the frame, which goes on and
+is counted as done. In the f1 and m1 revisions it also sets STATUS[3] (see
+`Write error`_), and in the m1 revisions it can hold later frame starts (see
+`Hold on write error`_).
 
 Ring node
 ---------
@@ -310,7 +310,7 @@ STATUS read                      STATUS[3]
 ================================ ============================================================
 [1:0] = 01 after a frame         1 if any response of that frame, or an earlier one since
                                  rst_n, was not OKAY
-[1] = 0 after a frame            as for [0] = 1
+[1] = 0 after a frame            as for [1:0] = 01
 [0] = 0 or [1] = 1               may already show an error of a frame still in flight
 ================================ ============================================================
 
