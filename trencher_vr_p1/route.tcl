@@ -81,6 +81,19 @@ foreach box $boxes {
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# setup in shift at the slow corner
+# ring_clk runs at 40 ns in shift and 50 ns in function, so its paths have 10 ns less in shift,
+# which the functional repair and recovery above never see. They are repaired under the shift
+# constraints, which stay loaded for the rest of the stage.
+read_sdc $::env(SHIFT_SDC_FILE)
+set_propagated_clock [all_clocks]
+set shift_before [worst_slack -max]
+repair_timing -setup -setup_margin $::env(SHIFT_SETUP_SLACK_MARGIN) -skip_last_gasp
+set shift_report [open $::env(REPORTS_DIR)/shift_repair.txt w]
+puts $shift_report "shift setup_ns before [format %.3f $shift_before] after [format %.3f [worst_slack -max]] margin $::env(SHIFT_SETUP_SLACK_MARGIN)"
+close $shift_report
+
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_final.rpt
 set boxes [congested $::env(REPORTS_DIR)/congestion_final.rpt]

@@ -36,7 +36,14 @@ ROUTE_SCRIPT = trencher_vr_p1/route.tcl
 export ROUTE_RELIEF_ROUNDS = 6
 ROUTE_SETTINGS += $(RECOVERY_SETUP_MARGIN) $(ROUTE_RELIEF_ROUNDS)
 CTS_INPUTS = trencher_vr_p1/recovery.tcl $(RECOVERY_NETLIST)
-ROUTE_INPUTS = trencher_vr_p1/recovery.tcl $(RECOVERY_NETLIST)
+ROUTE_INPUTS = trencher_vr_p1/recovery.tcl $(RECOVERY_NETLIST) $(SHIFT_SDC_FILE)
+
+# setup in shift, repaired on the global routes before detailed routing
+# Recovery and the functional repair time ring_clk at its functional 50 ns. The shift repair aims
+# at trencher_vr_a1's shift slack at ss, 3.650 ns (run signoff-14), with 0.5 ns for the read-back.
+export SHIFT_SDC_FILE = $(CONSTRAINTS)shift.sdc
+export SHIFT_SETUP_SLACK_MARGIN = 4.2
+ROUTE_SETTINGS += $(SHIFT_SETUP_SLACK_MARGIN)
 
 # repair
 # Setup repair aims at trencher_vr_a1's slack at ss, 0.940 ns in func (run signoff-10), rounded up.
