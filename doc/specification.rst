@@ -655,9 +655,8 @@ As built (run signoff-13), the ECO needs no RTL change and adds no flop. The
 y = 60.18 µm to 230.18 µm, in the base revision's south-edge order continued
 counter-clockwise round the southeast corner. Each m_axi port buffer is moved
 beside its pin, 145 repeaters are added on the longer port nets, and 2 buffers
-are resized. Sign-off counts these 273 cells as 0.65% of the 41,809 placed
-cells of the base revision of run signoff-3, by which its ECO share divides.
-The mended base has 42,858 placed cells. The clock tree, the SRAMs and every
+are resized. Sign-off counts these 273 cells as 0.64% of the base revision's
+42,858 placed cells (run signoff-15). The clock tree, the SRAMs and every
 other cell keep their places, and 390 nets are rerouted.
 
 Speed grade trencher_vr_90
@@ -927,6 +926,10 @@ recovery                       after the tree and on the global routes, cells th
                                slow corner keeps its worst slack; every cell on a port's
                                net, the scan_en and test_mode trees, spares, repeaters
                                and the clock tree are kept
+shift repair                   on the global routes, after recovery and hold repair,
+                               setup under the shift constraints at the slow corner to
+                               trencher_vr_a1's shift slack and 0.5 ns more, because
+                               ring_clk has 40 ns in shift and 50 ns in function
 ============================== ========================================================
 
 Clock gates

@@ -138,9 +138,9 @@ except = [
 ]
 reason = "the m_axi pins move to the east edge of the lower leg, their port buffers follow them, and the longer wires get buffers of their own"
 
-# Share of the base revision's 41,809 placed cells (sign-off's placed_cells in run signoff-3)
+# Share of the base revision's 42,858 placed cells (sign-off's placed_cells in run signoff-13)
 # that the ECO adds, moves or resizes.
 [[goal]]
 figure = "eco_changed_cells_share"
-value = "(cells_added + cells_moved + cells_resized) / 41809"
+value = "(cells_added + cells_moved + cells_resized) / 42858"
 max = 0.04

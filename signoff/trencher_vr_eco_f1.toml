@@ -125,9 +125,9 @@ except = [
 ]
 reason = "the change adds three registers as clock sinks and spare flops on no clock, and its sweep removes the gates that only the replaced logic of ring_out_data[3] used"
 
-# Share of the start revision's 41957 placed cells, filler, decap, taps and SRAMs left out,
-# that the ECO adds, moves or resizes, spares included.
+# Share of the start revision's 43003 placed cells (trencher_vr_eco in run signoff-13), filler, decap,
+# taps and SRAMs left out, that the ECO adds, moves or resizes, spares included.
 [[goal]]
 figure = "eco_changed_cells_share"
-value = "(cells_added + cells_moved + cells_resized) / 41957"
+value = "(cells_added + cells_moved + cells_resized) / 43003"
 max = 0.04
