@@ -741,19 +741,10 @@ ci-grade:
 .PHONY: ci-grade
 
 # Each level must rebuild to the synthesized netlist, final netlist and final DEF it was released
-# with. Every level's copy now carries the mend, so these checks hold at commit c7890df, the last
-# before it, and make signoff no longer runs them. The checksums were written by sha256sum, those
-# of the 78 MHz revisions in runs/release-1.0.sha256 from a build of commit 3d8c986 (release 1.0), those of the 90 MHz
-# grade in runs/release-1.1.sha256 from a build of commit f799b2f (release 1.1), those of
-# the f1 levels in runs/release-1.2.sha256 from a build of commit e00a1c2 (release 1.2), and
-# those of the m1 levels in runs/release-1.3.sha256 from the clean build of commit 54c25af in
-# run signoff-8, whose scripts release 1.3 (db3d0a3) holds unchanged, and those of the area
-# derivative in runs/release-1.4.1.sha256 from the clean build of commit a339934 in run
-# signoff-10, and those of the power revision in runs/release-1.5.sha256 from the clean build
-# of commit efdca69 in run signoff-11; runs/release-1.4.sha256 keeps release 1.4's, which the
-# repeaters of the derivative's spare stage replace.
-RELEASED = runs/release-1.0.sha256 runs/release-1.1.sha256 runs/release-1.2.sha256 runs/release-1.3.sha256 \
-	runs/release-1.4.1.sha256 runs/release-1.5.sha256
+# with. runs/release-1.6.sha256 holds the checksums of release 1.6, written by sha256sum from the
+# build that run signoff-15 signed off. The checksum files of releases 1.0 to 1.5.1 beside it hold
+# at commit c7890df, the last before the mend, which every level's copy now carries.
+RELEASED = runs/release-1.6.sha256
 
 check-released: finish eco grade f1 m1 m1-synth a1-final p1-final
 	sha256sum --strict -c $(RELEASED)
@@ -858,6 +849,7 @@ signoff: finish gds picture eco grade f1 m1 m1-synth a1 p1
 	$(MAKE) --no-print-directory LEVEL=trencher_vr_p1 warp-rate || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(MAKE) --no-print-directory check-models || status=1; \
+	$(MAKE) --no-print-directory check-released test-check-released || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: a check failed"; fi; \
 	exit $$status
 

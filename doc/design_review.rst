@@ -617,7 +617,8 @@ Specification chapter, section Power revision trencher_vr_p1.
      - minor
      - Enables come from flip-flops through a few gates and never from a
        port, and the gated branches are balanced against the ungated ones.
-     - make LEVEL=trencher_vr_p1 gate-enables (least slack 1.245 ns at ss);
+     - make LEVEL=trencher_vr_p1 gate-enables (least slack 1.122 ns at ss,
+       run signoff-15);
        the own clock check
    * - P-7
      - The first estimate counted the ring_clk flip-flops at 78 MHz and took

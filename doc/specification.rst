@@ -981,8 +981,8 @@ An enable is timed to its gate's clock pin, which sits on a hub's net at about
 1 to 1.5 ns less than its registers' data and must also meet the gate's setup.
 Every enable comes from flip-flops through a few gates. The m_axi ready inputs
 drive the load enables of the m_axi registers directly, so those registers
-keep their multiplexers. The least enable slack at ss is 1.245 ns
-(``make LEVEL=trencher_vr_p1 gate-enables``).
+keep their multiplexers. The least enable slack at ss is 1.122 ns
+(``make LEVEL=trencher_vr_p1 gate-enables``, run signoff-15).
 
 Groups left ungated
 ~~~~~~~~~~~~~~~~~~~

@@ -57,7 +57,7 @@ trencher_vr_eco,bench_sustained_samples_per_cycle,2
 trencher_vr_eco,cell_area_um2,497252
 trencher_vr_eco,core_area_um2,5.94108e+06
 trencher_vr_eco,die_area_um2,6.04535e+06
-trencher_vr_eco,eco_changed_cells_share,0.00652969
+trencher_vr_eco,eco_changed_cells_share,0.00636987
 trencher_vr_eco,excepted_endpoints,9610
 trencher_vr_eco,exceptions,16
 trencher_vr_eco,hold_slack_ns,0.079226
@@ -75,7 +75,7 @@ trencher_vr_eco_f1,bench_sustained_samples_per_cycle,2
 trencher_vr_eco_f1,cell_area_um2,503856
 trencher_vr_eco_f1,core_area_um2,5.94108e+06
 trencher_vr_eco_f1,die_area_um2,6.04535e+06
-trencher_vr_eco_f1,eco_changed_cells_share,0.0217127
+trencher_vr_eco_f1,eco_changed_cells_share,0.0211846
 trencher_vr_eco_f1,excepted_endpoints,9618
 trencher_vr_eco_f1,exceptions,16
 trencher_vr_eco_f1,hold_slack_ns,0.07977
@@ -110,7 +110,7 @@ trencher_vr_f1,bench_sustained_samples_per_cycle,2
 trencher_vr_f1,cell_area_um2,502507
 trencher_vr_f1,core_area_um2,5.94108e+06
 trencher_vr_f1,die_area_um2,6.04535e+06
-trencher_vr_f1,eco_changed_cells_share,0.0217896
+trencher_vr_f1,eco_changed_cells_share,0.0212562
 trencher_vr_f1,excepted_endpoints,9618
 trencher_vr_f1,exceptions,16
 trencher_vr_f1,hold_slack_ns,0.07977
@@ -142,16 +142,16 @@ trencher_vr_p1,bench_cycles,16837
 trencher_vr_p1,bench_live_samples_per_cycle,1.99199
 trencher_vr_p1,bench_samples_per_cycle,1.99974
 trencher_vr_p1,bench_sustained_samples_per_cycle,2
-trencher_vr_p1,cell_area_um2,500526
+trencher_vr_p1,cell_area_um2,500889
 trencher_vr_p1,core_area_um2,4.38252e+06
 trencher_vr_p1,die_area_um2,4.47088e+06
-trencher_vr_p1,excepted_endpoints,9778
+trencher_vr_p1,excepted_endpoints,9776
 trencher_vr_p1,exceptions,16
-trencher_vr_p1,hold_slack_ns,0.023037
+trencher_vr_p1,hold_slack_ns,0.035697
 trencher_vr_p1,max_delays_ns,52.8
 trencher_vr_p1,period_ns,12.8
-trencher_vr_p1,power_mw,86.1273
-trencher_vr_p1,setup_slack_ns,1.04502
+trencher_vr_p1,power_mw,86.1452
+trencher_vr_p1,setup_slack_ns,0.961416
 trencher_vr_p1,synth_cells,34103
-trencher_vr_p1,timed_endpoints,45023
-trencher_vr_p1,wire_length_um,2.62771e+06
+trencher_vr_p1,timed_endpoints,45022
+trencher_vr_p1,wire_length_um,2.6216e+06

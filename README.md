@@ -43,8 +43,8 @@ the function, die, pins, macro placement, grid and spare stage of
 trencher_vr_a1, with a clock gate on each of the 18 SRAM ports and on 61
 register groups that load in less than about half of the workload's cycles,
 at 86.1 mW on the workload against trencher_vr_a1's 123.4 mW
-([picture](runs/signoff-14-p1.png), [congestion](runs/signoff-14-p1-congestion.png),
-both from run signoff-14). Its RTL patches, tree, route and recovery scripts and settings
+([picture](runs/signoff-15-p1.png) from run signoff-15, [congestion](runs/signoff-14-p1-congestion.png)
+of the first global route from run signoff-14, which signoff-15 reproduces). Its RTL patches, tree, route and recovery scripts and settings
 live in `trencher_vr_p1/`.
 
 Every level that ships is built from a copy of the RTL and the bench with the
@@ -66,8 +66,11 @@ connection edits (`eco/m1/patch.txt`) were mapped onto the new f1 netlist, and
 Sign-off ended SIGNOFF PASS on all nine levels, each run with `--record`:
 trencher_vr, trencher_vr_eco and trencher_vr_90 in run signoff-13, and
 trencher_vr_f1, trencher_vr_eco_f1, trencher_vr_m1, trencher_vr_eco_m1,
-trencher_vr_a1 and trencher_vr_p1 in run signoff-14. Their layouts there are
-those that main builds: signoff-13's own checks failed on the f1 levels'
+trencher_vr_a1 and trencher_vr_p1 in run signoff-14, and trencher_vr_p1,
+trencher_vr_eco, trencher_vr_f1 and trencher_vr_eco_f1 again in run
+signoff-15, after the power revision's setup repair in shift and the ECO
+shares' division by the mended starts. Their layouts there are those that main
+builds: signoff-13's own checks failed on the f1 levels'
 ring_clk skew (0.941 ns), since the f1 ECO had joined its new register to a
 clock gate's leaf; it now joins the nearest flip-flop's leaf (0.136 ns, the
 base's), and the area derivative, whose die the mended netlist had widened by
@@ -117,6 +120,10 @@ six levels that changed after it: both f1 levels and both m1 levels, rebuilt
 with the f1 clock join mended, and trencher_vr_a1 and trencher_vr_p1, laid out
 again on the released die width. It also holds the project's own checks of
 those six layouts, the warp rates, the views and the model check of all nine.
+signoff-15 lays trencher_vr_p1 out again with a setup repair under the shift
+constraints, which brings its shift setup from +2.352 to +7.065 ns, and signs
+off the three ECO levels whose share goals now divide by the mended starts'
+placed cells, with the own checks, records and views of trencher_vr_p1.
 
 ### trencher_vr, trencher_vr_eco and trencher_vr_90
 
@@ -141,7 +148,7 @@ those six layouts, the warp rates, the views and the model check of all nine.
 | outline | die area at most 6,050,000 µm² | 6,045,348 µm² (2,813.36 x 2,148.80 µm) | unchanged (frozen) | 6,045,348 µm², outline, pins and macros as the base | signoff-13 |
 | static IR drop | 3% per rail, SRAMs at 5 mW | 0.065% (estimate) | 0.065% (estimate) | 0.077% (estimate) | signoff-13 |
 | layers | signals on met1 to met4 | no signal above met4 | no signal above met4 | no signal above met4 | signoff-13 |
-| cells | about 37,000 | 36,385 synthesized, 42,858 placed | 273 changed (0.65%, limit 4%) | 37,469 synthesized, 43,604 placed | signoff-13 |
+| cells | about 37,000 | 36,385 synthesized, 42,858 placed | 273 changed (0.64% of the base's 42,858 placed cells, limit 4%, signoff-15) | 37,469 synthesized, 43,604 placed | signoff-13 |
 | ECO frozen items | tree, macros, other pins, outline | n/a | frozen check passes | n/a | signoff-13 |
 | released revisions | unchanged, but for the mend | laid out again from the mended copy; release 1.0's files rebuild at c7890df | the same, release 1.0 | the same, release 1.1 | mend-1 |
 | DRC, LVS, antennas | clean | clean | clean | clean | signoff-13 |
@@ -173,7 +180,7 @@ those six layouts, the warp rates, the views and the model check of all nine.
 | outline | die area at most 6,050,000 µm² | the start's (frozen) | the start's (frozen) | signoff-14 |
 | static IR drop | 3% per rail, SRAMs at 5 mW | 0.065% (estimate) | 0.065% (estimate) | signoff-14 |
 | layers | signals on met1 to met4 | no signal above met4 | no signal above met4 | signoff-14 |
-| cells | about 37,000 | 911 added (832 spares), 10 removed, 0 moved or resized (2.18%, limit 4%); 43,759 placed | 911 added (832 spares), 10 removed, 0 moved or resized (2.17%, limit 4%); 43,905 placed | signoff-14 |
+| cells | about 37,000 | 911 added (832 spares), 10 removed, 0 moved or resized (2.13% of trencher_vr's 42,858 placed cells, limit 4%); 43,759 placed | 911 added (832 spares), 10 removed, 0 moved or resized (2.12% of trencher_vr_eco's 43,003, limit 4%); 43,905 placed | signoff-14, signoff-15 |
 | spare cells | every register within 250 µm, about 1 to 2% of cells | 52 clusters, 832 cells, 6,181 µm² (1.90%), farthest register 216.2 µm | 52 clusters, 832 cells, 6,181 µm² (1.89%), farthest register 216.2 µm | signoff-14 (`make check-spares`) |
 | ECO frozen items | tree, macros, other pins, outline | frozen check passes, new sinks and swept gates listed | frozen check passes, new sinks and swept gates listed | signoff-14 |
 | released revisions | unchanged, but for the mend | laid out again from the mended copy; release 1.2's files rebuild at c7890df | the same | mend-1, signoff-14 |
@@ -252,27 +259,27 @@ trencher_vr_p1 is held to the limits of trencher_vr_a1 and a power of at most
 
 | Target | Specification | trencher_vr_p1 | Run |
 |---|---|---|---|
-| power | at most 110.0 mW on +test=workload, func at 12.8 ns, tt, SRAMs at 5 mW each | 86.1 mW (trencher_vr_a1 123.4 mW) | signoff-14 |
-| core clock, setup | 12.8 ns at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty; trencher_vr_a1's margin (+0.957 ns func, +3.650 ns shift) | +1.045 ns (func); **+2.352 ns (shift), 1.298 ns below trencher_vr_a1's: the margin is missed in shift** | signoff-14 |
-| setup at tt, ff |  | +4.773, +5.266 ns (func); +9.817, +11.054 ns (shift) | signoff-14 |
-| hold | ss, tt and ff, 0.05 ns uncertainty | +0.216, +0.081, +0.023 ns | signoff-14 |
-| equivalence | equiv and rtl against the revision's RTL; against m1 with the SRAM clock pins cut; the wrapper alone | equiv and rtl pass (9,110 registers); the proofs against m1 and of the wrapper give equivalent, and `dout-p1` passes the twelve runs | signoff-14 (`make equivalence-p1-m1`, `equivalence-p1-wrapper`, `dout-p1`) |
-| function | that of trencher_vr_a1, on the m1 bench unchanged | the twelve runs pass; throughput 2.000000 while fed (whole run 1.999742), 16,837 cycles as trencher_vr_a1 | signoff-14 |
-| outline | trencher_vr_a1's | the same die and pins (4,470,879 µm², 2,110.02 x 2,118.88 µm) | signoff-14 |
-| utilization | measured again with the gates in | 64.49% at the floorplan, 66.44% routed (floorplan check, filler and decap left out) | signoff-14 |
-| clock gates | SRAM ports on their chip selects; register groups under about half the cycles; none behind another | 82 on clk (18 SRAM ports, 61 register groups, 3 of m1), clocking 5,392 of the 8,225 flip-flops on clk; 19 on ring_clk | signoff-14 (`make gating-record-p1`) |
+| power | at most 110.0 mW on +test=workload, func at 12.8 ns, tt, SRAMs at 5 mW each | 86.1 mW (trencher_vr_a1 123.4 mW) | signoff-15 |
+| core clock, setup | 12.8 ns at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty; trencher_vr_a1's margin (+0.957 ns func, +3.650 ns shift) | +0.961 ns (func), +7.065 ns (shift) | signoff-15 |
+| setup at tt, ff |  | +4.798, +5.370 ns (func); +9.960, +11.085 ns (shift) | signoff-15 |
+| hold | ss, tt and ff, 0.05 ns uncertainty | +0.202, +0.103, +0.036 ns | signoff-15 |
+| equivalence | equiv and rtl against the revision's RTL; against m1 with the SRAM clock pins cut; the wrapper alone | equiv and rtl pass (9,110 registers); the proofs against m1 and of the wrapper give equivalent, and `dout-p1` passes the twelve runs | signoff-15 (`make equivalence-p1-m1`, `equivalence-p1-wrapper`, `dout-p1`) |
+| function | that of trencher_vr_a1, on the m1 bench unchanged | the twelve runs pass; throughput 2.000000 while fed (whole run 1.999742), 16,837 cycles as trencher_vr_a1 | signoff-15 |
+| outline | trencher_vr_a1's | the same die and pins (4,470,879 µm², 2,110.02 x 2,118.88 µm) | signoff-15 |
+| utilization | measured again with the gates in | 64.49% at the floorplan, 66.46% routed (floorplan check, filler and decap left out) | signoff-15 |
+| clock gates | SRAM ports on their chip selects; register groups under about half the cycles; none behind another | 82 on clk (18 SRAM ports, 61 register groups, 3 of m1), clocking 5,392 of the 8,225 flip-flops on clk; 19 on ring_clk | signoff-15 (`make gating-record-p1`) |
 | global route | none over the adjusted capacity before detailed routing, or each edge named with its cause | 10 tracks on 10 edges over the adjusted capacity, 0 over the full capacity; six at the classification table's southeast corner, three in the west field (p1-2); detailed route 0 violations | p1-2 |
-| clock skew | at most 0.6 ns | **0.653 ns (sign-off), above the limit**, a figure that no sign-off item limits; own check, which holds the limit, at ss: clk 0.543 ns, ring_clk 0.106 ns | signoff-14 |
-| insertion delay | at most 3.5 ns | 3.218 ns mean of ring_clk at ss (sign-off); own check at ss: clk 3.072 ns, ring_clk 3.082 ns max | signoff-14 |
-| port registers | within 0.38 ns of the mean at every corner | 0.221 ns (sign-off), 0.196 ns at ss (own check) | signoff-14 |
-| static IR drop | 3% per rail, SRAMs at 5 mW | 0.066% on VGND, 0.063% on VPWR (estimate) | signoff-14 |
-| cells | about 37,000, at most 74,000 | 34,103 synthesized (sign-off's synth_cells in runs/signoff.csv), 33,857 of them without buffers and ties (sign-off's logic_cells); 43,697 placed (sign-off's placed_cells) | signoff-14 |
-| spare cells | as trencher_vr_a1 | 49 clusters, 784 cells, 5,824 µm² (1.79%), farthest register 223.5 µm | signoff-14 (`make check-spares`) |
-| scan | the chains of trencher_vr_a1, every gate's test enable on scan_en | 7 clk chains of 1,175 flops, 867 on ring_clk; shift passes, 49 tied spares passed over | signoff-14 |
-| port buffers | none loaded over trencher_vr's worst (204.1 fF on its mended layout) | 110 of 110 within; worst scan_in[1] 150.9 fF | signoff-14 |
-| DRC, LVS, antennas | clean | clean | signoff-14 |
-| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.2%; 28 of 30, 19 of 20, the port gate survivor caught by `make port-clocks-p1` | signoff-14, p1-3 |
-| warp rate | 1 pixel per ready cycle in every band | 1.0000 | signoff-14 (`make LEVEL=trencher_vr_p1 warp-rate`) |
+| clock skew | at most 0.6 ns | 0.475 ns (sign-off); own check at ss: clk 0.508 ns, ring_clk 0.111 ns | signoff-15 |
+| insertion delay | at most 3.5 ns | 3.206 ns mean of ring_clk at ss (sign-off); own check at ss: clk 3.061 ns, ring_clk 3.076 ns max | signoff-15 |
+| port registers | within 0.38 ns of the mean at every corner | 0.226 ns (sign-off), 0.200 ns at ss (own check) | signoff-15 |
+| static IR drop | 3% per rail, SRAMs at 5 mW | 0.065% on VGND, 0.063% on VPWR (estimate) | signoff-15 |
+| cells | about 37,000, at most 74,000 | 34,103 synthesized (sign-off's synth_cells in runs/signoff.csv), 33,857 of them without buffers and ties (sign-off's logic_cells); 43,715 placed (sign-off's placed_cells) | signoff-15 |
+| spare cells | as trencher_vr_a1 | 49 clusters, 784 cells, 5,824 µm² (1.79%), farthest register 223.5 µm | signoff-15 (`make check-spares`) |
+| scan | the chains of trencher_vr_a1, every gate's test enable on scan_en | 7 clk chains of 1,175 flops, 867 on ring_clk; shift passes, 49 tied spares passed over | signoff-15 |
+| port buffers | none loaded over trencher_vr's worst (204.1 fF on its mended layout) | 110 of 110 within; worst scan_in[2] 149.9 fF | signoff-15 |
+| DRC, LVS, antennas | clean | clean | signoff-15 |
+| coverage, mutants | 90% of lines and branches; 26 of 30, 14 of 20 | 99.7%, 99.2%; 28 of 30, 19 of 20, the port gate survivor caught by `make port-clocks-p1` | signoff-15, p1-3 |
+| warp rate | 1 pixel per ready cycle in every band | 1.0000 | signoff-15 (`make LEVEL=trencher_vr_p1 warp-rate`) |
 | hand-off views | as trencher_vr_a1 | built, models within tolerance of the layout; the worst late arc +6.4 ps above it (ring_out_data[0] late fall at ss, limit +23.5 ps) | signoff-14 (`make check-models`), p1-3 |
 | SRAM port clocks | a port clocked only in a cycle that selects it, outside reset and shift | no unselected edge at any of the 18 ports in the twelve runs; the check fails on the drawn mutant and on a gate enable tied to 1 | signoff-14 (`make port-clocks-p1`) |
 
@@ -349,10 +356,11 @@ Power (123.6 mW on the workload at 78 MHz, 135.2 mW for the grade, signoff-13)
 and IR drop rest on a typical-only SRAM view and are estimates, and timing
 through the SRAMs carries a 10% derate for the same reason. The project's
 clock check holds the 0.6 ns skew limit. Sign-off's own skew figure reads
-0.612 ns on trencher_vr, trencher_vr_eco and the f1 and m1 levels and 0.653 ns
-on trencher_vr_p1. The project's check gives 0.497 ns for clk on trencher_vr,
-trencher_vr_eco and the f1 and m1 levels and 0.543 ns on trencher_vr_p1, and
-leaves the grade 0.211 ns to the limit (signoff-13, signoff-14). ring_clk's skew is
+0.612 ns on trencher_vr, trencher_vr_eco and the f1 and m1 levels, above that
+limit, and 0.475 ns on trencher_vr_p1. The project's check gives 0.497 ns for
+clk on trencher_vr, trencher_vr_eco and the f1 and m1 levels and 0.508 ns on
+trencher_vr_p1, and leaves the grade 0.211 ns to the limit (signoff-13,
+signoff-14, signoff-15). ring_clk's skew is
 0.136 ns on trencher_vr_f1 and trencher_vr_m1 and 0.135 ns on the eco levels,
 within 1 ps of their starts' (signoff-14). The grade's
 first global route overflows in 65 places against the base's 9, in the
@@ -387,7 +395,7 @@ under [frozen] `except`, and make check-layers-m1 finds the li1 mask unchanged
 | `make mend-tests`, `test-mend-tests` | the mend's five bench runs (framing_gap, framing_runs, framing_inner, source_gap, ring_reset_flight) on the mended copies of trencher_vr, the f1 and m1 revisions and trencher_vr_p1, and on the RTL as released, where each must fail |
 | `make reset-cut`, `reset-cut-levels`, `test-reset-cut`, `test-reset-cut-free` | the crossings' toggles and pointers against a reset that cuts a clock edge, on the level's synthesized netlist and on every other shipping copy's, and on the released RTL and a copy with the status request free, where it must fail |
 | `make warp-rate`, `make LEVEL=trencher_vr_90 warp-rate` | the warp's pixels per ready cycle in each band of +test=workload |
-| `make check-released` | at commit c7890df, the last before the mend: the synthesized netlist, final netlist and final DEF of the 78 MHz revisions against the checksums of release 1.0, of the grade against those of release 1.1, of the f1 levels against those of release 1.2, of the m1 levels against those of release 1.3, of trencher_vr_a1 against those of release 1.4.1 and of trencher_vr_p1 against those of release 1.5; on main every layout differs from them |
+| `make check-released` | the synthesized netlist, final netlist and final DEF of all nine shipping levels against the checksums of release 1.6 (runs/release-1.6.sha256); the checksum files of releases 1.0 to 1.5.1 hold at commit c7890df, the last before the mend |
 | `make check-except` | the [frozen] except lists of the f1 and m1 configurations against their patch stage's report; on the m1 levels also the nets whose li1-to-met1 contacts change between start and final DEF |
 | `make test-check-models`, `test-check-clocks-eco`, `test-check-floorplan-eco`, `test-opaque-count`, `test-handoff-sdc`, `test-warp-rate`, `test-check-released`, `test-write-error`, `LEVEL=trencher_vr_90 test-check-floorplan-grade`, `F1_LEVEL=<level> test-check-spares`, `test-spare-clocked`, `test-check-floorplan-f1`, `test-hold-faults`, `test-check-except`, `M1_LEVEL=<level> test-m1-checks`, `test-check-spares-m1`, `test-check-port-buffers-m1`, `LEVEL=trencher_vr_a1 test-check-floorplan-a1`, `LEVEL=trencher_vr_a1 test-own-checks-a1` | show each project check failing on a damaged input |
 | `python3 model/generate_cases.py` | rewrites the bench cases in `tests/cases/` and `tests/cases_mend/` from the reference model (`--geometry w1` those of `tests/cases_w1/`) |
