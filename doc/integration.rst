@@ -628,14 +628,15 @@ Item                           trencher_vr_a1             trencher_vr_p1
 ============================== ========================== ==========================
 power on the workload          123.4 mW                   86.1 mW
 clock gates on clk             3                          82
-clk at the port registers, ss  2.71 ns                    2.98 ns
+clk at the port registers, ss  2.71 ns                    2.96 ns
 synthesized cells              36,873                     34,103
-static drop, VGND and VPWR     0.061%, 0.061%             0.066%, 0.063%
+static drop, VGND and VPWR     0.061%, 0.061%             0.065%, 0.063%
 ============================== ========================== ==========================
 
-The figures are sign-off's, from run signoff-14, and the gate counts those of
-the project's clock check on the same layouts. The clock arrives about 0.27 ns
-later than in trencher_vr_a1,
+The figures are sign-off's, from runs signoff-14 (trencher_vr_a1) and
+signoff-15 (trencher_vr_p1), and the gate counts those of the project's clock
+check on the same layouts. The clock arrives about 0.25 ns later than in
+trencher_vr_a1,
 because every gated branch passes a gate and a gate buffer, and the ungated
 branches are balanced to them. The port budgets are unchanged and met in both modes. The scan chains
 are stitched by location on the revision's own placement: their number,
