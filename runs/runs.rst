@@ -69,6 +69,8 @@ mend-1     d959e59 to 940a0da       GDS          0          0        +0.051 ns  
 signoff-13 940a0da to ad1bd5a       sign-off     0          0        +0.072 ns    as mend-1        0        496,372 µm²       SIGNOFF PASS on all nine; f1 clocks fail
 signoff-14 2c0b7ce, bc7f3fc         sign-off     0          0        +0.023 ns    not recorded     0        500,526 µm²       SIGNOFF PASS on six; p1 shift below a1's
 ci-1.9     cbbf329 to eb61d41       CI           n/a        n/a      n/a          n/a              n/a      n/a               fails in ci-w1, then passes in 21 min 53 s, 18 min 37 s
+signoff-15 f2ae890, 1f027ee         sign-off     0          0        +0.036 ns    as signoff-14    0        500,889 µm²       SIGNOFF PASS on p1 and three ECO levels
+rel-1.6    f2ae890, b70384e         sign-off     0          0        +0.036 ns    as signoff-15    0        500,889 µm²       --release passes on all nine levels
 ========== ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of

@@ -75,9 +75,14 @@ ring_clk skew (0.941 ns), since the f1 ECO had joined its new register to a
 clock gate's leaf; it now joins the nearest flip-flop's leaf (0.136 ns, the
 base's), and the area derivative, whose die the mended netlist had widened by
 three sites, keeps the released width. The project's own checks then passed on
-all nine final layouts, the views' model check among them (signoff-14). These
-layouts are signed off but not released: release 1.6 has not been made, and
-`signoff run --release` has not run on them.
+all nine final layouts, the views' model check among them (signoff-14, and
+signoff-15 for trencher_vr_p1).
+
+Release 1.6, the commit that adds run record release-1.6, holds these nine
+layouts: `signoff run
+--release` ended SIGNOFF PASS on every level, and `make check-released`
+compares each level's synthesized netlist, final netlist and final DEF with
+runs/release-1.6.sha256. trencher_vr_w1 is not in it.
 
 Releases 1.0 to 1.5.1 hold the layouts from before the mend. Release 1.5.1 is
 commit a59273c (run release-1.5.1), release 1.5 commit 6d809a1, release 1.4.1
@@ -86,8 +91,8 @@ release 1.3 commit db3d0a3, release 1.2 commit e00a1c2, release 1.1 commit
 f799b2f and release 1.0 commit 3d8c986, each with its run record in `runs/`.
 Main no longer rebuilds them. At commit c7890df, the last before the mend,
 every level rebuilds to its release's synthesized netlist, final netlist and
-final DEF, which `make check-released` holds by checksum there; make signoff no
-longer runs that check. The ECO scripts and the m1 connection edits as they
+final DEF, which `make check-released` held by checksum there against the
+checksum files of those releases. The ECO scripts and the m1 connection edits as they
 stood for those releases run at that commit too.
 
 CI took 18 min 37 s on a clean clone of eb61d41 and 21 min 53 s on one of
