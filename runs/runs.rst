@@ -71,6 +71,7 @@ signoff-14 2c0b7ce, bc7f3fc         sign-off     0          0        +0.023 ns  
 ci-1.9     cbbf329 to eb61d41       CI           n/a        n/a      n/a          n/a              n/a      n/a               fails in ci-w1, then passes in 21 min 53 s, 18 min 37 s
 signoff-15 f2ae890, 1f027ee         sign-off     0          0        +0.036 ns    as signoff-14    0        500,889 µm²       SIGNOFF PASS on p1 and three ECO levels
 rel-1.6    f2ae890, b70384e         sign-off     0          0        +0.036 ns    as signoff-15    0        500,889 µm²       --release passes on all nine levels
+ci-1.10    a83a5d0, clean clone     CI           n/a        n/a      n/a          n/a              n/a      n/a               ci passes in 22 min 30 s; release 1.6 rebuilds
 ========== ======================== ============ ========== ======== ============ ================ ======== ================= ==========================================
 
 The slacks of route-1 are from the global routes before repair. Those of

@@ -79,10 +79,9 @@ all nine final layouts, the views' model check among them (signoff-14, and
 signoff-15 for trencher_vr_p1).
 
 Release 1.6, the commit that adds run record release-1.6, holds these nine
-layouts: `signoff run
---release` ended SIGNOFF PASS on every level, and `make check-released`
-compares each level's synthesized netlist, final netlist and final DEF with
-runs/release-1.6.sha256. trencher_vr_w1 is not in it.
+layouts: `signoff run --release` ended SIGNOFF PASS on every level, and `make
+check-released` compares each level's synthesized netlist, final netlist and
+final DEF with runs/release-1.6.sha256. trencher_vr_w1 is not in it.
 
 Releases 1.0 to 1.5.1 hold the layouts from before the mend. Release 1.5.1 is
 commit a59273c (run release-1.5.1), release 1.5 commit 6d809a1, release 1.4.1
@@ -95,8 +94,10 @@ final DEF, which `make check-released` held by checksum there against the
 checksum files of those releases. The ECO scripts and the m1 connection edits as they
 stood for those releases run at that commit too.
 
-CI took 18 min 37 s on a clean clone of eb61d41 and 21 min 53 s on one of
-febfff0 (run ci-1.9), against its 20-minute aim, with the mend's bench runs and
+CI took 22 min 30 s on a clean clone of a83a5d0 (run ci-1.10), 2 min 30 s
+over its 20-minute aim, and that clone's build gave all 24 files of release
+1.6 byte for byte. Before that it took 18 min 37 s on a clean clone of eb61d41
+and 21 min 53 s on one of febfff0 (run ci-1.9), with the mend's bench runs and
 the reset-cut checks and their failing inputs added to the work of ci-1.8
 (18 min 2 s). The first try failed in
 the wide derivative's floorplan check, whose chain-end item took a flop that
