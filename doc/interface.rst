@@ -218,6 +218,9 @@ Registers
 All registers are 32 bits and live in the ring domain. Counters in the core
 domain are copied to the ring domain continuously through a handshake, so a read
 returns a value at most 2 us old, and reads 0 for up to 2 us after a ring reset.
+The first status word after a ring reset can have been taken before the reset
+began, so a read whose header arrives in the first ten ring_clk cycles after the
+reset ends can return STATUS[0], STATUS[3] or a counter as they were then.
 During a core reset, and for up to 2 us after it ends, the counters at 0x10 to
 0x15 can read their values from before it. STATUS[1] counts only the frames
 whose snapshot was answered since the last ring reset. STATUS[0] can read 1 for
@@ -274,9 +277,9 @@ In the f1 revisions (trencher_vr_f1, trencher_vr_eco_f1), the m1 revisions
 (trencher_vr_m1, trencher_vr_eco_m1) and the area derivative trencher_vr_a1,
 which has the m1 function, STATUS[3] reads 1 once a write response
 other than OKAY has been taken since the last rst_n, and only the next rst_n
-clears it. Like the other status bits it is a copy at most 2 us old. In
-trencher_vr, trencher_vr_eco and trencher_vr_90 it always reads 0. B_ERRORS
-counts the same responses in every level.
+clears it. Like the other status bits it is a copy, of the age that Registers
+gives. In trencher_vr, trencher_vr_eco and trencher_vr_90 it always reads 0.
+B_ERRORS counts the same responses in every level.
 
 The core domain keeps the error in a sticky flag and sends it in every status
 word, together with the idle flag and the count of frames done. STATUS[0] and
